@@ -1,0 +1,766 @@
+=====================================
+Epazote-WLX specification
+=====================================
+
+Epazote-WLX expands wide lines and point sprites into screen-space quads for
+the attribute-setup unit of a GPU geometry engine. One block serves one
+graphics cluster. It takes vertices in clip space, clips each line segment
+against six guard-band planes, divides by w, applies the viewport transform,
+and emits one 384-bit quad per visible segment or point in the order in which
+the primitives arrived.
+
+The block is hardened on ASAP7 as one top partition, ``wlx_top``, which holds
+``LANES`` copies of one lane tile, ``wlx_tile``. ``LANES`` is 8 by plan and may
+be set from 6 to 8 (section 12).
+
+1. Levels, clocks and modes
+===========================
+
+1.1 Levels
+----------
+
+The design has two hardened levels.
+
+=============  ==========================================================
+Level          Contents
+=============  ==========================================================
+``wlx_top``    AHB-Lite slave, configuration crossing, feeder with vertex
+               cache, vertex broadcast, result collection, reorder buffer,
+               reset synchroniser, ``LANES`` tiles
+``wlx_tile``   one lane: input queue, clip, transform, expand, stipple,
+               result packer
+=============  ==========================================================
+
+1.2 Clocks and resets
+---------------------
+
+The table lists every clock and reset.
+
+==========  ========  ===========================================================
+Port        Period    Use
+==========  ========  ===========================================================
+``clk``     889 ps    core clock, feeder, lanes, reorder buffer
+``hclk``    2.5 ns    AHB-Lite fabric clock, asynchronous to ``clk``
+``rst_n``   \-        core reset, active low, asserted asynchronously, released
+                      through a synchroniser and stretched (section 9)
+``hresetn`` \-        fabric reset, active low, released on an ``hclk`` edge as
+                      AHB-Lite requires, used as a synchronous reset
+==========  ========  ===========================================================
+
+1.3 Modes
+---------
+
+Two modes are timed.
+
+=========  ===================================================================
+Mode       Conditions
+=========  ===================================================================
+``func``   ``scan_en`` = 0, ``test_mode`` = 0, ``clk`` at 889 ps, ``hclk`` at
+           2.5 ns
+``shift``  ``scan_en`` = 1, ``test_mode`` = 1, both clocks at 10 ns
+=========  ===================================================================
+
+Both modes are timed at SS (0.63 V, 100 C) for setup and at SS and FF for hold,
+with 5% on-chip variation, 27 ps setup and 8 ps hold uncertainty.
+
+2. Ports
+========
+
+2.1 Top ports
+-------------
+
+``wlx_top`` has the ports below. The ``LANES`` parameter sets the scan port
+width, ``SCAN_CHAINS`` = 4 x ``LANES`` + 8.
+
+=======================  =====  =====  ========  ============================================
+Port                     Dir    Width  Clock     Function
+=======================  =====  =====  ========  ============================================
+``clk``                  in     1      \-        core clock
+``rst_n``                in     1      \-        core reset, active low
+``vtx_valid``            in     1      ``clk``   vertex beat valid
+``vtx_ready``            out    1      ``clk``   vertex beat accepted when high with valid
+``vtx_data``             in     160    ``clk``   vertex beat (section 2.3)
+``quad_valid``           out    1      ``clk``   quad valid
+``quad_ready``           in     1      ``clk``   quad taken when high with valid
+``quad_data``            out    384    ``clk``   quad (section 6.9)
+``hclk``                 in     1      \-        fabric clock
+``hresetn``              in     1      \-        fabric reset, active low
+``ahb_hsel``             in     1      ``hclk``  slave select
+``ahb_haddr``            in     8      ``hclk``  byte address
+``ahb_htrans``           in     2      ``hclk``  transfer type
+``ahb_hwrite``           in     1      ``hclk``  write
+``ahb_hsize``            in     3      ``hclk``  transfer size
+``ahb_hwdata``           in     32     ``hclk``  write data
+``ahb_hready``           in     1      ``hclk``  previous transfer complete
+``ahb_hreadyout``        out    1      ``hclk``  slave ready
+``ahb_hresp``            out    1      ``hclk``  error response
+``ahb_hrdata``           out    32     ``hclk``  read data
+``scan_en``              in     1      \-        scan shift enable
+``test_mode``            in     1      \-        bypasses the reset synchronisers
+``scan_in``              in     SC     \-        scan chain inputs
+``scan_out``             out    SC     \-        scan chain outputs
+=======================  =====  =====  ========  ============================================
+
+A beat is transferred on a rising ``clk`` edge at which valid and ready are
+both high. Every ready is driven from a flop, and an incoming ready feeds only
+a skid buffer. Valid, once high, stays high with its data unchanged until the
+beat is taken, and the block keeps this rule on ``quad_*``. ``vtx_ready`` may
+fall without a transfer.
+
+2.2 Tile ports
+--------------
+
+``wlx_tile`` has the ports below. Every input is captured by a flop near its
+pin and every output leaves from a flop.
+
+==================  =====  =====  ==================================================
+Port                Dir    Width  Function
+==================  =====  =====  ==================================================
+``clk``             in     1      core clock
+``rst_n``           in     1      synchronous reset from the top, active low
+``vin_valid``       in     1      bus word for this lane
+``vin_data``        in     138    bus word (section 2.4)
+``vin_credit``      out    1      one pulse per input queue entry freed
+``res_valid``       out    1      result beat valid
+``res_data``        out    64     result beat data
+``res_slot``        out    7      reorder slot of the beat
+``res_beat``        out    3      beat index 0 to 5
+``res_cull``        out    1      the item is culled and has no quad
+``res_credit``      in     1      one pulse per hub beat buffer entry freed
+``scan_en``         in     1      scan shift enable
+``scan_in``         in     4      scan chain inputs
+``scan_out``        out    4      scan chain outputs
+==================  =====  =====  ==================================================
+
+The tile has no ready signals. It sends a bus word to a lane only while the
+hub holds a credit for that lane's input queue, and a lane sends a result beat
+only while it holds a credit for its hub beat buffer (section 7.6).
+
+2.3 Vertex beat
+---------------
+
+A vertex beat carries a position and a 32-bit primitive header.
+
+================  ===========  ==================================================
+Bits              Field        Meaning
+================  ===========  ==================================================
+[31:0]            ``x``        clip-space x, binary32
+[63:32]           ``y``        clip-space y, binary32
+[95:64]           ``z``        clip-space z, binary32
+[127:96]          ``w``        clip-space w, binary32
+[129:128]         ``kind``     0 point, 1 line start, 2 line continue, 3 ignored
+[130]             ``ref``      0: the position is new and is written to the cache
+                               at ``index``; 1: the position is read from the
+                               cache at ``index`` and bits [127:0] are ignored
+[139:131]         ``index``    vertex cache entry, bank ``index[0]``
+[159:140]         reserved     ignored
+================  ===========  ==================================================
+
+A point beat is one point. A line start beat opens a new strip and closes the
+previous one. A line continue beat completes a segment from the strip's
+previous vertex to this one. An independent segment is a strip of one
+segment, a start beat followed by one continue beat. A continue beat with no
+open strip (after a point, after a reset, or as the first beat) and a beat of
+kind 3 are accepted and have no effect, except that a kind-3 or orphan beat
+with ``ref`` = 0 still writes the cache.
+
+A reference reads the position that the latest earlier beat wrote at that
+index. A reference to an entry not written since the core reset gives an
+undefined position, and the testbench never makes one.
+
+2.4 Bus word
+------------
+
+The hub sends each lane a stream of 138-bit bus words, in the order of the
+vertex beats they come from.
+
+=============  =========  =========================================================
+Bits           Field      Meaning
+=============  =========  =========================================================
+[127:0]        ``data``   position (as the vertex beat), or configuration bits
+[134:128]      ``slot``   reorder slot of the item that this word completes
+[137:135]      ``kind``   0 line start vertex, 1 segment end vertex, 2 point,
+                          3, 4 and 5 state words 0, 1 and 2, 6 and 7 unused
+=============  =========  =========================================================
+
+A state packet is three words, kinds 3, 4 and 5, always in that order and
+next to each other in one lane's stream. Its fields are:
+
+======  =========  ===================================================
+Word    Bits       Field
+======  =========  ===================================================
+0       [31:0]     ``vp_scale_x``
+0       [63:32]    ``vp_scale_y``
+0       [95:64]    ``vp_scale_z``
+0       [127:96]   ``vp_offset_x``
+1       [31:0]     ``vp_offset_y``
+1       [63:32]    ``vp_offset_z``
+1       [95:64]    ``guard_x``
+1       [127:96]   ``guard_y``
+2       [31:0]     ``line_width``
+2       [63:32]    ``point_size``
+2       [79:64]    ``stipple_pattern``
+2       [87:80]    ``stipple_repeat``
+2       [88]       ``stipple_enable``
+2       [89]       ``aa_enable``
+2       [91:90]    ``cap_mode``
+2       [127:92]   zero
+======  =========  ===================================================
+
+2.5 Result beats
+----------------
+
+A lane returns each item as six beats or as one cull beat. Beat ``k`` carries
+``quad[64k+63:64k]`` with ``res_beat`` = k, and is written into reorder bank
+``k``. The beats of one item leave in the order 0 to 5. A culled item sends
+one beat with ``res_beat`` = 0, ``res_cull`` = 1 and zero data. Every beat
+carries the item's slot.
+
+3. Registers
+============
+
+The AHB-Lite slave holds the configuration on ``hclk``. Registers are 32 bits
+wide at word addresses. Only word transfers (``ahb_hsize`` = 2) to a listed
+address are accepted. A transfer that breaks these rules, a write to a
+read-only register, and a commit written while a commit is pending get an
+ERROR response and change nothing. The table lists every register.
+
+=======  ================  ======  ==============  ============================================
+Offset   Name              Access  Reset           Fields
+=======  ================  ======  ==============  ============================================
+0x00     ``CTRL``          RW      0x0000_0000     [0] ``aa_enable``, [2:1] ``cap_mode``,
+                                                   [3] ``stipple_enable``
+0x04     ``LINE_WIDTH``    RW      0x3F80_0000     ``line_width``, binary32 pixels
+0x08     ``POINT_SIZE``    RW      0x3F80_0000     ``point_size``, binary32 pixels
+0x0C     ``STIPPLE``       RW      0x0000_FFFF     [15:0] ``stipple_pattern``,
+                                                   [23:16] ``stipple_repeat``
+0x10     ``VP_SCALE_X``    RW      0x3F80_0000     binary32
+0x14     ``VP_SCALE_Y``    RW      0x3F80_0000     binary32
+0x18     ``VP_SCALE_Z``    RW      0x3F80_0000     binary32
+0x1C     ``VP_OFFSET_X``   RW      0x0000_0000     binary32
+0x20     ``VP_OFFSET_Y``   RW      0x0000_0000     binary32
+0x24     ``VP_OFFSET_Z``   RW      0x0000_0000     binary32
+0x28     ``GUARD_X``       RW      0x3F80_0000     binary32 guard-band factor in x
+0x2C     ``GUARD_Y``       RW      0x3F80_0000     binary32 guard-band factor in y
+0x30     ``COMMIT``        WO      \-              write with bit 0 set to commit
+0x34     ``STATUS``        RO      \-              [0] commit pending, [1] core in reset
+0x38     ``ID``            RO      0x574C_5801     block identifier
+=======  ================  ======  ==============  ============================================
+
+Unused register bits read as zero and are ignored on writes. A read of
+``COMMIT`` gives an ERROR response. ``cap_mode`` is 0 for butt, 1 for square
+and 2 for round caps, and 3 acts as 0.
+
+3.1 Commit
+----------
+
+A write of ``COMMIT`` with bit 0 set copies registers 0x00 to 0x2C into the
+held configuration and raises the commit request. The held configuration does
+not change again until the request has been acknowledged and has fallen, and
+it has no reset. The core captures the held configuration as its committed
+configuration once it is out of reset and every lane has been sent the state
+packet of the previous commit (section 7.5). ``STATUS[0]`` is high from the
+commit write until the handshake has completed on the ``hclk`` side. A
+register written while a commit is pending changes the register and takes
+effect at the next commit.
+
+A primitive is expanded with the committed configuration that was current
+when its first vertex was accepted. A strip keeps that configuration for all
+its segments.
+
+After a core reset the committed configuration equals the register reset
+values of the table above.
+
+4. Number formats
+=================
+
+All arithmetic is IEEE 754 binary32 with the rules below, which replace the
+standard's wherever they differ.
+
+- A denormal operand is read as a zero of the same sign.
+- A result is rounded to 24 significant bits, to nearest with ties to even,
+  as if the exponent range were unbounded. A rounded magnitude of 2^128 or
+  more becomes an infinity of the result's sign. A rounded magnitude below
+  2^-126 becomes a zero of the result's sign.
+- Every NaN result is the quiet NaN 0x7FC0_0000.
+
+Screen x and y are signed 16.8 fixed point, 24-bit two's complement, in
+units of 1/256 pixel. Screen z is 24-bit unsigned normalised (unorm), and
+texture coordinates are 16-bit unorm.
+
+5. Arithmetic operations
+========================
+
+The lane uses the operations of this section and no others. The reference
+model and the RTL give the same bits for every input.
+
+5.1 Fused multiply-add
+----------------------
+
+``fma(a, b, c)`` is a x b + c with one rounding.
+
+1. Denormal operands are read as zeros.
+2. If any operand is a NaN, or a x b is an infinity times a zero, or a x b and
+   c are infinities of opposite sign, the result is the quiet NaN.
+3. Otherwise, if a x b or c is infinite, the result is that infinity.
+4. Otherwise the exact value v = a x b + c is formed. If v is zero, the result
+   is -0 when a x b and c are both zeros and both negative (the sign of a x b
+   is sign(a) xor sign(b)), and +0 in every other case.
+5. Otherwise v is rounded as section 4 states.
+
+The other operations are written with it:
+
+=====================  ====================================
+Operation              Definition
+=====================  ====================================
+``fmul(a, b)``         ``fma(a, b, -0.0)``
+``fadd(a, b)``         ``fma(a, 1.0, b)``
+``fsub(a, b)``         ``fadd(a, neg(b))``
+``neg(a)``             ``a`` with its sign bit inverted
+=====================  ====================================
+
+``neg`` is exact and does not flush. ``fmul(a, 0.5)`` and ``fadd(a, a)``
+are written as such and go through the rounding of section 4.
+
+5.2 Comparisons
+---------------
+
+``a < b`` and the other comparisons are ordered comparisons of non-NaN values,
+with -0 equal to +0, after denormals are read as zeros. ``max(a, b)`` is a if
+a > b and b otherwise, and ``min(a, b)`` is a if a < b and b otherwise. A
+value is negative when it is below zero, so -0 is not negative.
+
+5.3 Reciprocal
+--------------
+
+``recip(d)`` is a table seed followed by one Newton step. With denormals read
+as zeros:
+
+=============================  =====================================
+Operand                        Result
+=============================  =====================================
+NaN                            quiet NaN
++-infinity                     +-0
++-0                            +-infinity
+exponent 126 or 127            +-0 (same sign as d)
+other                          steps below
+=============================  =====================================
+
+Write d = (-1)^s x 2^E x (1 + f / 2^23) with E from -126 to 125.
+
+1. i = f[22:16].
+2. The seed x0 has sign s, exponent -E-1 and fraction ``T[i]`` x 2^15, so
+   x0 = (-1)^s x 2^(-E-1) x (1 + T[i] / 256).
+3. e = fma(neg(d), x0, 1.0).
+4. The result is r = fma(x0, e, x0).
+
+``T[i]`` for i from 0 to 127 is the integer nearest to 131072 / (257 + 2i),
+less 256. No entry is a tie, and every entry lies between 1 and 254.
+
+5.4 Reciprocal square root
+--------------------------
+
+``rsqrt(d)`` is a table seed followed by one Newton step. With denormals
+read as zeros:
+
+=============================  =====================================
+Operand                        Result
+=============================  =====================================
+NaN                            quiet NaN
+negative, including -infinity  quiet NaN
++0 or -0                       +infinity or -infinity
++infinity                      +0
+other                          steps below
+=============================  =====================================
+
+Write d = 2^E x (1 + f / 2^23) with E from -126 to 127, and k = floor(E / 2).
+
+1. j = {E[0], f[22:17]}, a 7-bit index whose top bit is the low bit of E.
+2. The seed x0 is positive, with exponent -k-1 and fraction ``R[j]`` x 2^15,
+   so x0 = 2^(-k-1) x (1 + R[j] / 256).
+3. t = fmul(d, x0).
+4. u = fma(neg(t), x0, 1.0).
+5. h = fmul(x0, 0.5).
+6. The result is y = fma(h, u, x0).
+
+``R[j]`` is n - 256, where n is the integer nearest to 512 / sqrt(v), with
+v = (129 + 2m) / 128 for j = m below 64 and v = (129 + 2m) / 64 for j = 64 + m.
+In integers, n is the one for which (2n - 1)^2 x (129 + 2m) <= N < (2n + 1)^2
+x (129 + 2m), with N = 134217728 for j below 64 and 67108864 otherwise. No
+entry is a tie, and every entry lies between 1 and 254.
+
+5.5 Conversions
+---------------
+
+=====================  =========================================================
+Operation              Definition
+=====================  =========================================================
+``to_fix(a)``          a x 256 rounded to an integer, to nearest with ties to
+                       even, and saturated to [-2^23, 2^23 - 1]. Infinities
+                       saturate, and a NaN gives 0. Result: signed 16.8.
+``to_unorm(a, n)``     a clamped to [0, 1] (a NaN gives 0), then a x (2^n - 1)
+                       as an exact product rounded to an integer, to nearest
+                       with ties to even. Result: n-bit unorm.
+``to_float(k)``        a signed integer k in units of 1/256 (up to 26 bits)
+                       to binary32, k x 2^-8 rounded as section 4. Zero gives
+                       +0.
+=====================  =========================================================
+
+Denormal operands are read as zeros before each conversion.
+
+6. Lane processing
+==================
+
+A lane takes items from its bus words. A segment is formed by a segment end
+vertex B and the lane's previous vertex A, which is the latest start or end
+vertex that the lane received. A point is one point word P. Every item uses
+the configuration of its own state packets (section 7.5). The items of one
+lane leave in the order they entered.
+
+6.1 Input cull
+--------------
+
+An item is culled when any component of its vertices is a NaN or an
+infinity, after denormals are read as zeros.
+
+6.2 Plane distances
+-------------------
+
+For each vertex V = (x, y, z, w) of a segment, the distances to the six
+guard-band planes are:
+
+========  =====================  ==========================
+Plane     Distance               Inside when
+========  =====================  ==========================
+left      fma(guard_x, w, x)     x >= -guard_x x w
+right     fma(guard_x, w, neg(x))  x <= guard_x x w
+bottom    fma(guard_y, w, y)     y >= -guard_y x w
+top       fma(guard_y, w, neg(y))  y <= guard_y x w
+near      z                      z >= 0
+far       fsub(w, z)             z <= w
+========  =====================  ==========================
+
+V is outside a plane when its distance is negative (section 5.2).
+
+6.3 Clip parameters
+-------------------
+
+Let a_p and b_p be the distances of A and B to plane p.
+
+1. If A and B are both outside one plane, the segment is culled.
+2. Plane p is entering when A is outside it and exiting when B is outside it.
+3. For each entering or exiting plane, t_p = fmul(a_p, recip(fsub(a_p, b_p))).
+4. If any such t_p is a NaN, the segment is culled.
+5. t_in starts at +0 and becomes max(t_p, t_in) for each entering plane in
+   the order of the table of section 6.2. t_out starts at 1.0 and becomes
+   min(t_p, t_out) for each exiting plane in the same order.
+6. If t_in > t_out, the segment is culled.
+
+The start is clipped when any plane is entering, and the end is clipped when
+any plane is exiting.
+
+6.4 Clipped end points
+----------------------
+
+With the differences dx = fsub(x_B, x_A), and likewise dy, dz and dw:
+
+- the start point is A if the start is not clipped, and otherwise
+  (fma(t_in, dx, x_A), fma(t_in, dy, y_A), fma(t_in, dz, z_A), fma(t_in, dw, w_A)),
+- the end point is B if the end is not clipped, and otherwise the same with
+  t_out.
+
+The segment is culled when the w of either clipped end point is not above
+zero, because such a segment passes through the eye.
+
+6.5 Projection
+--------------
+
+A point P = (x, y, z, w) with w above zero is projected as follows.
+
+1. rw = recip(w).
+2. X = fma(fmul(x, vp_scale_x), rw, vp_offset_x).
+3. Y = fma(fmul(y, vp_scale_y), rw, vp_offset_y).
+4. Z = fma(fmul(z, vp_scale_z), rw, vp_offset_z).
+5. The screen position is (to_fix(X), to_fix(Y)) and its depth is
+   to_unorm(Z, 24).
+
+The clipped start and end points give the screen points S and E. Each input
+vertex A or B whose w is above zero is also projected, giving S_A or S_B, for
+the stipple counter alone. A vertex whose w is not above zero has no
+screen position.
+
+6.6 Snap
+--------
+
+Snap applies to aliased lines whose ``line_width`` is exactly 1.0
+(0x3F80_0000), and moves end points by the diamond-exit rule. Let
+dX = E.x - S.x and dY = E.y - S.y. The line is x-major when |dX| >= |dY|, and
+its major coordinate is then x, with direction sign(dX) (positive for
+dX = 0); otherwise it is y, with direction sign(dY).
+
+A screen point lies inside its pixel's diamond when |fx - 128| + |fy - 128|
+< 128, where fx and fy are the low 8 bits of its x and y.
+
+- If S lies inside its diamond, its major coordinate is moved to the edge of
+  its pixel that lies behind it: down to a multiple of 256 for a positive
+  direction, or to the next multiple of 256 above it for a negative one.
+- If E lies inside its diamond, its major coordinate is moved to the edge of
+  its pixel that lies behind it in the same way, so that its pixel is not
+  covered.
+
+The minor coordinate does not change. Snapped coordinates saturate to the
+16.8 range.
+
+6.7 Expansion
+-------------
+
+After snapping, dX = E.x - S.x and dY = E.y - S.y. A segment with dX = 0 and
+dY = 0 is culled because it has zero length. Corner additions and
+subtractions saturate to the 16.8 range.
+
+Aliased lines (``aa_enable`` = 0) become parallelograms. With
+h = fmul(line_width, 0.5) and H = to_fix(h), the offset is n = (0, H) for an
+x-major line and n = (H, 0) otherwise. The corners are c0 = S - n, c1 = S + n,
+c2 = E + n and c3 = E - n.
+
+Antialiased lines (``aa_enable`` = 1) become rectangles.
+
+1. fx = to_float(dX), fy = to_float(dY).
+2. len2 = fma(fx, fx, fmul(fy, fy)).
+3. rl = rsqrt(len2).
+4. h = fmul(line_width, 0.5), a = fadd(h, 0.5).
+5. e = a for square and round caps, and e = 0.5 for butt caps.
+6. ka = fmul(a, rl), ke = fmul(e, rl).
+7. O = (to_fix(fmul(neg(fy), ka)), to_fix(fmul(fx, ka))).
+8. D = (to_fix(fmul(fx, ke)), to_fix(fmul(fy, ke))).
+9. c0 = S - D - O, c1 = S - D + O, c2 = E + D + O, c3 = E + D - O.
+10. The coverage width is W = to_fix(fadd(a, a)) and the coverage length is
+    L = to_fix(fma(e, 2.0, fmul(len2, rl))).
+
+The half-pixel in a is the coverage ramp. The setup unit interpolates the
+distance across and along the rectangle from the corners and takes W and L as
+their full ranges. Corners c0 and c1 take the depth of S, and c2 and c3 that
+of E.
+
+6.8 Stipple counter
+-------------------
+
+The stipple counter c counts screen length in units of 1/256 pixel, modulo
+M = (``stipple_repeat`` + 1) x 4096, which is sixteen pattern bits of
+``stipple_repeat`` + 1 pixels. The length between two screen points P and Q
+is the major-axis length Lm(P, Q) = max(|Q.x - P.x|, |Q.y - P.y|), measured
+before snapping.
+
+A line start vertex sets the lane's carry to 0. For each segment, with c_in
+the carry before it:
+
+- if the segment is not culled, or is culled for zero length only, let F be
+  S_A if A has a screen position and S otherwise, and G be S_B if B has one
+  and E otherwise. The quad's stipple count is (c_in + Lm(F, S)) mod M, and
+  the new carry is (c_in + Lm(F, G)) mod M;
+- if the segment is culled by clipping (section 6.3 or 6.4), the new carry is
+  (c_in + Lm(S_A, S_B)) mod M when both A and B have screen positions, and
+  c_in otherwise;
+- if the segment is culled by section 6.1, the carry does not change.
+
+So the visible part of a clipped segment starts at the count it would have
+had without clipping, and a segment that clipping removes still advances the
+count when both its ends lie in front of the eye. The counter runs whatever
+``stipple_enable`` says. The carry of a segment is ready one cycle after that
+segment's lengths, so the next segment of the strip never waits for it.
+
+6.9 Points
+----------
+
+A point P = (x, y, z, w) is culled when section 6.1 culls it, when w is not
+above zero, or when ``point_size`` is not above zero or is a NaN. Otherwise:
+
+1. P is projected by section 6.5, giving X, Y and the depth Z.
+2. h = fmul(point_size, 0.5), and the sprite spans
+   left = fsub(X, h), right = fadd(X, h), bottom = fsub(Y, h), top = fadd(Y, h).
+3. The guard band in screen space spans
+   XL = min(gl, gh) to XH = max(gl, gh), with
+   gl = fma(neg(guard_x), vp_scale_x, vp_offset_x) and
+   gh = fma(guard_x, vp_scale_x, vp_offset_x), and YL to YH likewise in y.
+4. The point is culled when right <= XL, left >= XH, top <= YL or
+   bottom >= YH.
+5. cl = max(left, XL), cr = min(right, XH), cb = max(bottom, YL),
+   ct = min(top, YH).
+6. rs = recip(point_size), s0 = fmul(fsub(cl, left), rs),
+   s1 = fmul(fsub(cr, left), rs), t0 = fmul(fsub(cb, bottom), rs),
+   t1 = fmul(fsub(ct, bottom), rs).
+7. The corners are c0 = (cl, cb), c1 = (cr, cb), c2 = (cr, ct) and
+   c3 = (cl, ct), each through to_fix, all with depth Z.
+
+The texture coordinates are to_unorm(s0, 16) and likewise for s1, t0 and t1.
+The point is clipped when any of cl, cr, cb or ct differs from left, right,
+bottom or top.
+
+6.10 Quad layout
+----------------
+
+A quad holds four corners and 96 bits of attributes. Corner k (k from 0 to
+3) holds x in [72k+23:72k], y in [72k+47:72k+24] and z in [72k+71:72k+48].
+The attribute bits are:
+
+=============  =================================  =================================
+Bits           Lines                              Points
+=============  =================================  =================================
+[289:288]      type: 0 aliased, 1 antialiased     type: 2
+[291:290]      ``cap_mode`` (antialiased), else 0  0
+[292]          first segment of its strip         0
+[293]          start clipped                      clipped
+[294]          end clipped                        0
+[295]          0                                  0
+[315:296]      stipple count                      [311:296] s0, [327:312] s1
+[331:316]      ``stipple_pattern``                (continued)
+[339:332]      ``stipple_repeat``                 [343:328] t0
+[340]          ``stipple_enable``                 (continued)
+[343:341]      0                                  (continued)
+[359:344]      W, antialiased only                t1
+[383:360]      L, antialiased only                0
+=============  =================================  =================================
+
+W and L are saturated to their field (65535 and 2^23 - 1) and are zero for
+aliased lines. Fields that the table gives no value are zero.
+
+7. Feeder
+=========
+
+7.1 Vertex cache
+----------------
+
+The vertex cache holds 512 positions of 128 bits in two banks, split by
+``index[0]``. Each bank is one ``fakeram_256x128`` SRAM with a registered read.
+A new position (``ref`` = 0) is written at its index. A reference
+(``ref`` = 1) reads the entry at its index. A beat whose write would overwrite
+an entry that a queued descriptor still names waits until that descriptor
+has been sent, so the order of writes and references at one index is the
+order of the beats. A reference to the entry that the previous beat wrote
+takes that beat's data from the forward register. Bank conflicts between a
+write and a read in one cycle cost cycles but never change results.
+
+7.2 Items and slots
+-------------------
+
+Each segment end vertex and each point is one item, and takes the next
+reorder slot when its beat is accepted. Slots are numbered 0 to 127 in turn
+and wrap. A beat that needs a slot is not accepted while that slot is still
+in use.
+
+7.3 Lane choice
+---------------
+
+A lane is chosen for each line start beat and each point beat, and every
+continue beat of a strip goes to its strip's lane. The chosen lane is the one
+with the most free descriptor queue entries, ties broken round robin from the
+lane after the previous choice. A beat waits while its lane's descriptor
+queue is full. The order in which lanes are chosen does not change any quad.
+
+7.4 Bus and credits
+-------------------
+
+The bus carries one word to one lane each cycle. Each lane's words leave in
+the order of its beats. The hub holds a credit count per lane, one per free
+entry of that lane's input queue (4 entries), and sends a word only to a lane
+with a credit. Credit counts reset to zero, and each tile returns its credits
+on ``vin_credit`` once its own reset has ended.
+
+7.5 State packets
+-----------------
+
+When the core captures a commit, it marks a state packet pending for every
+lane. A lane's packet is sent before the first word of any primitive that
+was accepted after the capture and is sent to that lane, and otherwise as soon
+as the bus is free, unless the lane is running the open strip. The open strip
+is the strip of the latest line start beat, and it closes with the next
+start or point beat. A strip that stays open holds its lane's packet until it
+closes. A new commit is captured only when no packet is pending, so a packet
+always carries the configuration of its own commit.
+
+Each lane keeps two configuration banks. A state packet is written into the
+bank that the lane is not using, and the items after it use that bank. A
+packet waits at the head of the input queue while any item in the lane still
+uses the bank it would overwrite.
+
+A commit costs three bus cycles per lane.
+
+7.6 Result collection
+---------------------
+
+Each lane's result beats go into a hub beat buffer of 4 entries, and the hub
+returns one ``res_credit`` pulse for each entry that it frees. A lane's credit
+count resets to zero, and the hub returns its credits once the hub's reset
+has ended. Each reorder bank takes at most one beat per cycle. Among the lanes
+whose oldest buffered beat is for bank k, bank k takes one by round robin.
+
+8. Reorder buffer
+=================
+
+The reorder buffer holds 128 slots of 384 bits in six banks of
+``fakeregfile_128x64`` (1R1W), bank k holding beat k of every slot. A slot is
+complete when all six beats or its cull beat have been written. The oldest
+slot is released once it is complete, never in the cycle of its last write.
+A culled slot is released without output. A released quad is read from all
+six banks at once and goes to ``quad_*`` through an output register and a
+skid buffer, so ``quad_ready`` low holds the oldest quads and, once all slots
+are in use, the input.
+
+9. Resets
+=========
+
+9.1 Core reset
+--------------
+
+``rst_n`` low clears the feeder, the lanes and the reorder buffer, returns
+the committed configuration to the register reset values, drops ``vtx_ready``
+and ``quad_valid`` at once, and sets ``STATUS[1]``. The AHB registers keep
+their values. The synchronised reset is stretched to at least 16 ``clk``
+cycles, so that a pulse of any length clears the whole core, and it reaches
+the tiles through pipeline registers. Quads and vertices in flight are lost.
+A commit that is pending completes once the core has left reset. The first
+vertex beat can be accepted in the first cycle in which ``vtx_ready`` is high
+again.
+
+9.2 Fabric reset
+----------------
+
+``hresetn`` low returns the AHB registers to their reset values and holds
+``ahb_hreadyout`` high with no transfer accepted. The core keeps its committed
+configuration and its traffic. A commit request that was raised and not yet
+captured by the core may complete or be lost. The slave takes a transfer
+whose address phase is in the first cycle after ``hresetn`` rises.
+
+10. Throughput and latency
+==========================
+
+10.1 Throughput
+---------------
+
+A lane starts at most one item every 14 cycles. The stated throughput is one
+segment or point per lane every 16 cycles, and the two spare cycles absorb
+lane imbalance and state packets. The workload run prints
+``FIGURE lane_segment_cycles N``, where N is the number of cycles from the
+first to the last slot release (culled slots included), times ``LANES``,
+over the number of items less one. N must be 16 or less.
+
+The figure holds for workloads of fewer than 1.75 input beats per item with
+a commit at most every 256 items and strips of up to 12 segments. A strip
+runs at one lane's rate and holds the oldest slot until its last segment is
+done, so longer strips lower the rate: a stream of strips of s segments each
+reaches about 14 x s cycles per strip in one lane, while at most 127 other
+slots can be in use.
+
+10.2 Latency
+------------
+
+A segment's quad leaves at most 96 cycles after its last vertex is accepted,
+when its lane is idle and the reorder buffer waits for it. The latency run
+spaces a strip's vertices by at least the lane interval, and prints
+``FIGURE segment_latency_cycles N``, the largest such latency.
+
+11. Lane count
+==============
+
+``LANES`` is set after the first synthesis of both levels, to the value from
+6 to 8 that brings LANES x (tile cells) + (top cells) nearest to 222,000.
