@@ -11,7 +11,7 @@ the primitives arrived.
 
 The block is hardened on ASAP7 as one top partition, ``wlx_top``, which holds
 ``LANES`` copies of one lane tile, ``wlx_tile``. ``LANES`` is 8 by plan and may
-be set from 6 to 8 (section 12).
+be set from 6 to 8 (section 11).
 
 1. Levels, clocks and modes
 ===========================
@@ -82,7 +82,7 @@ Port                     Dir    Width  Clock     Function
 ``vtx_data``             in     160    ``clk``   vertex beat (section 2.3)
 ``quad_valid``           out    1      ``clk``   quad valid
 ``quad_ready``           in     1      ``clk``   quad taken when high with valid
-``quad_data``            out    384    ``clk``   quad (section 6.9)
+``quad_data``            out    384    ``clk``   quad (section 6.10)
 ``hclk``                 in     1      \-        fabric clock
 ``hresetn``              in     1      \-        fabric reset, active low
 ``ahb_hsel``             in     1      ``hclk``  slave select
@@ -325,10 +325,12 @@ are written as such and go through the rounding of section 4.
 5.2 Comparisons
 ---------------
 
-``a < b`` and the other comparisons are ordered comparisons of non-NaN values,
-with -0 equal to +0, after denormals are read as zeros. ``max(a, b)`` is a if
-a > b and b otherwise, and ``min(a, b)`` is a if a < b and b otherwise. A
-value is negative when it is below zero, so -0 is not negative.
+``a < b`` and the other comparisons are ordered comparisons, with -0 equal
+to +0, after denormals are read as zeros. A comparison with a NaN is false.
+``max(a, b)`` is a if a > b and b otherwise, and ``min(a, b)`` is a if a < b
+and b otherwise, and the chosen operand is returned unchanged. A value is
+negative when it is below zero, so -0 is not negative, and a negative
+denormal is read as -0.
 
 5.3 Reciprocal
 --------------
@@ -342,11 +344,13 @@ Operand                        Result
 NaN                            quiet NaN
 +-infinity                     +-0
 +-0                            +-infinity
-exponent 126 or 127            +-0 (same sign as d)
+E = 126 or 127                 +-0 (same sign as d)
 other                          steps below
 =============================  =====================================
 
-Write d = (-1)^s x 2^E x (1 + f / 2^23) with E from -126 to 125.
+Write d = (-1)^s x 2^E x (1 + f / 2^23), where E is the unbiased exponent
+(biased exponent less 127). The table above takes E = 126 and 127, so the
+steps below see E from -126 to 125.
 
 1. i = f[22:16].
 2. The seed x0 has sign s, exponent -E-1 and fraction ``T[i]`` x 2^15, so
@@ -401,9 +405,9 @@ Operation              Definition
 ``to_unorm(a, n)``     a clamped to [0, 1] (a NaN gives 0), then a x (2^n - 1)
                        as an exact product rounded to an integer, to nearest
                        with ties to even. Result: n-bit unorm.
-``to_float(k)``        a signed integer k in units of 1/256 (up to 26 bits)
-                       to binary32, k x 2^-8 rounded as section 4. Zero gives
-                       +0.
+``to_float(k)``        a 26-bit two's-complement integer k (-2^25 to
+                       2^25 - 1) in units of 1/256 pixel to binary32,
+                       k x 2^-8 rounded as section 4. Zero gives +0.
 =====================  =========================================================
 
 Denormal operands are read as zeros before each conversion.
@@ -484,10 +488,12 @@ A point P = (x, y, z, w) with w above zero is projected as follows.
 5. The screen position is (to_fix(X), to_fix(Y)) and its depth is
    to_unorm(Z, 24).
 
-The clipped start and end points give the screen points S and E. Each input
-vertex A or B whose w is above zero is also projected, giving S_A or S_B, for
-the stipple counter alone. A vertex whose w is not above zero has no
-screen position.
+The clipped start and end points give the screen points S and E. A segment
+is culled when X, Y or Z of either of them is a NaN, which happens only for
+w of 2^126 or more or for an infinite viewport value. Each input vertex A or
+B whose w is above zero is also projected, giving S_A or S_B, for the
+stipple counter alone. A vertex whose w is not above zero, or whose X or Y
+is a NaN, has no screen position.
 
 6.6 Snap
 --------
@@ -514,13 +520,18 @@ The minor coordinate does not change. Snapped coordinates saturate to the
 6.7 Expansion
 -------------
 
-After snapping, dX = E.x - S.x and dY = E.y - S.y. A segment with dX = 0 and
-dY = 0 is culled because it has zero length. Corner additions and
-subtractions saturate to the 16.8 range.
+After snapping, dX = E.x - S.x and dY = E.y - S.y. A segment with |dX| <= 1
+and |dY| <= 1 is culled because it has zero length. The threshold of one unit
+covers a segment through the eye (from P to -P), whose clipped end points
+project to the same screen point but for one unit of rounding. Corner
+additions and subtractions saturate to the 16.8 range one at a time, from
+left to right. Corners c0 and c1 take the depth of S, and c2 and c3 that of
+E.
 
 Aliased lines (``aa_enable`` = 0) become parallelograms. With
 h = fmul(line_width, 0.5) and H = to_fix(h), the offset is n = (0, H) for an
-x-major line and n = (H, 0) otherwise. The corners are c0 = S - n, c1 = S + n,
+x-major line and n = (H, 0) otherwise, where the major axis is taken again
+from the snapped dX and dY. The corners are c0 = S - n, c1 = S + n,
 c2 = E + n and c3 = E - n.
 
 Antialiased lines (``aa_enable`` = 1) become rectangles.
@@ -539,8 +550,7 @@ Antialiased lines (``aa_enable`` = 1) become rectangles.
 
 The half-pixel in a is the coverage ramp. The setup unit interpolates the
 distance across and along the rectangle from the corners and takes W and L as
-their full ranges. Corners c0 and c1 take the depth of S, and c2 and c3 that
-of E.
+their full ranges.
 
 6.8 Stipple counter
 -------------------
@@ -558,7 +568,8 @@ the carry before it:
   S_A if A has a screen position and S otherwise, and G be S_B if B has one
   and E otherwise. The quad's stipple count is (c_in + Lm(F, S)) mod M, and
   the new carry is (c_in + Lm(F, G)) mod M;
-- if the segment is culled by clipping (section 6.3 or 6.4), the new carry is
+- if the segment is culled by clipping or by a NaN projection (sections 6.3
+  to 6.5), the new carry is
   (c_in + Lm(S_A, S_B)) mod M when both A and B have screen positions, and
   c_in otherwise;
 - if the segment is culled by section 6.1, the carry does not change.
@@ -575,7 +586,8 @@ segment's lengths, so the next segment of the strip never waits for it.
 A point P = (x, y, z, w) is culled when section 6.1 culls it, when w is not
 above zero, or when ``point_size`` is not above zero or is a NaN. Otherwise:
 
-1. P is projected by section 6.5, giving X, Y and the depth Z.
+1. P is projected by section 6.5, giving X, Y and the depth Z. The point is
+   culled when X, Y or Z is a NaN.
 2. h = fmul(point_size, 0.5), and the sprite spans
    left = fsub(X, h), right = fadd(X, h), bottom = fsub(Y, h), top = fadd(Y, h).
 3. The guard band in screen space spans
@@ -607,7 +619,7 @@ The attribute bits are:
 Bits           Lines                              Points
 =============  =================================  =================================
 [289:288]      type: 0 aliased, 1 antialiased     type: 2
-[291:290]      ``cap_mode`` (antialiased), else 0  0
+[291:290]      cap mode (antialiased), else 0     0
 [292]          first segment of its strip         0
 [293]          start clipped                      clipped
 [294]          end clipped                        0
@@ -621,8 +633,11 @@ Bits           Lines                              Points
 [383:360]      L, antialiased only                0
 =============  =================================  =================================
 
-W and L are saturated to their field (65535 and 2^23 - 1) and are zero for
-aliased lines. Fields that the table gives no value are zero.
+The cap mode field holds ``cap_mode``, with 3 written as 0. Only the first
+segment of a strip has bit 292 set, so when that segment is culled no quad
+of the strip carries it. W and L are clamped to [0, 65535] and
+[0, 2^23 - 1] and are zero for aliased lines. Fields that the table gives no
+value are zero.
 
 7. Feeder
 =========

@@ -1,0 +1,83 @@
+=====================================
+Epazote-WLX design review record
+=====================================
+
+The implementation plan was reviewed before design work by reviewers who had
+no part in it and who worked concrete cases through it. A second reading of
+the plan added three cases (C1 to C3). Every case below was fixed in the plan
+or the specification before the RTL was written, and each has a testbench run
+or a sign-off item that covers it. Testbench runs are named by their
+``+test=`` plusarg.
+
+1. Findings
+===========
+
+The table lists every finding with its failing case, severity and fix.
+
+====  ============================================  ========  ============================================  ==============================
+ID    Failing case                                  Severity  Fix                                           Covered by
+====  ============================================  ========  ============================================  ==============================
+R1    A 4-vertex strip has three segments and       high      One reorder slot per segment and per point,   ``lines``: strips of 1 to 20
+      three quads, but the strip had one slot, so             taken when the completing vertex is           segments with a middle segment
+      later quads overwrote it or were lost.                  accepted (specification, section 7.2).        fully clipped, every quad
+                                                                                                            checked
+R2    Counting from the first vertex to the last    high      Steady-state figure between the first and     ``workload``: prints
+      quad, N items need at least 16 + 480/N                  last slot release, lanes on a 14-cycle        ``lane_segment_cycles``,
+      cycles per item, and a 16-cycle lane has                interval (sections 10.1, 6)                   held by the locked goal
+      no margin.
+R3    An indexed line list N0 N1 R1 N2 R2 N3 put    high      Forward register one cycle after the write,   ``backpressure``: indexed line
+      forwarded and cache-read vertices a cycle               in step with the registered read; a           lists with reuse and bank
+      apart, 24 cycles per segment per lane.                  reference to the previous beat's entry        conflicts, bus rate asserted
+                                                              uses it (section 7.1)
+R4    A three-word state packet per lane costs 24   medium    Cost stated (section 7.5); 14-cycle lanes     ``workload`` (a commit every
+      bus cycles per commit, 16.24 cycles per                 give the margin; the workload commits every   256 items), ``commits``
+      item at one commit per 100 segments.                    256 items
+R5    P0 = (0.5, 0.25, 0.5, 1), P1 = (0.5, 0.25,    medium    w culls points only; a segment is culled      ``clip``: segments crossing
+      -3, -1) crosses the near plane in front of              only when clipping removes all of it          w = 0 against each plane
+      the eye, yet the plan culled it for w < 0.              (sections 6.3, 6.4)
+R6    A write in the first cycle after hresetn      high      The slave uses hresetn directly as a          ``fabric_reset``: write and
+      rises completed OKAY and was dropped by a               synchronous reset (section 9.2)               read in the first cycle after
+      slave still held by a synchroniser.                                                                   hresetn rises
+R7    After an odd number of commits, hresetn       high      Four-phase request and acknowledge, held      ``core_reset`` and
+      reset the commit toggle and the core took a             configuration without reset, defaults on      ``fabric_reset``: each reset
+      false commit of reset values.                           rst_n, a pending commit completes after it    alone after odd and even
+                                                              (sections 3.1, 9)                             commit counts and during a
+                                                                                                            pending commit
+R8    The feeder, clock-gated while idle at slot    high      Every clock-gate enable includes the          ``core_reset`` with the feeder
+      20, missed the reset that took the reorder              domain's reset                                idle and quads held by
+      buffer to 0, and the block deadlocked.                                                                quad_ready low; the four-state
+                                                                                                            reset simulation
+R9    A 0.5 ns rst_n pulse let a tile's credit      high      Reset stretched to 16 cycles or more; hub     ``core_reset``: pulses under
+      and beat from before the reset into the                 credits reset to zero and each side returns   one cycle in mid traffic, then
+      hub, over-crediting a lane.                             its credits after its own reset (7.4, 7.6)    full traffic
+R10   An MX tile at y = 311.04 put its M4 track     medium    Tracks M4 to M7 at offset zero in tile and    Floorplan check in CI: every
+      midway between the top's tracks and its M6              top, even row count, symmetric straps,        tile pin on a top track and
+      straps off the top's straps.                            origins on the 8.64 um grid                   every strap on the top's
+                                                                                                            pitch, for each orientation
+R11   A 4-vertex strip at one beat a cycle left     medium    Uncontended latency is defined with an idle   ``latency``: strip vertices
+      its third quad 106 cycles after its last                lane (section 10.2)                           spaced by the lane interval,
+      vertex.                                                                                               prints
+                                                                                                            ``segment_latency_cycles``
+R12   A 24-segment strip holds the oldest slot      medium    The specification states the strip length     ``long_strips``: the stated
+      for about 445 cycles, and the other slots               up to which the figure holds and the lower    lower rate
+      cover too few items to keep the rate.                   rate beyond it (section 10.1)
+C1    A stippled strip A-B-C-D at screen x 500,     high      Unclipped ends are projected when their w is  ``lines``: the A-B-C-D strip
+      1500, 1800, 500, with the guard band ending             above zero, a segment removed by clipping     and strips with a removed
+      at 1000: BC is removed, B and C never get               still advances the counter, and the advance   middle segment, against the
+      screen positions, and the visible part of CD            is defined when an end has none (6.5, 6.8)    model
+      must start at count 2100.
+C2    A = (0, 0, 0, 0) lies inside all six planes,  high      A segment is culled when the w of either      ``clip``: the all-zero vertex
+      so the segment reaches the divide with w = 0            clipped end point is not above zero, or when  and a segment from P to -P
+      and produces NaN screen positions; a segment            it is one unit long or less after rounding
+      from P to -P clips to the same point.                   (sections 6.4, 6.7)
+C3    A second commit arrives while lane 0 is       medium    The core captures a commit only when every    ``commits``: two close commits
+      backlogged and still holds the first                    lane has been sent the previous state         with every lane backlogged and
+      commit's packet; the packet is then built               packet, and each lane keeps two               a primitive between them
+      from the second commit's values.                        configuration banks (section 7.5)
+====  ============================================  ========  ============================================  ==============================
+
+The reviewers also checked, and found consistent, the result bandwidth into
+the six banks, the SRAM sizes and pin edges, the outline arithmetic, the port
+budgets after uncertainty, the SRAM clock-to-output with its derate, the tile
+boundary budget for about 350 um of wire, the pin counts against the edge
+lengths, the IR drop split and the layer plan.
