@@ -1,0 +1,7 @@
+// ============================================================================
+// wlx_to_fix.f
+// Files of the fixed-point conversion unit test
+// ============================================================================
+
+rtl/fp/wlx_to_fix.sv
+tests/fp/tb_wlx_to_fix.sv

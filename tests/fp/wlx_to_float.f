@@ -1,0 +1,7 @@
+// ============================================================================
+// wlx_to_float.f
+// Files of the integer conversion unit test
+// ============================================================================
+
+rtl/fp/wlx_to_float.sv
+tests/fp/tb_wlx_to_float.sv
