@@ -653,8 +653,8 @@ package wlx_model_pkg;
     screen_b       = '0;
     if (screen_a_valid) screen_a = project(cfg, a);
     if (screen_b_valid) screen_b = project(cfg, b);
-    if (screen_a.nan) screen_a_valid = 1'b0;
-    if (screen_b.nan) screen_b_valid = 1'b0;
+    if (fp_is_nan(screen_a.big_x) || fp_is_nan(screen_a.big_y)) screen_a_valid = 1'b0;
+    if (fp_is_nan(screen_b.big_x) || fp_is_nan(screen_b.big_y)) screen_b_valid = 1'b0;
 
     // Projection of the clipped end points
     if (!clip_cull) begin

@@ -379,9 +379,9 @@ def segment(cfg, a, b, carry_in, first, trace=None):
 
     screen_a = project(cfg, a) if gt(a[3], PLUS_ZERO) else None
     screen_b = project(cfg, b) if gt(b[3], PLUS_ZERO) else None
-    if screen_a is not None and screen_a['nan']:
+    if screen_a is not None and (is_nan(screen_a['X']) or is_nan(screen_a['Y'])):
         screen_a = None
-    if screen_b is not None and screen_b['nan']:
+    if screen_b is not None and (is_nan(screen_b['X']) or is_nan(screen_b['Y'])):
         screen_b = None
     if not clip_cull:
         s = project(cfg, start)
