@@ -168,8 +168,10 @@ carries the item's slot.
 The AHB-Lite slave holds the configuration on ``hclk``. Registers are 32 bits
 wide at word addresses. Only word transfers (``ahb_hsize`` = 2) to a listed
 address are accepted. A transfer that breaks these rules, a write to a
-read-only register, and a commit written while a commit is pending get an
-ERROR response and change nothing. The table lists every register.
+read-only register, and a write of ``COMMIT`` with bit 0 set while a commit is
+pending get an ERROR response and change nothing. IDLE and BUSY transfers get
+an OKAY response with no wait state. A write of ``COMMIT`` with bit 0 clear
+does nothing and gets OKAY. The table lists every register.
 
 =======  ================  ======  ==============  ============================================
 Offset   Name              Access  Reset           Fields

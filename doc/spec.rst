@@ -538,9 +538,11 @@ and ``quad_valid`` at once, and sets ``STATUS[1]``. The AHB registers keep
 their values. The synchronised reset is stretched to at least 16 ``clk``
 cycles, so that a pulse of any length clears the whole core, and it reaches
 the tiles through pipeline registers. Quads and vertices in flight are lost.
-A commit that is pending completes once the core has left reset. The first
-vertex beat can be accepted in the first cycle in which ``vtx_ready`` is high
-again.
+A commit that is pending, not yet captured by the core, completes once the
+core has left reset. A commit that the core captured before the reset is
+undone by it, like every other, so software commits again once ``STATUS[1]``
+is low. The first vertex beat can be accepted in the first cycle in which
+``vtx_ready`` is high again.
 
 9.2 Fabric reset
 ----------------
@@ -575,9 +577,13 @@ slots can be in use.
 ------------
 
 A segment's quad leaves at most 96 cycles after its last vertex is accepted,
-when its lane is idle and the reorder buffer waits for it. The latency run
-spaces a strip's vertices by at least the lane interval, and prints
-``FIGURE segment_latency_cycles N``, the largest such latency.
+when the segment is uncontended. It is uncontended when the reorder buffer
+waits for it and its lane can start it, which is the case once the lane
+interval of 14 cycles has passed since the lane started its previous item.
+A segment that waits behind an earlier segment of its own strip is
+contended. The latency run spaces a strip's vertices by at least the lane
+interval, and prints ``FIGURE segment_latency_cycles N``, the largest such
+latency.
 
 11. Lane count
 ==============
