@@ -1,0 +1,495 @@
+// ============================================================================
+// wlx_feeder.sv
+// Vertex feeder with cache, queues and lane choice
+// ============================================================================
+
+module wlx_feeder #(
+  parameter int LANES = 8,
+  parameter int DEPTH = 8
+) (
+  input  logic             clk,
+  input  logic             reset_n,
+  input  logic             port_enable,
+  input  logic             port_reset_n,
+  input  logic             scan_en,
+
+  // Vertex port
+  input  logic             vtx_valid,
+  output logic             vtx_ready,
+  input  logic [159:0]     vtx_data,
+
+  // Commit
+  input  logic             capture,
+  output logic             capture_allowed,
+
+  // Slot release and lane credits
+  input  logic             slot_release,
+  input  logic [LANES-1:0] vin_credit,
+
+  // Send stage
+  output logic             send_valid,
+  output logic [2:0]       send_lane,
+  output logic [2:0]       send_kind,
+  output logic [6:0]       send_slot,
+  output logic [1:0]       send_source,
+  output logic [127:0]     forward_data,
+  output logic [127:0]     bank_data [2]
+);
+
+  localparam int FREE_BITS  = $clog2(DEPTH + 5);
+
+  localparam logic [1:0] SOURCE_FORWARD = 2'd0;
+  localparam logic [1:0] SOURCE_BANK0   = 2'd1;
+  localparam logic [1:0] SOURCE_PACKET  = 2'd3;
+
+  localparam logic [2:0] WORD_START  = 3'd0;
+  localparam logic [2:0] WORD_END    = 3'd1;
+  localparam logic [2:0] WORD_POINT  = 3'd2;
+  localparam logic [2:0] WORD_STATE0 = 3'd3;
+
+  logic                             next_valid;
+  logic [139:0]                     next_beat;
+  logic                             next_take;
+  logic [8:0]                       next_index;
+  logic                             head_valid;
+  logic [139:0]                     head_beat;
+  logic                             head_take;
+  logic                             issue_clk;
+  logic [139:0]                     head_inverted;
+  logic [127:0]                     head_position;
+  logic [1:0]                       head_kind;
+  logic                             head_ref;
+  logic [8:0]                       head_index;
+  logic                             is_point;
+  logic                             is_start;
+  logic                             segment_end;
+  logic                             makes_word;
+  logic                             needs_slot;
+  logic                             writes_cache;
+  logic [2:0]                       head_lane;
+  logic [2:0]                       chosen_lane;
+
+  logic                             strip_open;
+  logic [2:0]                       strip_lane;
+  logic                             strip_open_next;
+  logic [2:0]                       strip_lane_next;
+  logic [6:0]                       next_slot;
+  logic [7:0]                       used_slots;
+  logic [7:0]                       used_after_release;
+  logic [7:0]                       used_after_allocate;
+  logic                             slots_full;
+  logic                             forward_valid;
+  logic [8:0]                       forward_index;
+  logic                             forward_hit;
+  logic [LANES-1:0]                 credit_in;
+
+  logic [LANES-1:0]                 lane_empty;
+  logic [LANES-1:0]                 lane_full;
+  logic [LANES-1:0][1:0]            lane_head_kind;
+  logic [LANES-1:0][8:0]            lane_head_index;
+  logic [LANES-1:0][6:0]            lane_head_slot;
+  logic [LANES-1:0]                 lane_head_bank;
+  logic [LANES-1:0]                 lane_names_index;
+  logic [LANES-1:0]                 lane_credit_available;
+  logic [LANES-1:0][FREE_BITS-1:0]  lane_free;
+  logic [LANES-1:0]                 lane_packet_pending;
+  logic [LANES-1:0]                 lane_packet_ready;
+  logic [LANES-1:0]                 lane_packet_held;
+  logic [LANES-1:0][1:0]            lane_packet_word;
+  logic [LANES-1:0]                 lane_push;
+  logic [LANES-1:0]                 lane_pop;
+  logic [LANES-1:0]                 lane_packet_sent;
+  logic [LANES-1:0]                 lane_word_sent;
+  logic [LANES-1:0]                 lane_hold_after_capture;
+
+  logic [LANES-1:0]                 eligible;
+  logic [LANES-1:0]                 blocked;
+  logic                             head_writes;
+  logic                             all_blocked;
+  logic                             conflict;
+  logic [LANES-1:0]                 request;
+  logic [LANES-1:0]                 grant;
+  logic [2:0]                       grant_lane;
+  logic                             send_queued;
+  logic [2:0]                       last_send;
+  logic                             granted_packet;
+  logic                             granted_bank;
+  logic [8:0]                       granted_index;
+  logic [1:0]                       granted_kind;
+  logic [6:0]                       granted_slot;
+  logic [1:0]                       granted_word;
+  logic                             queued_read;
+  logic                             slot_stall;
+  logic                             queue_stall;
+  logic                             hazard_stall;
+  logic                             packet_block;
+  logic                             bypass_ready;
+  logic                             bypass;
+  logic                             bypass_read;
+  logic                             push;
+  logic                             assign_lane;
+  logic                             allocate;
+  logic [1:0]                       bank_read;
+  logic [1:0]                       bank_write;
+  logic [1:0]                       bank_enable;
+  logic [7:0]                       bank_address [2];
+  logic                             forward_clk;
+  logic [1:0]                       held_next;
+  logic [1:0]                       before_capture;
+  logic [1:0]                       before_capture_next;
+  logic                             head_before_capture;
+
+  // ==========================================================================
+  // Input register and header decode
+  // ==========================================================================
+
+  wlx_input_buffer u_input (
+    .clk          (clk),
+    .reset_n      (reset_n),
+    .port_enable  (port_enable),
+    .port_reset_n (port_reset_n),
+    .scan_en      (scan_en),
+    .vtx_valid    (vtx_valid),
+    .vtx_ready    (vtx_ready),
+    .vtx_data     (vtx_data),
+    .head_valid   (next_valid),
+    .head_beat    (next_beat),
+    .head_take    (next_take),
+    .held_next    (held_next)
+  );
+
+  // ==========================================================================
+  // Issue register
+  // ==========================================================================
+
+  // The overwrite check of a beat is made as it enters this register, so
+  // that it comes from registers when the beat is at the head.
+  assign next_index = next_beat[139:131];
+  assign next_take  = next_valid && (!head_valid || head_take);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      head_valid <= 1'b0;
+    end else begin
+      head_valid <= next_take || (head_valid && !head_take);
+    end
+  end
+
+  wlx_clock_gate u_issue_gate (
+    .clk         (clk),
+    .enable      (next_take || !reset_n),
+    .test_enable (scan_en),
+    .gated_clk   (issue_clk)
+  );
+
+  // Stored inverted to spare an inverter per bit on the copy
+  always_ff @(posedge issue_clk) begin
+    head_inverted <= ~next_beat;
+  end
+
+  assign head_beat = ~head_inverted;
+
+  assign head_position = head_beat[127:0];
+  assign head_kind     = head_beat[129:128];
+  assign head_ref      = head_beat[130];
+  assign head_index    = head_beat[139:131];
+
+  assign is_point     = (head_kind == 2'd0);
+  assign is_start     = (head_kind == 2'd1);
+  assign segment_end  = (head_kind == 2'd2) && strip_open;
+  assign makes_word   = is_point || is_start || segment_end;
+  assign needs_slot   = is_point || segment_end;
+  assign writes_cache = !head_ref;
+  assign head_lane    = segment_end ? strip_lane : chosen_lane;
+
+  // ==========================================================================
+  // Lane queues
+  // ==========================================================================
+
+  always_comb begin
+    strip_open_next = strip_open;
+    strip_lane_next = strip_lane;
+    if (head_take && is_start) begin
+      strip_open_next = 1'b1;
+      strip_lane_next = chosen_lane;
+    end else if (head_take && is_point) begin
+      strip_open_next = 1'b0;
+    end
+  end
+
+  for (genvar l = 0; l < LANES; l++) begin : g_lane
+    assign lane_push[l]               = push && (int'(head_lane) == l);
+    assign lane_pop[l]                = grant[l] && !lane_packet_ready[l];
+    assign lane_packet_sent[l]        = grant[l] && lane_packet_ready[l];
+    assign lane_word_sent[l]          = grant[l] || (bypass && int'(head_lane) == l);
+    assign lane_hold_after_capture[l] = strip_open_next && (int'(strip_lane_next) == l);
+
+    wlx_lane_queue #(
+      .DEPTH (DEPTH)
+    ) u_queue (
+      .clk                 (clk),
+      .reset_n             (reset_n),
+      .scan_en             (scan_en),
+      .push                (lane_push[l]),
+      .push_kind           (is_point ? WORD_POINT[1:0] : is_start ? WORD_START[1:0] : WORD_END[1:0]),
+      .push_index          (head_index),
+      .push_slot           (needs_slot ? next_slot : 7'd0),
+      .push_in_strip       (segment_end),
+      .push_before_capture (head_before_capture),
+      .pop                 (lane_pop[l]),
+      .empty               (lane_empty[l]),
+      .full                (lane_full[l]),
+      .head_kind           (lane_head_kind[l]),
+      .head_index          (lane_head_index[l]),
+      .head_slot           (lane_head_slot[l]),
+      .head_bank           (lane_head_bank[l]),
+      .compare_index       (next_index),
+      .compare_load        (next_take),
+      .compare_write       (!next_beat[130]),
+      .names_index         (lane_names_index[l]),
+      .credit_return       (credit_in[l]),
+      .word_sent           (lane_word_sent[l]),
+      .credit_available    (lane_credit_available[l]),
+      .free                (lane_free[l]),
+      .capture             (capture),
+      .hold_after_capture  (lane_hold_after_capture[l]),
+      .hold_opening        (head_take && is_start && head_before_capture && int'(chosen_lane) == l),
+      .strip_closing       (head_take && (is_start || is_point)),
+      .packet_allowed_next (before_capture_next == 2'd0),
+      .packet_word_sent    (lane_packet_sent[l]),
+      .packet_pending      (lane_packet_pending[l]),
+      .packet_ready        (lane_packet_ready[l]),
+      .packet_held         (lane_packet_held[l]),
+      .packet_word         (lane_packet_word[l])
+    );
+
+    assign eligible[l] = lane_credit_available[l] && (lane_packet_ready[l] || !lane_empty[l]);
+    assign blocked[l]  = head_valid && writes_cache && !lane_packet_ready[l]
+                         && (lane_head_bank[l] == head_index[0]);
+  end
+
+  assign capture_allowed = (lane_packet_pending == '0);
+
+  // ==========================================================================
+  // Lane choice
+  // ==========================================================================
+
+  // The choice moves on as if a start or point beat at the head were taken,
+  // because acceptance is known only late in the cycle. A beat that waits
+  // then goes to a later choice, which changes no quad.
+  assign assign_lane = head_valid && (is_start || is_point);
+
+  wlx_lane_choice #(
+    .LANES     (LANES),
+    .FREE_BITS (FREE_BITS)
+  ) u_choice (
+    .clk         (clk),
+    .reset_n     (reset_n),
+    .lane_free   (lane_free),
+    .assign_now  (assign_lane),
+    .chosen_lane (chosen_lane)
+  );
+
+  // ==========================================================================
+  // Bus arbitration
+  // ==========================================================================
+
+  // A queued vertex that reads the bank that the head beat writes waits,
+  // unless every lane with a word would wait, in which case the head waits.
+  // Both come from registers, so acceptance does not wait for the arbiter.
+  assign all_blocked   = (eligible != '0) && ((eligible & ~blocked) == '0);
+  assign request       = all_blocked ? eligible : (eligible & ~blocked);
+  assign conflict      = writes_cache && all_blocked;
+
+  wlx_round_robin #(
+    .COUNT      (LANES),
+    .INDEX_BITS (3)
+  ) u_send_arbiter (
+    .request     (request),
+    .last        (last_send),
+    .grant       (grant),
+    .grant_index (grant_lane),
+    .any         (send_queued)
+  );
+
+  always_comb begin
+    granted_packet = 1'b0;
+    granted_bank   = 1'b0;
+    granted_index  = '0;
+    granted_kind   = '0;
+    granted_slot   = '0;
+    granted_word   = '0;
+    for (int l = 0; l < LANES; l++) begin
+      if (grant[l]) begin
+        granted_packet = granted_packet | lane_packet_ready[l];
+        granted_bank   = granted_bank | lane_head_bank[l];
+        granted_index  = granted_index | lane_head_index[l];
+        granted_kind   = granted_kind | lane_head_kind[l];
+        granted_slot   = granted_slot | lane_head_slot[l];
+        granted_word   = granted_word | lane_packet_word[l];
+      end
+    end
+  end
+
+  assign queued_read = send_queued && !granted_packet;
+
+  // ==========================================================================
+  // Head beat acceptance
+  // ==========================================================================
+
+  assign slot_stall   = needs_slot && slots_full;
+  assign queue_stall  = makes_word && lane_full[head_lane];
+
+  assign head_take   = head_valid && !slot_stall && !queue_stall && !hazard_stall && !conflict;
+  assign head_writes = head_take && writes_cache;
+
+  // A beat that the port took before the capture, and the open strip's own
+  // continue beat, go ahead of the lane's pending packet
+  assign packet_block = lane_packet_pending[head_lane] && !head_before_capture
+                        && !(lane_packet_held[head_lane] && segment_end);
+  assign bypass_ready = makes_word && !send_queued && lane_empty[head_lane]
+                        && lane_credit_available[head_lane] && !packet_block;
+  assign bypass       = head_take && bypass_ready;
+  assign push         = head_take && makes_word && !bypass_ready;
+  assign allocate     = head_take && needs_slot;
+
+  assign forward_hit = forward_valid && (forward_index == head_index);
+
+  // Overwrite check, made as the next beat moves to the head
+  assign hazard_stall = (lane_names_index != '0);
+
+  // ==========================================================================
+  // Vertex cache
+  // ==========================================================================
+
+  // A bypassed reference reads ahead of acceptance, which is harmless
+  assign bypass_read = head_valid && bypass_ready && head_ref && !forward_hit;
+
+  for (genvar b = 0; b < 2; b++) begin : g_bank
+    assign bank_read[b]    = (queued_read && (int'(granted_bank) == b))
+                             || (bypass_read && (int'(head_index[0]) == b));
+    assign bank_write[b]   = head_writes && (int'(head_index[0]) == b);
+    assign bank_enable[b]  = bank_read[b] || bank_write[b];
+    assign bank_address[b] = (queued_read && (int'(granted_bank) == b)) ? granted_index[8:1]
+                                                                         : head_index[8:1];
+
+    wlx_vcache_ram u_ram (
+      .clk        (clk),
+      .enable     (bank_enable[b]),
+      .write      (bank_write[b]),
+      .address    (bank_address[b]),
+      .write_data (head_position),
+      .read_data  (bank_data[b])
+    );
+  end
+
+  // Forward register. It also loads while the head waits, and counts as the
+  // latest write only once the head is taken, so its gate has no late enable.
+  wlx_clock_gate u_forward_gate (
+    .clk         (clk),
+    .enable      ((head_valid && writes_cache) || !reset_n),
+    .test_enable (scan_en),
+    .gated_clk   (forward_clk)
+  );
+
+  always_ff @(posedge forward_clk) begin
+    forward_data <= head_position;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      forward_valid <= 1'b0;
+      forward_index <= '0;
+    end else if (head_valid && writes_cache) begin
+      forward_valid <= head_take;
+      forward_index <= head_index;
+    end
+  end
+
+  // ==========================================================================
+  // Send stage
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      send_valid  <= 1'b0;
+      send_lane   <= '0;
+      send_kind   <= '0;
+      send_slot   <= '0;
+      send_source <= '0;
+      last_send   <= 3'(LANES - 1);
+    end else begin
+      send_valid <= send_queued || bypass;
+      if (send_queued) begin
+        last_send <= grant_lane;
+        send_lane <= grant_lane;
+        if (granted_packet) begin
+          send_kind   <= WORD_STATE0 + {1'b0, granted_word};
+          send_slot   <= '0;
+          send_source <= SOURCE_PACKET;
+        end else begin
+          send_kind   <= {1'b0, granted_kind};
+          send_slot   <= granted_slot;
+          send_source <= SOURCE_BANK0 + {1'b0, granted_bank};
+        end
+      end else if (bypass) begin
+        send_lane   <= head_lane;
+        send_kind   <= is_point ? WORD_POINT : is_start ? WORD_START : WORD_END;
+        send_slot   <= needs_slot ? next_slot : '0;
+        send_source <= (writes_cache || forward_hit) ? SOURCE_FORWARD
+                                                     : SOURCE_BANK0 + {1'b0, head_index[0]};
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Beats taken by the port before a capture
+  // ==========================================================================
+
+  // A beat belongs to the configuration that was committed when the port
+  // took it, so the beats still held at a capture go ahead of its packets.
+  assign head_before_capture = (before_capture != 2'd0);
+
+  always_comb begin
+    before_capture_next = before_capture;
+    if (capture) begin
+      before_capture_next = held_next + 2'(next_take || (head_valid && !head_take));
+    end else if (head_take && head_before_capture) begin
+      before_capture_next = before_capture - 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      before_capture <= '0;
+    end else begin
+      before_capture <= before_capture_next;
+    end
+  end
+
+  // ==========================================================================
+  // Strips, slots and credits
+  // ==========================================================================
+
+  assign used_after_release  = used_slots - 8'(slot_release);
+  assign used_after_allocate = used_after_release + 8'd1;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      strip_open <= 1'b0;
+      strip_lane <= '0;
+      next_slot  <= '0;
+      used_slots <= '0;
+      slots_full <= 1'b0;
+      credit_in  <= '0;
+    end else begin
+      strip_open <= strip_open_next;
+      strip_lane <= strip_lane_next;
+      next_slot  <= allocate ? next_slot + 7'd1 : next_slot;
+      used_slots <= allocate ? used_after_allocate : used_after_release;
+      slots_full <= allocate ? (used_after_allocate == 8'd128) : (used_after_release == 8'd128);
+      credit_in  <= vin_credit;
+    end
+  end
+
+endmodule
