@@ -16,7 +16,7 @@ arithmetic and the internal rules.
 -------------
 
 ``wlx_top`` has the ports below. The ``LANES`` parameter sets the scan port
-width, ``SCAN_CHAINS`` = 4 x ``LANES`` + 8.
+width, ``SCAN_CHAINS`` = 12 x ``LANES`` + 8, which is 80 for six lanes.
 
 =======================  =====  =====  ========  ============================================
 Port                     Dir    Width  Clock     Function
@@ -74,8 +74,8 @@ Port                Dir    Width  Function
 ``res_cull``        out    1      the item is culled and has no quad
 ``res_credit``      in     1      one pulse per hub beat buffer entry freed
 ``scan_en``         in     1      scan shift enable
-``scan_in``         in     4      scan chain inputs
-``scan_out``        out    4      scan chain outputs
+``scan_in``         in     12     scan chain inputs
+``scan_out``        out    12     scan chain outputs
 ==================  =====  =====  ==================================================
 
 The tile has no ready signals. It sends a bus word to a lane only while the
@@ -124,7 +124,8 @@ vertex beats they come from.
 Bits           Field      Meaning
 =============  =========  =========================================================
 [127:0]        ``data``   position (as the vertex beat), or configuration bits
-[134:128]      ``slot``   reorder slot of the item that this word completes
+[134:128]      ``slot``   reorder slot of the item that this word completes, 0 in
+                          start vertices and state words
 [137:135]      ``kind``   0 line start vertex, 1 segment end vertex, 2 point,
                           3, 4 and 5 state words 0, 1 and 2, 6 and 7 unused
 =============  =========  =========================================================
@@ -171,7 +172,8 @@ address are accepted. A transfer that breaks these rules, a write to a
 read-only register, and a write of ``COMMIT`` with bit 0 set while a commit is
 pending get an ERROR response and change nothing. IDLE and BUSY transfers get
 an OKAY response with no wait state. A write of ``COMMIT`` with bit 0 clear
-does nothing and gets OKAY. The table lists every register.
+does nothing and gets OKAY. A write of ``COMMIT`` takes one wait state,
+because its response depends on its write data. The table lists every register.
 
 =======  ================  ======  ==============  ============================================
 Offset   Name              Access  Reset           Fields
@@ -255,8 +257,9 @@ Commit before every lane has its     The core captures the new commit only after
 previous state packet                sent the previous packet. ``STATUS[0]`` stays high meanwhile.
 Commit raised just before            The commit may complete or be lost. ``STATUS[0]`` reads 0 after
 ``hresetn``                          the fabric reset either way.
-Back-to-back AHB transfers           Each takes effect in order with no wait state. A read right after
-                                     a write to the same register returns the written value.
+Back-to-back AHB transfers           Each takes effect in order with no wait state, except a write of
+                                     ``COMMIT``, which takes one. A read right after a write to the same
+                                     register returns the written value.
 ``quad_ready`` low with all slots    The oldest quad is held on ``quad_data``, and ``vtx_ready`` falls
 in use                               once the next beat needs a slot.
 ===================================  =================================================================

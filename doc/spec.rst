@@ -473,8 +473,9 @@ in use.
 
 A lane is chosen for each line start beat and each point beat, and every
 continue beat of a strip goes to its strip's lane. The chosen lane is the one
-with the most free descriptor queue entries, ties broken round robin from the
-lane after the previous choice. A beat waits while its lane's descriptor
+with the most free space, counted as its free descriptor queue entries plus
+its input credits, ties broken round robin from the lane after the previous
+choice. A beat waits while its lane's descriptor
 queue is full. The order in which lanes are chosen does not change any quad.
 
 7.4 Bus and credits
@@ -498,7 +499,8 @@ start or point beat. A strip that stays open holds its lane's packet until it
 closes. A new commit is captured only when no packet is pending, so a packet
 always carries the configuration of its own commit.
 
-Each lane keeps two configuration banks. A state packet is written into the
+Each lane keeps two configuration banks, and a lane's reset loads both with
+the register reset values, so no packet is sent after a reset. A state packet is written into the
 bank that the lane is not using, and the items after it use that bank. A
 packet waits at the head of the input queue while any item in the lane still
 uses the bank it would overwrite.
@@ -590,3 +592,19 @@ latency.
 
 ``LANES`` is set after the first synthesis of both levels, to the value from
 6 to 8 that brings LANES x (tile cells) + (top cells) nearest to 222,000.
+
+The first trial synthesis gave the counts below, at the slow corner with
+RVT, LVT and SLVT cells, before scan.
+
+===========  ===========  =============================================
+Level        Cells        Note
+===========  ===========  =============================================
+``wlx_tile`` 63,441       seven multiply-add units take 29,925
+``wlx_top``  19,063       own logic, tiles and SRAMs as black boxes
+===========  ===========  =============================================
+
+Six lanes give 399,700 cells, seven 463,100 and eight 526,600, so ``LANES``
+is 6. The block is therefore about 1.8 times the planned 222,000 cells. The
+arithmetic of section 6 needs about 85 binary32 operations per item, and one
+item every 14 cycles needs seven multiply-add units of about 4,000 cells
+each, which the plan's estimate of 26,000 cells per tile does not allow.
