@@ -34,18 +34,26 @@ module wlx_beat_buffer (
   logic [1:0]           write_pointer;
   logic [1:0]           read_pointer;
   logic [1:0]           stored;
+  logic                 store_empty;
+  logic                 take_input;
   logic                 take_stored;
   logic                 input_to_store;
+  logic                 input_offered;
   logic                 input_hold;
   logic                 input_clk;
   logic [2:0]           owed;
   logic [BEAT_BITS-1:0] head;
+  logic [BEAT_BITS-1:0] stored_head;
 
-  // The input register is the fourth entry. Its beat moves to the store
-  // when the store has room and is held otherwise, which is safe because the
+  // The input register is the fourth entry. With the store empty its beat is
+  // offered to its bank at once. Otherwise it moves to the store when the
+  // store has room and is held when it has none, which is safe because the
   // lane then has no credit and sends nothing.
-  assign take_stored    = head_take;
-  assign input_to_store = input_valid && (stored != 2'd3);
+  assign store_empty    = (stored == 2'd0);
+  assign take_input     = head_take && store_empty;
+  assign take_stored    = head_take && !store_empty;
+  assign input_offered  = input_valid && (stored != 2'd3);
+  assign input_to_store = input_offered && !take_input;
   assign input_hold     = input_valid && (stored == 2'd3);
 
   wlx_clock_gate u_input_gate (
@@ -59,14 +67,16 @@ module wlx_beat_buffer (
     input_beat <= {res_cull, res_beat, res_slot, res_data};
   end
 
-  // Store of three, inverted to spare an inverter per bit on the copy
+  // Store of three, inverted to spare an inverter per bit on the copy. The
+  // free entry at the write pointer takes every offered beat, so that its
+  // gate waits for no grant, and counts it only if the beat was not taken.
   for (genvar e = 0; e < 3; e++) begin : g_entry
     logic                 entry_clk;
     logic [BEAT_BITS-1:0] entry_inverted;
 
     wlx_clock_gate u_gate (
       .clk         (clk),
-      .enable      ((input_to_store && int'(write_pointer) == e) || !reset_n),
+      .enable      ((input_offered && int'(write_pointer) == e) || !reset_n),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -97,25 +107,28 @@ module wlx_beat_buffer (
   end
 
   always_comb begin
-    head = entry[0];
+    stored_head = entry[0];
     for (int e = 1; e < 3; e++) begin
       if (int'(read_pointer) == e) begin
-        head = entry[e];
+        stored_head = entry[e];
       end
     end
   end
 
-  assign head_valid = (stored != 2'd0);
+  assign head       = store_empty ? input_beat : stored_head;
+  assign head_valid = !store_empty || input_valid;
   assign {head_cull, head_beat, head_slot, head_data} = head;
 
-  // Credits go back one per freed entry, all four after reset
+  // A credit leaves with the edge that frees its entry, so that four cover
+  // the lane's round trip. The four of a reset go out one a cycle, each
+  // deferred by a freed entry.
   always_ff @(posedge clk) begin
     if (!credit_reset_n) begin
       owed       <= 3'd4;
       res_credit <= 1'b0;
     end else begin
-      owed       <= owed + 3'(head_take) - 3'(owed != 3'd0);
-      res_credit <= (owed != 3'd0);
+      owed       <= (head_take || owed == 3'd0) ? owed : owed - 3'd1;
+      res_credit <= head_take || (owed != 3'd0);
     end
   end
 

@@ -4,8 +4,8 @@
 // ============================================================================
 
 module wlx_feeder #(
-  parameter int LANES = 8,
-  parameter int DEPTH = 8
+  parameter int LANES = 6,
+  parameter int DEPTH = 16
 ) (
   input  logic             clk,
   input  logic             reset_n,
@@ -33,7 +33,15 @@ module wlx_feeder #(
   output logic [6:0]       send_slot,
   output logic [1:0]       send_source,
   output logic [127:0]     forward_data,
-  output logic [127:0]     bank_data [2]
+  output logic [127:0]     bank_data [2],
+
+  // Word straight from the head
+  output logic             direct_armed,
+  output logic             direct_valid,
+  output logic [2:0]       direct_lane,
+  output logic [2:0]       direct_kind,
+  output logic [6:0]       direct_slot,
+  output logic [127:0]     direct_data
 );
 
   localparam int FREE_BITS  = $clog2(DEPTH + 5);
@@ -125,6 +133,9 @@ module wlx_feeder #(
   logic                             packet_block;
   logic                             bypass_ready;
   logic                             bypass;
+  logic                             direct_ready;
+  logic                             head_word_ready;
+  logic [2:0]                       head_word_kind;
   logic                             bypass_read;
   logic                             push;
   logic                             assign_lane;
@@ -231,7 +242,7 @@ module wlx_feeder #(
       .reset_n             (reset_n),
       .scan_en             (scan_en),
       .push                (lane_push[l]),
-      .push_kind           (is_point ? WORD_POINT[1:0] : is_start ? WORD_START[1:0] : WORD_END[1:0]),
+      .push_kind           (head_word_kind[1:0]),
       .push_index          (head_index),
       .push_slot           (needs_slot ? next_slot : 7'd0),
       .push_in_strip       (segment_end),
@@ -351,6 +362,18 @@ module wlx_feeder #(
                         && lane_credit_available[head_lane] && !packet_block;
   assign bypass       = head_take && bypass_ready;
   assign push         = head_take && makes_word && !bypass_ready;
+
+  // A bypassed word whose data is already at hand goes on the bus at the
+  // next edge when the send stage is empty, a cycle ahead of the send stage
+  assign head_word_ready = writes_cache || forward_hit;
+  assign direct_ready    = bypass_ready && !send_valid && head_word_ready;
+  assign direct_armed    = head_valid;
+  assign direct_valid    = head_take && direct_ready;
+  assign head_word_kind  = is_point ? WORD_POINT : is_start ? WORD_START : WORD_END;
+  assign direct_lane     = head_lane;
+  assign direct_kind     = head_word_kind;
+  assign direct_slot     = needs_slot ? next_slot : '0;
+  assign direct_data     = head_ref ? forward_data : head_position;
   assign allocate     = head_take && needs_slot;
 
   assign forward_hit = forward_valid && (forward_index == head_index);
@@ -419,7 +442,7 @@ module wlx_feeder #(
       send_source <= '0;
       last_send   <= 3'(LANES - 1);
     end else begin
-      send_valid <= send_queued || bypass;
+      send_valid <= send_queued || (bypass && !direct_ready);
       if (send_queued) begin
         last_send <= grant_lane;
         send_lane <= grant_lane;
@@ -432,9 +455,9 @@ module wlx_feeder #(
           send_slot   <= granted_slot;
           send_source <= SOURCE_BANK0 + {1'b0, granted_bank};
         end
-      end else if (bypass) begin
+      end else if (bypass && !direct_ready) begin
         send_lane   <= head_lane;
-        send_kind   <= is_point ? WORD_POINT : is_start ? WORD_START : WORD_END;
+        send_kind   <= head_word_kind;
         send_slot   <= needs_slot ? next_slot : '0;
         send_source <= (writes_cache || forward_hit) ? SOURCE_FORWARD
                                                      : SOURCE_BANK0 + {1'b0, head_index[0]};

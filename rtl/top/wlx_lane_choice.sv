@@ -4,8 +4,8 @@
 // ============================================================================
 
 module wlx_lane_choice #(
-  parameter int LANES     = 8,
-  parameter int FREE_BITS = 4
+  parameter int LANES     = 6,
+  parameter int FREE_BITS = 5
 ) (
   input  logic                            clk,
   input  logic                            reset_n,

@@ -4,7 +4,7 @@
 // ============================================================================
 
 module wlx_lane_queue #(
-  parameter int DEPTH      = 8,
+  parameter int DEPTH      = 16,
   parameter int COUNT_BITS = $clog2(DEPTH + 1),
   parameter int FREE_BITS  = $clog2(DEPTH + 5)
 ) (

@@ -15,6 +15,9 @@ module wlx_reorder (
   input  logic [5:0][6:0]  write_slot,
   input  logic [5:0][63:0] write_data,
   input  logic             write_cull,
+  output logic [2:0][6:0]  watch_slot,
+  input  logic [2:0]       watch_done,
+  input  logic [2:0]       watch_culled,
 
   // Quad port
   output logic             quad_valid,
@@ -83,8 +86,9 @@ module wlx_reorder (
   // Slot state
   // ==========================================================================
 
-  // A slot is marked done a cycle after its beat 5 or cull beat is written,
-  // which keeps the bank arbiter off this path
+  // The slot map is marked a cycle after a beat 5 or cull beat is written,
+  // which keeps the bank arbiter off its decoder. The three oldest slots see
+  // the writes at once through the watch inputs.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       last_valid <= 1'b0;
@@ -148,13 +152,19 @@ module wlx_reorder (
   assign issue_read       = reread || (candidate_done && !candidate_culled);
   assign read_address     = release_now ? oldest_after : oldest;
 
-  // Marks landing on the next slots
+  assign watch_slot[0] = oldest;
+  assign watch_slot[1] = oldest_after;
+  assign watch_slot[2] = oldest_later;
+
+  // Marks landing on the next slots, from this cycle's writes and from the
+  // previous cycle's, which the map does not hold yet
   always_comb begin
     done_hit  = '0;
     cull_hit  = '0;
     for (int k = 0; k < 3; k++) begin
-      done_hit[k] = (last_valid && last_slot == oldest + 7'(k)) || (cull_valid && cull_slot == oldest + 7'(k));
-      cull_hit[k] = cull_valid && cull_slot == oldest + 7'(k);
+      done_hit[k] = watch_done[k] || (last_valid && last_slot == watch_slot[k])
+                    || (cull_valid && cull_slot == watch_slot[k]);
+      cull_hit[k] = watch_culled[k] || (cull_valid && cull_slot == watch_slot[k]);
     end
   end
 

@@ -4,7 +4,7 @@
 // ============================================================================
 
 module wlx_reset_control #(
-  parameter int LANES = 8
+  parameter int LANES = 6
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -18,8 +18,8 @@ module wlx_reset_control #(
   output logic             core_in_reset
 );
 
-  // Result credits wait eight cycles beyond the hub's reset, so that every
-  // tile has left its own reset before they arrive
+  // The first result credit reaches a tile eight cycles after its rst_n
+  // rises, so that the tile's own reset stages have ended by then
   localparam int HUB_RELEASE    = 16;
   localparam int CREDIT_RELEASE = 24;
 

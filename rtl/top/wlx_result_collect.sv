@@ -4,7 +4,7 @@
 // ============================================================================
 
 module wlx_result_collect #(
-  parameter int LANES = 8
+  parameter int LANES = 6
 ) (
   input  logic                   clk,
   input  logic                   reset_n,
@@ -23,7 +23,12 @@ module wlx_result_collect #(
   output logic [5:0]             write_valid,
   output logic [5:0][6:0]        write_slot,
   output logic [5:0][63:0]       write_data,
-  output logic                   write_cull
+  output logic                   write_cull,
+
+  // Completions of the oldest slots among this cycle's writes
+  input  logic [2:0][6:0]        watch_slot,
+  output logic [2:0]             watch_done,
+  output logic [2:0]             watch_culled
 );
 
   logic [LANES-1:0]       head_valid;
@@ -36,6 +41,7 @@ module wlx_result_collect #(
   logic [5:0][LANES-1:0]  bank_grant;
   logic [5:0][2:0]        bank_grant_lane;
   logic [5:0][2:0]        bank_last;
+  logic [LANES-1:0][2:0]  slot_match;
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     wlx_beat_buffer u_buffer (
@@ -107,6 +113,28 @@ module wlx_result_collect #(
     for (int l = 0; l < LANES; l++) begin
       if (bank_grant[0][l]) begin
         write_cull = write_cull | head_cull[l];
+      end
+    end
+  end
+
+  // Slots are compared per lane, so that the grant is the last term
+  for (genvar l = 0; l < LANES; l++) begin : g_match
+    for (genvar j = 0; j < 3; j++) begin : g_slot
+      assign slot_match[l][j] = (head_slot[l] == watch_slot[j]);
+    end
+  end
+
+  always_comb begin
+    watch_done   = '0;
+    watch_culled = '0;
+    for (int l = 0; l < LANES; l++) begin
+      for (int j = 0; j < 3; j++) begin
+        if (slot_match[l][j] && (bank_grant[5][l] || (bank_grant[0][l] && head_cull[l]))) begin
+          watch_done[j] = 1'b1;
+        end
+        if (slot_match[l][j] && bank_grant[0][l] && head_cull[l]) begin
+          watch_culled[j] = 1'b1;
+        end
       end
     end
   end

@@ -4,7 +4,7 @@
 // ============================================================================
 
 module wlx_round_robin #(
-  parameter int COUNT        = 8,
+  parameter int COUNT        = 6,
   parameter int INDEX_BITS   = (COUNT > 1) ? $clog2(COUNT) : 1
 ) (
   input  logic [COUNT-1:0]      request,

@@ -4,8 +4,8 @@
 // ============================================================================
 
 module wlx_top #(
-  parameter int LANES       = 8,
-  parameter int SCAN_CHAINS = 4 * LANES + 8
+  parameter int LANES       = 6,
+  parameter int SCAN_CHAINS = 12 * LANES + 8
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
@@ -41,7 +41,9 @@ module wlx_top #(
   output logic [SCAN_CHAINS-1:0] scan_out
 );
 
-  localparam int DEPTH = 8;
+  // Descriptors per lane, so that a long strip waits in the vertex cache and
+  // not at the input
+  localparam int DEPTH = 16;
 
   logic                   port_enable;
   logic                   port_reset_n;
@@ -65,6 +67,12 @@ module wlx_top #(
   logic [127:0]           forward_data;
   logic [127:0]           bank_data [2];
   logic                   slot_release;
+  logic                   direct_armed;
+  logic                   direct_valid;
+  logic [2:0]             direct_lane;
+  logic [2:0]             direct_kind;
+  logic [6:0]             direct_slot;
+  logic [127:0]           direct_data;
 
   logic [LANES-1:0]       vin_valid;
   logic [137:0]           vin_data;
@@ -80,6 +88,9 @@ module wlx_top #(
   logic [5:0][6:0]        write_slot;
   logic [5:0][63:0]       write_data;
   logic                   write_cull;
+  logic [2:0][6:0]        watch_slot;
+  logic [2:0]             watch_done;
+  logic [2:0]             watch_culled;
 
   // ==========================================================================
   // Resets
@@ -161,7 +172,13 @@ module wlx_top #(
     .send_slot       (send_slot),
     .send_source     (send_source),
     .forward_data    (forward_data),
-    .bank_data       (bank_data)
+    .bank_data       (bank_data),
+    .direct_armed    (direct_armed),
+    .direct_valid    (direct_valid),
+    .direct_lane     (direct_lane),
+    .direct_kind     (direct_kind),
+    .direct_slot     (direct_slot),
+    .direct_data     (direct_data)
   );
 
   wlx_broadcast #(
@@ -178,6 +195,12 @@ module wlx_top #(
     .forward_data (forward_data),
     .bank_data    (bank_data),
     .packet       (committed_packet),
+    .direct_armed (direct_armed),
+    .direct_valid (direct_valid),
+    .direct_lane  (direct_lane),
+    .direct_kind  (direct_kind),
+    .direct_slot  (direct_slot),
+    .direct_data  (direct_data),
     .bus_valid    (vin_valid),
     .bus_data     (vin_data)
   );
@@ -200,13 +223,13 @@ module wlx_top #(
       .res_cull   (res_cull[i]),
       .res_credit (res_credit[i]),
       .scan_en    (scan_en),
-      .scan_in    (scan_in[4*i +: 4]),
-      .scan_out   (scan_out[4*i +: 4])
+      .scan_in    (scan_in[12*i +: 12]),
+      .scan_out   (scan_out[12*i +: 12])
     );
   end
 
   // The top's own chains are stitched by the flow
-  assign scan_out[SCAN_CHAINS-1:4*LANES] = '0;
+  assign scan_out[SCAN_CHAINS-1:12*LANES] = '0;
 
   // ==========================================================================
   // Results and reorder buffer
@@ -228,7 +251,10 @@ module wlx_top #(
     .write_valid    (write_valid),
     .write_slot     (write_slot),
     .write_data     (write_data),
-    .write_cull     (write_cull)
+    .write_cull     (write_cull),
+    .watch_slot     (watch_slot),
+    .watch_done     (watch_done),
+    .watch_culled   (watch_culled)
   );
 
   wlx_reorder u_reorder (
@@ -241,6 +267,9 @@ module wlx_top #(
     .write_slot   (write_slot),
     .write_data   (write_data),
     .write_cull   (write_cull),
+    .watch_slot   (watch_slot),
+    .watch_done   (watch_done),
+    .watch_culled (watch_culled),
     .quad_valid   (quad_valid),
     .quad_ready   (quad_ready),
     .quad_data    (quad_data),
