@@ -512,8 +512,9 @@ A commit costs three bus cycles per lane.
 
 Each lane's result beats go into a hub beat buffer of 4 entries, and the hub
 returns one ``res_credit`` pulse for each entry that it frees. A lane's credit
-count resets to zero, and the hub returns its credits once the hub's reset
-has ended. Each reorder bank takes at most one beat per cycle. Among the lanes
+count resets to zero, and the hub returns its four credits from the eighth
+cycle after the lane's own reset has ended, so a lane must count credits
+from then on. Each reorder bank takes at most one beat per cycle. Among the lanes
 whose oldest buffered beat is for bank k, bank k takes one by round robin.
 
 8. Reorder buffer
@@ -571,9 +572,17 @@ over the number of items less one. N must be 16 or less.
 The figure holds for workloads of fewer than 1.75 input beats per item with
 a commit at most every 256 items and strips of up to 12 segments. A strip
 runs at one lane's rate and holds the oldest slot until its last segment is
-done, so longer strips lower the rate: a stream of strips of s segments each
-reaches about 14 x s cycles per strip in one lane, while at most 127 other
-slots can be in use.
+done, and a strip longer than its lane's free space (16 descriptor entries
+and 4 input credits) holds the input at the lane's pace. A stream of
+identical strips of s segments therefore reaches a figure of at most
+1.05 x N(s), where
+
+    N(s) = max(14, LANES x (14 (s - 1) + 96) / (s + 127), 14 x LANES x (s - 20) / s).
+
+The second term is the slot limit: the oldest strip holds its first slot for
+14 (s - 1) cycles plus the latency limit while at most 127 other items move.
+The third is the descriptor limit. For six lanes N is 14.0 at 13 segments,
+16.6 at 24 and 42.0 at 40.
 
 10.2 Latency
 ------------
