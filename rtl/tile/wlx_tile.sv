@@ -18,12 +18,12 @@ module wlx_tile
   output logic         res_cull,
   input  logic         res_credit,
   input  logic         scan_en,
-  input  logic [3:0]   scan_in,
-  output logic [3:0]   scan_out
+  input  logic [11:0]  scan_in,
+  output logic [11:0]  scan_out
 );
 
   // Scan flops are swapped in and stitched after synthesis.
-  assign scan_out = 4'd0;
+  assign scan_out = 12'd0;
 
   // ==========================================================================
   // Input registers
@@ -46,6 +46,7 @@ module wlx_tile
   // ==========================================================================
 
   logic         head_valid;
+  logic [2:0]   head_kind;
   logic [137:0] head_data;
   logic         pop;
   logic         credit;
@@ -62,24 +63,16 @@ module wlx_tile
   logic         config_bank;
   logic [1:0]   config_word;
   logic [127:0] config_data;
-  logic         freeze;
-
-  logic queue_clk;
-
-  wlx_clock_gate u_queue_gate (
-    .clk         (clk),
-    .enable      (reset | in_valid | pop),
-    .test_enable (scan_en),
-    .gated_clk   (queue_clk)
-  );
+  logic         hold;
 
   wlx_tile_queue u_queue (
     .clk         (clk),
-    .storage_clk (queue_clk),
     .reset       (reset),
+    .scan_en     (scan_en),
     .in_valid    (in_valid),
     .in_data     (in_data),
     .head_valid  (head_valid),
+    .head_kind   (head_kind),
     .head_data   (head_data),
     .pop         (pop),
     .credit      (credit)
@@ -102,9 +95,10 @@ module wlx_tile
     .vertex_clk     (vertex_clk),
     .reset          (reset),
     .head_valid     (head_valid),
+    .head_kind      (head_kind),
     .head_data      (head_data),
     .pop            (pop),
-    .dispatch_ready (dispatch_ready & ~freeze & ~reset),
+    .dispatch_ready (dispatch_ready & ~reset & ~hold),
     .bank_in_use    (bank_in_use),
     .dispatch       (dispatch),
     .dispatch_point (dispatch_point),
@@ -143,89 +137,99 @@ module wlx_tile
   // Datapath
   // ==========================================================================
 
-  // The gate enable carries reset, so that the synchronous reset always reaches the
-  // stage control behind it. A held result freezes the whole datapath, multiply-add
-  // pipelines included, until the hub returns credits.
+  // The gate enable carries reset, so that the synchronous reset always reaches
+  // the stage control behind it. A quad whose beats have not all left by the
+  // hold phase stops the whole datapath, multiply-add pipelines included, until
+  // the hub returns credits.
   logic         datapath_clk;
   logic         busy;
+  logic         hold_phase;
   logic         assemble;
-  logic [287:0] corners;
-  logic [95:0]  attributes;
+  logic         assemble_ahead;
   logic         quad_cull;
   logic [6:0]   quad_slot;
+  logic         quad_point;
+  logic [23:0]  quad_start_x;
+  logic [23:0]  quad_start_y;
+  logic [23:0]  quad_end_x;
+  logic [23:0]  quad_end_y;
+  logic [25:0]  quad_offset_x;
+  logic [25:0]  quad_offset_y;
+  logic [23:0]  quad_depth_start;
+  logic [23:0]  quad_depth_end;
+  logic [95:0]  quad_attributes;
+  logic         pending;
+
+  assign hold = hold_phase & pending;
 
   wlx_clock_gate u_datapath_gate (
     .clk         (clk),
-    .enable      (reset | dispatch | (busy & ~freeze)),
+    .enable      (reset | dispatch | (busy & ~hold)),
     .test_enable (scan_en),
     .gated_clk   (datapath_clk)
   );
 
   wlx_tile_datapath u_datapath (
-    .clk            (datapath_clk),
-    .reset          (reset),
-    .scan_en        (scan_en),
-    .dispatch       (dispatch),
-    .dispatch_point (dispatch_point),
-    .dispatch_first (dispatch_first),
-    .dispatch_bank  (dispatch_bank),
-    .dispatch_slot  (dispatch_slot),
-    .dispatch_a     (dispatch_a),
-    .dispatch_b     (dispatch_b),
-    .bank0          (bank0),
-    .bank1          (bank1),
-    .dispatch_ready (dispatch_ready),
-    .busy           (busy),
-    .bank_in_use    (bank_in_use),
-    .assemble       (assemble),
-    .corners        (corners),
-    .attributes     (attributes),
-    .quad_cull      (quad_cull),
-    .quad_slot      (quad_slot)
+    .clk              (datapath_clk),
+    .reset            (reset),
+    .scan_en          (scan_en),
+    .dispatch         (dispatch),
+    .dispatch_point   (dispatch_point),
+    .dispatch_first   (dispatch_first),
+    .dispatch_bank    (dispatch_bank),
+    .dispatch_slot    (dispatch_slot),
+    .dispatch_a       (dispatch_a),
+    .dispatch_b       (dispatch_b),
+    .bank0            (bank0),
+    .bank1            (bank1),
+    .dispatch_ready   (dispatch_ready),
+    .busy             (busy),
+    .hold_phase       (hold_phase),
+    .bank_in_use      (bank_in_use),
+    .assemble         (assemble),
+    .assemble_ahead   (assemble_ahead),
+    .quad_cull        (quad_cull),
+    .quad_slot        (quad_slot),
+    .quad_point       (quad_point),
+    .quad_start_x     (quad_start_x),
+    .quad_start_y     (quad_start_y),
+    .quad_end_x       (quad_end_x),
+    .quad_end_y       (quad_end_y),
+    .quad_offset_x    (quad_offset_x),
+    .quad_offset_y    (quad_offset_y),
+    .quad_depth_start (quad_depth_start),
+    .quad_depth_end   (quad_depth_end),
+    .quad_attributes  (quad_attributes)
   );
 
   // ==========================================================================
   // Result beats
   // ==========================================================================
 
-  logic result_clk;
-  logic attribute_clk;
-  logic loading;
-  logic loading_late;
-
-  wlx_clock_gate u_result_gate (
-    .clk         (clk),
-    .enable      (reset | loading),
-    .test_enable (scan_en),
-    .gated_clk   (result_clk)
-  );
-
-  wlx_clock_gate u_attribute_gate (
-    .clk         (clk),
-    .enable      (reset | loading_late),
-    .test_enable (scan_en),
-    .gated_clk   (attribute_clk)
-  );
-
   wlx_tile_result u_result (
-    .clk           (clk),
-    .storage_clk   (result_clk),
-    .attribute_clk (attribute_clk),
-    .reset         (reset),
-    .assemble      (assemble & ~reset),
-    .corners       (corners),
-    .attributes    (attributes),
-    .cull          (quad_cull),
-    .slot          (quad_slot),
-    .freeze        (freeze),
-    .loading       (loading),
-    .loading_late  (loading_late),
-    .res_credit    (credit_in),
-    .res_valid     (res_valid),
-    .res_data      (res_data),
-    .res_slot      (res_slot),
-    .res_beat      (res_beat),
-    .res_cull      (res_cull)
+    .clk            (clk),
+    .reset          (reset),
+    .assemble       (assemble & ~reset),
+    .assemble_ahead (assemble_ahead),
+    .cull           (quad_cull),
+    .slot           (quad_slot),
+    .point          (quad_point),
+    .start_x        (quad_start_x),
+    .start_y        (quad_start_y),
+    .end_x          (quad_end_x),
+    .end_y          (quad_end_y),
+    .offset_x       (quad_offset_x),
+    .offset_y       (quad_offset_y),
+    .depth_start    (quad_depth_start),
+    .depth_end      (quad_depth_end),
+    .attributes     (quad_attributes),
+    .pending        (pending),
+    .res_credit     (credit_in),
+    .res_valid      (res_valid),
+    .res_data       (res_data),
+    .res_slot       (res_slot),
+    .res_beat       (res_beat),
+    .res_cull       (res_cull)
   );
 
 endmodule

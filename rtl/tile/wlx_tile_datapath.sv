@@ -21,25 +21,63 @@ module wlx_tile_datapath
   input  tile_config_t bank1,
   output logic         dispatch_ready,
   output logic         busy,
+  output logic         hold_phase,
   output logic [1:0]   bank_in_use,
   output logic         assemble,
-  output logic [287:0] corners,
-  output logic [95:0]  attributes,
+  output logic         assemble_ahead,
   output logic         quad_cull,
-  output logic [6:0]   quad_slot
+  output logic [6:0]   quad_slot,
+  output logic         quad_point,
+  output logic [23:0]  quad_start_x,
+  output logic [23:0]  quad_start_y,
+  output logic [23:0]  quad_end_x,
+  output logic [23:0]  quad_end_y,
+  output logic [25:0]  quad_offset_x,
+  output logic [25:0]  quad_offset_y,
+  output logic [23:0]  quad_depth_start,
+  output logic [23:0]  quad_depth_end,
+  output logic [95:0]  quad_attributes
 );
+
+  // Every item enters at offset 0 and moves one stage on every fourteen cycles,
+  // so offset o is phase o mod 14 of stage o / 14. The table gives the segment
+  // operation of each unit and phase with its offset, and the point operation
+  // after a slash where it differs. A point runs its projection through the
+  // start path of a segment with a parameter of +0.
+  //
+  // phase  unit 0      unit 1        unit 2      unit 3      unit 4        unit 5      unit 6
+  //   0    dLA 0       dLB 0         dRA 0       dRB 0       dBA 0         dBB 0       L 70
+  //   1    dTA 1       dTB 1         dFA 1       dFB 1       nN 1          a 57        rl/s1 57
+  //   2    tL 16       yE'/yl 30     tR 16       yS' 30      rE 30         tB 16       rS 30
+  //   3    tT 17       xE'/yh 31     tF 17       xS' 31      zE 31         zS 31       q/t2 45
+  //   4    nL 4        dw 18         nR 4        XB 18       YB 18         nB 4        -/t3 46
+  //   5    nT 5        ke 61         nF 5        ka 61       lr 61         W 61        eN 5
+  //   6    xB' 6       eB 6          yB' 6       -/t0 48     YE 34         eA 6        YS 34
+  //   7    xA' 21      XE 35         yA' 21      XS 35       zE'/ep 35     zS' 35      trs/t 49
+  //   8    eL 8        -/tt 50       eR 8        dy 22       wE 22         eB 8        wS 22
+  //   9    eT 9        dx 23         eF 9        Dx 65       -             Dy 65       rN 9
+  //  10    Ox 66       rB 10         Oy 66       -/s 52      -/bottom 38   rA 10       -/top 38
+  //  11    XA 25       -/right 39    YA 25       -/left 39   ZE/rp 39      ZS 39       urs/t1 53
+  //  12    rL 12       yE/gl 26      rR 12       yS 26       eE 26         rB 12       eS 26
+  //  13    rT 13       xE/gh 27      rF 13       xS 27       q 41          dz 27       tN 13
+  //
+  // Names: d distance, n denominator, e and r reciprocal error and refinement, t
+  // clip parameter, primes scaled coordinates, X Y Z projections, q squares of
+  // the differences, W L cover widths, D O end and side offsets, a the ramp. The
+  // point texture steps are t0 to t3 (differences) and s, t, tt, t1 (products),
+  // ep and rp the reciprocal of the size.
 
   // ==========================================================================
   // Stage control
   // ==========================================================================
 
-  // Every item enters at phase 0 and moves one stage on every fourteen cycles. An item
-  // that finds the lane idle starts at once, because an idle lane rests at the last phase.
   logic [3:0]   phase;
+  logic [3:0]   phase_next;
+  logic [13:0]  phase_hot;
   tile_item_t   item [STAGES];
   tile_item_t   item_next [STAGES];
-  tile_config_t stage_config [STAGES];
   logic         any_valid;
+  logic         bank_next [STAGES];
 
   always_comb begin
     any_valid = 1'b0;
@@ -49,48 +87,69 @@ module wlx_tile_datapath
       if (item[s].valid) begin
         bank_in_use[item[s].bank] = 1'b1;
       end
-      stage_config[s] = item[s].bank ? bank1 : bank0;
     end
   end
 
   assign busy = any_valid;
   assign dispatch_ready = phase == LAST_PHASE;
+  assign hold_phase = phase_hot[HOLD_PHASE] & item[5].valid;
 
-  // The operand selects use a one-hot copy of the phase, so that no decoder sits in
-  // front of the multiply-add inputs.
-  logic [13:0] phase_hot;
-  logic [3:0]  phase_next;
+  // The lane rests at phase 13 and leaves it when an item is dispatched or one
+  // is still in flight. The one-hot copies rotate by themselves, so only their
+  // first and last bits wait for that decision.
+  logic        advance;
+  logic [13:0] phase_hot_next;
+
+  assign advance = dispatch | item[0].valid | item[1].valid | item[2].valid | item[3].valid |
+                   item[4].valid;
 
   always_comb begin
     if (phase == LAST_PHASE) begin
-      phase_next = (dispatch | item[0].valid | item[1].valid | item[2].valid | item[3].valid |
-                    item[4].valid) ? 4'd0 : LAST_PHASE;
+      phase_next = advance ? 4'd0 : LAST_PHASE;
     end
     else begin
       phase_next = phase + 4'd1;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      phase_hot <= 14'b10_0000_0000_0000;
-    end
-    else begin
-      phase_hot <= 14'd1 << phase_next;
-    end
-  end
+  function automatic logic [13:0] rotate(input logic [13:0] hot, input logic go);
+    return {hot[12] | (hot[13] & ~go), hot[11:0], hot[13] & go};
+  endfunction
+
+  assign phase_hot_next = reset ? 14'h2000 : rotate(phase_hot, advance);
+
+  // Each unit decodes its operands from a copy of the one-hot phase of its
+  // own. The copies are kept apart, because one shared register would drive a
+  // thousand multiplexer inputs. Other multiplexers of the lane do the same
+  // with selects of their own.
+  (* dont_touch *) logic [13:0] unit_phase [UNITS];
 
   always_ff @(posedge clk) begin
     if (reset) begin
       phase <= LAST_PHASE;
+      phase_hot <= 14'h2000;
+      for (int u = 0; u < UNITS; u++) begin
+        unit_phase[u] <= 14'h2000;
+      end
     end
     else begin
       phase <= phase_next;
+      phase_hot <= rotate(phase_hot, advance);
+      for (int u = 0; u < UNITS; u++) begin
+        unit_phase[u] <= rotate(unit_phase[u], advance);
+      end
     end
   end
 
-  // Registers that are written on one phase sit behind that phase's clock gate, which
-  // replaces their hold multiplexers. The enables carry reset, as every gate here does.
+  always_comb begin
+    bank_next[0] = (phase == LAST_PHASE) ? dispatch_bank : item[0].bank;
+    for (int s = 1; s < STAGES; s++) begin
+      bank_next[s] = (phase == LAST_PHASE) ? item[s-1].bank : item[s].bank;
+    end
+  end
+
+  // Registers written on one phase sit behind that phase's clock gate, which
+  // replaces their hold multiplexers. Every gate enable carries reset.
   logic [13:0] phase_clk;
   logic        dispatch_clk;
 
@@ -111,42 +170,100 @@ module wlx_tile_datapath
   );
 
   // ==========================================================================
-  // Dispatch registers
+  // Configuration reads
   // ==========================================================================
 
-  logic [31:0] va_x;
-  logic [31:0] va_y;
-  logic [31:0] va_z;
-  logic [31:0] va_w;
-  logic [31:0] vb_x;
-  logic [31:0] vb_y;
-  logic [31:0] vb_z;
-  logic [31:0] vb_w;
-  logic [31:0] a2_x;
-  logic [31:0] a2_y;
-  logic [31:0] a2_z;
-  logic [31:0] a2_w;
-  logic [31:0] b2_x;
-  logic [31:0] b2_y;
-  logic [31:0] b2_z;
-  logic [31:0] b2_w;
+  // A field that several stages read has a registered bank select, set one
+  // cycle ahead for the stage that reads it in the next phase. Phase 13 is
+  // taken to lead to phase 0, because when it does not, no item reads them.
+  logic guard_x_bank;
+  logic guard_y_bank;
+  logic scale_x_bank;
+  logic scale_y_bank;
+  logic offset_x_bank;
+  logic offset_y_bank;
+
+  always_ff @(posedge clk) begin
+    guard_x_bank <= phase_hot[13] ? bank_next[0] : bank_next[1];
+    guard_y_bank <= (phase_hot[13] | phase_hot[0]) ? bank_next[0] : bank_next[2];
+    scale_x_bank <= phase_hot[5] ? bank_next[0] : phase_hot[2] ? bank_next[2] : bank_next[1];
+    scale_y_bank <= phase_hot[5] ? bank_next[0] : phase_hot[6] ? bank_next[1] : bank_next[2];
+    offset_x_bank <= phase_hot[6] ? bank_next[2] : bank_next[1];
+    offset_y_bank <= (phase_hot[3] | phase_hot[10]) ? bank_next[1] : bank_next[2];
+  end
+
+  tile_config_t c2;
+  tile_config_t c3;
+  tile_config_t c4;
+  logic [31:0]  guard_x;
+  logic [31:0]  guard_y;
+  logic [31:0]  scale_x;
+  logic [31:0]  scale_y;
+  logic [31:0]  offset_x;
+  logic [31:0]  offset_y;
+
+  assign c2 = item[2].bank ? bank1 : bank0;
+  assign c3 = item[3].bank ? bank1 : bank0;
+  assign c4 = item[4].bank ? bank1 : bank0;
+  assign guard_x = guard_x_bank ? bank1.guard_x : bank0.guard_x;
+  assign guard_y = guard_y_bank ? bank1.guard_y : bank0.guard_y;
+  assign scale_x = scale_x_bank ? bank1.vp_scale_x : bank0.vp_scale_x;
+  assign scale_y = scale_y_bank ? bank1.vp_scale_y : bank0.vp_scale_y;
+  assign offset_x = offset_x_bank ? bank1.vp_offset_x : bank0.vp_offset_x;
+  assign offset_y = offset_y_bank ? bank1.vp_offset_y : bank0.vp_offset_y;
+
+  // ==========================================================================
+  // Vertex registers
+  // ==========================================================================
+
+  // Stage 0 reads the dispatch registers, stage 1 their copy, and stage 2 a
+  // copy of the depths alone.
+  logic [127:0] vertex_a;
+  logic [127:0] vertex_b;
+  logic [127:0] carried_a;
+  logic [127:0] carried_b;
+  logic [31:0]  carried_depth_a;
+  logic [31:0]  carried_depth_b;
 
   always_ff @(posedge dispatch_clk) begin
-    {va_w, va_z, va_y, va_x} <= dispatch_a;
-    {vb_w, vb_z, vb_y, vb_x} <= dispatch_b;
+    vertex_a <= dispatch_a;
+    vertex_b <= dispatch_b;
   end
 
   always_ff @(posedge phase_clk[13]) begin
-    {a2_w, a2_z, a2_y, a2_x} <= {va_w, va_z, va_y, va_x};
-    {b2_w, b2_z, b2_y, b2_x} <= {vb_w, vb_z, vb_y, vb_x};
+    carried_a <= vertex_a;
+    carried_b <= vertex_b;
+    carried_depth_a <= carried_a[95:64];
+    carried_depth_b <= carried_b[95:64];
   end
+
+  logic [31:0] xa;
+  logic [31:0] ya;
+  logic [31:0] za;
+  logic [31:0] wa;
+  logic [31:0] xb;
+  logic [31:0] yb;
+  logic [31:0] zb;
+  logic [31:0] wb;
+  logic [31:0] carried_xa;
+  logic [31:0] carried_ya;
+  logic [31:0] carried_za;
+  logic [31:0] carried_wa;
+  logic [31:0] carried_xb;
+  logic [31:0] carried_yb;
+  logic [31:0] carried_zb;
+  logic [31:0] carried_wb;
+
+  assign {wa, za, ya, xa} = vertex_a;
+  assign {wb, zb, yb, xb} = vertex_b;
+  assign {carried_wa, carried_za, carried_ya, carried_xa} = carried_a;
+  assign {carried_wb, carried_zb, carried_yb, carried_xb} = carried_b;
 
   // ==========================================================================
   // Multiply-add units
   // ==========================================================================
 
-  // A unit result is valid four cycles after its operands are presented, and the
-  // schedule below is laid out for exactly that delay.
+  // A result is valid four cycles after its operands are presented.
   logic [31:0] unit_a [UNITS];
   logic [31:0] unit_b [UNITS];
   logic [31:0] unit_c [UNITS];
@@ -169,40 +286,35 @@ module wlx_tile_datapath
   // Seeds
   // ==========================================================================
 
-  typedef struct packed {
-    logic        special;
-    logic [31:0] value;
-  } seed_t;
+  // Each table reads the result register of one unit, and three of them take a
+  // register operand in a phase where that unit has no divisor. The seed feeds
+  // the error step straight away, because a register there would add a cycle
+  // to three reciprocals on the critical path. It is registered for the
+  // refinement four cycles later.
+  logic [31:0] seed_in [5];
+  logic [31:0] seed_x0 [5];
+  logic        seed_special [5];
+  logic [31:0] seed_special_y [5];
+  seed_t       seed_now [5];
 
-  logic [31:0] seed_in [UNITS];
-  logic [31:0] seed_x0 [UNITS];
-  logic        seed_special [UNITS];
-  logic [31:0] seed_special_y [UNITS];
-  seed_t       seed_now [UNITS];
+  assign seed_in[0] = y[0];
+  assign seed_in[1] = y[2];
+  assign seed_in[2] = unit_phase[4][7] ? c2.point_size : y[4];
+  assign seed_in[3] = unit_phase[5][6] ? wa : y[5];
+  assign seed_in[4] = unit_phase[1][6] ? wb : y[6];
 
-  always_comb begin
-    for (int u = 0; u < UNITS; u++) begin
-      seed_in[u] = y[u];
-    end
-    if (phase == 4'd7) begin
-      seed_in[0] = stage_config[3].point_size;
-    end
-    seed_in[1] = (phase == 4'd2) ? va_w : vb_w;
-  end
-
-  for (genvar u = 0; u < UNITS; u++) begin : seeds
+  for (genvar k = 0; k < 5; k++) begin : seeds
     wlx_recip_seed u_seed (
-      .d         (seed_in[u]),
-      .x0        (seed_x0[u]),
-      .special   (seed_special[u]),
-      .special_y (seed_special_y[u])
+      .d         (seed_in[k]),
+      .x0        (seed_x0[k]),
+      .special   (seed_special[k]),
+      .special_y (seed_special_y[k])
     );
 
-    assign seed_now[u] = '{special: seed_special[u],
-                           value: seed_special[u] ? seed_special_y[u] : seed_x0[u]};
+    assign seed_now[k] = '{special: seed_special[k],
+                           value: seed_special[k] ? seed_special_y[k] : seed_x0[k]};
   end
 
-  // reciprocal square root seed on unit 6
   logic [31:0] root_x0;
   logic        root_special;
   logic [31:0] root_special_y;
@@ -214,72 +326,100 @@ module wlx_tile_datapath
     .special_y (root_special_y)
   );
 
-  // seed registers, named by the phase that writes them
-  seed_t       seed0_p7;
-  seed_t       seed0_p8;
-  seed_t       seed0_p9;
-  seed_t       seed1_p2;
-  seed_t       seed1_p3;
-  seed_t       seed2_p8;
-  seed_t       seed2_p9;
-  seed_t       seed3_p13;
-  seed_t       seed4_p9;
-  seed_t       seed5_p13;
-  seed_t       seed6_p6;
-  logic [31:0] root_x0_q;
-  logic [31:0] root_half_q;
-  logic        root_special_q;
-  logic [31:0] root_special_y_q;
+  // Seeds and their special results have no bits below bit 15, so only the
+  // upper 17 bits and the special flag are kept.
+  function automatic logic [17:0] seed_pack(input seed_t seed);
+    return {seed.special, seed.value[31:15]};
+  endfunction
 
-  always_ff @(posedge phase_clk[2]) begin
-    seed1_p2 <= seed_now[1];
+  function automatic seed_t seed_unpack(input logic [17:0] bits);
+    return '{special: bits[17], value: {bits[16:0], 15'd0}};
+  endfunction
+
+  logic [17:0] seed_left_bits;
+  logic [17:0] seed_top_bits;
+  logic [17:0] seed_right_bits;
+  logic [17:0] seed_far_bits;
+  logic [17:0] seed_bottom_bits;
+  logic [17:0] seed_near_end_bits;
+  logic [17:0] seed_size_bits;
+  logic [17:0] seed_a_bits;
+  logic [17:0] seed_b_bits;
+  logic [17:0] seed_start_bits;
+  logic [17:0] root_seed_bits;
+  logic [16:0] root_half_bits;
+  seed_t       seed_left;
+  seed_t       seed_top;
+  seed_t       seed_right;
+  seed_t       seed_far;
+  seed_t       seed_bottom;
+  seed_t       seed_near_end;
+  seed_t       seed_size;
+  seed_t       seed_a;
+  seed_t       seed_b;
+  seed_t       seed_start;
+  seed_t       root_seed;
+  logic [31:0] root_half;
+
+  assign seed_left = seed_unpack(seed_left_bits);
+  assign seed_top = seed_unpack(seed_top_bits);
+  assign seed_right = seed_unpack(seed_right_bits);
+  assign seed_far = seed_unpack(seed_far_bits);
+  assign seed_bottom = seed_unpack(seed_bottom_bits);
+  assign seed_near_end = seed_unpack(seed_near_end_bits);
+  assign seed_size = seed_unpack(seed_size_bits);
+  assign seed_a = seed_unpack(seed_a_bits);
+  assign seed_b = seed_unpack(seed_b_bits);
+  assign seed_start = seed_unpack(seed_start_bits);
+  assign root_seed = seed_unpack(root_seed_bits);
+  assign root_half = {root_half_bits, 15'd0};
+
+  // The near plane and the end point share one register, written at offsets 5
+  // and 26.
+  logic near_end_clk;
+
+  wlx_clock_gate u_near_end_gate (
+    .clk         (clk),
+    .enable      (reset | phase_hot[5] | phase_hot[12]),
+    .test_enable (scan_en),
+    .gated_clk   (near_end_clk)
+  );
+
+  always_ff @(posedge near_end_clk) begin
+    seed_near_end_bits <= seed_pack(seed_now[2]);
   end
 
-  always_ff @(posedge phase_clk[3]) begin
-    seed1_p3 <= seed_now[1];
-  end
+  logic [31:0] root_half_now;
+
+  assign root_half_now = fp32_half(root_x0);
 
   always_ff @(posedge phase_clk[6]) begin
-    seed6_p6 <= seed_now[6];
+    seed_a_bits <= seed_pack(seed_now[3]);
+    seed_b_bits <= seed_pack(seed_now[4]);
   end
 
   always_ff @(posedge phase_clk[7]) begin
-    seed0_p7 <= seed_now[0];
+    seed_size_bits <= seed_pack(seed_now[2]);
+    root_seed_bits <= seed_pack('{special: root_special, value: root_special ? root_special_y : root_x0});
+    root_half_bits <= root_half_now[31:15];
   end
 
   always_ff @(posedge phase_clk[8]) begin
-    seed0_p8 <= seed_now[0];
-    seed2_p8 <= seed_now[2];
+    seed_left_bits <= seed_pack(seed_now[0]);
+    seed_right_bits <= seed_pack(seed_now[1]);
+    seed_bottom_bits <= seed_pack(seed_now[3]);
   end
 
   always_ff @(posedge phase_clk[9]) begin
-    seed0_p9 <= seed_now[0];
-    seed2_p9 <= seed_now[2];
-    seed4_p9 <= seed_now[4];
-    root_x0_q <= root_x0;
-    root_half_q <= fp32_half(root_x0);
-    root_special_q <= root_special;
-    root_special_y_q <= root_special_y;
+    seed_top_bits <= seed_pack(seed_now[0]);
+    seed_far_bits <= seed_pack(seed_now[1]);
   end
 
-  always_ff @(posedge phase_clk[13]) begin
-    seed3_p13 <= seed_now[3];
-    seed5_p13 <= seed_now[5];
+  always_ff @(posedge phase_clk[12]) begin
+    seed_start_bits <= seed_pack(seed_now[4]);
   end
 
-  // reciprocal error step
-  function automatic logic [95:0] recip_error(input logic [31:0] d, input logic [31:0] x0);
-    return {fp32_neg(d), x0, FP32_ONE};
-  endfunction
-
-  // reciprocal refinement step
-  function automatic logic [95:0] recip_refine(input seed_t seed, input logic [31:0] error);
-    if (seed.special) begin
-      return {seed.value, FP32_ONE, FP32_NEGATIVE_ZERO};
-    end
-    return {seed.value, error, seed.value};
-  endfunction
-
+  // operand triples
   function automatic logic [95:0] multiply(input logic [31:0] left, input logic [31:0] right);
     return {left, right, FP32_NEGATIVE_ZERO};
   endfunction
@@ -292,1010 +432,914 @@ module wlx_tile_datapath
     return {left, FP32_ONE, right};
   endfunction
 
-  // ==========================================================================
-  // Conversions on unit results
-  // ==========================================================================
+  function automatic logic [95:0] reciprocal_error(input logic [31:0] x0, input logic [31:0] d);
+    return {x0, fp32_neg(d), FP32_ONE};
+  endfunction
 
-  logic [23:0] y_fix [UNITS];
-  logic [23:0] y_depth;
-  logic [15:0] texture_unorm [4];
-
-  for (genvar u = 0; u < UNITS; u++) begin : fix
-    wlx_to_fix u_fix (
-      .a (y[u]),
-      .y (y_fix[u])
-    );
-  end
-
-  // Texture products are registered first and converted while the quad is assembled.
-  logic [31:0] texture_product [4];
-
-  for (genvar k = 0; k < 4; k++) begin : texture
-    wlx_to_unorm #(.WIDTH(16)) u_unorm (
-      .a (texture_product[k]),
-      .y (texture_unorm[k])
-    );
-  end
-
-  // Depths are registered as they leave unit 5 and converted one after the other.
-  logic [31:0] depth_start_raw;
-  logic [31:0] depth_end_raw;
-
-  wlx_to_unorm #(.WIDTH(24)) u_depth (
-    .a (phase_hot[10] ? depth_start_raw : depth_end_raw),
-    .y (y_depth)
-  );
+  // A special operand passes its result through the unit unchanged.
+  function automatic logic [95:0] reciprocal_refine(input seed_t seed, input logic [31:0] error);
+    if (seed.special) begin
+      return {seed.value, FP32_ONE, FP32_NEGATIVE_ZERO};
+    end
+    return {seed.value, error, seed.value};
+  endfunction
 
   // ==========================================================================
-  // Datapath registers
+  // Value registers
   // ==========================================================================
 
-  // stage 0
-  logic [31:0] distance_left_a;
-  logic [31:0] distance_top_a;
-  logic [31:0] distance_right_a;
-  logic [31:0] distance_far_a;
-  logic [31:0] distance_bottom_a;
-  logic [5:0]  outside_a;
-  logic [5:0]  outside_b;
-  logic [2:0]  outside_a_early;
-  logic [2:0]  outside_b_early;
-  logic [2:0]  outside_a_late;
-  logic [2:0]  outside_b_late;
-  logic [31:0] project_x_a;
-  logic [31:0] project_y_a;
-  logic [31:0] project_x_b;
-  logic [31:0] project_y_b;
+  // named by the offset that writes them where the name does not say
+  logic [31:0] distance_left;
+  logic [31:0] distance_right;
+  logic [31:0] distance_bottom;
+  logic [31:0] distance_top;
+  logic [31:0] distance_far;
+  logic [31:0] scaled_xb;
+  logic [31:0] scaled_yb;
   logic [31:0] reciprocal_a;
   logic [31:0] reciprocal_b;
-
-  // stage 1
-  logic [5:0]      outside_a1;
-  logic [5:0]      outside_b1;
-  logic [31:0]     reciprocal_far;
-  clip_candidate_t near_in;
-  clip_candidate_t near_out;
-  clip_candidate_t pair_in_1;
-  clip_candidate_t pair_out_1;
-  clip_candidate_t pair_in_2;
-  clip_candidate_t pair_out_2;
-  clip_candidate_t sum_in_1;
-  clip_candidate_t sum_out_1;
-  clip_candidate_t final_in;
-  clip_candidate_t final_out;
-  logic [31:0]     t_in_q;
-  logic [31:0]     t_out_q;
-  logic [31:0]     delta_x;
-  logic [31:0]     delta_y;
-  logic [31:0]     delta_z;
-  logic [31:0]     delta_w;
-  logic [23:0]     screen_a_x;
-  logic [23:0]     screen_a_y;
-  logic [23:0]     screen_b_x;
-  logic [23:0]     screen_b_y;
-
-  // stage 2
-  logic [23:0] screen_a_x2;
-  logic [23:0] screen_a_y2;
-  logic [23:0] screen_b_x2;
-  logic [23:0] screen_b_y2;
-  logic [31:0] start_y;
-  logic [31:0] start_z;
-  logic [31:0] end_y;
-  logic [31:0] end_z;
-  logic [31:0] scaled_start_x;
-  logic [31:0] scaled_start_y;
-  logic [31:0] scaled_start_z;
-  logic [31:0] scaled_end_x;
-  logic [31:0] scaled_end_y;
-  logic [31:0] scaled_end_z;
   logic [31:0] reciprocal_start;
   logic [31:0] reciprocal_end;
-  logic [23:0] start_fix_x;
-  logic [23:0] start_fix_y;
-  logic [23:0] end_fix_x;
-  logic [23:0] end_fix_y;
-  logic [31:0] point_x;
-  logic [31:0] point_y;
-  logic [31:0] band_low_y;
-  logic [23:0] band_low_y_fix;
-  logic [31:0] x_low;
-  logic [31:0] x_high;
-  logic [23:0] x_low_fix;
-  logic [23:0] x_high_fix;
-  logic [31:0] y_low;
-  logic [31:0] y_high;
-  logic [23:0] y_low_fix;
-  logic [23:0] y_high_fix;
-  logic signed [24:0] delta_fix_x;
-  logic signed [24:0] delta_fix_y;
-  logic [23:0] magnitude_x;
-  logic [23:0] magnitude_y;
-  logic        diamond_start;
-  logic        diamond_end;
-  logic [23:0] length_start_x;
-  logic [23:0] length_start_y;
-  logic [23:0] length_end_x;
-  logic [23:0] length_end_y;
-  logic [23:0] length_cull_x;
-  logic [23:0] length_cull_y;
-
-  // stage 3
   logic [31:0] float_x;
   logic [31:0] float_y;
-  logic [23:0] snap_start_x;
-  logic [23:0] snap_start_y;
-  logic [23:0] snap_end_x;
-  logic [23:0] snap_end_y;
-  logic [23:0] snap_magnitude_x;
-  logic [23:0] snap_magnitude_y;
-  logic [23:0] stipple_length_count;
-  logic [23:0] stipple_length_end;
-  logic [23:0] stipple_length_cull;
+  logic [31:0] float_x_late;
+  logic [31:0] float_y_late;
   logic [31:0] length_squared;
-  logic [31:0] ramp;
-  logic [23:0] depth_start;
-  logic [23:0] depth_end;
-  logic [31:0] point_left;
-  logic [31:0] point_right;
-  logic [31:0] point_bottom;
-  logic [23:0] point_left_fix;
-  logic [23:0] point_right_fix;
-  logic [23:0] point_bottom_fix;
-  logic [31:0] clip_left;
-  logic [31:0] clip_right;
-  logic [31:0] clip_bottom;
-  logic [31:0] clip_top;
-  logic [23:0] corner_left;
-  logic [23:0] corner_right;
-  logic [23:0] corner_bottom;
-  logic [23:0] corner_top;
-  logic [19:0] stipple_count;
-  logic [19:0] stipple_carry;
+  logic [31:0] half_size;
+  logic [31:0] half_width;
+  logic [31:0] extension;
+  logic [31:0] side_factor;
+  logic [31:0] length_ratio;
+  logic [31:0] size_reciprocal;
+  logic [31:0] corner_left;
+  logic [31:0] corner_right;
+  logic [31:0] corner_bottom;
+  logic [31:0] corner_top;
+  logic [31:0] left_edge;
+  logic [31:0] bottom_edge;
+  logic [31:0] start_parameter;
+  logic [31:0] end_parameter;
 
-  // stage 4
-  logic [23:0] late_start_x;
-  logic [23:0] late_start_y;
-  logic [23:0] late_end_x;
-  logic [23:0] late_end_y;
-  logic [23:0] late_depth_start;
-  logic [23:0] late_depth_end;
-  logic [19:0] late_count;
-  logic [31:0] late_float_x;
-  logic [31:0] late_float_y;
-  logic [15:0] cover_width;
-  logic [31:0] texture_left;
-  logic [31:0] texture_right;
-  logic [31:0] texture_bottom;
-  logic [31:0] texture_top;
+  always_ff @(posedge phase_clk[4]) begin
+    distance_left <= y[0];
+    distance_right <= y[2];
+    distance_bottom <= y[4];
+  end
 
-  // stage 5
-  logic [23:0] out_start_x;
-  logic [23:0] out_start_y;
-  logic [23:0] out_end_x;
-  logic [23:0] out_end_y;
-  logic [23:0] out_depth_start;
-  logic [23:0] out_depth_end;
-  logic [19:0] out_count;
-  logic [23:0] offset_x;
-  logic [23:0] offset_y;
-  logic [23:0] extend_x;
-  logic [23:0] extend_y;
-  logic [23:0] cover_length;
+  always_ff @(posedge phase_clk[5]) begin
+    distance_top <= y[0];
+    distance_far <= y[2];
+  end
+
+  always_ff @(posedge phase_clk[10]) begin
+    scaled_xb <= y[0];
+    scaled_yb <= y[2];
+  end
+
+  always_ff @(posedge phase_clk[0]) begin
+    reciprocal_a <= y[5];
+    reciprocal_b <= y[1];
+    half_width <= fp32_half(c4.line_width);
+  end
+
+  always_ff @(posedge phase_clk[6]) begin
+    reciprocal_start <= y[6];
+    reciprocal_end <= y[4];
+  end
+
+  always_ff @(posedge phase_clk[11]) begin
+    float_y_late <= float_y;
+  end
+
+  always_ff @(posedge phase_clk[12]) begin
+    float_x_late <= float_x;
+  end
+
+  always_ff @(posedge phase_clk[7]) begin
+    length_squared <= y[6];
+  end
+
+  always_ff @(posedge phase_clk[9]) begin
+    half_size <= fp32_half(c2.point_size);
+    side_factor <= y[3];
+    length_ratio <= y[4];
+  end
+
+  // Square and round caps extend the line by the ramp, butt caps by half a pixel.
+  logic round_caps;
+
+  assign round_caps = (c4.cap_mode == 2'd1) || (c4.cap_mode == 2'd2);
+
+  always_ff @(posedge phase_clk[5]) begin
+    extension <= round_caps ? y[5] : FP32_HALF;
+  end
+
+  always_ff @(posedge phase_clk[1]) begin
+    size_reciprocal <= y[4];
+  end
+
+  // A clipped end point is fma(t, d, base). One that is not clipped takes +0
+  // for both t and d, so that it comes out as the vertex itself even where
+  // the difference d overflows.
+  function automatic logic [95:0] clipped_point(input logic clipped, input logic [31:0] parameter_value,
+                                                input logic [31:0] delta, input logic [31:0] base);
+    return clipped ? {parameter_value, delta, base} : {FP32_POSITIVE_ZERO, FP32_POSITIVE_ZERO, base};
+  endfunction
 
   // ==========================================================================
   // Operand selection
   // ==========================================================================
 
-  // Each unit and phase belongs to one stage, so the item in that stage picks the
-  // operation. A stage without an item computes values that nothing reads. The table
-  // gives the segment operation and its offset from the item start, with the point
-  // operation after a slash where it differs.
-  //
-  // phase  unit 0       unit 1     unit 2       unit 3      unit 4       unit 5      unit 6
-  //   0    dLA 0        dLB 0      dRA 0        dRB 0       pxE 28       pxS 28      tN 14
-  //   1    dTA 1        dTB 1      dFA 1        dFB 1       dBA 1        dBB 1       fy2/left 43
-  //   2    tL 16        peA 2      tR 16        dw 16       pyE 30       pyS 30      dz 2
-  //   3    tT 17        peB 3      dx 17        rE 31       tB 17        rS 31       rl/st 59
-  //   4    pdL 4        tF 18      pdR 4        dy 18       pzE 32       pzS 32      dz 18
-  //   5    pdT 5        pxA 5      pdF 5        -/right 47  pdB 5        ZS 47       len2/bottom 47
-  //   6    -/gl 34      prA 6      -/gh 34      -           pXB 20       ZE/top 48   eN 6
-  //   7    a/eps 49     prB 7      lrl/rps 63   XE/yl 35    ke 63        XS 35       ka 63
-  //   8    eL 8         pyA 8      eR 8         YE/yh 36    pYB 22       YS 36       -
-  //   9    eT 9         pxB 9      eF 9         we 23       eB 9         ws 23       trs 51
-  //  10    -            pyB 10     -            xe 24       -            xs 24       rN 10
-  //  11    Oy/s0 67     Dy/s1 67   L 67         ye 25       Dx/t0 67     ys 25       Ox/t1 67
-  //  12    rL 12        pXA 12     rR 12        ze 26       W/sl 54      zs 26       -/sr 54
-  //  13    rT 13        pYA 13     rF 13        eE 27       rB 13        eS 27       u/sb 55
-  tile_config_t c0;
-  tile_config_t c1;
-  tile_config_t c2;
-  tile_config_t c3;
-  tile_config_t c4;
-  logic [31:0]  extension;
-  logic [31:0]  point_half;
-  logic         point3;
-  logic         point4;
+  logic point1;
+  logic point2;
+  logic point3;
+  logic point4;
 
-  assign c0 = stage_config[0];
-  assign c1 = stage_config[1];
-  assign c2 = stage_config[2];
-  assign c3 = stage_config[3];
-  assign c4 = stage_config[4];
-  logic [31:0] ramp_half;
-
-  // Halves of the sizes are registered at the start of stage 3, ahead of their use.
-  always_ff @(posedge phase_clk[0]) begin
-    point_half <= fp32_half(c3.point_size);
-    ramp_half <= fp32_half(c3.line_width);
-  end
+  assign point1 = item[1].point;
+  assign point2 = item[2].point;
   assign point3 = item[3].point;
   assign point4 = item[4].point;
-  assign extension = ((c4.cap_mode == 2'd1) || (c4.cap_mode == 2'd2)) ? ramp : FP32_HALF;
 
-  // clip parameters of the two ends
-  logic [31:0] start_t;
-  logic [31:0] end_t;
-  logic        start_clip1;
-  logic        end_clip1;
-
-  assign start_clip1 = item[1].start_clipped & ~item[1].point;
-  assign end_clip1 = item[1].end_clipped & ~item[1].point;
-  assign start_t = start_clip1 ? t_in_q : FP32_POSITIVE_ZERO;
-  assign end_t = end_clip1 ? t_out_q : FP32_POSITIVE_ZERO;
-
-  // unit 0 operands
+  // unit 0
   always_comb begin
     {unit_a[0], unit_b[0], unit_c[0]} = multiply(FP32_POSITIVE_ZERO, FP32_POSITIVE_ZERO);
     unique case (1'b1)
-      phase_hot[0]: {unit_a[0], unit_b[0], unit_c[0]} = {c0.guard_x, va_w, va_x};
-      phase_hot[1]: {unit_a[0], unit_b[0], unit_c[0]} = {c0.guard_y, va_w, fp32_neg(va_y)};
-      phase_hot[2]: {unit_a[0], unit_b[0], unit_c[0]} = multiply(distance_left_a, y[0]);
-      phase_hot[3]: {unit_a[0], unit_b[0], unit_c[0]} = multiply(distance_top_a, y[0]);
-      phase_hot[4]: {unit_a[0], unit_b[0], unit_c[0]} = subtract(y[0], y[1]);
-      phase_hot[5]: {unit_a[0], unit_b[0], unit_c[0]} = subtract(y[0], y[1]);
-      phase_hot[6]: {unit_a[0], unit_b[0], unit_c[0]} = {fp32_neg(c2.guard_x), c2.vp_scale_x, c2.vp_offset_x};
-      phase_hot[7]: begin
-        if (point3) begin
-          {unit_a[0], unit_b[0], unit_c[0]} = recip_error(c3.point_size, seed_now[0].value);
-        end
-        else begin
-          {unit_a[0], unit_b[0], unit_c[0]} = add(ramp_half, FP32_HALF);
-        end
-      end
-      phase_hot[8]: {unit_a[0], unit_b[0], unit_c[0]} = recip_error(y[0], seed_now[0].value);
-      phase_hot[9]: {unit_a[0], unit_b[0], unit_c[0]} = recip_error(y[0], seed_now[0].value);
-      phase_hot[11]: begin
-        if (point4) begin
-          {unit_a[0], unit_b[0], unit_c[0]} = multiply(texture_left, y[2]);
-        end
-        else begin
-          {unit_a[0], unit_b[0], unit_c[0]} = multiply(late_float_x, y[6]);
-        end
-      end
-      phase_hot[12]: {unit_a[0], unit_b[0], unit_c[0]} = recip_refine(seed0_p8, y[0]);
-      phase_hot[13]: {unit_a[0], unit_b[0], unit_c[0]} = recip_refine(seed0_p9, y[0]);
+      unit_phase[0][0]: {unit_a[0], unit_b[0], unit_c[0]} = {guard_x, wa, xa};
+      unit_phase[0][1]: {unit_a[0], unit_b[0], unit_c[0]} = {guard_y, wa, fp32_neg(ya)};
+      unit_phase[0][2]: {unit_a[0], unit_b[0], unit_c[0]} = multiply(distance_left, y[0]);
+      unit_phase[0][3]: {unit_a[0], unit_b[0], unit_c[0]} = multiply(distance_top, y[0]);
+      unit_phase[0][4]: {unit_a[0], unit_b[0], unit_c[0]} = subtract(y[0], y[1]);
+      unit_phase[0][5]: {unit_a[0], unit_b[0], unit_c[0]} = subtract(y[0], y[1]);
+      unit_phase[0][6]: {unit_a[0], unit_b[0], unit_c[0]} = multiply(xb, scale_x);
+      unit_phase[0][7]: {unit_a[0], unit_b[0], unit_c[0]} = multiply(carried_xa, scale_x);
+      unit_phase[0][8]: {unit_a[0], unit_b[0], unit_c[0]} = reciprocal_error(seed_x0[0], y[0]);
+      unit_phase[0][9]: {unit_a[0], unit_b[0], unit_c[0]} = reciprocal_error(seed_x0[0], y[0]);
+      unit_phase[0][10]: {unit_a[0], unit_b[0], unit_c[0]} = multiply(fp32_neg(float_y_late), side_factor);
+      unit_phase[0][11]: {unit_a[0], unit_b[0], unit_c[0]} = {y[0], reciprocal_a, offset_x};
+      unit_phase[0][12]: {unit_a[0], unit_b[0], unit_c[0]} = reciprocal_refine(seed_left, y[0]);
+      unit_phase[0][13]: {unit_a[0], unit_b[0], unit_c[0]} = reciprocal_refine(seed_top, y[0]);
       default: begin
       end
     endcase
   end
 
-  // unit 1 operands
+  // unit 1
   always_comb begin
     {unit_a[1], unit_b[1], unit_c[1]} = multiply(FP32_POSITIVE_ZERO, FP32_POSITIVE_ZERO);
     unique case (1'b1)
-      phase_hot[0]: {unit_a[1], unit_b[1], unit_c[1]} = {c0.guard_x, vb_w, vb_x};
-      phase_hot[1]: {unit_a[1], unit_b[1], unit_c[1]} = {c0.guard_y, vb_w, fp32_neg(vb_y)};
-      phase_hot[2]: {unit_a[1], unit_b[1], unit_c[1]} = recip_error(va_w, seed_now[1].value);
-      phase_hot[3]: {unit_a[1], unit_b[1], unit_c[1]} = recip_error(vb_w, seed_now[1].value);
-      phase_hot[4]: {unit_a[1], unit_b[1], unit_c[1]} = multiply(distance_far_a, reciprocal_far);
-      phase_hot[5]: {unit_a[1], unit_b[1], unit_c[1]} = multiply(va_x, c0.vp_scale_x);
-      phase_hot[6]: {unit_a[1], unit_b[1], unit_c[1]} = recip_refine(seed1_p2, y[1]);
-      phase_hot[7]: {unit_a[1], unit_b[1], unit_c[1]} = recip_refine(seed1_p3, y[1]);
-      phase_hot[8]: {unit_a[1], unit_b[1], unit_c[1]} = multiply(va_y, c0.vp_scale_y);
-      phase_hot[9]: {unit_a[1], unit_b[1], unit_c[1]} = multiply(vb_x, c0.vp_scale_x);
-      phase_hot[10]: {unit_a[1], unit_b[1], unit_c[1]} = multiply(vb_y, c0.vp_scale_y);
-      phase_hot[11]: begin
-        if (point4) begin
-          {unit_a[1], unit_b[1], unit_c[1]} = multiply(texture_right, y[2]);
+      unit_phase[1][0]: {unit_a[1], unit_b[1], unit_c[1]} = {guard_x, wb, xb};
+      unit_phase[1][1]: {unit_a[1], unit_b[1], unit_c[1]} = {guard_y, wb, fp32_neg(yb)};
+      unit_phase[1][2]: begin
+        if (point2) begin
+          {unit_a[1], unit_b[1], unit_c[1]} = {fp32_neg(guard_y), scale_y, offset_y};
         end
         else begin
-          {unit_a[1], unit_b[1], unit_c[1]} = multiply(late_float_y, y[4]);
+          {unit_a[1], unit_b[1], unit_c[1]} = multiply(y[1], scale_y);
         end
       end
-      phase_hot[12]: {unit_a[1], unit_b[1], unit_c[1]} = {project_x_a, reciprocal_a, c0.vp_offset_x};
-      phase_hot[13]: {unit_a[1], unit_b[1], unit_c[1]} = {project_y_a, reciprocal_a, c0.vp_offset_y};
+      unit_phase[1][3]: begin
+        if (point2) begin
+          {unit_a[1], unit_b[1], unit_c[1]} = {guard_y, scale_y, offset_y};
+        end
+        else begin
+          {unit_a[1], unit_b[1], unit_c[1]} = multiply(y[1], scale_x);
+        end
+      end
+      unit_phase[1][4]: {unit_a[1], unit_b[1], unit_c[1]} = subtract(carried_wb, carried_wa);
+      unit_phase[1][5]: {unit_a[1], unit_b[1], unit_c[1]} = multiply(round_caps ? y[5] : FP32_HALF, y[6]);
+      unit_phase[1][6]: {unit_a[1], unit_b[1], unit_c[1]} = reciprocal_error(seed_x0[4], wb);
+      unit_phase[1][7]: {unit_a[1], unit_b[1], unit_c[1]} = {y[1], reciprocal_end, offset_x};
+      unit_phase[1][8]: {unit_a[1], unit_b[1], unit_c[1]} = multiply(y[6], size_reciprocal);
+      unit_phase[1][9]: {unit_a[1], unit_b[1], unit_c[1]} = subtract(carried_xb, carried_xa);
+      unit_phase[1][10]: {unit_a[1], unit_b[1], unit_c[1]} = reciprocal_refine(seed_b, y[1]);
+      unit_phase[1][11]: {unit_a[1], unit_b[1], unit_c[1]} = add(y[3], half_size);
+      unit_phase[1][12]: begin
+        if (point1) begin
+          {unit_a[1], unit_b[1], unit_c[1]} = {fp32_neg(guard_x), scale_x, offset_x};
+        end
+        else begin
+          {unit_a[1], unit_b[1], unit_c[1]} = clipped_point(item[1].end_clipped, end_parameter, y[3],
+                                                            item[1].end_clipped ? carried_ya : carried_yb);
+        end
+      end
+      unit_phase[1][13]: begin
+        if (point1) begin
+          {unit_a[1], unit_b[1], unit_c[1]} = {guard_x, scale_x, offset_x};
+        end
+        else begin
+          {unit_a[1], unit_b[1], unit_c[1]} = clipped_point(item[1].end_clipped, end_parameter, y[1],
+                                                            item[1].end_clipped ? carried_xa : carried_xb);
+        end
+      end
       default: begin
       end
     endcase
   end
 
-  // unit 2 operands
+  // unit 2
   always_comb begin
     {unit_a[2], unit_b[2], unit_c[2]} = multiply(FP32_POSITIVE_ZERO, FP32_POSITIVE_ZERO);
     unique case (1'b1)
-      phase_hot[0]: {unit_a[2], unit_b[2], unit_c[2]} = {c0.guard_x, va_w, fp32_neg(va_x)};
-      phase_hot[1]: {unit_a[2], unit_b[2], unit_c[2]} = subtract(va_w, va_z);
-      phase_hot[2]: {unit_a[2], unit_b[2], unit_c[2]} = multiply(distance_right_a, y[2]);
-      phase_hot[3]: {unit_a[2], unit_b[2], unit_c[2]} = subtract(b2_x, a2_x);
-      phase_hot[4]: {unit_a[2], unit_b[2], unit_c[2]} = subtract(y[2], y[3]);
-      phase_hot[5]: {unit_a[2], unit_b[2], unit_c[2]} = subtract(y[2], y[3]);
-      phase_hot[6]: {unit_a[2], unit_b[2], unit_c[2]} = {c2.guard_x, c2.vp_scale_x, c2.vp_offset_x};
-      phase_hot[7]: begin
-        if (point4) begin
-          {unit_a[2], unit_b[2], unit_c[2]} = recip_refine(seed0_p7, ramp);
-        end
-        else begin
-          {unit_a[2], unit_b[2], unit_c[2]} = multiply(length_squared, y[6]);
-        end
-      end
-      phase_hot[8]: {unit_a[2], unit_b[2], unit_c[2]} = recip_error(y[2], seed_now[2].value);
-      phase_hot[9]: {unit_a[2], unit_b[2], unit_c[2]} = recip_error(y[2], seed_now[2].value);
-      phase_hot[11]: {unit_a[2], unit_b[2], unit_c[2]} = {extension, TWO, y[2]};
-      phase_hot[12]: {unit_a[2], unit_b[2], unit_c[2]} = recip_refine(seed2_p8, y[2]);
-      phase_hot[13]: {unit_a[2], unit_b[2], unit_c[2]} = recip_refine(seed2_p9, y[2]);
+      unit_phase[2][0]: {unit_a[2], unit_b[2], unit_c[2]} = {guard_x, wa, fp32_neg(xa)};
+      unit_phase[2][1]: {unit_a[2], unit_b[2], unit_c[2]} = subtract(wa, za);
+      unit_phase[2][2]: {unit_a[2], unit_b[2], unit_c[2]} = multiply(distance_right, y[2]);
+      unit_phase[2][3]: {unit_a[2], unit_b[2], unit_c[2]} = multiply(distance_far, y[2]);
+      unit_phase[2][4]: {unit_a[2], unit_b[2], unit_c[2]} = subtract(y[2], y[3]);
+      unit_phase[2][5]: {unit_a[2], unit_b[2], unit_c[2]} = subtract(y[2], y[3]);
+      unit_phase[2][6]: {unit_a[2], unit_b[2], unit_c[2]} = multiply(yb, scale_y);
+      unit_phase[2][7]: {unit_a[2], unit_b[2], unit_c[2]} = multiply(carried_ya, scale_y);
+      unit_phase[2][8]: {unit_a[2], unit_b[2], unit_c[2]} = reciprocal_error(seed_x0[1], y[2]);
+      unit_phase[2][9]: {unit_a[2], unit_b[2], unit_c[2]} = reciprocal_error(seed_x0[1], y[2]);
+      unit_phase[2][10]: {unit_a[2], unit_b[2], unit_c[2]} = multiply(float_x_late, side_factor);
+      unit_phase[2][11]: {unit_a[2], unit_b[2], unit_c[2]} = {y[2], reciprocal_a, offset_y};
+      unit_phase[2][12]: {unit_a[2], unit_b[2], unit_c[2]} = reciprocal_refine(seed_right, y[2]);
+      unit_phase[2][13]: {unit_a[2], unit_b[2], unit_c[2]} = reciprocal_refine(seed_far, y[2]);
       default: begin
       end
     endcase
   end
 
-  // unit 3 operands
+  // unit 3
   always_comb begin
     {unit_a[3], unit_b[3], unit_c[3]} = multiply(FP32_POSITIVE_ZERO, FP32_POSITIVE_ZERO);
     unique case (1'b1)
-      phase_hot[0]: {unit_a[3], unit_b[3], unit_c[3]} = {c0.guard_x, vb_w, fp32_neg(vb_x)};
-      phase_hot[1]: {unit_a[3], unit_b[3], unit_c[3]} = subtract(vb_w, vb_z);
-      phase_hot[2]: {unit_a[3], unit_b[3], unit_c[3]} = subtract(b2_w, a2_w);
-      phase_hot[3]: {unit_a[3], unit_b[3], unit_c[3]} = recip_refine(seed3_p13, y[3]);
-      phase_hot[4]: {unit_a[3], unit_b[3], unit_c[3]} = subtract(b2_y, a2_y);
-      phase_hot[5]: {unit_a[3], unit_b[3], unit_c[3]} = add(point_x, point_half);
-      phase_hot[7]: begin
-        if (item[2].point) begin
-          {unit_a[3], unit_b[3], unit_c[3]} = {fp32_neg(c2.guard_y), c2.vp_scale_y, c2.vp_offset_y};
-        end
-        else begin
-          {unit_a[3], unit_b[3], unit_c[3]} = {scaled_end_x, y[3], c2.vp_offset_x};
-        end
-      end
-      phase_hot[8]: begin
-        if (item[2].point) begin
-          {unit_a[3], unit_b[3], unit_c[3]} = {c2.guard_y, c2.vp_scale_y, c2.vp_offset_y};
-        end
-        else begin
-          {unit_a[3], unit_b[3], unit_c[3]} = {scaled_end_y, reciprocal_end, c2.vp_offset_y};
-        end
-      end
-      phase_hot[9]: {unit_a[3], unit_b[3], unit_c[3]} = {end_t, delta_w, end_clip1 ? a2_w : b2_w};
-      phase_hot[10]: {unit_a[3], unit_b[3], unit_c[3]} = {end_t, delta_x, end_clip1 ? a2_x : b2_x};
-      phase_hot[11]: {unit_a[3], unit_b[3], unit_c[3]} = {end_t, delta_y, end_clip1 ? a2_y : b2_y};
-      phase_hot[12]: {unit_a[3], unit_b[3], unit_c[3]} = {end_t, delta_z, end_clip1 ? a2_z : b2_z};
-      phase_hot[13]: {unit_a[3], unit_b[3], unit_c[3]} = recip_error(y[3], seed_now[3].value);
+      unit_phase[3][0]: {unit_a[3], unit_b[3], unit_c[3]} = {guard_x, wb, fp32_neg(xb)};
+      unit_phase[3][1]: {unit_a[3], unit_b[3], unit_c[3]} = subtract(wb, zb);
+      unit_phase[3][2]: {unit_a[3], unit_b[3], unit_c[3]} = multiply(y[3], scale_y);
+      unit_phase[3][3]: {unit_a[3], unit_b[3], unit_c[3]} = multiply(y[3], scale_x);
+      unit_phase[3][4]: {unit_a[3], unit_b[3], unit_c[3]} = {scaled_xb, reciprocal_b, offset_x};
+      unit_phase[3][5]: {unit_a[3], unit_b[3], unit_c[3]} = multiply(y[5], y[6]);
+      unit_phase[3][6]: {unit_a[3], unit_b[3], unit_c[3]} = subtract(corner_left, left_edge);
+      unit_phase[3][7]: {unit_a[3], unit_b[3], unit_c[3]} = {y[3], reciprocal_start, offset_x};
+      unit_phase[3][8]: {unit_a[3], unit_b[3], unit_c[3]} = subtract(carried_yb, carried_ya);
+      unit_phase[3][9]: {unit_a[3], unit_b[3], unit_c[3]} = multiply(float_x_late, y[1]);
+      unit_phase[3][10]: {unit_a[3], unit_b[3], unit_c[3]} = multiply(y[3], size_reciprocal);
+      unit_phase[3][11]: {unit_a[3], unit_b[3], unit_c[3]} = subtract(y[3], half_size);
+      unit_phase[3][12]: {unit_a[3], unit_b[3], unit_c[3]} =
+          clipped_point(item[1].start_clipped, start_parameter, y[3], carried_ya);
+      unit_phase[3][13]: {unit_a[3], unit_b[3], unit_c[3]} =
+          clipped_point(item[1].start_clipped, start_parameter, y[1], carried_xa);
       default: begin
       end
     endcase
   end
 
-  // unit 4 operands
+  // unit 4
   always_comb begin
     {unit_a[4], unit_b[4], unit_c[4]} = multiply(FP32_POSITIVE_ZERO, FP32_POSITIVE_ZERO);
     unique case (1'b1)
-      phase_hot[0]: {unit_a[4], unit_b[4], unit_c[4]} = multiply(y[3], c2.vp_scale_x);
-      phase_hot[1]: {unit_a[4], unit_b[4], unit_c[4]} = {c0.guard_y, va_w, va_y};
-      phase_hot[2]: {unit_a[4], unit_b[4], unit_c[4]} = multiply(end_y, c2.vp_scale_y);
-      phase_hot[3]: {unit_a[4], unit_b[4], unit_c[4]} = multiply(distance_bottom_a, y[4]);
-      phase_hot[4]: {unit_a[4], unit_b[4], unit_c[4]} = multiply(end_z, c2.vp_scale_z);
-      phase_hot[5]: {unit_a[4], unit_b[4], unit_c[4]} = subtract(y[4], y[5]);
-      phase_hot[6]: {unit_a[4], unit_b[4], unit_c[4]} = {project_x_b, reciprocal_b, c1.vp_offset_x};
-      phase_hot[7]: {unit_a[4], unit_b[4], unit_c[4]} = multiply(extension, y[6]);
-      phase_hot[8]: {unit_a[4], unit_b[4], unit_c[4]} = {project_y_b, reciprocal_b, c1.vp_offset_y};
-      phase_hot[9]: {unit_a[4], unit_b[4], unit_c[4]} = recip_error(y[4], seed_now[4].value);
-      phase_hot[11]: begin
-        if (point4) begin
-          {unit_a[4], unit_b[4], unit_c[4]} = multiply(texture_bottom, y[2]);
+      unit_phase[4][0]: {unit_a[4], unit_b[4], unit_c[4]} = {guard_y, wa, ya};
+      unit_phase[4][1]: {unit_a[4], unit_b[4], unit_c[4]} = subtract(za, zb);
+      unit_phase[4][2]: {unit_a[4], unit_b[4], unit_c[4]} = reciprocal_refine(seed_near_end, y[4]);
+      unit_phase[4][3]: {unit_a[4], unit_b[4], unit_c[4]} =
+          clipped_point(item[2].end_clipped, end_parameter, y[5],
+                        item[2].end_clipped ? carried_depth_a : carried_depth_b);
+      unit_phase[4][4]: {unit_a[4], unit_b[4], unit_c[4]} = {scaled_yb, reciprocal_b, offset_y};
+      unit_phase[4][5]: {unit_a[4], unit_b[4], unit_c[4]} = multiply(length_squared, y[6]);
+      unit_phase[4][6]: {unit_a[4], unit_b[4], unit_c[4]} = {y[1], y[4], offset_y};
+      unit_phase[4][7]: begin
+        if (point2) begin
+          {unit_a[4], unit_b[4], unit_c[4]} = reciprocal_error(seed_x0[2], c2.point_size);
         end
         else begin
-          {unit_a[4], unit_b[4], unit_c[4]} = multiply(late_float_x, y[4]);
+          {unit_a[4], unit_b[4], unit_c[4]} = multiply(y[4], c2.vp_scale_z);
         end
       end
-      phase_hot[12]: begin
-        if (point3) begin
-          {unit_a[4], unit_b[4], unit_c[4]} = subtract(clip_left, point_left);
+      unit_phase[4][8]: {unit_a[4], unit_b[4], unit_c[4]} =
+          clipped_point(item[1].end_clipped, end_parameter, y[1],
+                        item[1].end_clipped ? carried_wa : carried_wb);
+      unit_phase[4][10]: {unit_a[4], unit_b[4], unit_c[4]} = subtract(y[6], half_size);
+      unit_phase[4][11]: begin
+        if (point2) begin
+          {unit_a[4], unit_b[4], unit_c[4]} = reciprocal_refine(seed_size, y[4]);
         end
         else begin
-          {unit_a[4], unit_b[4], unit_c[4]} = add(ramp, ramp);
+          {unit_a[4], unit_b[4], unit_c[4]} = {y[4], reciprocal_end, c2.vp_offset_z};
         end
       end
-      phase_hot[13]: {unit_a[4], unit_b[4], unit_c[4]} = recip_refine(seed4_p9, y[4]);
+      unit_phase[4][12]: {unit_a[4], unit_b[4], unit_c[4]} = reciprocal_error(seed_x0[2], y[4]);
+      unit_phase[4][13]: {unit_a[4], unit_b[4], unit_c[4]} = multiply(float_y, float_y);
       default: begin
       end
     endcase
   end
 
-  // unit 5 operands
+  // unit 5
   always_comb begin
     {unit_a[5], unit_b[5], unit_c[5]} = multiply(FP32_POSITIVE_ZERO, FP32_POSITIVE_ZERO);
     unique case (1'b1)
-      phase_hot[0]: {unit_a[5], unit_b[5], unit_c[5]} = multiply(y[5], c2.vp_scale_x);
-      phase_hot[1]: {unit_a[5], unit_b[5], unit_c[5]} = {c0.guard_y, vb_w, vb_y};
-      phase_hot[2]: {unit_a[5], unit_b[5], unit_c[5]} = multiply(start_y, c2.vp_scale_y);
-      phase_hot[3]: {unit_a[5], unit_b[5], unit_c[5]} = recip_refine(seed5_p13, y[5]);
-      phase_hot[4]: {unit_a[5], unit_b[5], unit_c[5]} = multiply(start_z, c2.vp_scale_z);
-      phase_hot[5]: {unit_a[5], unit_b[5], unit_c[5]} = {scaled_start_z, reciprocal_start, c3.vp_offset_z};
-      phase_hot[6]: begin
-        if (point3) begin
-          {unit_a[5], unit_b[5], unit_c[5]} = add(point_y, point_half);
-        end
-        else begin
-          {unit_a[5], unit_b[5], unit_c[5]} = {scaled_end_z, reciprocal_end, c3.vp_offset_z};
-        end
-      end
-      phase_hot[7]: {unit_a[5], unit_b[5], unit_c[5]} = {scaled_start_x, y[5], c2.vp_offset_x};
-      phase_hot[8]: {unit_a[5], unit_b[5], unit_c[5]} = {scaled_start_y, reciprocal_start, c2.vp_offset_y};
-      phase_hot[9]: {unit_a[5], unit_b[5], unit_c[5]} = {start_t, delta_w, a2_w};
-      phase_hot[10]: {unit_a[5], unit_b[5], unit_c[5]} = {start_t, delta_x, a2_x};
-      phase_hot[11]: {unit_a[5], unit_b[5], unit_c[5]} = {start_t, delta_y, a2_y};
-      phase_hot[12]: {unit_a[5], unit_b[5], unit_c[5]} = {start_t, delta_z, a2_z};
-      phase_hot[13]: {unit_a[5], unit_b[5], unit_c[5]} = recip_error(y[5], seed_now[5].value);
+      unit_phase[5][0]: {unit_a[5], unit_b[5], unit_c[5]} = {guard_y, wb, yb};
+      unit_phase[5][1]: {unit_a[5], unit_b[5], unit_c[5]} = add(half_width, FP32_HALF);
+      unit_phase[5][2]: {unit_a[5], unit_b[5], unit_c[5]} = multiply(distance_bottom, y[5]);
+      unit_phase[5][3]: {unit_a[5], unit_b[5], unit_c[5]} =
+          clipped_point(item[2].start_clipped, start_parameter, y[5], carried_depth_a);
+      unit_phase[5][4]: {unit_a[5], unit_b[5], unit_c[5]} = subtract(y[4], y[5]);
+      unit_phase[5][5]: {unit_a[5], unit_b[5], unit_c[5]} = add(y[5], y[5]);
+      unit_phase[5][6]: {unit_a[5], unit_b[5], unit_c[5]} = reciprocal_error(seed_x0[3], wa);
+      unit_phase[5][7]: {unit_a[5], unit_b[5], unit_c[5]} = multiply(y[5], c2.vp_scale_z);
+      unit_phase[5][8]: {unit_a[5], unit_b[5], unit_c[5]} = reciprocal_error(seed_x0[3], y[5]);
+      unit_phase[5][9]: {unit_a[5], unit_b[5], unit_c[5]} = multiply(float_y_late, y[1]);
+      unit_phase[5][10]: {unit_a[5], unit_b[5], unit_c[5]} = reciprocal_refine(seed_a, y[5]);
+      unit_phase[5][11]: {unit_a[5], unit_b[5], unit_c[5]} = {y[5], reciprocal_start, c2.vp_offset_z};
+      unit_phase[5][12]: {unit_a[5], unit_b[5], unit_c[5]} = reciprocal_refine(seed_bottom, y[5]);
+      unit_phase[5][13]: {unit_a[5], unit_b[5], unit_c[5]} = subtract(carried_zb, carried_za);
       default: begin
       end
     endcase
   end
 
-  // unit 6 operands
+  // unit 6
   always_comb begin
     {unit_a[6], unit_b[6], unit_c[6]} = multiply(FP32_POSITIVE_ZERO, FP32_POSITIVE_ZERO);
     unique case (1'b1)
-      phase_hot[0]: {unit_a[6], unit_b[6], unit_c[6]} = multiply(fp32_neg(a2_z), y[6]);
-      phase_hot[1]: begin
-        if (point3) begin
-          {unit_a[6], unit_b[6], unit_c[6]} = subtract(point_x, point_half);
-        end
-        else begin
-          {unit_a[6], unit_b[6], unit_c[6]} = multiply(float_y, float_y);
-        end
-      end
-      phase_hot[2]: {unit_a[6], unit_b[6], unit_c[6]} = subtract(vb_z, va_z);
-      phase_hot[3]: begin
+      unit_phase[6][0]: {unit_a[6], unit_b[6], unit_c[6]} = {extension, FP32_TWO, length_ratio};
+      unit_phase[6][1]: begin
         if (point4) begin
-          {unit_a[6], unit_b[6], unit_c[6]} = subtract(clip_top, point_bottom);
+          {unit_a[6], unit_b[6], unit_c[6]} = multiply(y[6], size_reciprocal);
         end
-        else if (root_special_q) begin
-          {unit_a[6], unit_b[6], unit_c[6]} = {root_special_y_q, FP32_ONE, FP32_NEGATIVE_ZERO};
+        else if (root_seed.special) begin
+          {unit_a[6], unit_b[6], unit_c[6]} = {root_seed.value, FP32_ONE, FP32_NEGATIVE_ZERO};
         end
         else begin
-          {unit_a[6], unit_b[6], unit_c[6]} = {root_half_q, y[6], root_x0_q};
+          {unit_a[6], unit_b[6], unit_c[6]} = {root_half, y[6], root_seed.value};
         end
       end
-      phase_hot[4]: {unit_a[6], unit_b[6], unit_c[6]} = subtract(b2_z, a2_z);
-      phase_hot[5]: begin
+      unit_phase[6][2]: {unit_a[6], unit_b[6], unit_c[6]} = reciprocal_refine(seed_start, y[6]);
+      unit_phase[6][3]: begin
         if (point3) begin
-          {unit_a[6], unit_b[6], unit_c[6]} = subtract(point_y, point_half);
+          {unit_a[6], unit_b[6], unit_c[6]} = subtract(corner_bottom, bottom_edge);
         end
         else begin
-          {unit_a[6], unit_b[6], unit_c[6]} = {float_x, float_x, y[6]};
+          {unit_a[6], unit_b[6], unit_c[6]} = {float_x, float_x, y[4]};
         end
       end
-      phase_hot[6]: {unit_a[6], unit_b[6], unit_c[6]} = recip_error(y[6], seed_now[6].value);
-      phase_hot[7]: {unit_a[6], unit_b[6], unit_c[6]} = multiply(ramp, y[6]);
-      phase_hot[9]: {unit_a[6], unit_b[6], unit_c[6]} = multiply(y[6], root_x0);
-      phase_hot[10]: {unit_a[6], unit_b[6], unit_c[6]} = recip_refine(seed6_p6, y[6]);
-      phase_hot[11]: begin
-        if (point4) begin
-          {unit_a[6], unit_b[6], unit_c[6]} = multiply(texture_top, y[2]);
-        end
-        else begin
-          {unit_a[6], unit_b[6], unit_c[6]} = multiply(fp32_neg(late_float_y), y[6]);
-        end
-      end
-      phase_hot[12]: {unit_a[6], unit_b[6], unit_c[6]} = subtract(clip_right, point_left);
-      phase_hot[13]: begin
+      unit_phase[6][4]: {unit_a[6], unit_b[6], unit_c[6]} = subtract(corner_top, bottom_edge);
+      unit_phase[6][5]: {unit_a[6], unit_b[6], unit_c[6]} = reciprocal_error(seed_x0[2], y[4]);
+      unit_phase[6][6]: {unit_a[6], unit_b[6], unit_c[6]} = {y[3], y[6], offset_y};
+      unit_phase[6][7]: begin
         if (point3) begin
-          {unit_a[6], unit_b[6], unit_c[6]} = subtract(clip_bottom, point_bottom);
+          {unit_a[6], unit_b[6], unit_c[6]} = multiply(y[6], size_reciprocal);
         end
         else begin
-          {unit_a[6], unit_b[6], unit_c[6]} = {y_neg[6], root_x0_q, FP32_ONE};
+          {unit_a[6], unit_b[6], unit_c[6]} = multiply(root_x0, y[6]);
         end
       end
+      unit_phase[6][8]: {unit_a[6], unit_b[6], unit_c[6]} =
+          clipped_point(item[1].start_clipped, start_parameter, y[1], carried_wa);
+      unit_phase[6][9]: {unit_a[6], unit_b[6], unit_c[6]} = reciprocal_refine(seed_near_end, y[6]);
+      unit_phase[6][10]: {unit_a[6], unit_b[6], unit_c[6]} = add(y[6], half_size);
+      unit_phase[6][11]: begin
+        if (point3) begin
+          {unit_a[6], unit_b[6], unit_c[6]} = subtract(corner_right, left_edge);
+        end
+        else begin
+          {unit_a[6], unit_b[6], unit_c[6]} = {root_seed.value, y_neg[6], FP32_ONE};
+        end
+      end
+      unit_phase[6][12]: {unit_a[6], unit_b[6], unit_c[6]} = reciprocal_error(seed_x0[4], y[6]);
+      unit_phase[6][13]: {unit_a[6], unit_b[6], unit_c[6]} = multiply(za, y[6]);
       default: begin
       end
     endcase
+  end
+
+  // ==========================================================================
+  // Fixed-point conversions
+  // ==========================================================================
+
+  logic [31:0] fix_in [2];
+  logic [31:0] fix_source_0 [5];
+  logic [31:0] fix_source_1 [8];
+
+  // Each converter picks its operand with a one-hot select over its sources,
+  // registered a cycle ahead in four copies, each of which drives one byte.
+  (* dont_touch *) logic [4:0] fix_select_0 [4];
+  (* dont_touch *) logic [7:0] fix_select_1 [4];
+
+  always_ff @(posedge clk) begin
+    for (int copy = 0; copy < 4; copy++) begin
+      fix_select_0[copy] <= {phase_hot_next[9],
+                             phase_hot_next[8] | phase_hot_next[11] | phase_hot_next[13],
+                             phase_hot_next[4] | phase_hot_next[10],
+                             phase_hot_next[3],
+                             phase_hot_next[0] | phase_hot_next[1]};
+      fix_select_1[copy] <= {phase_hot_next[13],
+                             phase_hot_next[11],
+                             phase_hot_next[9],
+                             phase_hot_next[8] | phase_hot_next[10],
+                             phase_hot_next[6],
+                             phase_hot_next[5],
+                             phase_hot_next[4],
+                             phase_hot_next[0] | phase_hot_next[1]};
+    end
+  end
+
+  assign fix_source_0 = '{y[0], corner_bottom, y[6], y[3], y[5]};
+  assign fix_source_1 = '{y[2], corner_top, corner_left, corner_right, y[4], half_width, y[1], y[5]};
+
+  always_comb begin
+    fix_in[0] = 32'd0;
+    fix_in[1] = 32'd0;
+    for (int copy = 0; copy < 4; copy++) begin
+      for (int k = 0; k < 5; k++) begin
+        fix_in[0][8*copy +: 8] = fix_in[0][8*copy +: 8] |
+                                 ({8{fix_select_0[copy][k]}} & fix_source_0[k][8*copy +: 8]);
+      end
+      for (int k = 0; k < 8; k++) begin
+        fix_in[1][8*copy +: 8] = fix_in[1][8*copy +: 8] |
+                                 ({8{fix_select_1[copy][k]}} & fix_source_1[k][8*copy +: 8]);
+      end
+    end
+  end
+
+  // A converter stops before its last carry, which its readers fold into sums
+  // of their own: the end points into the difference unit, the end and side
+  // offsets into the corner sums. Every other result takes the carry a cycle
+  // later, so it is written one offset after its conversion.
+  logic [23:0] fix_magnitude [2];
+  logic        fix_negative [2];
+  logic        fix_carry [2];
+  logic [25:0] fix_stage [2];
+  logic [23:0] fix_out [2];
+
+  for (genvar k = 0; k < 2; k++) begin : fixes
+    logic unused_carry;
+
+    wlx_tile_fix u_fix (
+      .a         (fix_in[k]),
+      .magnitude (fix_magnitude[k]),
+      .negative  (fix_negative[k]),
+      .carry     (fix_carry[k])
+    );
+
+    // sign in two copies, one for each half of the magnitude, from one kept wire
+    (* dont_touch *) logic [1:0] flip;
+    (* keep *) logic sign;
+
+    assign sign = fix_negative[k];
+
+    always_ff @(posedge clk) begin
+      fix_stage[k] <= {fix_magnitude[k], fix_negative[k], fix_carry[k]};
+      flip <= {2{sign}};
+    end
+
+    wlx_tile_sum #(.WIDTH(24)) u_settle (
+      .a         (fix_stage[k][25:2] ^ {{12{flip[1]}}, {12{flip[0]}}}),
+      .b         (24'd0),
+      .carry_in  (fix_stage[k][0]),
+      .sum       (fix_out[k]),
+      .carry_out (unused_carry)
+    );
+  end
+
+  logic [23:0] screen_b_x;
+  logic [23:0] screen_b_y;
+  logic [23:0] screen_b_x_late;
+  logic [23:0] screen_b_y_late;
+  logic [23:0] screen_a_x;
+  logic [23:0] screen_a_y;
+  logic [23:0] screen_a_x_late;
+  logic [23:0] screen_a_y_late;
+  logic [23:0] start_x;
+  logic [23:0] start_y;
+  logic [23:0] end_x;
+  logic [23:0] end_y;
+  logic [15:0] cover_width;
+  logic [23:0] half_width_fix;
+  logic [25:0] extend_x;
+  logic [25:0] extend_y;
+  logic [25:0] offset_side_x;
+  logic [25:0] offset_side_y;
+  logic [23:0] cover_length;
+
+  always_ff @(posedge phase_clk[9]) begin
+    screen_b_x <= fix_out[0];
+    screen_b_y <= fix_out[1];
+  end
+
+  always_ff @(posedge phase_clk[7]) begin
+    screen_b_x_late <= screen_b_x;
+    screen_b_y_late <= screen_b_y;
+  end
+
+  always_ff @(posedge phase_clk[2]) begin
+    screen_a_x <= fix_out[0];
+    screen_a_y <= fix_out[1];
+  end
+
+  always_ff @(posedge phase_clk[13]) begin
+    screen_a_x_late <= screen_a_x;
+    screen_a_y_late <= screen_a_y;
+  end
+
+  always_ff @(posedge phase_clk[11]) begin
+    start_y <= fix_out[0];
+    end_y <= fix_out[1];
+  end
+
+  always_ff @(posedge phase_clk[12]) begin
+    start_x <= fix_out[0];
+    end_x <= fix_out[1];
+  end
+
+  always_ff @(posedge phase_clk[10]) begin
+    cover_width <= fix_out[0][23] ? 16'd0 : (fix_out[0][22:16] != 7'd0) ? 16'hFFFF : fix_out[0][15:0];
+    half_width_fix <= fix_out[1];
+  end
+
+  // Only antialiased lines have end and side offsets. The flag is registered a
+  // cycle ahead, once for each offset, since the item does not move before
+  // phase 13 ends.
+  (* keep *) logic antialiased4;
+  (* dont_touch *) logic [1:0] extend_enable;
+
+  assign antialiased4 = ~item[4].point & c4.aa_enable;
+
+  always_ff @(posedge clk) begin
+    extend_enable <= {2{antialiased4}};
+  end
+
+  always_ff @(posedge phase_clk[13]) begin
+    extend_x <= extend_enable[0] ? {fix_magnitude[0], fix_negative[0], fix_carry[0]} : 26'd0;
+    extend_y <= extend_enable[1] ? {fix_magnitude[1], fix_negative[1], fix_carry[1]} : 26'd0;
+  end
+
+  always_ff @(posedge phase_clk[5]) begin
+    cover_length <= fix_out[0][23] ? 24'd0 : fix_out[0];
   end
 
   // ==========================================================================
   // Clip parameters
   // ==========================================================================
 
-  localparam logic [2:0] ORDER_INITIAL = 3'd0;
-  localparam logic [2:0] ORDER_LEFT = 3'd1;
-  localparam logic [2:0] ORDER_RIGHT = 3'd2;
-  localparam logic [2:0] ORDER_BOTTOM = 3'd3;
-  localparam logic [2:0] ORDER_TOP = 3'd4;
-  localparam logic [2:0] ORDER_NEAR = 3'd5;
-  localparam logic [2:0] ORDER_FAR = 3'd6;
-
-  function automatic clip_candidate_t candidate(input logic active, input logic [2:0] order,
-                                                input logic [31:0] value);
-    return '{active: active, order: order, value: value};
-  endfunction
-
-  assign final_in = clip_max3(sum_in_1, pair_in_2, candidate(outside_a1[5], ORDER_FAR, y[1]));
-  assign final_out = clip_min3(sum_out_1, pair_out_2, candidate(outside_b1[5], ORDER_FAR, y[1]));
-
-  // NaN parameters of active planes
   logic parameter_nan;
+  logic order_cull;
 
-  always_comb begin
-    parameter_nan = 1'b0;
-    case (phase)
-      4'd4: parameter_nan = (outside_a1[4] | outside_b1[4]) & fp32_is_nan(y[6]);
-      4'd6: parameter_nan = ((outside_a1[0] | outside_b1[0]) & fp32_is_nan(y[0])) |
-                            ((outside_a1[1] | outside_b1[1]) & fp32_is_nan(y[2]));
-      4'd7: parameter_nan = ((outside_a1[2] | outside_b1[2]) & fp32_is_nan(y[4])) |
-                            ((outside_a1[3] | outside_b1[3]) & fp32_is_nan(y[0]));
-      4'd8: parameter_nan = (outside_a1[5] | outside_b1[5]) & fp32_is_nan(y[1]);
-      default: begin
-      end
-    endcase
-  end
-
-  always_ff @(posedge phase_clk[4]) begin
-    near_in <= clip_max(candidate(1'b1, ORDER_INITIAL, FP32_POSITIVE_ZERO),
-                        candidate(outside_a1[4], ORDER_NEAR, y[6]));
-    near_out <= clip_min(candidate(1'b1, ORDER_INITIAL, FP32_ONE),
-                         candidate(outside_b1[4], ORDER_NEAR, y[6]));
-  end
-
-  always_ff @(posedge phase_clk[6]) begin
-    pair_in_1 <= clip_max(candidate(outside_a1[0], ORDER_LEFT, y[0]),
-                          candidate(outside_a1[1], ORDER_RIGHT, y[2]));
-    pair_out_1 <= clip_min(candidate(outside_b1[0], ORDER_LEFT, y[0]),
-                           candidate(outside_b1[1], ORDER_RIGHT, y[2]));
-  end
-
-  always_ff @(posedge phase_clk[7]) begin
-    pair_in_2 <= clip_max(candidate(outside_a1[2], ORDER_BOTTOM, y[4]),
-                          candidate(outside_a1[3], ORDER_TOP, y[0]));
-    pair_out_2 <= clip_min(candidate(outside_b1[2], ORDER_BOTTOM, y[4]),
-                           candidate(outside_b1[3], ORDER_TOP, y[0]));
-    sum_in_1 <= clip_max(near_in, pair_in_1);
-    sum_out_1 <= clip_min(near_out, pair_out_1);
-  end
-
-  always_ff @(posedge phase_clk[8]) begin
-    t_in_q <= final_in.value;
-    t_out_q <= final_out.value;
-  end
+  wlx_tile_clip u_clip (
+    .clk             (clk),
+    .reset           (reset),
+    .scan_en         (scan_en),
+    .phase_hot       (phase_hot),
+    .phase_next      (phase_hot_next),
+    .entering        (item[1].outside_a),
+    .exiting         (item[1].outside_b),
+    .point           (point1),
+    .near            (y[6]),
+    .first           (y[0]),
+    .second          (y[2]),
+    .bottom          (y[5]),
+    .start_parameter (start_parameter),
+    .end_parameter   (end_parameter),
+    .parameter_nan   (parameter_nan),
+    .order_cull      (order_cull)
+  );
 
   // ==========================================================================
-  // Result capture
+  // Point sprites against the guard band
   // ==========================================================================
 
-  // plane bits: 0 left, 1 right, 2 bottom, 3 top, 4 near, 5 far
-  assign outside_a = {outside_a_late[2], outside_a_early[2], outside_a_late[1:0],
-                      outside_a_early[1:0]};
-  assign outside_b = {outside_b_late[2], outside_b_early[2], outside_b_late[1:0],
-                      outside_b_early[1:0]};
+  logic band_cull;
+  logic band_clipped;
 
-  always_ff @(posedge phase_clk[0]) begin
-    project_y_b <= y[1];
-  end
-
-  always_ff @(posedge phase_clk[2]) begin
-    screen_a_x <= y_fix[1];
-  end
-
-  always_ff @(posedge phase_clk[3]) begin
-    screen_a_y <= y_fix[1];
-    reciprocal_far <= y[2];
-  end
-
-  always_ff @(posedge phase_clk[4]) begin
-    distance_left_a <= y[0];
-    distance_right_a <= y[2];
-    outside_a_early <= {fp32_is_negative(va_z), fp32_is_negative(y[2]), fp32_is_negative(y[0])};
-    outside_b_early <= {fp32_is_negative(vb_z), fp32_is_negative(y[3]), fp32_is_negative(y[1])};
-    scaled_start_x <= y[5];
-    scaled_end_x <= y[4];
-  end
-
-  always_ff @(posedge phase_clk[5]) begin
-    distance_top_a <= y[0];
-    distance_far_a <= y[2];
-    distance_bottom_a <= y[4];
-    outside_a_late <= {fp32_is_negative(y[2]), fp32_is_negative(y[0]), fp32_is_negative(y[4])};
-    outside_b_late <= {fp32_is_negative(y[3]), fp32_is_negative(y[1]), fp32_is_negative(y[5])};
-  end
-
-  always_ff @(posedge phase_clk[6]) begin
-    delta_w <= y[3];
-    scaled_start_y <= y[5];
-    scaled_end_y <= y[4];
-  end
-
-  always_ff @(posedge phase_clk[7]) begin
-    delta_x <= y[2];
-    reciprocal_start <= y[5];
-    reciprocal_end <= y[3];
-  end
-
-  always_ff @(posedge phase_clk[8]) begin
-    delta_y <= y[3];
-    delta_z <= y[6];
-    scaled_start_z <= y[5];
-    scaled_end_z <= y[4];
-  end
-
-  always_ff @(posedge phase_clk[9]) begin
-    project_x_a <= y[1];
-  end
-
-  always_ff @(posedge phase_clk[10]) begin
-    reciprocal_a <= y[1];
-    screen_b_x <= y_fix[4];
-  end
-
-  always_ff @(posedge phase_clk[11]) begin
-    reciprocal_b <= y[1];
-    start_fix_x <= y_fix[5];
-    end_fix_x <= y_fix[3];
-    point_x <= y[5];
-    band_low_y <= y[3];
-    band_low_y_fix <= y_fix[3];
-  end
-
-  always_ff @(posedge phase_clk[12]) begin
-    project_y_a <= y[1];
-    screen_b_y <= y_fix[4];
-    start_fix_y <= y_fix[5];
-    end_fix_y <= y_fix[3];
-    point_y <= y[5];
-  end
-
-  always_ff @(posedge phase_clk[13]) begin
-    project_x_b <= y[1];
-    outside_a1 <= outside_a;
-    outside_b1 <= outside_b;
-    screen_a_x2 <= screen_a_x;
-    screen_a_y2 <= screen_a_y;
-    screen_b_x2 <= screen_b_x;
-    screen_b_y2 <= screen_b_y;
-  end
-
-  // clipped point components kept for the scaling multiplies
-  always_ff @(posedge phase_clk[1]) begin
-    start_y <= y[5];
-    end_y <= y[3];
-  end
-
-  always_ff @(posedge phase_clk[2]) begin
-    start_z <= y[5];
-    end_z <= y[3];
-  end
-
-  // ==========================================================================
-  // Guard band for points
-  // ==========================================================================
-
-  // The band ends are registered as they arrive and ordered one cycle later.
-  logic [31:0] band_low_x;
-  logic [31:0] band_high_x;
-  logic [23:0] band_low_x_fix;
-  logic [23:0] band_high_x_fix;
-  logic [31:0] band_high_y;
-  logic [23:0] band_high_y_fix;
-  logic        x_band_low;
-  logic        x_band_high;
-  logic        y_band_low;
-  logic        y_band_high;
-
-  // ties take the second operand
-  assign x_band_low = fp32_less(band_low_x, band_high_x);
-  assign x_band_high = fp32_greater(band_low_x, band_high_x);
-  assign y_band_low = fp32_less(band_low_y, band_high_y);
-  assign y_band_high = fp32_greater(band_low_y, band_high_y);
-
-  always_ff @(posedge phase_clk[10]) begin
-    band_low_x <= y[0];
-    band_low_x_fix <= y_fix[0];
-    band_high_x <= y[2];
-    band_high_x_fix <= y_fix[2];
-  end
-
-  always_ff @(posedge phase_clk[11]) begin
-    x_low <= x_band_low ? band_low_x : band_high_x;
-    x_low_fix <= x_band_low ? band_low_x_fix : band_high_x_fix;
-    x_high <= x_band_high ? band_low_x : band_high_x;
-    x_high_fix <= x_band_high ? band_low_x_fix : band_high_x_fix;
-  end
-
-  always_ff @(posedge phase_clk[12]) begin
-    band_high_y <= y[3];
-    band_high_y_fix <= y_fix[3];
-  end
-
-  always_ff @(posedge phase_clk[13]) begin
-    y_low <= y_band_low ? band_low_y : band_high_y;
-    y_low_fix <= y_band_low ? band_low_y_fix : band_high_y_fix;
-    y_high <= y_band_high ? band_low_y : band_high_y;
-    y_high_fix <= y_band_high ? band_low_y_fix : band_high_y_fix;
-  end
+  wlx_tile_band u_band (
+    .clk           (clk),
+    .reset         (reset),
+    .scan_en       (scan_en),
+    .phase_hot     (phase_hot),
+    .phase_next    (phase_hot_next),
+    .band_value    (y[1]),
+    .bottom        (y[4]),
+    .top           (y[6]),
+    .left          (y[3]),
+    .right         (y[1]),
+    .corner_left   (corner_left),
+    .corner_right  (corner_right),
+    .corner_bottom (corner_bottom),
+    .corner_top    (corner_top),
+    .left_edge     (left_edge),
+    .bottom_edge   (bottom_edge),
+    .band_cull     (band_cull),
+    .clipped       (band_clipped)
+  );
 
   // ==========================================================================
   // Screen differences, snap and stipple lengths
   // ==========================================================================
 
-  logic signed [24:0] difference_x;
-  logic signed [24:0] difference_y;
-  logic [23:0]        from_x;
-  logic [23:0]        from_y;
-  logic [23:0]        to_x;
-  logic [23:0]        to_y;
+  // A segment writes its snapped end points at offset 41, a point its clipped
+  // corners from offset 46 to 49.
+  logic [23:0] base_start_x;
+  logic [23:0] base_start_y;
+  logic [23:0] base_end_x;
+  logic [23:0] base_end_y;
+  logic [23:0] snap_start_x;
+  logic [23:0] snap_start_y;
+  logic [23:0] snap_end_x;
+  logic [23:0] snap_end_y;
+  logic        snap;
+  logic        x_major;
+  logic        zero_length;
+  logic [23:0] length_cull;
+  logic [23:0] length_count;
+  logic [23:0] length_end;
 
-  function automatic logic diamond(input logic [23:0] x_value, input logic [23:0] y_value);
-    logic [8:0] across;
-    logic [8:0] along;
-    across = x_value[7] ? 9'(x_value[7:0]) - 9'd128 : 9'd128 - 9'(x_value[7:0]);
-    along = y_value[7] ? 9'(y_value[7:0]) - 9'd128 : 9'd128 - 9'(y_value[7:0]);
-    return (across + along) < 9'd128;
-  endfunction
+  assign snap = ~point2 & ~c2.aa_enable & (c2.line_width == FP32_ONE);
 
-  function automatic logic [23:0] absolute_difference(input logic [23:0] to_value,
-                                                      input logic [23:0] from_value);
-    return fix_magnitude(25'($signed(to_value)) - 25'($signed(from_value)));
-  endfunction
+  wlx_tile_screen u_screen (
+    .clk          (clk),
+    .reset        (reset),
+    .scan_en      (scan_en),
+    .phase_hot    (phase_hot),
+    .phase_next   (phase_hot_next),
+    .fix_first           (fix_magnitude[0]),
+    .fix_first_negative  (fix_negative[0]),
+    .fix_first_carry     (fix_carry[0]),
+    .fix_second          (fix_magnitude[1]),
+    .fix_second_negative (fix_negative[1]),
+    .fix_second_carry    (fix_carry[1]),
+    .start_x      (start_x),
+    .start_y      (start_y),
+    .end_x        (end_x),
+    .end_y        (end_y),
+    .base_start_x (base_start_x),
+    .base_end_x   (base_end_x),
+    .screen_a_x   (screen_a_x_late),
+    .screen_a_y   (screen_a_y_late),
+    .screen_b_x   (screen_b_x_late),
+    .screen_b_y   (screen_b_y_late),
+    .screen_a     (item[3].screen_a),
+    .screen_b     (item[3].screen_b),
+    .snap         (snap),
+    .float_x      (float_x),
+    .float_y      (float_y),
+    .snap_start_x (snap_start_x),
+    .snap_start_y (snap_start_y),
+    .snap_end_x   (snap_end_x),
+    .snap_end_y   (snap_end_y),
+    .x_major      (x_major),
+    .zero_length  (zero_length),
+    .length_cull  (length_cull),
+    .length_count (length_count),
+    .length_end   (length_end)
+  );
 
-  assign difference_x = 25'($signed(end_fix_x)) - 25'($signed(start_fix_x));
-  assign difference_y = 25'($signed(end_fix_y)) - 25'($signed(start_fix_y));
-  assign from_x = item[2].screen_a ? screen_a_x2 : start_fix_x;
-  assign from_y = item[2].screen_a ? screen_a_y2 : start_fix_y;
-  assign to_x = item[2].screen_b ? screen_b_x2 : end_fix_x;
-  assign to_y = item[2].screen_b ? screen_b_y2 : end_fix_y;
+  // A point writes its corners one a cycle, as the converters finish them:
+  // bottom at offset 46, top at 47, left at 48 and right at 49.
+  logic [3:0] base_clk;
+  (* dont_touch *) logic base_from_snap;
+
+  always_ff @(posedge clk) begin
+    base_from_snap <= phase_hot_next[13];
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : base_gates
+    wlx_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (reset | phase_hot[13] | (phase_hot[4 + k] & point3)),
+      .test_enable (scan_en),
+      .gated_clk   (base_clk[k])
+    );
+  end
+
+  always_ff @(posedge base_clk[0]) begin
+    base_start_y <= base_from_snap ? snap_start_y : fix_out[0];
+  end
+
+  always_ff @(posedge base_clk[1]) begin
+    base_end_y <= base_from_snap ? snap_end_y : fix_out[1];
+  end
+
+  always_ff @(posedge base_clk[2]) begin
+    base_start_x <= base_from_snap ? snap_start_x : fix_out[1];
+  end
+
+  always_ff @(posedge base_clk[3]) begin
+    base_end_x <= base_from_snap ? snap_end_x : fix_out[1];
+  end
+
+  // carried to the corners in two more stages
+  logic [23:0] base_start_x_late;
+  logic [23:0] base_start_y_late;
+  logic [23:0] base_end_x_late;
+  logic [23:0] base_end_y_late;
+  logic [23:0] base_start_x_last;
+  logic [23:0] base_start_y_last;
+  logic [23:0] base_end_x_last;
+  logic [23:0] base_end_y_last;
 
   always_ff @(posedge phase_clk[13]) begin
-    delta_fix_x <= difference_x;
-    delta_fix_y <= difference_y;
-    magnitude_x <= fix_magnitude(difference_x);
-    magnitude_y <= fix_magnitude(difference_y);
-    diamond_start <= diamond(start_fix_x, start_fix_y);
-    diamond_end <= diamond(end_fix_x, end_fix_y);
-    length_start_x <= absolute_difference(start_fix_x, from_x);
-    length_start_y <= absolute_difference(start_fix_y, from_y);
-    length_end_x <= absolute_difference(to_x, from_x);
-    length_end_y <= absolute_difference(to_y, from_y);
-    length_cull_x <= absolute_difference(screen_b_x2, screen_a_x2);
-    length_cull_y <= absolute_difference(screen_b_y2, screen_a_y2);
-  end
-
-  // antialiasing differences
-  logic [31:0] float_x_now;
-  logic [31:0] float_y_now;
-
-  wlx_to_float u_float_x (
-    .k (26'(delta_fix_x)),
-    .y (float_x_now)
-  );
-
-  wlx_to_float u_float_y (
-    .k (26'(delta_fix_y)),
-    .y (float_y_now)
-  );
-
-  // snap
-  logic        snap;
-  logic        x_major_before;
-  logic        forward;
-  logic [23:0] snap_start_x_now;
-  logic [23:0] snap_start_y_now;
-  logic [23:0] snap_end_x_now;
-  logic [23:0] snap_end_y_now;
-
-  function automatic logic [23:0] snap_edge(input logic [23:0] value, input logic ahead);
-    logic signed [25:0] base;
-    base = 26'($signed({value[23:8], 8'd0}));
-    return fix_saturate(ahead ? base : base + 26'sd256);
-  endfunction
-
-  assign snap = ~item[3].point & ~c3.aa_enable & (c3.line_width == FP32_ONE);
-  assign x_major_before = magnitude_x >= magnitude_y;
-  assign forward = x_major_before ? ~delta_fix_x[24] : ~delta_fix_y[24];
-
-  always_comb begin
-    snap_start_x_now = start_fix_x;
-    snap_start_y_now = start_fix_y;
-    snap_end_x_now = end_fix_x;
-    snap_end_y_now = end_fix_y;
-    if (snap && diamond_start) begin
-      if (x_major_before) begin
-        snap_start_x_now = snap_edge(start_fix_x, forward);
-      end
-      else begin
-        snap_start_y_now = snap_edge(start_fix_y, forward);
-      end
-    end
-    if (snap && diamond_end) begin
-      if (x_major_before) begin
-        snap_end_x_now = snap_edge(end_fix_x, forward);
-      end
-      else begin
-        snap_end_y_now = snap_edge(end_fix_y, forward);
-      end
-    end
-  end
-
-  // point corners and culling
-  logic [31:0] clip_left_now;
-  logic [31:0] clip_right_now;
-  logic [31:0] clip_bottom_now;
-  logic [31:0] clip_top_now;
-  logic        take_left;
-  logic        take_right;
-  logic        take_bottom;
-  logic        take_top;
-  logic        band_cull;
-  logic        point_clipped_now;
-
-  assign take_left = fp32_greater(point_left, x_low);
-  assign take_right = fp32_less(point_right, x_high);
-  assign take_bottom = fp32_greater(point_bottom, y_low);
-  assign take_top = fp32_less(y[5], y_high);
-  assign clip_left_now = take_left ? point_left : x_low;
-  assign clip_right_now = take_right ? point_right : x_high;
-  assign clip_bottom_now = take_bottom ? point_bottom : y_low;
-  assign clip_top_now = take_top ? y[5] : y_high;
-  assign band_cull = fp32_less_equal(point_right, x_low) | fp32_less_equal(x_high, point_left) |
-                     fp32_less_equal(y[5], y_low) | fp32_less_equal(y_high, point_bottom);
-  // An edge keeps its value when it is taken, or when the band end equals it.
-  assign point_clipped_now = ~((take_left | fp32_equal(x_low, point_left)) &
-                               (take_right | fp32_equal(x_high, point_right)) &
-                               (take_bottom | fp32_equal(y_low, point_bottom)) &
-                               (take_top | fp32_equal(y_high, y[5])));
-
-  always_ff @(posedge phase_clk[0]) begin
-    float_x <= float_x_now;
-    float_y <= float_y_now;
-    snap_start_x <= snap_start_x_now;
-    snap_start_y <= snap_start_y_now;
-    snap_end_x <= snap_end_x_now;
-    snap_end_y <= snap_end_y_now;
-    stipple_length_count <= (length_start_x > length_start_y) ? length_start_x : length_start_y;
-    stipple_length_end <= (length_end_x > length_end_y) ? length_end_x : length_end_y;
-    stipple_length_cull <= (length_cull_x > length_cull_y) ? length_cull_x : length_cull_y;
-  end
-
-  always_ff @(posedge phase_clk[1]) begin
-    snap_magnitude_x <= absolute_difference(snap_end_x, snap_start_x);
-    snap_magnitude_y <= absolute_difference(snap_end_y, snap_start_y);
-  end
-
-  always_ff @(posedge phase_clk[5]) begin
-    point_left <= y[6];
-    point_left_fix <= y_fix[6];
-  end
-
-  always_ff @(posedge phase_clk[9]) begin
-    point_right <= y[3];
-    point_right_fix <= y_fix[3];
-    point_bottom <= y[6];
-    point_bottom_fix <= y_fix[6];
-    length_squared <= y[6];
-    depth_start_raw <= y[5];
-  end
-
-  always_ff @(posedge phase_clk[10]) begin
-    depth_start <= y_depth;
-    depth_end_raw <= y[5];
-    clip_left <= clip_left_now;
-    clip_right <= clip_right_now;
-    clip_bottom <= clip_bottom_now;
-    clip_top <= clip_top_now;
-    corner_left <= take_left ? point_left_fix : x_low_fix;
-    corner_right <= take_right ? point_right_fix : x_high_fix;
-    corner_bottom <= take_bottom ? point_bottom_fix : y_low_fix;
-    corner_top <= take_top ? y_fix[5] : y_high_fix;
-  end
-
-  always_ff @(posedge phase_clk[11]) begin
-    ramp <= y[0];
-    depth_end <= y_depth;
+    base_start_x_late <= base_start_x;
+    base_start_y_late <= base_start_y;
+    base_end_x_late <= base_end_x;
+    base_end_y_late <= base_end_y;
+    base_start_x_last <= base_start_x_late;
+    base_start_y_last <= base_start_y_late;
+    base_end_x_last <= base_end_x_late;
+    base_end_y_last <= base_end_y_late;
   end
 
   // ==========================================================================
   // Stipple counter
   // ==========================================================================
 
-  logic [19:0] carry_in;
-  logic [19:0] count_now;
-  logic [19:0] carry_now;
-
-  logic stipple_use_cull;
-  logic stipple_use_none;
-
-  // A segment culled by clipping or by a NaN projection advances the carry by the
-  // length between its input vertices, when both have screen positions.
-  assign stipple_use_cull = item[3].clip_cull;
-  assign stipple_use_none = item[3].input_cull |
-                            (item[3].clip_cull & ~(item[3].screen_a & item[3].screen_b));
+  logic [19:0] stipple_count;
 
   wlx_tile_stipple u_stipple (
     .clk          (clk),
-    .phase        (phase),
+    .reset        (reset),
+    .phase_hot    (phase_hot),
+    .phase_next   (phase_hot_next),
     .repeat_count (c3.stipple_repeat),
-    .length_count (stipple_length_count),
-    .length_end   (stipple_length_end),
-    .length_cull  (stipple_length_cull),
-    .use_cull     (stipple_use_cull),
-    .use_none     (stipple_use_none),
-    .carry_in     (carry_in),
-    .count        (count_now),
-    .carry        (carry_now)
+    .length_count (length_count),
+    .length_end   (length_end),
+    .length_cull  (length_cull),
+    .segment      (item[3].valid & ~point3),
+    .first        (item[3].first),
+    .use_cull     (item[3].clip_cull),
+    .use_none     (item[3].input_cull | (item[3].clip_cull & ~(item[3].screen_a & item[3].screen_b))),
+    .count        (stipple_count)
   );
 
-  // The carry of the previous segment was written at least thirteen cycles earlier.
-  always_ff @(posedge phase_clk[10]) begin
-    carry_in <= item[3].first ? 20'd0 : stipple_carry;
-  end
+  // ==========================================================================
+  // Depths and texture coordinates
+  // ==========================================================================
 
-  always_ff @(posedge phase_clk[11]) begin
-    stipple_count <= count_now;
-  end
+  // One converter takes both depths and the four texture coordinates, three
+  // cycles each. The depth of the end point waits one cycle in a register, and
+  // the texture products enter as they leave units 6, 1, 3 and 6.
+  logic [31:0] depth_end_raw;
+  logic [31:0] unorm_in;
+  logic [31:0] unorm_source [5];
+  logic [23:0] unorm_out;
+  logic [23:0] depth_now;
+  logic [15:0] texture_now;
+
+  // one-hot operand select in two copies, one for each half of the word, and
+  // the texture flag in four
+  (* dont_touch *) logic [4:0] unorm_select [2];
+  (* dont_touch *) logic [3:0] unorm_texture;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      stipple_carry <= 20'd0;
+    for (int copy = 0; copy < 2; copy++) begin
+      unorm_select[copy] <= {phase_hot_next[0], phase_hot_next[12], phase_hot_next[2], phase_hot_next[1],
+                             ~(phase_hot_next[0] | phase_hot_next[1] | phase_hot_next[2] |
+                               phase_hot_next[12])};
     end
-    else if ((phase == 4'd11) && item[3].valid && !item[3].point) begin
-      stipple_carry <= carry_now;
-    end
+    unorm_texture <= {4{~phase_hot_next[1] & ~phase_hot_next[2]}};
   end
-
-  // ==========================================================================
-  // Late results
-  // ==========================================================================
 
   always_ff @(posedge phase_clk[1]) begin
-    offset_x <= y_fix[6];
-    offset_y <= y_fix[0];
-    extend_x <= y_fix[4];
-    extend_y <= y_fix[1];
-    cover_length <= y[2][31] ? 24'd0 : y_fix[2];
-    texture_product[0] <= y[0];
-    texture_product[1] <= y[1];
-    texture_product[2] <= y[4];
-    texture_product[3] <= y[6];
+    depth_end_raw <= y[4];
   end
 
-  always_ff @(posedge phase_clk[2]) begin
-    texture_left <= y[4];
-    texture_right <= y[6];
-    cover_width <= ($signed(y_fix[4]) < 0) ? 16'd0 :
-                   (y_fix[4] > 24'd65535) ? 16'hFFFF : y_fix[4][15:0];
+  assign unorm_source = '{y[6], y[5], depth_end_raw, y[1], y[3]};
+
+  always_comb begin
+    unorm_in = 32'd0;
+    for (int copy = 0; copy < 2; copy++) begin
+      for (int k = 0; k < 5; k++) begin
+        unorm_in[16*copy +: 16] = unorm_in[16*copy +: 16] |
+                                  ({16{unorm_select[copy][k]}} & unorm_source[k][16*copy +: 16]);
+      end
+    end
   end
+
+  wlx_tile_unorm u_unorm (
+    .clk     (clk),
+    .a       (unorm_in),
+    .texture (unorm_texture),
+    .y       (unorm_out)
+  );
+
+  assign depth_now = unorm_out;
+  assign texture_now = unorm_out[15:0];
+
+  logic [23:0] depth_start;
+  logic [23:0] depth_end;
+  logic [23:0] depth_start_late;
+  logic [23:0] depth_end_late;
+  logic [23:0] depth_start_last;
+  logic [23:0] depth_end_last;
+  logic [15:0] texture_t0;
+  logic [15:0] texture_t1;
+  logic [15:0] texture_s0;
 
   always_ff @(posedge phase_clk[3]) begin
-    texture_bottom <= y[6];
+    depth_start <= depth_now;
   end
 
-  always_ff @(posedge phase_clk[7]) begin
-    texture_top <= y[6];
+  always_ff @(posedge phase_clk[4]) begin
+    depth_end <= depth_now;
+  end
+
+  always_ff @(posedge phase_clk[1]) begin
+    depth_start_late <= depth_start;
+    depth_end_late <= depth_end;
+  end
+
+  always_ff @(posedge phase_clk[0]) begin
+    depth_start_last <= depth_start_late;
+    depth_end_last <= depth_end_late;
   end
 
   always_ff @(posedge phase_clk[13]) begin
-    late_start_x <= point3 ? corner_left : snap_start_x;
-    late_start_y <= point3 ? corner_bottom : snap_start_y;
-    late_end_x <= point3 ? corner_right : snap_end_x;
-    late_end_y <= point3 ? corner_top : snap_end_y;
-    late_depth_start <= depth_start;
-    late_depth_end <= depth_end;
-    late_count <= stipple_count;
-    late_float_x <= float_x;
-    late_float_y <= float_y;
-    out_start_x <= late_start_x;
-    out_start_y <= late_start_y;
-    out_end_x <= late_end_x;
-    out_end_y <= late_end_y;
-    out_depth_start <= late_depth_start;
-    out_depth_end <= late_depth_end;
-    out_count <= late_count;
+    texture_t0 <= texture_now;
+  end
+
+  always_ff @(posedge phase_clk[0]) begin
+    texture_t1 <= texture_now;
+  end
+
+  always_ff @(posedge phase_clk[2]) begin
+    texture_s0 <= texture_now;
+  end
+
+  logic [15:0] texture_s1;
+
+  always_ff @(posedge phase_clk[7]) begin
+    texture_s1 <= texture_now;
+  end
+
+  // attribute values of the last stage, written at offset 69
+  logic [31:0] late_low;
+  logic [31:0] late_high;
+  logic [23:0] half_width_late;
+
+  always_ff @(posedge phase_clk[13]) begin
+    late_low <= point4 ? {texture_s1, texture_s0} : {12'd0, stipple_count};
+    late_high <= {point4 ? texture_t1 : cover_width, texture_t0};
+    half_width_late <= half_width_fix;
+  end
+
+  // ==========================================================================
+  // Partial corners
+  // ==========================================================================
+
+  // The start corners are S - D and the end corners E + D, each saturated, at
+  // offsets 70 and 71. D waits before its last carry, and a negated operand of
+  // that form flips its sign and its carry. Aliased lines and points have D = 0.
+  logic [23:0] partial_x;
+  logic [23:0] partial_y;
+  logic [25:0] partial_sum_x;
+  logic [25:0] partial_sum_y;
+  logic [23:0] partial_base_x;
+  logic [23:0] partial_base_y;
+  logic        unused_partial_x;
+  logic        unused_partial_y;
+  logic [23:0] start_partial_x;
+  logic [23:0] start_partial_y;
+  logic [23:0] end_partial_x;
+  logic [23:0] end_partial_y;
+
+  // The end choice comes in copies: the base of x and of y, and the negation
+  // of each half of both offsets.
+  (* dont_touch *) logic [1:0] partial_end_base;
+  (* dont_touch *) logic [1:0] partial_end_x;
+  (* dont_touch *) logic [1:0] partial_end_y;
+
+  always_ff @(posedge clk) begin
+    partial_end_base <= {2{phase_hot_next[1]}};
+    partial_end_x <= {2{phase_hot_next[1]}};
+    partial_end_y <= {2{phase_hot_next[1]}};
+  end
+
+  assign partial_base_x = partial_end_base[0] ? base_end_x_last : base_start_x_last;
+  assign partial_base_y = partial_end_base[1] ? base_end_y_last : base_start_y_last;
+
+  // (value ^ {negative}) + carry, widened, and negated for a start corner
+  function automatic logic [25:0] widen(input logic [25:0] operand, input logic [1:0] plus);
+    logic [25:0] value;
+    value = {{2{operand[25]}}, operand[25:2]};
+    return {value[25:13] ^ {13{operand[1] ^ ~plus[1]}}, value[12:0] ^ {13{operand[1] ^ ~plus[0]}}};
+  endfunction
+
+  wlx_tile_sum #(.WIDTH(26)) u_partial_x (
+    .a         ({{2{partial_base_x[23]}}, partial_base_x}),
+    .b         (widen(extend_x, partial_end_x)),
+    .carry_in  (extend_x[0] ^ ~partial_end_x[0]),
+    .sum       (partial_sum_x),
+    .carry_out (unused_partial_x)
+  );
+
+  wlx_tile_sum #(.WIDTH(26)) u_partial_y (
+    .a         ({{2{partial_base_y[23]}}, partial_base_y}),
+    .b         (widen(extend_y, partial_end_y)),
+    .carry_in  (extend_y[0] ^ ~partial_end_y[0]),
+    .sum       (partial_sum_y),
+    .carry_out (unused_partial_y)
+  );
+
+  assign partial_x = fix_saturate(partial_sum_x);
+  assign partial_y = fix_saturate(partial_sum_y);
+
+  always_ff @(posedge phase_clk[0]) begin
+    start_partial_x <= partial_x;
+    start_partial_y <= partial_y;
+  end
+
+  always_ff @(posedge phase_clk[1]) begin
+    end_partial_x <= partial_x;
+    end_partial_y <= partial_y;
   end
 
   // ==========================================================================
@@ -1311,137 +1355,111 @@ module wlx_tile_datapath
     dispatched.bank = dispatch_bank;
     dispatched.first = dispatch_first;
     dispatched.slot = dispatch_slot;
-    dispatched.input_cull = fp32_is_bad(dispatch_a[31:0]) | fp32_is_bad(dispatch_a[63:32]) |
-                            fp32_is_bad(dispatch_a[95:64]) | fp32_is_bad(dispatch_a[127:96]) |
-                            fp32_is_bad(dispatch_b[31:0]) | fp32_is_bad(dispatch_b[63:32]) |
-                            fp32_is_bad(dispatch_b[95:64]) | fp32_is_bad(dispatch_b[127:96]);
-    dispatched.screen_a = fp32_is_positive(dispatch_a[127:96]);
-    dispatched.screen_b = fp32_is_positive(dispatch_b[127:96]);
   end
 
-  logic magnitude_order;
-
-  assign magnitude_order = snap_magnitude_x >= snap_magnitude_y;
-
+  // plane bits: 0 left, 1 right, 2 bottom, 3 top, 4 near, 5 far
   always_comb begin
     for (int s = 0; s < STAGES; s++) begin
       item_next[s] = item[s];
     end
 
-    case (phase)
-      4'd6: begin
-        item_next[0].clip_cull = item[0].clip_cull | ((outside_a & outside_b) != 6'd0);
-        item_next[0].start_clipped = outside_a != 6'd0;
-        item_next[0].end_clipped = outside_b != 6'd0;
-      end
-      4'd13: begin
-        if (!fp32_is_positive(y[5])) begin
-          item_next[1].clip_cull = 1'b1;
-          item_next[1].point_cull = 1'b1;
-        end
-        if (!fp32_is_positive(y[3])) begin
-          item_next[1].clip_cull = 1'b1;
-        end
-      end
-      default: begin
-      end
-    endcase
+    // input cull and screen positions, from the vertex registers
+    if (phase_hot[0]) begin
+      item_next[0].input_cull = fp32_is_bad(xa) | fp32_is_bad(ya) | fp32_is_bad(za) | fp32_is_bad(wa) |
+                                fp32_is_bad(xb) | fp32_is_bad(yb) | fp32_is_bad(zb) | fp32_is_bad(wb);
+      item_next[0].screen_a = fp32_is_positive(wa);
+      item_next[0].screen_b = fp32_is_positive(wb);
+    end
 
-    if (parameter_nan) begin
+    // plane distances of stage 0, at offsets 4 and 5
+    if (phase_hot[4]) begin
+      item_next[0].outside_a[0] = fp32_is_negative(y[0]);
+      item_next[0].outside_b[0] = fp32_is_negative(y[1]);
+      item_next[0].outside_a[1] = fp32_is_negative(y[2]);
+      item_next[0].outside_b[1] = fp32_is_negative(y[3]);
+      item_next[0].outside_a[2] = fp32_is_negative(y[4]);
+      item_next[0].outside_b[2] = fp32_is_negative(y[5]);
+      item_next[0].outside_a[4] = fp32_is_negative(za);
+      item_next[0].outside_b[4] = fp32_is_negative(zb);
+    end
+    if (phase_hot[5]) begin
+      item_next[0].outside_a[3] = fp32_is_negative(y[0]);
+      item_next[0].outside_b[3] = fp32_is_negative(y[1]);
+      item_next[0].outside_a[5] = fp32_is_negative(y[2]);
+      item_next[0].outside_b[5] = fp32_is_negative(y[3]);
+    end
+    if (phase_hot[6]) begin
+      item_next[0].clip_cull = item[0].clip_cull | ((item[0].outside_a & item[0].outside_b) != 6'd0);
+      item_next[0].start_clipped = item[0].outside_a != 6'd0;
+      item_next[0].end_clipped = item[0].outside_b != 6'd0;
+    end
+
+    // clip parameters and the clipped end points of stage 1
+    if (parameter_nan | order_cull) begin
       item_next[1].clip_cull = 1'b1;
     end
-
-    // stipple screen positions
-    if (((phase == 4'd2) || (phase == 4'd3)) && fp32_is_nan(y[1])) begin
-      item_next[1].screen_a = 1'b0;
-    end
-    if (((phase == 4'd10) || (phase == 4'd12)) && fp32_is_nan(y[4])) begin
+    if (phase_hot[8] && (fp32_is_nan(y[3]) || fp32_is_nan(y[4]))) begin
       item_next[1].screen_b = 1'b0;
     end
+    if (phase_hot[12]) begin
+      if (!fp32_is_positive(y[6])) begin
+        item_next[1].clip_cull = 1'b1;
+        item_next[1].point_cull = 1'b1;
+      end
+      if (!fp32_is_positive(y[4])) begin
+        item_next[1].clip_cull = 1'b1;
+      end
+    end
 
-    // NaN projections
-    if ((phase == 4'd11) || (phase == 4'd12)) begin
-      if (fp32_is_nan(y[5])) begin
+    // projections of stage 2
+    if (phase_hot[1] && (fp32_is_nan(y[0]) || fp32_is_nan(y[2]))) begin
+      item_next[2].screen_a = 1'b0;
+    end
+    if (phase_hot[9] && !fp32_is_positive(c2.point_size)) begin
+      item_next[2].point_cull = 1'b1;
+    end
+    if (phase_hot[10] || phase_hot[11]) begin
+      if (fp32_is_nan(phase_hot[10] ? y[6] : y[3])) begin
         item_next[2].clip_cull = 1'b1;
         item_next[2].point_cull = 1'b1;
       end
-      if (fp32_is_nan(y[3]) && !item[2].point) begin
+      if (fp32_is_nan(phase_hot[10] ? y[4] : y[1])) begin
         item_next[2].clip_cull = 1'b1;
       end
     end
-    if ((phase == 4'd9) && fp32_is_nan(y[5])) begin
-      item_next[3].clip_cull = 1'b1;
-      item_next[3].point_cull = 1'b1;
-    end
-    if ((phase == 4'd10) && fp32_is_nan(y[5]) && !item[3].point) begin
-      item_next[3].clip_cull = 1'b1;
-    end
-    if ((phase == 4'd9) && fp32_greater(t_in_q, t_out_q)) begin
-      item_next[1].clip_cull = 1'b1;
-    end
 
-    // stage 3
-    if (phase == 4'd2) begin
-      item_next[3].zero_length = (snap_magnitude_x <= 24'd1) & (snap_magnitude_y <= 24'd1);
+    // depths, band and snapped differences of stage 3
+    if (phase_hot[1]) begin
+      if (fp32_is_nan(y[5])) begin
+        item_next[3].clip_cull = 1'b1;
+        item_next[3].point_cull = 1'b1;
+      end
+      if (fp32_is_nan(y[4]) && !point3) begin
+        item_next[3].clip_cull = 1'b1;
+      end
     end
-    if (phase == 4'd3) begin
-      item_next[3].x_major = magnitude_order;
+    if ((phase_hot[2] || phase_hot[3] || phase_hot[4] || phase_hot[5]) && point3) begin
+      item_next[3].point_cull = item_next[3].point_cull | band_cull;
+      item_next[3].point_clipped = item[3].point_clipped | band_clipped;
     end
-    if (phase == 4'd10) begin
-      item_next[3].point_cull = item[3].point_cull | band_cull |
-                                ~fp32_is_positive(c3.point_size);
-      item_next[3].point_clipped = point_clipped_now;
+    if (phase_hot[2]) begin
+      item_next[3].zero_length = zero_length;
+      item_next[3].x_major = x_major;
     end
   end
 
-  // Only the valid bits take the reset.
+  // Only the valid bits take the reset. Each stage takes its shift from a
+  // register of its own, because one decode would drive every descriptor bit.
+  (* dont_touch *) logic [STAGES-1:0] shift;
+
   always_ff @(posedge clk) begin
-    if (phase == LAST_PHASE) begin
-      item[0].valid <= dispatch;
-      item[0].point <= dispatched.point;
-      item[0].bank <= dispatched.bank;
-      item[0].first <= dispatched.first;
-      item[0].slot <= dispatched.slot;
-      item[0].input_cull <= dispatched.input_cull;
-      item[0].clip_cull <= 1'b0;
-      item[0].start_clipped <= 1'b0;
-      item[0].end_clipped <= 1'b0;
-      item[0].screen_a <= dispatched.screen_a;
-      item[0].screen_b <= dispatched.screen_b;
-      item[0].zero_length <= 1'b0;
-      item[0].x_major <= 1'b0;
-      item[0].point_cull <= 1'b0;
-      item[0].point_clipped <= 1'b0;
-      for (int s = 1; s < STAGES; s++) begin
-        item[s].valid <= item_next[s-1].valid;
-        item[s].point <= item_next[s-1].point;
-        item[s].bank <= item_next[s-1].bank;
-        item[s].first <= item_next[s-1].first;
-        item[s].slot <= item_next[s-1].slot;
-        item[s].input_cull <= item_next[s-1].input_cull;
-        item[s].clip_cull <= item_next[s-1].clip_cull;
-        item[s].start_clipped <= item_next[s-1].start_clipped;
-        item[s].end_clipped <= item_next[s-1].end_clipped;
-        item[s].screen_a <= item_next[s-1].screen_a;
-        item[s].screen_b <= item_next[s-1].screen_b;
-        item[s].zero_length <= item_next[s-1].zero_length;
-        item[s].x_major <= item_next[s-1].x_major;
-        item[s].point_cull <= item_next[s-1].point_cull;
-        item[s].point_clipped <= item_next[s-1].point_clipped;
-      end
-    end
-    else begin
-      for (int s = 0; s < STAGES; s++) begin
-        item[s].screen_a <= item_next[s].screen_a;
-        item[s].screen_b <= item_next[s].screen_b;
-        item[s].clip_cull <= item_next[s].clip_cull;
-        item[s].start_clipped <= item_next[s].start_clipped;
-        item[s].end_clipped <= item_next[s].end_clipped;
-        item[s].zero_length <= item_next[s].zero_length;
-        item[s].x_major <= item_next[s].x_major;
-        item[s].point_cull <= item_next[s].point_cull;
-        item[s].point_clipped <= item_next[s].point_clipped;
-      end
+    shift <= {STAGES{phase_hot_next[13]}};
+  end
+
+  always_ff @(posedge clk) begin
+    item[0] <= shift[0] ? dispatched : item_next[0];
+    for (int s = 1; s < STAGES; s++) begin
+      item[s] <= shift[s] ? item_next[s-1] : item_next[s];
     end
 
     if (reset) begin
@@ -1452,137 +1470,119 @@ module wlx_tile_datapath
   end
 
   // ==========================================================================
-  // Quad assembly
+  // Quad sources of the last stage
   // ==========================================================================
 
-  tile_item_t   last;
-  tile_config_t c5;
-  logic [23:0]  half_width;
-  logic [1:0]   cap;
-  logic [23:0]  corner_x [4];
-  logic [23:0]  corner_y [4];
-  logic [23:0]  corner_z [4];
-  logic [24:0]  normal_x;
-  logic [24:0]  normal_y;
+  // Controls of the quad are registered as the item enters the last stage,
+  // with the configuration fields that its attributes carry. The point flag
+  // has a copy for the attributes, and the choices of the side offset have
+  // one for each axis.
+  logic        quad_cull_late;
+  logic        quad_point_late;
+  logic        antialiased_late;
+  logic [1:0]  cap_late;
+  logic [15:0] pattern_late;
+  logic [7:0]  repeat_late;
+  logic        stipple_late;
+  logic        first_late;
+  logic        start_clipped_late;
+  logic        end_clipped_late;
+  logic        point_clipped_late;
+  logic [6:0]  slot_late;
+  (* dont_touch *) logic attributes_point;
+  (* dont_touch *) logic [1:0] side_point;
+  (* dont_touch *) logic [1:0] side_antialiased;
+  (* dont_touch *) logic [1:0] side_x_major;
+  tile_item_t  entering_last;
 
-  assign last = item[5];
-  assign c5 = stage_config[5];
-  assign cap = (c5.cap_mode == 2'd3) ? 2'd0 : c5.cap_mode;
-  assign assemble = last.valid & (phase == ASSEMBLY_PHASE);
-  assign quad_slot = last.slot;
-  assign quad_cull = last.point ? (last.input_cull | last.point_cull) :
-                                  (last.input_cull | last.clip_cull | last.zero_length);
+  assign entering_last = item[4];
 
-  logic [31:0] line_half;
-  logic [23:0] half_width_now;
+  always_ff @(posedge phase_clk[13]) begin
+    quad_cull_late <= entering_last.point ? (entering_last.input_cull | entering_last.point_cull) :
+                      (entering_last.input_cull | entering_last.clip_cull | entering_last.zero_length);
+    quad_point_late <= entering_last.point;
+    attributes_point <= entering_last.point;
+    side_point <= {2{entering_last.point}};
+    side_antialiased <= {2{antialiased4}};
+    side_x_major <= {2{entering_last.x_major}};
+    antialiased_late <= antialiased4;
+    cap_late <= (~c4.aa_enable | (c4.cap_mode == 2'd3)) ? 2'd0 : c4.cap_mode;
+    pattern_late <= c4.stipple_pattern;
+    repeat_late <= c4.stipple_repeat;
+    stipple_late <= c4.stipple_enable;
+    first_late <= entering_last.first;
+    start_clipped_late <= entering_last.start_clipped;
+    end_clipped_late <= entering_last.end_clipped;
+    point_clipped_late <= entering_last.point_clipped;
+    slot_late <= entering_last.slot;
+  end
 
-  wlx_to_fix u_half_width (
-    .a (line_half),
-    .y (half_width_now)
-  );
-
+  // The side offset of the last stage is chosen as it is written: O for
+  // antialiased lines, the normal (0, H) or (H, 0) for aliased ones, and zero
+  // for points.
   always_ff @(posedge phase_clk[0]) begin
-    line_half <= fp32_half(c5.line_width);
-  end
-
-  // The line mode of the last stage is registered ahead of the assembly, which sends
-  // the first beat in the same cycle.
-  logic antialiased;
-
-  always_ff @(posedge phase_clk[1]) begin
-    half_width <= half_width_now;
-    antialiased <= c5.aa_enable;
-  end
-
-  function automatic logic [24:0] widen(input logic [23:0] value);
-    return 25'($signed(value));
-  endfunction
-
-  function automatic logic [24:0] negate(input logic [23:0] value);
-    return -25'($signed(value));
-  endfunction
-
-  assign normal_x = last.x_major ? 25'd0 : widen(half_width);
-  assign normal_y = last.x_major ? widen(half_width) : 25'd0;
-
-  always_comb begin
-    if (last.point) begin
-      corner_x[0] = out_start_x;
-      corner_y[0] = out_start_y;
-      corner_x[1] = out_end_x;
-      corner_y[1] = out_start_y;
-      corner_x[2] = out_end_x;
-      corner_y[2] = out_end_y;
-      corner_x[3] = out_start_x;
-      corner_y[3] = out_end_y;
+    if (side_point[0]) begin
+      offset_side_x <= 26'd0;
     end
-    else if (antialiased) begin
-      corner_x[0] = fix_add_twice(out_start_x, negate(extend_x), negate(offset_x));
-      corner_y[0] = fix_add_twice(out_start_y, negate(extend_y), negate(offset_y));
-      corner_x[1] = fix_add_twice(out_start_x, negate(extend_x), widen(offset_x));
-      corner_y[1] = fix_add_twice(out_start_y, negate(extend_y), widen(offset_y));
-      corner_x[2] = fix_add_twice(out_end_x, widen(extend_x), widen(offset_x));
-      corner_y[2] = fix_add_twice(out_end_y, widen(extend_y), widen(offset_y));
-      corner_x[3] = fix_add_twice(out_end_x, widen(extend_x), negate(offset_x));
-      corner_y[3] = fix_add_twice(out_end_y, widen(extend_y), negate(offset_y));
+    else if (side_antialiased[0]) begin
+      offset_side_x <= {fix_magnitude[0], fix_negative[0], fix_carry[0]};
     end
     else begin
-      corner_x[0] = fix_add_twice(out_start_x, -normal_x, 25'd0);
-      corner_y[0] = fix_add_twice(out_start_y, -normal_y, 25'd0);
-      corner_x[1] = fix_add_twice(out_start_x, normal_x, 25'd0);
-      corner_y[1] = fix_add_twice(out_start_y, normal_y, 25'd0);
-      corner_x[2] = fix_add_twice(out_end_x, normal_x, 25'd0);
-      corner_y[2] = fix_add_twice(out_end_y, normal_y, 25'd0);
-      corner_x[3] = fix_add_twice(out_end_x, -normal_x, 25'd0);
-      corner_y[3] = fix_add_twice(out_end_y, -normal_y, 25'd0);
+      offset_side_x <= side_x_major[0] ? 26'd0 : {half_width_late, 2'b00};
     end
-    corner_z[0] = out_depth_start;
-    corner_z[1] = out_depth_start;
-    corner_z[2] = last.point ? out_depth_start : out_depth_end;
-    corner_z[3] = last.point ? out_depth_start : out_depth_end;
-  end
 
-  always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      corners[72*k +: 24] = corner_x[k];
-      corners[72*k + 24 +: 24] = corner_y[k];
-      corners[72*k + 48 +: 24] = corner_z[k];
+    if (side_point[1]) begin
+      offset_side_y <= 26'd0;
     end
-  end
-
-  // The attribute bits are registered on the assembly phase and join the result one
-  // cycle after the corners, which keeps the texture conversions off the beat path.
-  logic [95:0] attributes_now;
-
-  always_comb begin
-    attributes_now = '0;
-    if (last.point) begin
-      attributes_now[1:0] = 2'd2;
-      attributes_now[5] = last.point_clipped;
-      attributes_now[23:8] = texture_unorm[0];
-      attributes_now[39:24] = texture_unorm[1];
-      attributes_now[55:40] = texture_unorm[2];
-      attributes_now[71:56] = texture_unorm[3];
+    else if (side_antialiased[1]) begin
+      offset_side_y <= {fix_magnitude[1], fix_negative[1], fix_carry[1]};
     end
     else begin
-      attributes_now[1:0] = {1'b0, c5.aa_enable};
-      attributes_now[3:2] = c5.aa_enable ? cap : 2'd0;
-      attributes_now[4] = last.first;
-      attributes_now[5] = last.start_clipped;
-      attributes_now[6] = last.end_clipped;
-      attributes_now[27:8] = out_count;
-      attributes_now[43:28] = c5.stipple_pattern;
-      attributes_now[51:44] = c5.stipple_repeat;
-      attributes_now[52] = c5.stipple_enable;
-      if (c5.aa_enable) begin
-        attributes_now[71:56] = cover_width;
-        attributes_now[95:72] = cover_length;
+      offset_side_y <= side_x_major[1] ? {half_width_late, 2'b00} : 26'd0;
+    end
+  end
+
+  logic [95:0] attributes;
+  assign assemble = item[5].valid & (phase == ASSEMBLY_PHASE);
+  assign assemble_ahead = item[5].valid & phase_hot_next[ASSEMBLY_PHASE];
+  assign quad_slot = slot_late;
+  assign quad_point = quad_point_late;
+  assign quad_cull = quad_cull_late;
+  assign quad_start_x = start_partial_x;
+  assign quad_start_y = start_partial_y;
+  assign quad_end_x = end_partial_x;
+  assign quad_end_y = end_partial_y;
+  assign quad_depth_start = depth_start_last;
+  assign quad_depth_end = depth_end_last;
+
+  assign quad_offset_x = offset_side_x;
+  assign quad_offset_y = offset_side_y;
+
+  always_comb begin
+    attributes = '0;
+    if (attributes_point) begin
+      attributes[1:0] = 2'd2;
+      attributes[5] = point_clipped_late;
+      attributes[39:8] = late_low;
+      attributes[71:40] = late_high;
+    end
+    else begin
+      attributes[1:0] = {1'b0, antialiased_late};
+      attributes[3:2] = cap_late;
+      attributes[4] = first_late;
+      attributes[5] = start_clipped_late;
+      attributes[6] = end_clipped_late;
+      attributes[27:8] = late_low[19:0];
+      attributes[43:28] = pattern_late;
+      attributes[51:44] = repeat_late;
+      attributes[52] = stipple_late;
+      if (antialiased_late) begin
+        attributes[71:56] = late_high[31:16];
+        attributes[95:72] = cover_length;
       end
     end
   end
 
-  always_ff @(posedge phase_clk[2]) begin
-    attributes <= attributes_now;
-  end
+  assign quad_attributes = attributes;
 
 endmodule

@@ -1,6 +1,6 @@
 // ============================================================================
 // wlx_tile_pkg.sv
-// Lane tile types, constants and fixed-point helpers
+// Lane tile types, constants and binary32 helpers
 // ============================================================================
 
 package wlx_tile_pkg;
@@ -15,9 +15,14 @@ package wlx_tile_pkg;
   localparam int UNITS = 7;
 
   localparam logic [3:0] LAST_PHASE = 4'd13;
-  localparam logic [3:0] ASSEMBLY_PHASE = 4'd2;
 
-  localparam logic [31:0] TWO = 32'h4000_0000;
+  // The first beat leaves in phase 2 of the last stage, and the stage holds its
+  // beat sources to the end of phase 13, when the datapath stops for a quad that
+  // the hub has not yet taken.
+  localparam logic [3:0] ASSEMBLY_PHASE = 4'd2;
+  localparam logic [3:0] HOLD_PHASE = 4'd13;
+
+  localparam logic [31:0] FP32_TWO = 32'h4000_0000;
 
   // ==========================================================================
   // Bus word kinds
@@ -63,6 +68,8 @@ package wlx_tile_pkg;
     logic       first;
     logic [6:0] slot;
     logic       input_cull;
+    logic [5:0] outside_a;
+    logic [5:0] outside_b;
     logic       clip_cull;
     logic       start_clipped;
     logic       end_clipped;
@@ -73,6 +80,15 @@ package wlx_tile_pkg;
     logic       point_cull;
     logic       point_clipped;
   } tile_item_t;
+
+  // ==========================================================================
+  // Reciprocal seeds
+  // ==========================================================================
+
+  typedef struct packed {
+    logic        special;
+    logic [31:0] value;
+  } seed_t;
 
   // ==========================================================================
   // Binary32 helpers
@@ -92,17 +108,6 @@ package wlx_tile_pkg;
     return {value[31], value[30:23] - 8'd1, value[22:0]};
   endfunction
 
-  function automatic logic fp32_equal(input logic [31:0] left, input logic [31:0] right);
-    if (fp32_is_nan(left) || fp32_is_nan(right)) begin
-      return 1'b0;
-    end
-    return fp32_order_key(left) == fp32_order_key(right);
-  endfunction
-
-  function automatic logic fp32_less_equal(input logic [31:0] left, input logic [31:0] right);
-    return fp32_less(left, right) | fp32_equal(left, right);
-  endfunction
-
   function automatic logic fp32_is_bad(input logic [31:0] value);
     return value[30:23] == 8'hFF;
   endfunction
@@ -111,110 +116,15 @@ package wlx_tile_pkg;
   // Signed 16.8 helpers
   // ==========================================================================
 
-  localparam logic signed [23:0] FIX_MAX = 24'sh7F_FFFF;
-  localparam logic signed [23:0] FIX_MIN = 24'sh80_0000;
+  localparam logic [23:0] FIX_MAX = 24'h7F_FFFF;
+  localparam logic [23:0] FIX_MIN = 24'h80_0000;
 
-  // A value is in range when its three top bits agree.
-  function automatic logic signed [23:0] fix_saturate(input logic signed [25:0] value);
+  // A 26-bit sum is in range when its three top bits agree.
+  function automatic logic [23:0] fix_saturate(input logic [25:0] value);
     if ((value[25:23] == 3'b000) || (value[25:23] == 3'b111)) begin
       return value[23:0];
     end
     return value[25] ? FIX_MIN : FIX_MAX;
-  endfunction
-
-  // Two saturating steps, base + first + second, written as one sum and two guarded
-  // alternatives so that the path is a single carry chain.
-  function automatic logic signed [23:0] fix_add_twice(input logic signed [23:0] base,
-                                                       input logic signed [24:0] first,
-                                                       input logic signed [24:0] second);
-    logic signed [25:0] partial;
-    logic signed [25:0] direct;
-    logic signed [25:0] from_high;
-    logic signed [25:0] from_low;
-
-    partial = 26'(base) + 26'(first);
-    direct = partial + 26'(second);
-    from_high = 26'(FIX_MAX) + 26'(second);
-    from_low = 26'(FIX_MIN) + 26'(second);
-    if ((partial[25:23] == 3'b000) || (partial[25:23] == 3'b111)) begin
-      return fix_saturate(direct);
-    end
-    return partial[25] ? fix_saturate(from_low) : fix_saturate(from_high);
-  endfunction
-
-  function automatic logic [23:0] fix_magnitude(input logic signed [24:0] value);
-    logic signed [24:0] negated;
-    negated = -value;
-    return value[24] ? negated[23:0] : value[23:0];
-  endfunction
-
-  // ==========================================================================
-  // Clip parameter candidates
-  // ==========================================================================
-
-  // A candidate is one plane's parameter, with its order in the plane table so that a tie
-  // between -0 and +0 resolves to the earlier plane, whatever order the values arrive in.
-  typedef struct packed {
-    logic        active;
-    logic [2:0]  order;
-    logic [31:0] value;
-  } clip_candidate_t;
-
-  function automatic clip_candidate_t clip_max(input clip_candidate_t left,
-                                               input clip_candidate_t right);
-    logic take_right;
-    take_right = right.active & (~left.active | fp32_greater(right.value, left.value) |
-                 (fp32_equal(right.value, left.value) & (right.order < left.order)));
-    return take_right ? right : left;
-  endfunction
-
-  function automatic clip_candidate_t clip_min(input clip_candidate_t left,
-                                               input clip_candidate_t right);
-    logic take_right;
-    take_right = right.active & (~left.active | fp32_less(right.value, left.value) |
-                 (fp32_equal(right.value, left.value) & (right.order < left.order)));
-    return take_right ? right : left;
-  endfunction
-
-  // Three candidates ranked in one level of comparisons. A candidate wins when it ranks
-  // at or above both others, with the plane order breaking ties.
-  function automatic logic clip_above(input clip_candidate_t left, input clip_candidate_t right,
-                                      input logic larger);
-    logic better;
-    better = larger ? fp32_greater(left.value, right.value) : fp32_less(left.value, right.value);
-    return left.active & (~right.active | better |
-           (fp32_equal(left.value, right.value) & (left.order < right.order)));
-  endfunction
-
-  function automatic clip_candidate_t clip_best3(input clip_candidate_t first,
-                                                 input clip_candidate_t second,
-                                                 input clip_candidate_t third,
-                                                 input logic larger);
-    logic second_over_first;
-    logic third_over_first;
-    logic third_over_second;
-    second_over_first = clip_above(second, first, larger);
-    third_over_first = clip_above(third, first, larger);
-    third_over_second = clip_above(third, second, larger);
-    if (third_over_first && third_over_second) begin
-      return third;
-    end
-    if (second_over_first) begin
-      return second;
-    end
-    return first;
-  endfunction
-
-  function automatic clip_candidate_t clip_max3(input clip_candidate_t first,
-                                                input clip_candidate_t second,
-                                                input clip_candidate_t third);
-    return clip_best3(first, second, third, 1'b1);
-  endfunction
-
-  function automatic clip_candidate_t clip_min3(input clip_candidate_t first,
-                                                input clip_candidate_t second,
-                                                input clip_candidate_t third);
-    return clip_best3(first, second, third, 1'b0);
   endfunction
 
 endpackage

@@ -5,11 +5,12 @@
 
 module wlx_tile_queue (
   input  logic         clk,
-  input  logic         storage_clk,
   input  logic         reset,
+  input  logic         scan_en,
   input  logic         in_valid,
   input  logic [137:0] in_data,
   output logic         head_valid,
+  output logic [2:0]   head_kind,
   output logic [137:0] head_data,
   input  logic         pop,
   output logic         credit
@@ -17,45 +18,91 @@ module wlx_tile_queue (
 
   localparam int DEPTH = 4;
 
-  logic [137:0] entry [DEPTH];
-  logic [2:0]   count;
-  logic [2:0]   pending;
-  logic         from_queue;
-  logic         store;
-  logic [2:0]   kept;
-  logic [2:0]   write_index;
+  // Every word that arrives is written at the write pointer, also one that is
+  // taken straight from the input register, so the storage never waits for the
+  // pop decision. Such a word is then skipped by moving both pointers.
+  //
+  // The read takes one-hot selects and an empty flag held in registers, one
+  // copy for the kind of the head, which the pop decision reads, and one for
+  // each quarter of the word, so that no select drives more than 35 bits.
+  localparam int GROUPS = 4;
 
-  // head
-  assign from_queue = count != 3'd0;
-  assign head_valid = from_queue | in_valid;
-  assign head_data = from_queue ? entry[0] : in_data;
+  logic [1:0] write_pointer;
+  logic [2:0] count;
+  (* dont_touch *) logic [DEPTH-1:0] kind_select;
+  (* dont_touch *) logic             kind_from_queue;
+  (* dont_touch *) logic [DEPTH-1:0] read_select [GROUPS];
+  (* dont_touch *) logic [GROUPS-1:0] from_queue;
 
-  // A word that is taken straight from the input register never enters the queue.
-  assign store = in_valid & (from_queue | ~pop);
-  assign kept = count - 3'(pop & from_queue);
-  assign write_index = kept;
+  assign head_valid = kind_from_queue | in_valid;
 
-  always_ff @(posedge storage_clk) begin
+  // storage
+  logic [137:0]     entry [DEPTH];
+  logic [DEPTH-1:0] entry_clk;
+
+  for (genvar i = 0; i < DEPTH; i++) begin : entries
+    wlx_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (reset | (in_valid & (write_pointer == 2'(i)))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk[i])
+    );
+
+    always_ff @(posedge entry_clk[i]) begin
+      entry[i] <= in_data;
+    end
+  end
+
+  always_comb begin
+    head_kind = in_data[137:135];
+    head_data = in_data;
     for (int i = 0; i < DEPTH; i++) begin
-      if (store && (3'(i) == write_index)) begin
-        entry[i] <= in_data;
+      if (kind_from_queue && kind_select[i]) begin
+        head_kind = entry[i][137:135];
       end
-      else if (pop && from_queue && (i < DEPTH - 1)) begin
-        entry[i] <= entry[i+1];
+      for (int bit_index = 0; bit_index < 138; bit_index++) begin
+        if (from_queue[bit_index / 35] && read_select[bit_index / 35][i]) begin
+          head_data[bit_index] = entry[i][bit_index];
+        end
       end
     end
   end
 
+  // Pointers. The pop and the next count are kept wires, so that the copies of
+  // the selects share one decision.
+  (* keep *) logic [2:0] count_next;
+  (* keep *) logic       pop_kept;
+
+  assign pop_kept = pop;
+
+  assign count_next = count + 3'(in_valid) - 3'(pop);
+
   always_ff @(posedge clk) begin
     if (reset) begin
+      write_pointer <= 2'd0;
+      kind_select <= 4'b0001;
       count <= 3'd0;
+      kind_from_queue <= 1'b0;
+      from_queue <= '0;
+      for (int g = 0; g < GROUPS; g++) begin
+        read_select[g] <= 4'b0001;
+      end
     end
     else begin
-      count <= kept + 3'(store);
+      write_pointer <= write_pointer + 2'(in_valid);
+      kind_select <= pop_kept ? {kind_select[2:0], kind_select[3]} : kind_select;
+      count <= count_next;
+      kind_from_queue <= count_next != 3'd0;
+      from_queue <= {GROUPS{count_next != 3'd0}};
+      for (int g = 0; g < GROUPS; g++) begin
+        read_select[g] <= pop_kept ? {read_select[g][2:0], read_select[g][3]} : read_select[g];
+      end
     end
   end
 
   // credits, four returned after reset
+  logic [2:0] pending;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       pending <= 3'd4;

@@ -1,21 +1,28 @@
 // ============================================================================
 // wlx_tile_result.sv
-// Result register and beat sender with hub credits
+// Corner sums and result beats with hub credits
 // ============================================================================
 
-module wlx_tile_result (
+module wlx_tile_result
+  import wlx_tile_pkg::*;
+(
   input  logic         clk,
-  input  logic         storage_clk,
-  input  logic         attribute_clk,
   input  logic         reset,
   input  logic         assemble,
-  input  logic [287:0] corners,
-  input  logic [95:0]  attributes,
+  input  logic         assemble_ahead,
   input  logic         cull,
   input  logic [6:0]   slot,
-  output logic         freeze,
-  output logic         loading,
-  output logic         loading_late,
+  input  logic         point,
+  input  logic [23:0]  start_x,
+  input  logic [23:0]  start_y,
+  input  logic [23:0]  end_x,
+  input  logic [23:0]  end_y,
+  input  logic [25:0]  offset_x,
+  input  logic [25:0]  offset_y,
+  input  logic [23:0]  depth_start,
+  input  logic [23:0]  depth_end,
+  input  logic [95:0]  attributes,
+  output logic         pending,
   input  logic         res_credit,
   output logic         res_valid,
   output logic [63:0]  res_data,
@@ -24,78 +31,40 @@ module wlx_tile_result (
   output logic         res_cull
 );
 
-  logic [287:0] corners_q;
-  logic [95:0]  attributes_q;
-  logic [383:0] quad_q;
-  logic         cull_q;
-  logic [6:0]   slot_q;
-  logic [2:0]   next_beat;
-  logic [2:0]   last_beat;
-  logic [2:0]   credits;
-  logic         busy;
-  logic         load;
-  logic         send;
-  logic         send_new;
-  logic [63:0]  beat_data;
+  // The sources of a quad stay in the last stage of the datapath until every
+  // beat has left, so each beat is formed when it is sent.
 
-  assign busy = next_beat <= last_beat;
-  assign load = assemble & ~busy;
-  assign loading = load;
-  assign freeze = assemble & busy;
+  // ==========================================================================
+  // Beat sequence and credits
+  // ==========================================================================
 
-  // The first beat of a new quad leaves in the cycle it is assembled when a credit is held.
-  assign send_new = load & (credits != 3'd0);
-  assign send = send_new | (busy & (credits != 3'd0));
+  // The beat index rests at 0 between quads, so the first beat needs no choice
+  // on the assembly signal.
+  logic       active;
+  logic [2:0] beat;
+  (* keep *) logic [2:0] beat_next;
+  logic [2:0] credits;
+  logic [2:0] last;
+  logic       send;
+  logic       finish;
 
-  assign quad_q = {attributes_q, corners_q};
-
-  always_comb begin
-    case (next_beat)
-      3'd0: beat_data = quad_q[63:0];
-      3'd1: beat_data = quad_q[127:64];
-      3'd2: beat_data = quad_q[191:128];
-      3'd3: beat_data = quad_q[255:192];
-      3'd4: beat_data = quad_q[319:256];
-      default: beat_data = quad_q[383:320];
-    endcase
-  end
-
-  // Result register, loaded through its clock gates. The attributes arrive one cycle
-  // after the corners, well ahead of beat 4.
-  always_ff @(posedge storage_clk) begin
-    corners_q <= corners;
-    cull_q <= cull;
-    slot_q <= slot;
-  end
-
-  always_ff @(posedge attribute_clk) begin
-    attributes_q <= attributes;
-  end
+  assign last = cull ? 3'd0 : 3'd5;
+  assign send = (assemble | active) & (credits != 3'd0);
+  assign finish = send & (beat == last);
+  assign pending = (assemble | active) & ~finish;
+  assign beat_next = ((assemble | active) & ~finish) ? beat + 3'(send) : 3'd0;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      loading_late <= 1'b0;
+      active <= 1'b0;
+      beat <= 3'd0;
     end
     else begin
-      loading_late <= load;
+      active <= pending;
+      beat <= beat_next;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      next_beat <= 3'd1;
-      last_beat <= 3'd0;
-    end
-    else if (load) begin
-      next_beat <= send_new ? 3'd1 : 3'd0;
-      last_beat <= cull ? 3'd0 : 3'd5;
-    end
-    else if (send) begin
-      next_beat <= next_beat + 3'd1;
-    end
-  end
-
-  // credits
   always_ff @(posedge clk) begin
     if (reset) begin
       credits <= 3'd0;
@@ -105,7 +74,136 @@ module wlx_tile_result (
     end
   end
 
-  // beat registers
+  // ==========================================================================
+  // Corner of the beat
+  // ==========================================================================
+
+  // Beats 0 to 3 carry corners 0 to 3 in the main, and beat 4 the rest of
+  // corner 3. Corners 1 and 2 add the offset and corners 0 and 3 subtract it.
+  // A point takes x from the end corner for corners 1 and 2, a line for
+  // corners 2 and 3, and both take y from the end corner for corners 2 and 3.
+  //
+  // The corner registers hold the corner of the current beat. They load the
+  // corner of the following beat on each send, and corner 0 while the lane
+  // waits for a quad, so the sources must be ready a cycle before assembly.
+  // The operand choices are registered a cycle ahead for that load, in copies
+  // that share one kept source.
+  logic [2:0] target_next;
+  logic       load;
+  (* keep *) logic [1:0] corner_next;
+  (* keep *) logic       add_next;
+
+  assign target_next = (pending | assemble_ahead) ? beat_next + 3'd1 : 3'd0;
+  assign corner_next = (target_next == 3'd4) ? 2'd3 : target_next[1:0];
+  assign add_next = corner_next[0] ^ corner_next[1];
+  assign load = send | ~(assemble | active);
+
+  // four copies of each choice, one for each quarter of the word
+  (* dont_touch *) logic [3:0] add_x;
+  (* dont_touch *) logic [3:0] add_y;
+  (* dont_touch *) logic [3:0] end_x_select;
+  (* dont_touch *) logic [3:0] end_y_select;
+
+  always_ff @(posedge clk) begin
+    add_x <= {4{add_next}};
+    add_y <= {4{add_next}};
+    end_x_select <= {4{point ? add_next : corner_next[1]}};
+    end_y_select <= {4{corner_next[1]}};
+  end
+
+  logic [23:0] base_x;
+  logic [23:0] base_y;
+
+  always_comb begin
+    for (int i = 0; i < 24; i++) begin
+      base_x[i] = end_x_select[i / 6] ? end_x[i] : start_x[i];
+      base_y[i] = end_y_select[i / 6] ? end_y[i] : start_y[i];
+    end
+  end
+
+  // The offset is (value ^ {negative}) + carry. A negated operand of that form
+  // flips its sign and its carry.
+  function automatic logic [25:0] widen(input logic [25:0] operand, input logic [3:0] plus);
+    logic [25:0] value;
+    logic [3:0]  flip;
+    value = {{2{operand[25]}}, operand[25:2]};
+    flip = {4{operand[1]}} ^ ~plus;
+    for (int i = 0; i < 26; i++) begin
+      value[i] = value[i] ^ flip[i / 7];
+    end
+    return value;
+  endfunction
+
+  logic [25:0] sum_x;
+  logic [25:0] sum_y;
+  logic        unused_x;
+  logic        unused_y;
+
+  wlx_tile_sum #(.WIDTH(26)) u_sum_x (
+    .a         ({{2{base_x[23]}}, base_x}),
+    .b         (widen(offset_x, add_x)),
+    .carry_in  (offset_x[0] ^ ~add_x[0]),
+    .sum       (sum_x),
+    .carry_out (unused_x)
+  );
+
+  wlx_tile_sum #(.WIDTH(26)) u_sum_y (
+    .a         ({{2{base_y[23]}}, base_y}),
+    .b         (widen(offset_y, add_y)),
+    .carry_in  (offset_y[0] ^ ~add_y[0]),
+    .sum       (sum_y),
+    .carry_out (unused_y)
+  );
+
+  logic [23:0] corner_x;
+  logic [23:0] corner_y;
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      corner_x <= fix_saturate(sum_x);
+      corner_y <= fix_saturate(sum_y);
+    end
+  end
+
+  // ==========================================================================
+  // Beat data
+  // ==========================================================================
+
+  logic [23:0] depth_late;
+  logic [63:0] beat_word [6];
+  logic [63:0] beat_data;
+
+  assign depth_late = point ? depth_start : depth_end;
+  assign beat_word[0] = {depth_start[15:0], corner_y, corner_x};
+  assign beat_word[1] = {depth_start[7:0], corner_y, corner_x, depth_start[23:16]};
+  assign beat_word[2] = {corner_y, corner_x, depth_start[23:8]};
+  assign beat_word[3] = {corner_y[15:0], corner_x, depth_late};
+  assign beat_word[4] = {attributes[31:0], depth_late, corner_y[23:16]};
+  assign beat_word[5] = attributes[95:32];
+
+  // one-hot beat, one copy for each half of the word
+  (* dont_touch *) logic [5:0] beat_low;
+  (* dont_touch *) logic [5:0] beat_high;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      beat_low <= 6'd1;
+      beat_high <= 6'd1;
+    end
+    else begin
+      beat_low <= 6'd1 << beat_next;
+      beat_high <= 6'd1 << beat_next;
+    end
+  end
+
+  always_comb begin
+    beat_data = 64'd0;
+    for (int k = 0; k < 6; k++) begin
+      beat_data[31:0] = beat_data[31:0] | ({32{beat_low[k]}} & beat_word[k][31:0]);
+      beat_data[63:32] = beat_data[63:32] | ({32{beat_high[k]}} & beat_word[k][63:32]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       res_valid <= 1'b0;
@@ -115,18 +213,20 @@ module wlx_tile_result (
     end
   end
 
+  // The cull flag is stable in the last stage and reaches this copy before the
+  // first beat.
+  (* dont_touch *) logic cull_data;
+
   always_ff @(posedge clk) begin
-    if (send_new) begin
-      res_data <= cull ? 64'd0 : corners[63:0];
+    cull_data <= cull;
+  end
+
+  always_ff @(posedge clk) begin
+    if (send) begin
+      res_data <= cull_data ? 64'd0 : beat_data;
       res_slot <= slot;
-      res_beat <= 3'd0;
+      res_beat <= beat;
       res_cull <= cull;
-    end
-    else if (send) begin
-      res_data <= cull_q ? 64'd0 : beat_data;
-      res_slot <= slot_q;
-      res_beat <= next_beat;
-      res_cull <= cull_q;
     end
   end
 

@@ -10,6 +10,7 @@ module wlx_tile_sequencer
   input  logic         vertex_clk,
   input  logic         reset,
   input  logic         head_valid,
+  input  logic [2:0]   head_kind,
   input  logic [137:0] head_data,
   output logic         pop,
   input  logic         dispatch_ready,
@@ -36,7 +37,7 @@ module wlx_tile_sequencer
   logic         is_item;
   logic         is_state;
 
-  assign kind = head_data[137:135];
+  assign kind = head_kind;
   assign data = head_data[127:0];
 
   // decode
@@ -48,11 +49,20 @@ module wlx_tile_sequencer
   assign config_write = head_valid & is_state & ~bank_in_use[~current_bank];
   assign pop = dispatch | config_write | (head_valid & ~is_item & ~is_state);
 
+  // The vertex choice decodes the kind apart from the other controls, in
+  // eight copies of sixteen bits each, because it drives a whole vertex.
+  (* dont_touch *) logic [7:0] vertex_choice;
+
+  for (genvar copy = 0; copy < 8; copy++) begin : choices
+    assign vertex_choice[copy] = kind == KIND_POINT;
+    assign dispatch_a[16*copy +: 16] = vertex_choice[copy] ? data[16*copy +: 16] :
+                                                             previous[16*copy +: 16];
+  end
+
   assign dispatch_point = kind == KIND_POINT;
   assign dispatch_first = first_pending;
   assign dispatch_bank = current_bank;
   assign dispatch_slot = head_data[134:128];
-  assign dispatch_a = dispatch_point ? data : previous;
   assign dispatch_b = data;
 
   assign config_bank = ~current_bank;

@@ -3,5 +3,5 @@
 // Files of the fixed-point conversion unit test
 // ============================================================================
 
-rtl/fp/wlx_to_fix.sv
+tests/fp/reference/wlx_to_fix.sv
 tests/fp/tb_wlx_to_fix.sv

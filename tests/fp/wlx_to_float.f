@@ -3,5 +3,5 @@
 // Files of the integer conversion unit test
 // ============================================================================
 
-rtl/fp/wlx_to_float.sv
+tests/fp/reference/wlx_to_float.sv
 tests/fp/tb_wlx_to_float.sv

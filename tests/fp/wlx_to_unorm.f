@@ -3,5 +3,5 @@
 // Files of the unorm conversion unit test
 // ============================================================================
 
-rtl/fp/wlx_to_unorm.sv
+tests/fp/reference/wlx_to_unorm.sv
 tests/fp/tb_wlx_to_unorm.sv
