@@ -1,0 +1,101 @@
+# ============================================================================
+# floorplan.tcl
+# Lane tile outline, grid, pins and scan flops
+# ============================================================================
+
+source flow/common/libraries.tcl
+read_verilog build/wlx_tile/synth/wlx_tile.v
+link_design wlx_tile
+read_sdc constraints/wlx_tile_func.sdc
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# The die is a whole number of 8.64 um grid units (32 rows, 160 sites). Its
+# height stays at eleven units, the slot height that the top plans round its
+# SRAMs, and its width is the least that holds the synthesized cells, their
+# scan flops and 15% for the clock tree and repair at 60% utilization.
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+set unit  8.64
+set db    [ord::get_db]
+
+set cell_area 0.0
+set scan_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  set cell_area [expr {$cell_area + $area}]
+  if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> size vt]} {
+    set twin [$db findMaster SDFHx${size}_ASAP7_75t_$vt]
+    set scan_area [expr {$scan_area + double([$twin getWidth] - [$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+}
+set needed [expr {($cell_area + $scan_area) * 1.15 / 0.60}]
+set rows_units 11
+set site_units [expr {int(ceil($needed / ($rows_units * $unit) / $unit))}]
+set width  [expr {$site_units * $unit}]
+set height [expr {$rows_units * $unit}]
+puts [format "outline: %.2f x %.2f um, cells %.1f um2, scan %.1f um2, %.1f%% at synthesis" \
+  $width $height $cell_area $scan_area [expr {100 * $cell_area / ($width * $height)}]]
+
+# The rows stop two rows short of the north and south edges, so that the edge
+# rails and their vias stay inside the die, the row count stays even and
+# the rail at every grid line is VSS, as in the top's rows.
+set inset 0.54
+initialize_floorplan -die_area [list 0 0 $width $height] \
+  -core_area [list 0 $inset $width [expr {$height - $inset}]] -site asap7sc7p5t
+source flow/common/tracks.tcl
+
+# ----------------------------------------------------------------------------
+# Taps
+# ----------------------------------------------------------------------------
+
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+source flow/common/straps.tcl
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+define_pdn_grid -name tile -pins M6
+add_pdn_stripe -grid tile -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid tile -layer M2 -width 0.018 -followpins
+foreach layer {M5 M6} {
+  add_pdn_stripe -grid tile -layer $layer -width $strap_width($layer) -pitch $strap_pitch($layer) \
+    -offset $strap_offset($layer) -spacing $strap_spacing($layer) -starts_with POWER
+}
+add_pdn_connect -grid tile -layers {M1 M2}
+add_pdn_connect -grid tile -layers {M2 M5}
+add_pdn_connect -grid tile -layers {M5 M6}
+pdngen
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+# Pins sit near the northeast corner, which faces the hub in every placed
+# orientation: the vertex bus on the east edge (M4, M6) and the result beats,
+# clock, reset and scan on the north edge (M5).
+set_io_pin_constraint -pin_names {vin_valid vin_data[*] vin_credit} \
+  -region [format "right:%.2f-%.2f" [expr {$height - 30}] $height]
+set_io_pin_constraint -pin_names {res_* clk rst_n scan_*} \
+  -region [format "top:%.2f-%.2f" [expr {$width - 30}] $width]
+place_pins -hor_layers {M4 M6} -ver_layers M5 -corner_avoidance 1
+
+# ----------------------------------------------------------------------------
+# Scan flops
+# ----------------------------------------------------------------------------
+
+source flow/common/scan.tcl
+swap_scan_flops scan_en
+global_connect
+
+write_db  build/wlx_tile/floorplan.odb
+write_def build/wlx_tile/floorplan.def
