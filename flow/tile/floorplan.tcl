@@ -14,8 +14,9 @@ read_sdc constraints/wlx_tile_func.sdc
 
 # The die is a whole number of 8.64 um grid units (32 rows, 160 sites). Its
 # height stays at eleven units, the slot height that the top plans round its
-# SRAMs, and its width is the least that holds the synthesized cells, their
-# scan flops and 15% for the clock tree and repair at 60% utilization.
+# SRAMs, and its width is the least that holds the synthesized cells and
+# their scan flops at 60% utilization. Repair and the clock tree then bring
+# the placed tile to about that figure.
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 set unit  8.64
@@ -32,7 +33,7 @@ foreach inst [$block getInsts] {
     set scan_area [expr {$scan_area + double([$twin getWidth] - [$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   }
 }
-set needed [expr {($cell_area + $scan_area) * 1.15 / 0.60}]
+set needed [expr {($cell_area + $scan_area) / 0.60}]
 set rows_units 11
 set site_units [expr {int(ceil($needed / ($rows_units * $unit) / $unit))}]
 set width  [expr {$site_units * $unit}]
@@ -67,9 +68,16 @@ set_voltage_domain -power VDD -ground VSS
 define_pdn_grid -name tile -pins M6
 add_pdn_stripe -grid tile -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid tile -layer M2 -width 0.018 -followpins
+# The grid generator counts the horizontal M6 offset from the core's lower
+# edge, which sits one inset above the die's, so the inset comes off to keep
+# the straps on the shared pattern.
 foreach layer {M5 M6} {
+  set offset $strap_offset($layer)
+  if {$layer eq "M6"} {
+    set offset [expr {fmod($offset - $inset + $strap_pitch($layer), $strap_pitch($layer))}]
+  }
   add_pdn_stripe -grid tile -layer $layer -width $strap_width($layer) -pitch $strap_pitch($layer) \
-    -offset $strap_offset($layer) -spacing $strap_spacing($layer) -starts_with POWER
+    -offset $offset -spacing $strap_spacing($layer) -starts_with POWER
 }
 add_pdn_connect -grid tile -layers {M1 M2}
 add_pdn_connect -grid tile -layers {M2 M5}

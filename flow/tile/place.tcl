@@ -18,8 +18,8 @@ set_wire_rc -clock -layer M5
 # Scan chains
 # ----------------------------------------------------------------------------
 
-# A first placement, blind to timing, gives the flops their places, and the
-# four chains are stitched by those places.
+# A first placement, blind to timing, gives the flops their places, and one
+# chain for each scan input port is stitched by those places.
 global_placement -density 0.65 -skip_io
 
 source flow/common/scan.tcl
@@ -29,8 +29,14 @@ foreach inst [[ord::get_db_block] getInsts] {
     lappend flops $inst
   }
 }
+set chains 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[string match {scan_in*} [$bterm getName]]} {
+    incr chains
+  }
+}
 set chain 0
-foreach run [order_by_location $flops 4] {
+foreach run [order_by_location $flops $chains] {
   stitch_scan_chain $run "scan_in\[$chain\]" "scan_out\[$chain\]"
   incr chain
 }

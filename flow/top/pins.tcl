@@ -1,0 +1,172 @@
+# ============================================================================
+# pins.tcl
+# Top partition pins on the west, south and notch edges
+# ============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+source $flow_root/flow/common/libraries.tcl
+
+read_def $results_dir/floorplan.def
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Edges
+# ----------------------------------------------------------------------------
+
+# The slots divide the bounding box evenly, so the notch corner lies at the
+# corner slot's origin.
+set die [$block getDieArea]
+set slot_width  [expr {[$die dx] / double($dbu) / $slot_columns}]
+set slot_height [expr {[$die dy] / double($dbu) / $slot_rows}]
+set corner_x    [expr {[lindex $corner_slot 0] * $slot_width}]
+set corner_y    [expr {[lindex $corner_slot 1] * $slot_height}]
+set channel [expr {$channel_units * $grid_unit}]
+
+# Ports of each group, bus bits in order
+proc ports_matching {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    set matched {}
+    foreach bterm [$::block getBTerms] {
+      if {[string match $pattern [$bterm getName]]} {
+        lappend matched [$bterm getName]
+      }
+    }
+    lappend names {*}[lsort -dictionary $matched]
+  }
+  return $names
+}
+
+# A pin on a strap layer keeps clear of the straps, which reach the west
+# and south edges.
+proc clear_of_straps {layer position width} {
+  if {![info exists ::strap_pitch($layer)]} {
+    return 1
+  }
+  set half [expr {$::strap_pitch($layer) / 2}]
+  set distance [expr {fmod(fmod($position - $::strap_offset($layer), $half) + $half, $half)}]
+  set distance [expr {min($distance, $half - $distance)}]
+  return [expr {$distance >= ($::strap_width($layer) + $width) / 2 + $::pin_strap_clearance}]
+}
+
+# Places the ports in pairs along one edge from position start (um), one of
+# each pair on each layer, stepping up (direction 1) or down (-1), and
+# returns the next free position. An edge is west, south, notch_west or
+# notch_south, and pins reach pin_depth into the die. Positions are
+# multiples of pin_step, so both layers of a pair are on their tracks.
+proc place_pin_row {ports edge start direction layers} {
+  set tech [[ord::get_db] getTech]
+  set widths [lmap layer $layers {expr {[[$tech findLayer $layer] getWidth] / double($::dbu)}}]
+  set position [expr {round($start / $::pin_step) * $::pin_step}]
+  foreach {first second} $ports {
+    while {![clear_of_straps [lindex $layers 0] $position [lindex $widths 0]] ||
+           ![clear_of_straps [lindex $layers 1] $position [lindex $widths 1]]} {
+      set position [expr {$position + $direction * $::pin_step}]
+    }
+    foreach port [list $first $second] layer $layers width $widths {
+      if {$port eq ""} {
+        continue
+      }
+      switch $edge {
+        west        { set location [list [expr {$::pin_depth / 2}] $position]
+                      set size     [list $::pin_depth $width] }
+        south       { set location [list $position [expr {$::pin_depth / 2}]]
+                      set size     [list $width $::pin_depth] }
+        notch_west  { set location [list [expr {$::corner_x - $::pin_depth / 2}] $position]
+                      set size     [list $::pin_depth $width] }
+        notch_south { set location [list $position [expr {$::corner_y - $::pin_depth / 2}]]
+                      set size     [list $width $::pin_depth] }
+      }
+      place_pin -pin_name $port -layer $layer -location $location -pin_size $size
+    }
+    set position [expr {$position + $direction * $::pin_step}]
+  }
+  return $position
+}
+
+# ----------------------------------------------------------------------------
+# West edge: vertex input, core clock and reset
+# ----------------------------------------------------------------------------
+
+# Tiles cover the west edge but for the fabric slot and the channels, which
+# are too short for the vertex bus. The bus therefore enters at the top of
+# the fabric slot's west edge, next to the hub, and runs down from there.
+set west_ports [ports_matching {clk rst_n vtx_valid vtx_ready vtx_data*}]
+set top [expr {([lindex $fabric_slot 1] + 1) * $slot_height - $corner_clearance}]
+place_pin_row $west_ports west $top -1 $west_pin_layers
+
+# ----------------------------------------------------------------------------
+# Notch edges: quad output
+# ----------------------------------------------------------------------------
+
+# Each half of the quad leaves next to the reorder banks that hold it.
+set north_ports [ports_matching {quad_valid quad_ready}]
+for {set bit 0} {$bit < 192} {incr bit} {
+  lappend north_ports "quad_data\[$bit\]"
+}
+place_pin_row $north_ports notch_west [expr {$corner_y + $corner_clearance}] 1 $west_pin_layers
+
+set east_ports {}
+for {set bit 192} {$bit < 384} {incr bit} {
+  lappend east_ports "quad_data\[$bit\]"
+}
+place_pin_row $east_ports notch_south [expr {$corner_x + $corner_clearance}] 1 $south_pin_layers
+
+# ----------------------------------------------------------------------------
+# South edge: AHB-Lite, fabric clock and reset, test
+# ----------------------------------------------------------------------------
+
+# These share the south edge of the fabric slot, about its centre, but
+# for the chains of the top's own flops: their ports sit in the channel
+# that runs north from the south edge to the inside corner, so that the
+# chains through the hub start and end close to them.
+set lanes 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $tile_master} {
+    incr lanes
+  }
+}
+set own_chain_ports {}
+for {set chain [expr {4 * $lanes}]} {$chain < 4 * $lanes + $scan_chains} {incr chain} {
+  lappend own_chain_ports "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+set south_ports {}
+foreach port [ports_matching {hclk hresetn ahb_* scan_en test_mode scan_in* scan_out*}] {
+  if {$port ni $own_chain_ports} {
+    lappend south_ports $port
+  }
+}
+set centre [expr {([lindex $fabric_slot 0] + 0.5) * $slot_width}]
+set start  [expr {$centre - [llength $south_ports] * $pin_step / 2}]
+place_pin_row $south_ports south $start 1 $south_pin_layers
+
+set start [expr {$corner_x - $channel + $tile_halo}]
+set end   [place_pin_row $own_chain_ports south $start 1 $south_pin_layers]
+if {$end > $corner_x - $tile_halo} {
+  error "the top's chain ports overrun their channel to $end um"
+}
+
+# ----------------------------------------------------------------------------
+# Every port placed
+# ----------------------------------------------------------------------------
+
+set unplaced {}
+foreach bterm [$block getBTerms] {
+  set placed 0
+  foreach bpin [$bterm getBPins] {
+    if {[$bpin getPlacementStatus] ne "NONE"} {
+      set placed 1
+    }
+  }
+  if {!$placed} {
+    lappend unplaced [$bterm getName]
+  }
+}
+if {[llength $unplaced] > 0} {
+  error "ports without a pin: $unplaced"
+}
+
+write_db  $results_dir/pins.odb
+write_def $results_dir/pins.def

@@ -1,0 +1,246 @@
+# ============================================================================
+# place.tcl
+# Top partition scan stitching and timing-driven placement
+# ============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+source $flow_root/flow/common/libraries.tcl
+
+read_def $results_dir/pdn.def
+
+# Placement is timed in functional mode, with scan_en held at 0 as the SDC
+# holds it. Left free, scan_en would be timed from its core-clock input delay
+# to the fabric-clock flops within one core period, a path of no mode.
+read_sdc $sdc_file
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+set_routing_layers -signal $signal_layers -clock M4-M7
+set_wire_rc -clock -layer M5
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+
+# ----------------------------------------------------------------------------
+# Fabric slot
+# ----------------------------------------------------------------------------
+
+# The fabric-clock flops, with the logic that feeds them and their
+# synchronisers, and the decoupling cells keep to the southwest slot beside
+# the AHB pins. Other cells may share it. The core reset synchroniser stays
+# free, because rst_n also drops vtx_ready and quad_valid at once, and that
+# path has 489 ps from the west edge to the notch, which a detour through
+# this slot used up.
+set die  [$block getDieArea]
+set core [$block getCoreArea]
+set slot_width  [expr {[$die dx] / $slot_columns}]
+set slot_height [expr {[$die dy] / $slot_rows}]
+set fabric_box [list \
+  [expr {max([$core xMin], [lindex $fabric_slot 0] * $slot_width)}] \
+  [expr {max([$core yMin], [lindex $fabric_slot 1] * $slot_height)}] \
+  [expr {([lindex $fabric_slot 0] + 1) * $slot_width}] \
+  [expr {([lindex $fabric_slot 1] + 1) * $slot_height}]]
+
+set fabric_cells [dict create]
+foreach cell [all_registers -clock [get_clocks hclk] -cells] {
+  dict set fabric_cells [get_full_name $cell] 1
+}
+foreach cell [get_fanin -to [all_registers -clock [get_clocks hclk] -data_pins] -flat -only_cells] {
+  set inst [$block findInst [get_full_name $cell]]
+  if {$inst ne "NULL" && ![[$inst getMaster] isBlock] &&
+      ![regexp {^(SDF|DFF|ICG|DHL|DLL)} [[$inst getMaster] getName]]} {
+    dict set fabric_cells [$inst getName] 1
+  }
+}
+
+set region [odb::dbRegion_create $block fabric]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region {*}$fabric_box
+set group [odb::dbGroup_create $region fabric]
+foreach name [dict keys $fabric_cells] {
+  $group addInst [$block findInst $name]
+}
+
+set decap [[ord::get_db] findMaster $decap_master]
+lassign $fabric_box x0 y0 x1 y1
+set decap_count [expr {int($decap_share * ($x1 - $x0) * double($y1 - $y0) / ([$decap getWidth] * double([$decap getHeight])))}]
+for {set index 0} {$index < $decap_count} {incr index} {
+  $group addInst [odb::dbInst_create $block $decap fabric_decap_$index]
+}
+global_connect
+puts "fabric slot: [llength [$group getInsts]] cells, $decap_count of them decoupling cells"
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+# A first placement, blind to timing, gives the flops their places.
+global_placement -density $place_density
+
+# Each clock keeps its own chains: the top's chain ports follow the tiles'
+# 4 x LANES, and each clock gets as many of them as its flop count needs.
+set lanes 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $tile_master} {
+    incr lanes
+  }
+}
+set domains {}
+foreach clock {hclk clk} {
+  set flops {}
+  foreach cell [all_registers -clock [get_clocks $clock] -cells] {
+    set inst [$block findInst [get_full_name $cell]]
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      lappend flops $inst
+    }
+  }
+  dict set domains $clock $flops
+}
+set hclk_chains [expr {max(1, int(ceil([llength [dict get $domains hclk]] / double($chain_limit))))}]
+set clk_chains  [expr {$scan_chains - $hclk_chains}]
+if {[llength [dict get $domains clk]] > $clk_chains * $chain_limit} {
+  error "[llength [dict get $domains clk]] clk flops overfill $clk_chains chains"
+}
+
+# A synchroniser's first stage is a flop whose D comes straight from a flop
+# of the other clock. No chain may end on one, since sign-off's crossing
+# check fails such a chain.
+set clock_of {}
+dict for {clock flops} $domains {
+  foreach inst $flops {
+    dict set clock_of [$inst getName] $clock
+  }
+}
+proc first_stage {inst clock} {
+  foreach iterm [[[$inst findITerm D] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [[$iterm getInst] getName]
+      return [expr {[dict exists $::clock_of $driver] && [dict get $::clock_of $driver] ne $clock}]
+    }
+  }
+  return 0
+}
+
+# The top's chain ports sit together on the south edge below the inside
+# corner. Each clock's flops are cut by their bearing from the ports into
+# two slices a chain, side by side. A chain runs out through its first slice
+# and back through its second, in bands of eight rows by distance, each band
+# crossed in turn, so that both its ends lie near the ports and each flop
+# lies next to the one before.
+proc order_around {flops chains x y} {
+  set band [expr {8 * [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]}]
+  set keyed {}
+  foreach inst $flops {
+    lassign [$inst getLocation] flop_x flop_y
+    lappend keyed [list [expr {atan2($flop_y - $y, $flop_x - $x)}] \
+      [expr {int(hypot($flop_x - $x, $flop_y - $y) / $band)}] $inst]
+  }
+  set keyed  [lsort -real -index 0 $keyed]
+  set slices [expr {2 * $chains}]
+  set total  [llength $keyed]
+  set runs {}
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set run {}
+    foreach slice [list [expr {2 * $chain}] [expr {2 * $chain + 1}]] direction {1 -1} {
+      set first [expr {$slice * $total / $slices}]
+      set last  [expr {($slice + 1) * $total / $slices - 1}]
+      set bands [dict create]
+      foreach item [lrange $keyed $first $last] {
+        dict lappend bands [lindex $item 1] $item
+      }
+      set order [lsort -integer [dict keys $bands]]
+      if {$direction < 0} {
+        set order [lreverse $order]
+      }
+      set turn 0
+      foreach index $order {
+        set crossing [lsort -real -index 0 [dict get $bands $index]]
+        if {$turn % 2} {
+          set crossing [lreverse $crossing]
+        }
+        lappend run {*}[lmap item $crossing {lindex $item 2}]
+        incr turn
+      }
+    }
+    lappend runs $run
+  }
+  return $runs
+}
+
+source $flow_root/flow/common/scan.tcl
+set chain [expr {4 * $lanes}]
+set port_box [[lindex [[$block findBTerm "scan_in\[$chain\]"] getBPins] 0] getBBox]
+foreach {clock count} [list clk $clk_chains hclk $hclk_chains] {
+  foreach run [order_around [dict get $domains $clock] $count [$port_box xMin] [$port_box yMin]] {
+    set index [expr {[llength $run] - 1}]
+    while {$index > 0 && [first_stage [lindex $run $index] $clock]} {
+      incr index -1
+    }
+    set run [concat [lreplace $run $index $index] [list [lindex $run $index]]]
+    stitch_scan_chain $run "scan_in\[$chain\]" "scan_out\[$chain\]"
+    incr chain
+  }
+}
+global_connect
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+global_placement -density $place_density -timing_driven
+estimate_parasitics -placement
+
+# The own logic's utilisation counts its cells over the rows left between
+# the macros' keep-outs.
+proc utilisation {} {
+  set cell_area 0.0
+  foreach inst [$::block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+      set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight])}]
+    }
+  }
+  set row_area 0.0
+  foreach row [$::block getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + [$box dx] * double([$box dy])}]
+  }
+  return [format "utilisation %.1f%% of %.0f um2 of rows" \
+    [expr {100 * $cell_area / $row_area}] [expr {$row_area / $::dbu / $::dbu}]]
+}
+
+proc report_stage {title report} {
+  set channel [open $report a]
+  puts $channel "$title: [utilisation]"
+  close $channel
+  tee -file $report -append {report_worst_slack -max -digits 1}
+  tee -file $report -append {report_tns -max -digits 1}
+  tee -file $report -append {report_design_area}
+}
+
+file mkdir $results_dir/reports
+set report $results_dir/reports/place.rpt
+close [open $report w]
+report_stage "global placement" $report
+
+# Ports get buffers and the design its slew and load repair, and the cells
+# are then legalised. The legaliser keeps cells of no group out of the
+# fabric slot, so the new buffers that stand in it join its group first.
+buffer_ports
+repair_design
+foreach inst [$block getInsts] {
+  lassign [$inst getLocation] x y
+  if {[$inst getGroup] eq "NULL" && [$inst getPlacementStatus] eq "PLACED" &&
+      $x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+    $group addInst $inst
+  }
+}
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_stage "legal placement" $report
+tee -file $report -append {report_checks -path_delay max -group_path_count 5 -digits 1}
+
+write_db  $results_dir/place.odb
+write_def $results_dir/place.def

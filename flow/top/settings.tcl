@@ -1,0 +1,132 @@
+# ============================================================================
+# settings.tcl
+# Top partition layout settings by stage
+# ============================================================================
+
+set flow_root [file dirname [file dirname [file dirname [file normalize [info script]]]]]
+
+# ----------------------------------------------------------------------------
+# Inputs and results
+# ----------------------------------------------------------------------------
+
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+set platform    $::env(FLOW_HOME)/platforms/asap7
+set results_dir [setting TOP_RESULTS  $flow_root/build/wlx_top]
+set netlist     [setting TOP_NETLIST  $results_dir/synth/wlx_top.v]
+set sdc_file    [setting TOP_SDC      $flow_root/constraints/wlx_top_func.sdc]
+set tile_lef    [setting TILE_LEF     $flow_root/build/wlx_tile/wlx_tile.lef]
+set tile_libs   [dict create \
+  slow [setting TILE_LIB_SLOW $flow_root/build/wlx_tile/wlx_tile_slow.lib] \
+  fast [setting TILE_LIB_FAST $flow_root/build/wlx_tile/wlx_tile_fast.lib]]
+
+set tile_master       wlx_tile
+set cache_master      fakeram_256x128
+set bank_master       fakeregfile_128x64
+set macro_lefs [list $tile_lef \
+  $platform/lef/$cache_master.lef \
+  $platform/lef/$bank_master.lef]
+set macro_libs [dict create slow {} fast {}]
+foreach {corner tag} {slow SS fast FF} {
+  dict lappend macro_libs $corner $platform/lib/NLDM/$cache_master.lib
+  dict lappend macro_libs $corner $platform/lib/NLDM/$bank_master.lib
+  if {[file exists [dict get $tile_libs $corner]]} {
+    dict lappend macro_libs $corner [dict get $tile_libs $corner]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Every size and every tile origin is a whole number of grid units: 32 rows
+# of 0.27 um, 160 sites of 0.054 um, and a whole number of tracks on M1 to
+# M9. An SRAM moves off its grid origin by less than one M4 track, to put
+# its pins on the tracks.
+set site            asap7sc7p5t
+set grid_unit       8.64
+set channel_units   1
+set channel_limit   12.0
+set slot_columns    4
+set slot_rows       4
+
+# Keep-outs in microns, whole rows and sites
+set tile_halo       1.08
+set sram_halo       2.16
+set tap_distance    25
+
+# Slot of each hub unit, as {column row}; the notch is columns 2 and 3 of
+# rows 2 and 3, so the inside corner lies at column 2, row 2.
+set corner_slot     {2 2}
+set cache_slot      {1 1}
+set north_bank_slot {1 2}
+set east_bank_slot  {2 1}
+set fabric_slot     {0 0}
+
+# SRAM origins in grid units from the inside corner, so that the hub stays
+# at the corner whatever the tile's width
+set cache_columns      {-7 -3}
+set cache_row          -11
+set north_bank_columns {-7 -5 -3}
+set north_bank_row     2
+set east_bank_columns  {2 4 6}
+set east_bank_row      -5
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+# Pins go in pairs, one on each layer, on a step of 0.192 um, which is 4 M4
+# or M5 tracks and 3 M6 or M7 tracks.
+set pin_step        0.192
+set pin_depth       0.2
+set west_pin_layers     {M4 M6}
+set south_pin_layers    {M5 M7}
+set corner_clearance    4.32
+set pin_strap_clearance 0.1
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+# M5 and M6 over the top's own logic follow the tile's pattern, so a tile
+# strap in any orientation lies on a top strap. M7 reaches the tile's M6
+# pins, and M8 and M9 span the outline. Offsets are to the VDD centre line,
+# and VSS lies half a pitch further.
+source $flow_root/flow/common/straps.tcl
+foreach {layer width pitch offset} {
+  M7 0.544  8.64  2.16
+  M8 1.600 17.28  4.32
+  M9 1.600 17.28  4.32
+} {
+  set strap_width($layer)   $width
+  set strap_pitch($layer)   $pitch
+  set strap_offset($layer)  $offset
+  set strap_spacing($layer) [expr {$pitch / 2 - $width}]
+}
+set rail_width      0.018
+
+# ----------------------------------------------------------------------------
+# Placement and routing
+# ----------------------------------------------------------------------------
+
+set signal_layers   M2-M7
+set place_density   0.6
+
+# Decoupling cells fill this share of the fabric slot
+set decap_master    DECAPx10_ASAP7_75t_R
+set decap_share     0.1
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# Flops of the reset synchronisers, which stay out of the chains
+set reset_sync_patterns {u_reset.u_sync.*}
+set chain_limit     1000
+set scan_chains     8
