@@ -41,6 +41,10 @@ check() {
   fi
 }
 
+# Unit tests of the arithmetic and of the model
+check unit-fp       bash tests/fp/run.sh
+check unit-model    bash tests/model/run.sh
+
 # Sign-off of the sources and the testbench
 check signoff-top   signoff run signoff/wlx_top.toml  --only lock,design,bench --out build/signoff/ci-top
 check signoff-tile  signoff run signoff/wlx_tile.toml --only lock,design,bench --out build/signoff/ci-tile

@@ -54,7 +54,7 @@ run_unit() {
   list=tests/fp/$unit.f
   log=$work/$unit
 
-  $simulator -f "$list" --top "$top" --seed 1 "$@" > "$log.simulator.log" 2>&1
+  THREADS="$threads" tools/simulate.sh "$list" "$top" 1 "$@" > "$log.simulator.log" 2>&1
   simulator_status=$?
   simulator_line=$(grep -o -E '(PASS|FAIL) wlx_.*' "$log.simulator.log" | head -n 1)
   simulator_line=${simulator_line:-"none: no result, exit $simulator_status"}

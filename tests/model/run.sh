@@ -61,7 +61,7 @@ count_log() {
 }
 
 if [ -n "$simulator" ]; then
-  $simulator -f tests/model/wlx_model.f --top wlx_model_tb --seed 1 \
+  THREADS=1 tools/simulate.sh tests/model/wlx_model.f wlx_model_tb 1 \
     +cases="$cases" +fp_cases="$unit_cases" > "$work/simulator.log" 2>&1
 else
   echo "no simulator command in tools/tools.mk" > "$work/simulator.log"

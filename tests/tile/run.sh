@@ -73,7 +73,7 @@ fi
 # ----------------------------------------------------------------------------
 
 for seed in $seeds; do
-  $simulator -f tests/tile/files.f --top wlx_tile_tb --seed "$seed" \
+  THREADS="$threads" tools/simulate.sh tests/tile/files.f wlx_tile_tb "$seed" \
     +seed="$seed" +items="$items" > "$work/simulator_$seed.log" 2>&1
   count_checks "$work/simulator_$seed.log" "simulator seed $seed"
 done
