@@ -81,3 +81,13 @@ the six banks, the SRAM sizes and pin edges, the outline arithmetic, the port
 budgets after uncertainty, the SRAM clock-to-output with its derate, the tile
 boundary budget for about 350 um of wire, the pin counts against the edge
 lengths, the IR drop split and the layer plan.
+
+2. Status
+=========
+
+On the RTL of commit 1707fd4 every testbench run named above passes except
+``latency`` (R11), which measures 100 cycles against 96 for a strip segment
+that waits for its lane's next start point, and stays in the testbench as a
+listed miss. The floorplan check (R10) passes every tile pin and strap on the
+top's tracks and pattern. C1 to C3 were settled in the specification and the
+model before the RTL was written, and their runs pass.
