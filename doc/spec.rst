@@ -617,3 +617,101 @@ is 6. The block is therefore about 1.8 times the planned 222,000 cells. The
 arithmetic of section 6 needs about 85 binary32 operations per item, and one
 item every 14 cycles needs seven multiply-add units of about 4,000 cells
 each, which the plan's estimate of 26,000 cells per tile does not allow.
+
+12. Floorplan
+=============
+
+Every size and origin lies on a grid of 8.64 um, which is 32 rows, 160 sites
+and a whole number of tracks on every layer from M1 to M9. Routing tracks
+from M4 to M7 start at offset zero in the tile and in the top, so a mirrored
+tile lands on the top's tracks.
+
+12.1 Tile
+---------
+
+The tile is 146.88 x 95.04 um (17 x 11 grid units). Its height is the slot
+height that the top keeps for the 84 um vertex-cache SRAMs, and its width is
+the least that holds the synthesized cells (7,613.8 um2) and the extra area of
+their scan flops (671.2 um2) at 60%. Placement and repair bring it to 61.9%.
+The rows stop 0.54 um short of the north and south edges, so that the edge
+rails stay inside the die and the row count stays even. The pins sit near the
+northeast corner: the vertex bus on the east edge on M4 and M6, within 30 um
+of the corner, and the result bus, clock, reset and scan on the north edge on
+M5. Signals route on M2 to M6.
+
+12.2 Top
+--------
+
+The outline is an L in a bounding box of 622.08 x 414.72 um, whose northeast
+quarter (311.04 x 207.36 um) is the notch for the attribute-setup unit, so the
+die is 193,491.8 um2. It is a grid of twelve slots of 155.52 x 103.68 um, each
+one tile and one channel of 8.64 um. The table gives each slot's use, counted
+in columns and rows from the southwest corner.
+
+==============================  =====================================================
+Slots                           Contents
+==============================  =====================================================
+(1,1)                           feeder, both vertex-cache SRAMs facing each other
+(1,2)                           three reorder banks, quad_data[191:0] on the notch's
+                                west edge
+(2,1)                           three reorder banks, quad_data[383:192] on the notch's
+                                south edge
+(0,0)                           AHB slave, fabric side of the crossing, decoupling
+(0,1) (0,2) (1,3) (1,0) (2,0)   tiles, mirrored (R0, MX or MY) so that their pin corner
+(3,1)                           faces the hub
+(0,3) (3,0)                     unused with six lanes
+==============================  =====================================================
+
+The vertex pins are on the west edge, the quad pins on the two notch edges,
+and the AHB-Lite and test pins on the south edge. The top's signals route on
+M2 to M7.
+
+12.3 Power grid
+---------------
+
+The table gives the straps. VDD straps on M5 and M6 are centred at
+2.16 + 4.32k um and VSS straps at 4.32k um from each grid line, so the
+pattern maps onto itself under every mirror and every tile strap lies on a top
+strap. The tile's power pins are its M6 straps, and the top's M7 straps reach
+down to them. M8 and M9 carry power over the whole outline.
+
+=======  =============  ============  =====================
+Layer    Width (um)     Pitch (um)    Level
+=======  =============  ============  =====================
+M1, M2   rails          row           tile and top
+M5       0.120          4.32          tile and top's logic
+M6       0.288          4.32          tile and top's logic
+M7       0.544          8.64          top
+M8, M9   1.600          17.28         top
+=======  =============  ============  =====================
+
+The static IR drop limit of 3% per rail is shared as 1% inside a tile and 2%
+in the top, because the two drops add.
+
+13. Clocks, resets and test
+===========================
+
+The core clock reaches the hub, the SRAMs and the six tiles. Each tile builds
+its own tree, and the top's tree treats the tile clock pins with the latency
+of the tile's timing views. The fabric clock reaches only the AHB slave and
+the fabric side of the crossing. The table lists every crossing.
+
+======================================  ==============  ==========================
+Signal                                  Direction       Scheme
+======================================  ==============  ==========================
+Commit request                          hclk to clk     two-flop synchroniser
+Held configuration (348 bits)           hclk to clk     qualified by the request
+Commit acknowledge                      clk to hclk     two-flop synchroniser
+Core in reset (``STATUS[1]``)           clk to hclk     two-flop synchroniser
+``rst_n``                               to clk          reset synchroniser
+======================================  ==============  ==========================
+
+Every flop except the reset synchronisers is a scan flop, and every register
+but those synchronisers has a synchronous reset. Clock gates are the kit's
+ICG cells behind a wrapper, enabled during shift by ``scan_en``, and every
+gate's enable includes its domain's reset. A tile has twelve chains of about
+770 flops. The top has seven chains of its own core-clock flops and one of
+its fabric-clock flops, each under 1,000 flops, and passes the tiles' 72
+chains to its own ports. Chains stay inside one clock domain, and no chain
+ends on a synchroniser's first stage. ASAP7's scan flop has only an inverted
+output, so every chain inverts at each stage.
