@@ -656,14 +656,19 @@ Slots                           Contents
                                 west edge
 (2,1)                           three reorder banks, quad_data[383:192] on the notch's
                                 south edge
+(0,1)                           vertex pins with clk and rst_n, the input ready flop,
+                                both reset synchronisers and the gates in front of
+                                vtx_ready, in a region at its northwest corner
 (0,0)                           AHB slave, fabric side of the crossing, decoupling
-(0,1) (0,2) (1,3) (1,0) (2,0)   tiles, mirrored (R0, MX or MY) so that their pin corner
-(3,1)                           faces the hub
-(0,3) (3,0)                     unused with six lanes
+(0,2) (1,3) (1,0) (2,0)         tiles, mirrored (R0, MX or MY) so that their pin corner
+(3,0) (3,1)                     faces the hub
+(0,3)                           unused with six lanes
 ==============================  =====================================================
 
 The vertex pins are on the west edge, the quad pins on the two notch edges,
-and the AHB-Lite and test pins on the south edge. The top's signals route on
+and the AHB-Lite and test pins on the south edge. The vertex slot keeps the
+asynchronous drop of ``vtx_ready`` by ``rst_n`` short: with the ready logic in
+the hub, that path crossed the die and missed its 489 ps by 453 ps. The top's signals route on
 M2 to M7.
 
 12.3 Power grid

@@ -166,7 +166,7 @@ proc instances_of {master_name} {
 # slot's southwest with the channel to its north and east, and mirrored so
 # that its pin corner faces the inside corner. Every pin edge then faces a
 # channel or the hub, never a die edge.
-set hub_slots [list $cache_slot $north_bank_slot $east_bank_slot $fabric_slot]
+set hub_slots [list $cache_slot $north_bank_slot $east_bank_slot $fabric_slot $vertex_slot]
 set tile_slots {}
 for {set column 0} {$column < $slot_columns} {incr column} {
   for {set row 0} {$row < $slot_rows} {incr row} {

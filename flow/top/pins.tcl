@@ -90,11 +90,10 @@ proc place_pin_row {ports edge start direction layers} {
 # West edge: vertex input, core clock and reset
 # ----------------------------------------------------------------------------
 
-# Tiles cover the west edge but for the fabric slot and the channels, which
-# are too short for the vertex bus. The bus therefore enters at the top of
-# the fabric slot's west edge, next to the hub, and runs down from there.
+# The vertex bus enters at the top of the vertex slot's west edge, nearest
+# the notch, and runs down from there.
 set west_ports [ports_matching {clk rst_n vtx_valid vtx_ready vtx_data*}]
-set top [expr {([lindex $fabric_slot 1] + 1) * $slot_height - $corner_clearance}]
+set top [expr {([lindex $vertex_slot 1] + 1) * $slot_height - $corner_clearance}]
 place_pin_row $west_ports west $top -1 $west_pin_layers
 
 # ----------------------------------------------------------------------------
@@ -122,14 +121,18 @@ place_pin_row $east_ports notch_south [expr {$corner_x + $corner_clearance}] 1 $
 # for the chains of the top's own flops: their ports sit in the channel
 # that runs north from the south edge to the inside corner, so that the
 # chains through the hub start and end close to them.
-set lanes 0
+set tile_chains 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $tile_master} {
-    incr lanes
+    foreach mterm [[$inst getMaster] getMTerms] {
+      if {[string match {scan_in*} [$mterm getName]]} {
+        incr tile_chains
+      }
+    }
   }
 }
 set own_chain_ports {}
-for {set chain [expr {4 * $lanes}]} {$chain < 4 * $lanes + $scan_chains} {incr chain} {
+for {set chain $tile_chains} {$chain < $tile_chains + $scan_chains} {incr chain} {
   lappend own_chain_ports "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
 set south_ports {}

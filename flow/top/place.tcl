@@ -23,25 +23,86 @@ add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 
 # ----------------------------------------------------------------------------
-# Fabric slot
+# Fabric slot and vertex corner
 # ----------------------------------------------------------------------------
 
-# The fabric-clock flops, with the logic that feeds them and their
-# synchronisers, and the decoupling cells keep to the southwest slot beside
-# the AHB pins. Other cells may share it. The core reset synchroniser stays
-# free, because rst_n also drops vtx_ready and quad_valid at once, and that
-# path has 489 ps from the west edge to the notch, which a detour through
-# this slot used up.
 set die  [$block getDieArea]
 set core [$block getCoreArea]
 set slot_width  [expr {[$die dx] / $slot_columns}]
 set slot_height [expr {[$die dy] / $slot_rows}]
-set fabric_box [list \
-  [expr {max([$core xMin], [lindex $fabric_slot 0] * $slot_width)}] \
-  [expr {max([$core yMin], [lindex $fabric_slot 1] * $slot_height)}] \
-  [expr {([lindex $fabric_slot 0] + 1) * $slot_width}] \
-  [expr {([lindex $fabric_slot 1] + 1) * $slot_height}]]
+proc slot_box {slot} {
+  lassign $slot column row
+  return [list \
+    [expr {max([$::core xMin], $column * $::slot_width)}] \
+    [expr {max([$::core yMin], $row * $::slot_height)}] \
+    [expr {min([$::core xMax], ($column + 1) * $::slot_width)}] \
+    [expr {min([$::core yMax], ($row + 1) * $::slot_height)}]]
+}
+lassign [slot_box $fabric_slot] x0 y0 x1 y1
 
+# The vertex pins enter at the top of the vertex slot's west edge. The
+# ready flop, both reset synchronisers and the gates in front of vtx_ready
+# take the slot's northwest corner, so that rst_n reaches vtx_ready within
+# its 489 ps and sets out from there to quad_valid. The beat registers stay
+# free, since the hazard checks in the hub read them.
+lassign [slot_box $vertex_slot] vertex_x0 vertex_y0 vertex_x1 vertex_y1
+set vertex_x1 [expr {$vertex_x0 + round([lindex $vertex_corner 0] * $dbu)}]
+set vertex_y0 [expr {$vertex_y1 - round([lindex $vertex_corner 1] * $dbu)}]
+set vertex_box [list $vertex_x0 $vertex_y0 $vertex_x1 $vertex_y1]
+
+set vertex_cells [dict create]
+foreach inst [$block getInsts] {
+  foreach pattern $vertex_patterns {
+    if {[string match $pattern [$inst getName]]} {
+      dict set vertex_cells [$inst getName] 1
+    }
+  }
+}
+
+# The gates in front of vtx_ready, back to the ready flop, the synchroniser,
+# rst_n and test_mode
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+proc is_gate {inst} {
+  set master [$inst getMaster]
+  return [expr {![$master isBlock] && ![regexp {^(SDF|DFF|ICG|DHL|DLL)} [$master getName]]}]
+}
+set frontier [list [[$block findBTerm vtx_ready] getNet]]
+for {set depth 0} {$depth < 3 && [llength $frontier] > 0} {incr depth} {
+  set further {}
+  foreach net $frontier {
+    set driver [driver_of $net]
+    if {$driver eq "" || ![is_gate $driver]} {
+      continue
+    }
+    dict set vertex_cells [$driver getName] 1
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend further [$iterm getNet]
+      }
+    }
+  }
+  set frontier $further
+}
+
+set vertex_region [odb::dbRegion_create $block vertex]
+$vertex_region setRegionType INCLUSIVE
+odb::dbBox_create $vertex_region {*}$vertex_box
+set vertex_group [odb::dbGroup_create $vertex_region vertex]
+foreach name [dict keys $vertex_cells] {
+  $vertex_group addInst [$block findInst $name]
+}
+puts "vertex corner: [llength [$vertex_group getInsts]] cells"
+
+# The fabric-clock flops, with the logic that feeds them and their
+# synchronisers, and the decoupling cells keep to the southwest slot beside
+# the AHB pins. Other cells may share it.
 set fabric_cells [dict create]
 foreach cell [all_registers -clock [get_clocks hclk] -cells] {
   dict set fabric_cells [get_full_name $cell] 1
@@ -56,14 +117,15 @@ foreach cell [get_fanin -to [all_registers -clock [get_clocks hclk] -data_pins] 
 
 set region [odb::dbRegion_create $block fabric]
 $region setRegionType INCLUSIVE
-odb::dbBox_create $region {*}$fabric_box
+odb::dbBox_create $region $x0 $y0 $x1 $y1
 set group [odb::dbGroup_create $region fabric]
 foreach name [dict keys $fabric_cells] {
-  $group addInst [$block findInst $name]
+  if {![dict exists $vertex_cells $name]} {
+    $group addInst [$block findInst $name]
+  }
 }
 
 set decap [[ord::get_db] findMaster $decap_master]
-lassign $fabric_box x0 y0 x1 y1
 set decap_count [expr {int($decap_share * ($x1 - $x0) * double($y1 - $y0) / ([$decap getWidth] * double([$decap getHeight])))}]
 for {set index 0} {$index < $decap_count} {incr index} {
   $group addInst [odb::dbInst_create $block $decap fabric_decap_$index]
@@ -79,11 +141,15 @@ puts "fabric slot: [llength [$group getInsts]] cells, $decap_count of them decou
 global_placement -density $place_density
 
 # Each clock keeps its own chains: the top's chain ports follow the tiles'
-# 4 x LANES, and each clock gets as many of them as its flop count needs.
-set lanes 0
+# own, and each clock gets as many of them as its flop count needs.
+set tile_chains 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $tile_master} {
-    incr lanes
+    foreach mterm [[$inst getMaster] getMTerms] {
+      if {[string match {scan_in*} [$mterm getName]]} {
+        incr tile_chains
+      }
+    }
   }
 }
 set domains {}
@@ -169,7 +235,7 @@ proc order_around {flops chains x y} {
 }
 
 source $flow_root/flow/common/scan.tcl
-set chain [expr {4 * $lanes}]
+set chain $tile_chains
 set port_box [[lindex [[$block findBTerm "scan_in\[$chain\]"] getBPins] 0] getBBox]
 foreach {clock count} [list clk $clk_chains hclk $hclk_chains] {
   foreach run [order_around [dict get $domains $clock] $count [$port_box xMin] [$port_box yMin]] {
@@ -226,13 +292,18 @@ report_stage "global placement" $report
 
 # Ports get buffers and the design its slew and load repair, and the cells
 # are then legalised. The legaliser keeps cells of no group out of the
-# fabric slot, so the new buffers that stand in it join its group first.
+# fabric slot and the vertex corner, so the new buffers that stand in them
+# join their groups first.
 buffer_ports
 repair_design
 foreach inst [$block getInsts] {
   lassign [$inst getLocation] x y
-  if {[$inst getGroup] eq "NULL" && [$inst getPlacementStatus] eq "PLACED" &&
-      $x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+  if {[$inst getGroup] ne "NULL" || [$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  if {$x >= $vertex_x0 && $x < $vertex_x1 && $y >= $vertex_y0 && $y < $vertex_y1} {
+    $vertex_group addInst $inst
+  } elseif {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
     $group addInst $inst
   }
 }

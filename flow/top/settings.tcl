@@ -61,12 +61,15 @@ set sram_halo       2.16
 set tap_distance    25
 
 # Slot of each hub unit, as {column row}; the notch is columns 2 and 3 of
-# rows 2 and 3, so the inside corner lies at column 2, row 2.
+# rows 2 and 3, so the inside corner lies at column 2, row 2. The vertex
+# slot, west of the cache, takes no tile, so that the vertex pins enter
+# beside the hub and rst_n reaches the quad pins within its 534 ps.
 set corner_slot     {2 2}
 set cache_slot      {1 1}
 set north_bank_slot {1 2}
 set east_bank_slot  {2 1}
 set fabric_slot     {0 0}
+set vertex_slot     {0 1}
 
 # SRAM origins in grid units from the inside corner, so that the hub stays
 # at the corner whatever the tile's width
@@ -117,6 +120,11 @@ set rail_width      0.018
 
 set signal_layers   M2-M7
 set place_density   0.6
+
+# The vertex ready flop and the reset synchronisers stand in the vertex
+# slot's northwest corner, of this width and height in um.
+set vertex_patterns {u_feeder.u_input.ready_q* u_reset.u_sync.* u_reset.u_port_sync.*}
+set vertex_corner   {34.56 43.2}
 
 # Decoupling cells fill this share of the fabric slot
 set decap_master    DECAPx10_ASAP7_75t_R
