@@ -20,8 +20,9 @@ Run   Level      Stage reached                    Commit     WNS (ps)  TNS (ps) 
 2     wlx_tile   global placement, first lane     3896d12    -38.0     -649.7    \-     \-        \-   9,850 (55%)    ``tile_rework.rst``
 3     wlx_tile   global placement, reworked lane  f00a31a    +16.6     0         \-     \-        \-   8,698 (54%)    ``tile_rework.rst``
 4     wlx_tile   global placement, 60% outline    9e4790c    +43.9     0         \-     \-        \-   8,538 (62%)    ``tile_grid.rst``
-5     wlx_top    global placement, 6 lanes        9e4790c    -452.8    -1,722    \-     \-        \-   92,910 (36%)   ``top_ports.rst``
+5     wlx_top    legal placement, 6 lanes         9e4790c    -452.8    -1,722    \-     \-        \-   92,910 (36%)   ``top_ports.rst``
 6     wlx_top    testbench, 12 runs               1707fd4    \-        \-        \-     \-        \-   \-             ``latency.rst``
+7     wlx_top    legal placement, vertex slot     f7bd77c    -7.3      -7.3      \-     \-        \-   \-             ``top_ports.rst``
 ====  =========  ===============================  =========  ========  ========  =====  ========  ===  =============  ============================
 
 The area of the tile is the placed cell area and its utilisation of the core.

@@ -9,11 +9,12 @@ sprites with texture coordinates, and returns one 384-bit quad per visible
 item in API order. It is hardened on ASAP7 at 1.125 GHz as a top partition,
 `wlx_top`, holding `LANES` copies of one lane tile, `wlx_tile`.
 
-![Placed lane tile, 146.88 x 95.04 um, pins at its northeast corner](runs/wlx_tile_place.png)
+![Placed top: six tiles in the L, the hub with its SRAMs at the inside corner](runs/wlx_top_place.png)
 
 The design is not signed off. Both levels are synthesized at full size with
-six lanes, and the tile is placed within its clock; the clock trees, routing,
-GDS and the whole sign-off run are the next work.
+six lanes and placed within 45 ps of their clock; the clock trees, routing,
+GDS and the whole sign-off run are the next work. The placed tile is in
+`runs/wlx_tile_place.png`.
 
 ## Targets and results
 
@@ -24,10 +25,10 @@ records in `runs/` give the details.
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
 | Core clock, slow corner | 889 ps | tile: +43.9 ps WNS after global placement | runs 4, 9e4790c |
-| | | top: -452.8 ps WNS after global placement (open) | run 5, 9e4790c |
-| Fabric clock | 2.5 ns | constrained; timed with the top | run 5 |
+| | | top: -7.3 ps WNS after legal placement | run 7, f7bd77c |
+| Fabric clock | 2.5 ns | met after legal placement | run 7, f7bd77c |
 | Uncertainty, derate | 27 ps setup, 8 ps hold, 5% | in every SDC; early sign-off passes both levels | `make early`, 9e4790c |
-| Port budgets | vertex 400 ps, quad 355 ps, AHB 1.25 ns | constrained at the mean clock arrival; vertex paths miss at placement (open) | run 5 |
+| Port budgets | vertex 400 ps, quad 355 ps, AHB 1.25 ns | constrained at the mean clock arrival; met after legal placement | run 7, f7bd77c |
 | Throughput | 16 cycles per segment per lane or less | 14.22 | testbench `workload`, 1707fd4 |
 | Latency | 96 cycles or less | 100 (open) | testbench `latency`, 1707fd4 |
 | Size | about 222,000 cells, 6 to 8 lanes | 6 lanes: 6 x 55,217 + 18,711 = 350,013 cells (open) | synthesis, 9e4790c |
@@ -39,8 +40,6 @@ records in `runs/` give the details.
 
 ## Open items
 
-- The top's placed timing misses 889 ps on the vertex ports and on the
-  asynchronous drop of the port readies by `rst_n`.
 - The latency run measures 100 cycles against 96 for a strip segment that
   waits for its lane's next start point.
 - The block is about 1.6 times the planned cell count at six lanes.
