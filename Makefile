@@ -8,7 +8,7 @@ include tools/tools.mk
 SHELL       := /bin/bash
 .SHELLFLAGS := -e -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: FORCE all ci ci-flow eqcheck equivalence early check-floorplan picture-top \
+.PHONY: FORCE all ci ci-flow equivalence early check-floorplan picture-top \
         synth-tile floorplan-tile place-tile check-tile abstract-tile \
         synth-top floorplan-top place-top
 
@@ -142,7 +142,7 @@ place-top:     $(TOP)/place.odb
 ci-flow: place-tile check-tile
 
 # The last netlist of that flow against the RTL, in functional mode
-eqcheck: $(TILE)/place.odb
+equivalence: $(TILE)/place.odb
 	$(EQUIV) -top wlx_tile -netlist $(TILE)/place.v -stages $(TILE)/synth/stages \
 	  -work $(TILE)/equiv $(TILE_RTL)
 
@@ -150,8 +150,6 @@ eqcheck: $(TILE)/place.odb
 early: $(TILE)/place.odb $(TOP)/synth/wlx_top.v
 	signoff run signoff/wlx_tile.toml --early $(TILE)/place.def
 	signoff run signoff/wlx_top.toml --early $(TOP)/synth/wlx_top.v
-
-equivalence: eqcheck
 
 # The floorplan and scan targets of both placed levels
 check-floorplan: $(TILE)/place.odb $(TOP)/place.odb
