@@ -43,7 +43,10 @@ records in `runs/` give the details.
 - The latency run measures 100 cycles against 96 for a strip segment that
   waits for its lane's next start point.
 - The block is about 1.6 times the planned cell count at six lanes.
-- The equivalence check of the placed tile ends without an answer.
+- The equivalence check of the placed tile ends without an answer
+  (`runs/equivalence.rst`).
+- Mutants do not run in CI yet, because every testbench run must pass first.
+- Slot (0,3) of the top is unused with six lanes.
 - Clock trees, routing, GDS, views and the whole sign-off are not built yet.
 
 `signoff/pending` lists each open sign-off item with its figure.
