@@ -48,9 +48,15 @@ module wlx_tile_queue (
       .gated_clk   (entry_clk[i])
     );
 
+    // Each entry is a register of its own clock, not an element of a memory
+    // written on four clocks, which a netlist reader cannot map to flops.
+    logic [137:0] word;
+
     always_ff @(posedge entry_clk[i]) begin
-      entry[i] <= in_data;
+      word <= in_data;
     end
+
+    assign entry[i] = word;
   end
 
   always_comb begin
