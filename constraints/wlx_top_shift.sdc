@@ -130,3 +130,13 @@ set_max_delay 889 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks h
 
 # The same paths have no hold check, since they end on synchroniser inputs.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+
+# ----------------------------------------------------------------------------
+# Reset synchronisers
+# ----------------------------------------------------------------------------
+
+# With test_mode at 1 the synchronisers' bypass cells pass rst_n and block
+# the second stages (AO22 term test_mode_n & second_stage), so nothing reads
+# the synchroniser flops in this mode, and the release of their asynchronous
+# clear is not timed against the shift clock.
+set_false_path -from [get_ports rst_n] -to [get_pins -hierarchical */RESETN]

@@ -24,6 +24,22 @@ module wlx_reset_sync (
     end
   end
 
-  assign reset_out_n = test_mode ? reset_in_n : second_stage;
+  // The test-mode bypass is built from kit cells, so that synthesis cannot
+  // merge it into the logic it feeds. A merged form can keep a path from the
+  // raw reset that test_mode = 0 does not block.
+  logic test_mode_n;
+
+  INVx1_ASAP7_75t_R u_select (
+    .A (test_mode),
+    .Y (test_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (test_mode),
+    .A2 (reset_in_n),
+    .B1 (test_mode_n),
+    .B2 (second_stage),
+    .Y  (reset_out_n)
+  );
 
 endmodule
