@@ -9,8 +9,9 @@ SHELL       := /bin/bash
 .SHELLFLAGS := -e -o pipefail -c
 .DELETE_ON_ERROR:
 .PHONY: FORCE all ci ci-flow equivalence early check-floorplan picture-top \
-        synth-tile floorplan-tile place-tile check-tile abstract-tile \
-        synth-top floorplan-top place-top
+        synth-tile floorplan-tile place-tile check-tile cts-tile route-tile \
+        views-tile gds-tile \
+        synth-top floorplan-top place-top cts-top route-top gds-top
 
 TILE := build/wlx_tile
 TOP  := build/wlx_top
@@ -22,6 +23,12 @@ SRAMS    := fakeram_256x128 fakeregfile_128x64
 
 COMMON := flow/common/libraries.tcl flow/common/tracks.tcl flow/common/straps.tcl \
           flow/common/scan.tcl
+
+# Layout streaming with the kit's cell layouts
+STREAM   := python3 flow/common/stream.py
+LYT      := $(KIT)/KLayout/asap7.lyt
+KIT_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+KIT_GDS  := $(foreach vt,R L SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 all: place-tile synth-top
 
@@ -81,15 +88,45 @@ $(TILE)/check_%.log: $(TILE)/place.odb flow/tile/check.tcl flow/common/checks.tc
 	SDC_FILE=constraints/wlx_tile_$*.sdc $(ROUTER) -log $@.new flow/tile/check.tcl > /dev/null
 	@mv $@.new $@
 
-# Until the tile is routed, its abstract comes from the placement.
-$(TILE)/wlx_tile.lef: $(TILE)/place.odb flow/tile/abstract.tcl
-	$(ROUTER) -log $(TILE)/abstract.log flow/tile/abstract.tcl > /dev/null
+$(TILE)/.cts.sum: $(TILE)/place.odb flow/tile/cts.tcl $(COMMON) constraints/wlx_tile_func.sdc FORCE
+	$(call stamp,$(ROUTER))
+
+$(TILE)/cts.odb: $(TILE)/.cts.sum
+	$(ROUTER) -log $(TILE)/cts.log flow/tile/cts.tcl > /dev/null
+	@head -3 $(TILE)/cts.rpt
+
+$(TILE)/.route.sum: $(TILE)/cts.odb flow/tile/route.tcl $(COMMON) constraints/wlx_tile_func.sdc FORCE
+	$(call stamp,$(ROUTER))
+
+$(TILE)/route.odb: $(TILE)/.route.sum
+	$(ROUTER) -log $(TILE)/route.log flow/tile/route.tcl > /dev/null
+	@head -4 $(TILE)/route.rpt
+
+$(TILE)/final.def $(TILE)/final.v $(TILE)/final.spef: $(TILE)/route.odb
+
+$(TILE)/final.gds: $(TILE)/final.def flow/common/stream.py
+	$(STREAM) $@ $< $(LYT) --lef $(KIT_LEFS) --gds $(KIT_GDS) > $(TILE)/stream.log
+
+# The views are written one corner a session, from constraints without the
+# driving cell. The LEF comes with the slow view.
+$(TILE)/views.sdc: constraints/wlx_tile_func.sdc
+	grep -v set_driving_cell $< > $@
+
+$(TILE)/wlx_tile_%.lib: $(TILE)/route.odb $(TILE)/views.sdc flow/tile/views.tcl $(COMMON)
+	VIEW_CORNER=$* $(ROUTER) -log $(TILE)/views_$*.log flow/tile/views.tcl > /dev/null
+
+$(TILE)/wlx_tile.lef: $(TILE)/wlx_tile_slow.lib
+
+TILE_VIEWS := $(TILE)/wlx_tile.lef $(foreach corner,slow typical fast,$(TILE)/wlx_tile_$(corner).lib)
 
 synth-tile:     $(TILE)/synth/wlx_tile.v
 floorplan-tile: $(TILE)/floorplan.odb
 place-tile:     $(TILE)/place.odb $(TILE)/place.png
 check-tile:     $(TILE)/check_func.log $(TILE)/check_shift.log
-abstract-tile:  $(TILE)/wlx_tile.lef
+cts-tile:       $(TILE)/cts.odb
+route-tile:     $(TILE)/route.odb
+views-tile:     $(TILE_VIEWS)
+gds-tile:       $(TILE)/final.gds
 
 # ----------------------------------------------------------------------------
 # Top partition
@@ -122,15 +159,42 @@ $(TOP)/pdn.odb: $(TOP)/.floorplan.sum
 	$(ROUTER) -log $(TOP)/pins.log flow/top/pins.tcl > /dev/null
 	$(ROUTER) -log $(TOP)/pdn.log flow/top/pdn.tcl > /dev/null
 
-$(TOP)/.place.sum: $(TOP)/pdn.odb flow/top/place.tcl $(TOP_FLOW) FORCE
+# The top's chains run through the tiles', whose length it reads from the
+# tile's final netlist.
+$(TOP)/.place.sum: $(TOP)/pdn.odb $(TILE)/final.v flow/top/place.tcl $(TOP_FLOW) FORCE
 	$(call stamp,$(ROUTER))
 
 $(TOP)/place.odb: $(TOP)/.place.sum
 	$(ROUTER) -log $(TOP)/place.log flow/top/place.tcl > /dev/null
 
+$(TOP)/.cts.sum: $(TOP)/place.odb $(TILE_VIEWS) flow/top/cts.tcl $(TOP_FLOW) FORCE
+	$(call stamp,$(ROUTER))
+
+$(TOP)/cts.odb: $(TOP)/.cts.sum
+	$(ROUTER) -log $(TOP)/cts.log flow/top/cts.tcl > /dev/null
+	@head -3 $(TOP)/reports/cts.rpt
+
+$(TOP)/.route.sum: $(TOP)/cts.odb flow/top/route.tcl $(TOP_FLOW) FORCE
+	$(call stamp,$(ROUTER))
+
+$(TOP)/route.odb: $(TOP)/.route.sum
+	$(ROUTER) -log $(TOP)/route.log flow/top/route.tcl > /dev/null
+	@head -4 $(TOP)/reports/route.rpt
+
+$(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef: $(TOP)/route.odb
+
+# The SRAMs come as abstracts only, and keep no layout in the GDS.
+$(TOP)/final.gds: $(TOP)/final.def $(TILE)/final.gds $(TILE)/wlx_tile.lef flow/common/stream.py
+	$(STREAM) $@ $< $(LYT) --lef $(KIT_LEFS) $(TILE)/wlx_tile.lef \
+	  $(foreach sram,$(SRAMS),$(KIT)/lef/$(sram).lef) \
+	  --gds $(KIT_GDS) $(TILE)/final.gds --empty 'fake.*' > $(TOP)/stream.log
+
 synth-top:     $(TOP)/synth/wlx_top.v
 floorplan-top: $(TOP)/pdn.odb
 place-top:     $(TOP)/place.odb
+cts-top:       $(TOP)/cts.odb
+route-top:     $(TOP)/route.odb
+gds-top:       $(TOP)/final.gds
 
 # ----------------------------------------------------------------------------
 # Continuous integration

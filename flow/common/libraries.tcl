@@ -32,15 +32,20 @@ if {[[ord::get_db] getTech] eq "NULL"} {
 # Timing corners
 # ----------------------------------------------------------------------------
 
-# Setup is closed at SS (0.63 V, 100 C) and hold at SS and FF.
-define_corners slow fast
-foreach {corner tag} {slow SS fast FF} {
+# Setup is closed at SS (0.63 V, 100 C) and hold at SS and FF. A caller
+# that writes timing views loads one corner alone.
+if {![info exists corners]} {
+  set corners {slow fast}
+}
+define_corners {*}$corners
+foreach corner $corners {
+  set tag [dict get {slow SS typical TT fast FF} $corner]
   foreach vt {RVT LVT SLVT} {
     foreach group {SEQ INVBUF SIMPLE AO OA} {
       read_liberty -corner $corner [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_2*.lib*]] 0]
     }
   }
-  foreach lib [dict get $macro_libs $corner] {
+  foreach lib [expr {[dict exists $macro_libs $corner] ? [dict get $macro_libs $corner] : {}}] {
     read_liberty -corner $corner $lib
   }
 }

@@ -14,9 +14,10 @@ read_sdc constraints/wlx_tile_func.sdc
 
 # The die is a whole number of 8.64 um grid units (32 rows, 160 sites). Its
 # height stays at eleven units, the slot height that the top plans round its
-# SRAMs, and its width is the least that holds the synthesized cells and
-# their scan flops at 60% utilization. Repair and the clock tree then bring
-# the placed tile to about that figure.
+# SRAMs, and its width is the least that holds the routed cells at 60%
+# utilization. The routed cells are the synthesized cells and their scan
+# flops, grown by the clock tree and by setup and hold repair, which added
+# 6.7% on the first routed tile.
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 set unit  8.64
@@ -33,7 +34,8 @@ foreach inst [$block getInsts] {
     set scan_area [expr {$scan_area + double([$twin getWidth] - [$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   }
 }
-set needed [expr {($cell_area + $scan_area) / 0.60}]
+set growth 1.067
+set needed [expr {($cell_area + $scan_area) * $growth / 0.60}]
 set rows_units 11
 set site_units [expr {int(ceil($needed / ($rows_units * $unit) / $unit))}]
 set width  [expr {$site_units * $unit}]

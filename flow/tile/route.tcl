@@ -1,0 +1,91 @@
+# ============================================================================
+# route.tcl
+# Lane tile global and detailed routing, fill and extraction
+# ============================================================================
+
+read_db build/wlx_tile/cts.odb
+source flow/common/libraries.tcl
+set ::clock_tree_built 1
+read_sdc constraints/wlx_tile_func.sdc
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+
+set_routing_layers -signal M2-M6 -clock M4-M6
+set_wire_rc -clock -layer M5
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+# M2 and M3 carry the cells' pins and lose more of their tracks to them.
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-M6 0.2
+global_route -congestion_iterations 50 \
+  -congestion_report_file build/wlx_tile/congestion.rpt
+
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin 10
+detailed_placement
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file build/wlx_tile/congestion_repair.rpt
+
+repair_antennas -ratio_margin 20
+set report build/wlx_tile/groute.rpt
+estimate_parasitics -global_routing
+tee -file $report         {report_worst_slack -max -digits 1}
+tee -file $report -append {report_tns -max -digits 1}
+tee -file $report -append {report_worst_slack -min -digits 1}
+tee -file $report -append {report_design_area}
+write_db build/wlx_tile/groute.odb
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+detailed_route -output_drc build/wlx_tile/route_drc.rpt -droute_end_iter 64 -verbose 0
+check_antennas -report_file build/wlx_tile/antenna.rpt
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+
+# Fillers come in each Vt, because a row's implant follows its cells.
+set fillers {}
+foreach vt {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Routed database
+# ----------------------------------------------------------------------------
+
+# The database and the DEF are written before extraction, which drops the
+# router's patches.
+write_db      build/wlx_tile/route.odb
+write_def     build/wlx_tile/final.def
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_R DECAP* FILLER*} build/wlx_tile/final.v
+
+# ----------------------------------------------------------------------------
+# Extraction and results
+# ----------------------------------------------------------------------------
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set report build/wlx_tile/route.rpt
+tee -file $report         {report_worst_slack -max -digits 1}
+tee -file $report -append {report_tns -max -digits 1}
+tee -file $report -append {report_worst_slack -min -digits 1}
+tee -file $report -append {report_tns -min -digits 1}
+tee -file $report -append {report_design_area}
+tee -file $report -append {report_clock_skew -digits 1}
+tee -file $report -append {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+tee -file $report -append {report_checks -path_delay max -group_path_count 5 -digits 1}
+tee -file $report -append {report_checks -path_delay min -group_path_count 5 -digits 1}
+write_spef    build/wlx_tile/final.spef

@@ -1,0 +1,28 @@
+# ============================================================================
+# views.tcl
+# Lane tile LEF and timing view of one corner
+# ============================================================================
+
+# One corner is loaded in each session, because with both loaded the fast
+# view takes the slow clock-to-output and hides hold misses at the top. The
+# constraints have no driving cell, which would otherwise be counted into
+# every arc of the clock port. scan_en is left free, so that the view has
+# the arcs of both modes.
+set corner $::env(VIEW_CORNER)
+set corners [list $corner]
+read_db build/wlx_tile/route.odb
+source flow/common/libraries.tcl
+set ::clock_tree_built 1
+read_sdc build/wlx_tile/views.sdc
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+read_spef build/wlx_tile/final.spef
+
+write_timing_model -corner $corner -library_name wlx_tile_$corner \
+  build/wlx_tile/wlx_tile_$corner.lib
+
+# The top routes over the tile on M7 only, so every layer the tile uses is
+# closed over its whole outline.
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers build/wlx_tile/wlx_tile.lef
+}

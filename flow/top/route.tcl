@@ -1,0 +1,92 @@
+# ============================================================================
+# route.tcl
+# Top partition global and detailed routing, fill and extraction
+# ============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+source $flow_root/flow/common/libraries.tcl
+
+read_db $results_dir/cts.odb
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+
+set_routing_layers -signal $signal_layers -clock M4-M7
+set_wire_rc -clock -layer M5
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+# M2 and M3 carry the cells' pins and lose more of their tracks to them.
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-M7 0.2
+global_route -congestion_iterations 50 \
+  -congestion_report_file $results_dir/reports/congestion.rpt
+
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $results_dir/reports/congestion_repair.rpt
+
+repair_antennas -ratio_margin 20
+set report $results_dir/reports/groute.rpt
+estimate_parasitics -global_routing
+tee -file $report         {report_worst_slack -max -digits 1}
+tee -file $report -append {report_tns -max -digits 1}
+tee -file $report -append {report_worst_slack -min -digits 1}
+tee -file $report -append {report_design_area}
+write_db $results_dir/groute.odb
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+detailed_route -output_drc $results_dir/reports/route_drc.rpt -droute_end_iter 64 -verbose 0
+check_antennas -report_file $results_dir/reports/antenna.rpt
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+
+# Fillers come in each Vt, because a row's implant follows its cells.
+set fillers {}
+foreach vt {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Routed database
+# ----------------------------------------------------------------------------
+
+# The database and the DEF are written before extraction, which drops the
+# router's patches.
+write_db      $results_dir/route.odb
+write_def     $results_dir/final.def
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_R DECAP* FILLER*} $results_dir/final.v
+
+# ----------------------------------------------------------------------------
+# Extraction and results
+# ----------------------------------------------------------------------------
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set report $results_dir/reports/route.rpt
+tee -file $report         {report_worst_slack -max -digits 1}
+tee -file $report -append {report_tns -max -digits 1}
+tee -file $report -append {report_worst_slack -min -digits 1}
+tee -file $report -append {report_tns -min -digits 1}
+tee -file $report -append {report_design_area}
+tee -file $report -append {report_clock_skew -digits 1}
+tee -file $report -append {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+tee -file $report -append {report_checks -path_delay max -group_path_count 5 -digits 1}
+tee -file $report -append {report_checks -path_delay min -group_path_count 5 -digits 1}
+write_spef    $results_dir/final.spef
