@@ -157,6 +157,10 @@ proc trace_chain {block scan_in scan_out} {
             set next $inst
             break
           }
+          if {[[$inst getMaster] isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin -> index]} {
+            set next [list $inst $index]
+            break
+          }
           set output [$inst findITerm Y]
           if {$pin eq "A" && $output ne "NULL" && [$inst findITerm B] eq "NULL" &&
               [$output getNet] ne "NULL" && ![dict exists $seen [$output getNet]]} {
@@ -174,7 +178,12 @@ proc trace_chain {block scan_in scan_out} {
       error "$scan_in ends after [llength $flops] flops at net [$net getName] without reaching $scan_out"
     }
     lappend flops $next
-    set net [[$next findITerm QN] getNet]
+    if {[llength $next] == 2} {
+      lassign $next inst index
+      set net [[$inst findITerm "scan_out\[$index\]"] getNet]
+    } else {
+      set net [[$next findITerm QN] getNet]
+    }
   }
 }
 
@@ -448,6 +457,7 @@ if {$tile_block ne ""} {
       lappend chained [llength $run]
       incr flops [llength $run]
     }
+    set tile_chain_lengths $chained
     set scan_flops 0
     foreach inst [$tile_block getInsts] {
       if {[string match SDF* [[$inst getMaster] getName]]} {
@@ -702,42 +712,54 @@ if {$top_block ne ""} {
       "signal layers $range, limits $limit and $supply_limit, [llength [lsort -unique $high]] pins or nets above them [lrange [lsort -unique $high] 0 3]"
   }
 
-  # Chains of the top's own flops, after the tiles' chains, and
-  # each tile chain wired from its own ports
+  # Every tile chain inside the top chain of its own ports, between runs of
+  # hub flops, then the chains of hub flops alone. Each chain keeps to one
+  # clock, holds at most the limit of flops with the tile's chain counted
+  # in, and ends on no synchroniser's first stage.
   run_check top scan {
     set tile_chains [llength [lsearch -all -glob [lmap bterm [$tile_block getBTerms] {$bterm getName}] {scan_in*}]]
     set faults {}
     set lengths {}
     set chained 0
     set lanes [llength $tiles]
-    foreach inst $tiles {
-      regexp {(\d+)\D*$} [$inst getName] -> lane
-      for {set chain 0} {$chain < $tile_chains} {incr chain} {
-        set port [expr {$tile_chains * $lane + $chain}]
-        if {[root_port [$inst findITerm "scan_in\[$chain\]"]] ne "scan_in\[$port\]" ||
-            ![reaches_port [[$inst findITerm "scan_out\[$chain\]"] getNet] "scan_out\[$port\]"]} {
-          lappend faults "[$inst getName] chain $chain"
-        }
-      }
-    }
     set clocks {}
-    for {set chain [expr {$tile_chains * $lanes}]} {$chain < $tile_chains * $lanes + $scan_chains} {incr chain} {
+    for {set chain 0} {$chain < $tile_chains * $lanes + $scan_chains} {incr chain} {
       set run [trace_chain $top_block "scan_in\[$chain\]" "scan_out\[$chain\]"]
-      lappend lengths [llength $run]
-      incr chained [llength $run]
-      set domain [lsort -unique [lmap inst $run {root_port [$inst findITerm CLK]}]]
-      lappend clocks [join $domain +]
-      if {[llength $domain] != 1 || [llength $run] > $chain_limit} {
-        lappend faults "chain $chain: [llength $run] flops on $domain"
+      set flops  [lmap stage $run {expr {[llength $stage] == 1 ? $stage : [continue]}}]
+      set blocks [lmap stage $run {expr {[llength $stage] == 2 ? $stage : [continue]}}]
+      set length [llength $flops]
+      incr chained $length
+      if {$chain < $tile_chains * $lanes} {
+        set lane  [expr {$chain / $tile_chains}]
+        set index [expr {$chain % $tile_chains}]
+        set tile  [lindex $blocks 0 0]
+        if {[llength $blocks] != 1 || [string first "\[$lane\]" [string map {\\ {}} [$tile getName]]] < 0 ||
+            [lindex $blocks 0 1] != $index || $length == 0} {
+          lappend faults "chain $chain: tile stages $blocks"
+        } else {
+          incr length [lindex $tile_chain_lengths $index]
+        }
+      } elseif {[llength $blocks] != 0} {
+        lappend faults "chain $chain runs through a tile"
       }
-      set last [lindex $run end]
+      lappend lengths $length
+      set domain [lsort -unique [lmap inst $flops {root_port [$inst findITerm CLK]}]]
+      foreach stage $blocks {
+        lappend domain [root_port [[lindex $stage 0] findITerm clk]]
+      }
+      set domain [lsort -unique $domain]
+      lappend clocks [join $domain +]
+      if {[llength $domain] != 1 || $length > $chain_limit} {
+        lappend faults "chain $chain: $length flops on $domain"
+      }
+      set last [lindex $flops end]
       foreach iterm [[[$last findITerm D] getNet] getITerms] {
         if {[$iterm isOutputSignal] && [is_flop [$iterm getInst]] &&
             [root_port [[$iterm getInst] findITerm CLK]] ne $domain} {
           lappend faults "chain $chain ends on a synchroniser's first stage"
         }
       }
-      foreach inst $run {
+      foreach inst $flops {
         foreach pattern $reset_sync_patterns {
           if {[string match $pattern [$inst getName]]} {
             lappend faults "chain $chain holds [$inst getName]"
@@ -755,7 +777,7 @@ if {$top_block ne ""} {
       lappend faults "[expr {$scan_flops - $chained}] scan flops off the chains"
     }
     report_check top scan [expr {[llength $faults] == 0}] \
-      "chains of $lengths flops on $clocks, $lanes tiles wired, [llength $faults] faults [lrange $faults 0 3]"
+      "chains of [lsort -integer -unique $lengths] flops on [lsort -unique $clocks], $lanes tiles wired, [llength $faults] faults [lrange $faults 0 3]"
   }
 
   # Design review, item R10: the tiles' pins on the top's tracks, and their

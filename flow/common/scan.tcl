@@ -65,12 +65,26 @@ proc order_by_location {flops chains} {
   return $runs
 }
 
-# Joins one ordered list of scan flops from a scan input port to a scan
-# output port. The output port loses its tie cell and gets a buffer.
+# Joins one ordered list of scan stages from a scan input port to a scan
+# output port. A stage is a scan flop, or a block and one of its chains as
+# {instance index}, which is taken off the ports it was wired to. The output
+# port loses its tie cell or block pin and gets a buffer.
 proc stitch_scan_chain {flops scan_in scan_out} {
   set block [ord::get_db_block]
   set previous [[$block findBTerm $scan_in] getNet]
-  foreach inst $flops {
+  foreach stage $flops {
+    if {[llength $stage] == 2} {
+      lassign $stage inst index
+      set input [$inst findITerm "scan_in\[$index\]"]
+      $input disconnect
+      $input connect $previous
+      set output [$inst findITerm "scan_out\[$index\]"]
+      $output disconnect
+      $output connect [odb::dbNet_create $block "[$inst getName]_scan_out_$index"]
+      set previous [$output getNet]
+      continue
+    }
+    set inst $stage
     [$inst findITerm SI] connect $previous
     set output [$inst findITerm QN]
     if {[$output getNet] eq "NULL"} {

@@ -234,8 +234,85 @@ proc order_around {flops chains x y} {
   return $runs
 }
 
+# ----------------------------------------------------------------------------
+# Chains through the tiles
+# ----------------------------------------------------------------------------
+
+# Each tile chain runs inside a top chain, between two runs of hub flops
+# that lie beside its tile. No port then meets a tile pin straight, and a far
+# tile's scan pins are timed from and to a flop next to them, in both modes.
+# The runs are sized so that every core-clock chain comes out about equally
+# long. Synchroniser first stages stay out of the runs, since a run may end
+# a chain.
+set channel [open $tile_netlist]
+set tile_flops [regexp -all {\mSDFHx\d_ASAP7_75t_\w+\s} [read $channel]]
+close $channel
+set tiles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $tile_master} {
+    lappend tiles $inst
+  }
+}
+set links $tile_chains
+set chains_per_tile [expr {$tile_chains / [llength $tiles]}]
+set tile_chain_length [expr {double($tile_flops) / $chains_per_tile}]
+set core_flops [llength [dict get $domains clk]]
+set run_length [expr {max(2, round(($links * $tile_chain_length + $core_flops) / ($links + $clk_chains) - $tile_chain_length))}]
+
+set free {}
+foreach inst [dict get $domains clk] {
+  if {![first_stage $inst clk]} {
+    dict set free $inst 1
+  }
+}
+proc centre {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc distance {inst x y} {
+  lassign [$inst getLocation] flop_x flop_y
+  return [expr {hypot($flop_x - $x, $flop_y - $y)}]
+}
+
 source $flow_root/flow/common/scan.tcl
-set chain $tile_chains
+set linked_flops {}
+foreach tile $tiles {
+  regexp {(\d+)\D*$} [$tile getName] -> lane
+  lassign [centre [[$tile findITerm "scan_in\[0\]"] getBBox]] pin_x pin_y
+  set nearest [lsort -real -index 0 [lmap inst [dict keys $free] {list [distance $inst $pin_x $pin_y] $inst}]]
+  set share [lmap item [lrange $nearest 0 [expr {$chains_per_tile * $run_length - 1}]] {lindex $item 1}]
+  foreach inst $share {
+    dict unset free $inst
+    dict set linked_flops $inst 1
+  }
+  for {set index 0} {$index < $chains_per_tile} {incr index} {
+    set run {}
+    for {set position $index} {$position < [llength $share]} {incr position $chains_per_tile} {
+      lappend run [lindex $share $position]
+    }
+    set outward {}
+    set inward {}
+    set position 0
+    foreach inst [lreverse $run] {
+      if {$position % 2} {
+        lappend inward $inst
+      } else {
+        lappend outward $inst
+      }
+      incr position
+    }
+    set port [expr {$lane * $chains_per_tile + $index}]
+    stitch_scan_chain [concat $outward [list [list $tile $index]] [lreverse $inward]] \
+      "scan_in\[$port\]" "scan_out\[$port\]"
+  }
+}
+dict set domains clk [lmap inst [dict get $domains clk] {expr {[dict exists $linked_flops $inst] ? [continue] : $inst}}]
+puts "scan: [llength $tiles] tiles, $chains_per_tile chains each of about [format %.0f $tile_chain_length] flops, with $run_length hub flops beside each"
+
+# ----------------------------------------------------------------------------
+# Chains of hub flops
+# ----------------------------------------------------------------------------
+
+set chain $links
 set port_box [[lindex [[$block findBTerm "scan_in\[$chain\]"] getBPins] 0] getBBox]
 foreach {clock count} [list clk $clk_chains hclk $hclk_chains] {
   foreach run [order_around [dict get $domains $clock] $count [$port_box xMin] [$port_box yMin]] {

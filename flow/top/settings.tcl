@@ -21,6 +21,7 @@ set results_dir [setting TOP_RESULTS  $flow_root/build/wlx_top]
 set netlist     [setting TOP_NETLIST  $results_dir/synth/wlx_top.v]
 set sdc_file    [setting TOP_SDC      $flow_root/constraints/wlx_top_func.sdc]
 set tile_lef    [setting TILE_LEF     $flow_root/build/wlx_tile/wlx_tile.lef]
+set tile_netlist [setting TILE_NETLIST $flow_root/build/wlx_tile/final.v]
 set tile_libs   [dict create \
   slow [setting TILE_LIB_SLOW $flow_root/build/wlx_tile/wlx_tile_slow.lib] \
   fast [setting TILE_LIB_FAST $flow_root/build/wlx_tile/wlx_tile_fast.lib]]
@@ -120,6 +121,9 @@ set rail_width      0.018
 
 set signal_layers   M2-M7
 set place_density   0.6
+
+# Hold is repaired to 10 ps above the uncertainty
+set hold_margin     10
 
 # The vertex ready flop and the reset synchronisers stand in the vertex
 # slot's northwest corner, of this width and height in um.
