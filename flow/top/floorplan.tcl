@@ -137,8 +137,16 @@ proc facing_orientation {master want_x want_y} {
 # Places a macro with its lower-left corner at x y (um). The placer may move
 # it to put its pins on the tracks: a tile must need no move (its pins are on
 # tracks at offset zero), while an SRAM, whose M4 pins lie 12 nm off the
-# track pitch, may move by less than one M4 track.
+# track pitch, may move by less than one M4 track. A mirrored SRAM has its
+# pins on its east edge, which lies off the M5 pitch by the remainder of its
+# width, so it moves west by that remainder.
 proc place_on_grid {inst x y orientation allowed_shift} {
+  if {$allowed_shift > 0 && $orientation in {MY R180}} {
+    set pitch [[[ord::get_db] getTech] findLayer M5]
+    set pitch [expr {double([$pitch getPitch]) / $::dbu}]
+    set width [expr {double([[$inst getMaster] getWidth]) / $::dbu}]
+    set x [expr {$x - fmod($width, $pitch)}]
+  }
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
   set box [$inst getBBox]
   set shift [expr {hypot([$box xMin] - round($x * $::dbu), [$box yMin] - round($y * $::dbu))}]
