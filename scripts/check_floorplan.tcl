@@ -577,13 +577,16 @@ if {$top_block ne ""} {
       "[llength $halos] macro halos, [llength $faults] faults [lrange $faults 0 3]"
   }
 
-  # Pins by edge and layer: name patterns, edge test and allowed layers
+  # Pins by edge and layer: name patterns, edge test and allowed layers.
+  # Pins on the notch edges may stand back from the notch by up to 0.2 um,
+  # clear of its obstruction.
+  set notch_reach [expr {round(0.2 * $dbu)}]
   set horizontal {M2 M4 M6}
   set vertical   {M3 M5 M7}
   set pin_rules [list \
     west        {vtx_* clk rst_n}                       {$x0 == [$die xMin]}                     $horizontal \
-    notch_west  {quad_data_low quad_valid quad_ready}   {$x1 == $corner_x && $y0 >= $corner_y}   $horizontal \
-    notch_south {quad_data_high}                        {$y1 == $corner_y && $x0 >= $corner_x}   $vertical \
+    notch_west  {quad_data_low quad_valid quad_ready}   {$x1 <= $corner_x && $x1 >= $corner_x - $notch_reach && $y0 >= $corner_y}   $horizontal \
+    notch_south {quad_data_high}                        {$y1 <= $corner_y && $y1 >= $corner_y - $notch_reach && $x0 >= $corner_x}   $vertical \
     south       {ahb_* hclk hresetn scan_en test_mode scan_in* scan_out*} {$y0 == [$die yMin]} $vertical]
   foreach {edge patterns test layers} $pin_rules {
     run_check top "pins $edge" {

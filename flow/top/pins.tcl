@@ -54,7 +54,8 @@ proc clear_of_straps {layer position width} {
 # Places the ports in pairs along one edge from position start (um), one of
 # each pair on each layer, stepping up (direction 1) or down (-1), and
 # returns the next free position. An edge is west, south, notch_west or
-# notch_south, and pins reach pin_depth into the die. Positions are
+# notch_south, and pins reach pin_depth into the die, on the notch edges
+# from notch_clearance inside it. Positions are
 # multiples of pin_step, so both layers of a pair are on their tracks.
 proc place_pin_row {ports edge start direction layers} {
   set tech [[ord::get_db] getTech]
@@ -74,9 +75,9 @@ proc place_pin_row {ports edge start direction layers} {
                       set size     [list $::pin_depth $width] }
         south       { set location [list $position [expr {$::pin_depth / 2}]]
                       set size     [list $width $::pin_depth] }
-        notch_west  { set location [list [expr {$::corner_x - $::pin_depth / 2}] $position]
+        notch_west  { set location [list [expr {$::corner_x - $::notch_clearance - $::pin_depth / 2}] $position]
                       set size     [list $::pin_depth $width] }
-        notch_south { set location [list $position [expr {$::corner_y - $::pin_depth / 2}]]
+        notch_south { set location [list $position [expr {$::corner_y - $::notch_clearance - $::pin_depth / 2}]]
                       set size     [list $width $::pin_depth] }
       }
       place_pin -pin_name $port -layer $layer -location $location -pin_size $size

@@ -89,6 +89,10 @@ set east_bank_row      -5
 # or M5 tracks and 3 M6 or M7 tracks.
 set pin_step        0.192
 set pin_depth       0.2
+# The router keeps the notch as an obstruction, so pins on its edges stand
+# back from it by more than the end-of-line and corner spacing of M4 to M7
+# (0.04 and 0.048 um in the technology LEF).
+set notch_clearance 0.096
 set west_pin_layers     {M4 M6}
 set south_pin_layers    {M5 M7}
 set corner_clearance    4.32
