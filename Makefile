@@ -11,7 +11,8 @@ SHELL       := /bin/bash
 .PHONY: FORCE all ci ci-flow equivalence early check-floorplan picture-top \
         synth-tile floorplan-tile place-tile check-tile cts-tile route-tile \
         views-tile gds-tile \
-        synth-top floorplan-top place-top cts-top route-top gds-top
+        synth-top floorplan-top place-top cts-top route-top eco-top gds-top views-top \
+        targets ir-share signoff handoff pictures xprop scan reset-bypass
 
 TILE := build/wlx_tile
 TOP  := build/wlx_top
@@ -102,7 +103,10 @@ $(TILE)/route.odb: $(TILE)/.route.sum
 	$(ROUTER) -log $(TILE)/route.log flow/tile/route.tcl > /dev/null
 	@head -4 $(TILE)/route.rpt
 
+# The routing stage writes these too. The check makes make read their dates
+# again once the stage has run.
 $(TILE)/final.def $(TILE)/final.v $(TILE)/final.spef: $(TILE)/route.odb
+	@test -f $@
 
 $(TILE)/final.gds: $(TILE)/final.def flow/common/stream.py
 	$(STREAM) $@ $< $(LYT) --lef $(KIT_LEFS) --gds $(KIT_GDS) > $(TILE)/stream.log
@@ -116,6 +120,7 @@ $(TILE)/wlx_tile_%.lib: $(TILE)/route.odb $(TILE)/views.sdc flow/tile/views.tcl 
 	VIEW_CORNER=$* $(ROUTER) -log $(TILE)/views_$*.log flow/tile/views.tcl > /dev/null
 
 $(TILE)/wlx_tile.lef: $(TILE)/wlx_tile_slow.lib
+	@test -f $@
 
 TILE_VIEWS := $(TILE)/wlx_tile.lef $(foreach corner,slow typical fast,$(TILE)/wlx_tile_$(corner).lib)
 
@@ -181,7 +186,20 @@ $(TOP)/route.odb: $(TOP)/.route.sum
 	$(ROUTER) -log $(TOP)/route.log flow/top/route.tcl > /dev/null
 	@head -4 $(TOP)/reports/route.rpt
 
-$(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef: $(TOP)/route.odb
+# Violations left after routing are repaired on the extracted database,
+# and only the nets of touched cells are routed again.
+$(TOP)/route.spef: $(TOP)/route.odb
+	@test -f $@
+
+$(TOP)/.eco.sum: $(TOP)/route.odb flow/top/eco.tcl $(TOP_FLOW) FORCE
+	$(call stamp,$(ROUTER))
+
+$(TOP)/eco.odb: $(TOP)/.eco.sum
+	$(ROUTER) -log $(TOP)/eco.log flow/top/eco.tcl > /dev/null
+	@head -4 $(TOP)/reports/eco.rpt
+
+$(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef: $(TOP)/eco.odb
+	@test -f $@
 
 # The SRAMs come as abstracts only, and keep no layout in the GDS.
 $(TOP)/final.gds: $(TOP)/final.def $(TILE)/final.gds $(TILE)/wlx_tile.lef flow/common/stream.py
@@ -189,12 +207,143 @@ $(TOP)/final.gds: $(TOP)/final.def $(TILE)/final.gds $(TILE)/wlx_tile.lef flow/c
 	  $(foreach sram,$(SRAMS),$(KIT)/lef/$(sram).lef) \
 	  --gds $(KIT_GDS) $(TILE)/final.gds --empty 'fake.*' > $(TOP)/stream.log
 
+# The top's views, as the tile's
+$(TOP)/views.sdc: constraints/wlx_top_func.sdc
+	@mkdir -p $(@D)
+	grep -v set_driving_cell $< > $@
+
+$(TOP)/wlx_top_%.lib: $(TOP)/eco.odb $(TOP)/views.sdc flow/top/views.tcl $(TOP_FLOW)
+	VIEW_CORNER=$* $(ROUTER) -log $(TOP)/views_$*.log flow/top/views.tcl > /dev/null
+
+$(TOP)/wlx_top.lef: $(TOP)/wlx_top_slow.lib
+	@test -f $@
+
+TOP_VIEWS := $(TOP)/wlx_top.lef $(TOP)/wlx_top_slow.lib $(TOP)/wlx_top_fast.lib
+
 synth-top:     $(TOP)/synth/wlx_top.v
 floorplan-top: $(TOP)/pdn.odb
 place-top:     $(TOP)/place.odb
 cts-top:       $(TOP)/cts.odb
 route-top:     $(TOP)/route.odb
+eco-top:       $(TOP)/eco.odb
 gds-top:       $(TOP)/final.gds
+views-top:     $(TOP_VIEWS)
+
+# ----------------------------------------------------------------------------
+# Targets that sign-off does not measure
+# ----------------------------------------------------------------------------
+
+TARGETS := build/targets
+SRAM_LEFS := $(foreach sram,$(SRAMS),$(KIT)/lef/$(sram).lef)
+
+$(TARGETS)/vt_mix.log: $(TILE)/final.def $(TOP)/final.def scripts/targets/vt_mix.py scripts/targets/layout.py
+	@mkdir -p $(@D)
+	{ python3 scripts/targets/vt_mix.py $(TILE)/final.def && \
+	  python3 scripts/targets/vt_mix.py $(TOP)/final.def; } > $@.new
+	@mv $@.new $@
+
+$(TARGETS)/utilization.log: $(TILE)/final.def scripts/targets/utilization.py scripts/targets/layout.py
+	@mkdir -p $(@D)
+	python3 scripts/targets/utilization.py $< > $@.new
+	@mv $@.new $@
+
+$(TARGETS)/channels.log: $(TOP)/final.def $(TILE)/wlx_tile.lef scripts/targets/channels.py scripts/targets/layout.py
+	@mkdir -p $(@D)
+	python3 scripts/targets/channels.py $< --lef $(TILE)/wlx_tile.lef $(foreach lef,$(SRAM_LEFS),--lef $(lef)) > $@.new
+	@mv $@.new $@
+
+# Insertion delay and skew of each level at each corner, one corner a session
+$(TARGETS)/clock_tile_%.log: $(TILE)/route.odb scripts/targets/clock_tree.tcl scripts/targets/corner.tcl
+	@mkdir -p $(@D)
+	DB_FILE=$(TILE)/route.odb SDC_FILE=constraints/wlx_tile_func.sdc SPEF_FILE=$(TILE)/final.spef \
+	  CORNER=$* $(ROUTER) -log $@.new scripts/targets/clock_tree.tcl > /dev/null
+	@mv $@.new $@
+
+$(TARGETS)/clock_top_%.log: $(TOP)/eco.odb $(TILE_VIEWS) scripts/targets/clock_tree.tcl scripts/targets/corner.tcl
+	@mkdir -p $(@D)
+	DB_FILE=$(TOP)/eco.odb SDC_FILE=constraints/wlx_top_func.sdc SPEF_FILE=$(TOP)/final.spef \
+	  TILE_LIB=$(TILE)/wlx_tile_$*.lib CORNER=$* $(ROUTER) -log $@.new scripts/targets/clock_tree.tcl > /dev/null
+	@mv $@.new $@
+
+# The top with every tile by instance, against the top's own figures
+$(TARGETS)/flat_%.log: $(TOP)/eco.odb $(TILE)/route.odb scripts/targets/flat_timing.tcl scripts/targets/corner.tcl
+	@mkdir -p $(@D)
+	TOP_NETLIST=$(TOP)/final.v TOP_SPEF=$(TOP)/final.spef TILE_NETLIST=$(TILE)/final.v \
+	  TILE_SPEF=$(TILE)/final.spef TOP_REPORT=$(TOP)/reports/eco.rpt CORNER=$* \
+	  $(ROUTER) -log $@.new scripts/targets/flat_timing.tcl > /dev/null
+	@mv $@.new $@
+
+# The drops of both levels from their sign-off reports
+$(TARGETS)/ir_share.log: build/signoff/wlx_tile/report.json build/signoff/wlx_top/report.json scripts/targets/ir_share.py
+	@mkdir -p $(@D)
+	python3 scripts/targets/ir_share.py $^ > $@.new
+	@mv $@.new $@
+
+TARGET_LOGS := $(foreach name,vt_mix utilization channels clock_tile_slow clock_tile_fast \
+                 clock_top_slow clock_top_fast flat_slow flat_fast,$(TARGETS)/$(name).log)
+
+targets: $(TARGET_LOGS)
+	@grep -h -e '^PASS' -e '^FAIL' $^
+
+ir-share: $(TARGETS)/ir_share.log
+	@grep -h -e '^PASS' -e '^FAIL' $<
+
+# ----------------------------------------------------------------------------
+# Sign-off and hand-off
+# ----------------------------------------------------------------------------
+
+# Both levels from their RTL to GDS, the sign-off command on each in turn,
+# then the targets that it does not measure. Every step runs even where an
+# earlier one fails, and the target fails if any did.
+# The top's feed points follow its M9 straps. The file is committed, since
+# the top's configuration includes it.
+signoff/wlx_top.sources.toml: $(TOP)/final.def scripts/power_sources.py
+	python3 scripts/power_sources.py $< $@
+
+signoff: gds-tile views-tile gds-top signoff/wlx_top.sources.toml
+	@mkdir -p build/logs
+	status=0; \
+	for level in wlx_tile wlx_top; do \
+	  signoff run signoff/$$level.toml > build/logs/signoff_$$level.log 2>&1 || status=1; \
+	  tail -n 1 build/logs/signoff_$$level.log; \
+	done; \
+	$(MAKE) -k targets ir-share || status=1; \
+	exit $$status
+
+# The views that chip integration takes: GDS, LEF, Liberty at SS and FF,
+# netlist, SPEF and constraints of both levels, and the tile's pin order.
+HANDOFF := build/handoff
+
+handoff: gds-tile views-tile gds-top views-top scripts/pin_order.py
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	for level in wlx_tile wlx_top; do \
+	  dir=build/$$level; \
+	  cp $$dir/final.gds $(HANDOFF)/$$level.gds; \
+	  cp $$dir/$$level.lef $$dir/$${level}_slow.lib $$dir/$${level}_fast.lib $(HANDOFF)/; \
+	  cp $$dir/final.v $(HANDOFF)/$$level.v; \
+	  cp $$dir/final.spef $(HANDOFF)/$$level.spef; \
+	  cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $(HANDOFF)/; \
+	done
+	python3 scripts/pin_order.py $(TILE)/wlx_tile.lef wlx_tile > $(HANDOFF)/wlx_tile_pins.csv
+	python3 scripts/pin_order.py $(TOP)/wlx_top.lef wlx_top > $(HANDOFF)/wlx_top_pins.csv
+	@ls $(HANDOFF)
+
+# ----------------------------------------------------------------------------
+# Simulations beside the testbench
+# ----------------------------------------------------------------------------
+
+# The top's RTL from an unknown start through both resets, and a shift
+# through every chain of both routed levels
+xprop:
+	tests/xprop/run.sh
+
+scan: $(TILE)/final.v $(TOP)/final.v
+	tests/scan/run.sh
+
+# The proof behind the shift mode's false path to the reset synchronisers
+reset-bypass:
+	tests/reset/prove_bypass.sh 1
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -224,6 +373,16 @@ $(TOP)/reports/place.png: $(TOP)/place.odb flow/top/picture.tcl
 	$(VIEWER) -log $(TOP)/picture.log flow/top/picture.tcl > /dev/null
 
 picture-top: $(TOP)/reports/place.png
+
+# Pictures of both routed levels
+$(TILE)/final.png: $(TILE)/final.def flow/common/picture.tcl
+	DEF_FILE=$< IMAGE_FILE=$@ $(VIEWER) -log $(TILE)/final_picture.log flow/common/picture.tcl > /dev/null
+
+$(TOP)/final.png: $(TOP)/final.def $(TILE)/wlx_tile.lef flow/common/picture.tcl
+	MACRO_LEFS="$(TILE)/wlx_tile.lef $(SRAM_LEFS)" DEF_FILE=$< IMAGE_FILE=$@ \
+	  $(VIEWER) -log $(TOP)/final_picture.log flow/common/picture.tcl > /dev/null
+
+pictures: $(TILE)/final.png $(TOP)/final.png
 
 # Every check of continuous integration, in turn
 ci:

@@ -61,4 +61,8 @@ set_dont_use {DFFHQx4_* DFFLQx4_* *x1p*_ASAP7* *xp*_ASAP7*}
 set_dont_use {DFF*_ASAP7_75t_L SDF*_ASAP7_75t_L ICG*_ASAP7_75t_L}
 set_dont_use {DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL}
 
+# The clock gates' DC variants need about 107 ps of enable setup at SS,
+# against 60 ps for the others, which a gate enabled from a port can't spare.
+set_dont_use {ICGx*DC_ASAP7_75t_*}
+
 source $platform/setRC.tcl

@@ -27,7 +27,7 @@ global_route -congestion_iterations 50 \
 
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -start_incremental
@@ -68,11 +68,9 @@ check_placement -verbose
 # Routed database
 # ----------------------------------------------------------------------------
 
-# The database and the DEF are written before extraction, which drops the
-# router's patches.
-write_db      $results_dir/route.odb
-write_def     $results_dir/final.def
-write_verilog -remove_cells {TAPCELL_ASAP7_75t_R DECAP* FILLER*} $results_dir/final.v
+# The database is written before extraction, which drops the router's
+# patches. The routed netlist and DEF come from the ECO stage.
+write_db $results_dir/route.odb
 
 # ----------------------------------------------------------------------------
 # Extraction and results
@@ -89,4 +87,4 @@ tee -file $report -append {report_clock_skew -digits 1}
 tee -file $report -append {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 tee -file $report -append {report_checks -path_delay max -group_path_count 5 -digits 1}
 tee -file $report -append {report_checks -path_delay min -group_path_count 5 -digits 1}
-write_spef    $results_dir/final.spef
+write_spef $results_dir/route.spef

@@ -128,6 +128,9 @@ set place_density   0.6
 
 # Hold is repaired to 10 ps above the uncertainty
 set hold_margin     10
+# Extraction took 12.4 ps from the worst setup slack of global route on the
+# first routed top, so repair at global route keeps that much in hand.
+set route_setup_margin 15
 
 # The vertex ready flop and the reset synchronisers stand in the vertex
 # slot's northwest corner, of this width and height in um.

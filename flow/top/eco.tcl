@@ -1,0 +1,136 @@
+# ============================================================================
+# eco.tcl
+# Top partition timing ECO on the routed database
+# ============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+source $flow_root/flow/common/libraries.tcl
+
+read_db $results_dir/route.odb
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+read_spef $results_dir/route.spef
+
+set_routing_layers -signal $signal_layers -clock M4-M7
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Repair on extracted parasitics
+# ----------------------------------------------------------------------------
+
+# Cells are recorded by master and place, so that the nets of every cell
+# that repair adds, resizes or moves can be routed again.
+proc cell_places {block} {
+  set places [dict create]
+  foreach inst [$block getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  return $places
+}
+
+proc cell_nets {inst} {
+  set names {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
+
+remove_fillers
+set before [cell_places $block]
+set nets_before [dict create]
+foreach inst [$block getInsts] {
+  dict set nets_before [$inst getName] [cell_nets $inst]
+}
+global_route -start_incremental
+
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+set touched {}
+set after [cell_places $block]
+dict for {name place} $after {
+  if {![dict exists $before $name] || [dict get $before $name] ne $place} {
+    lappend touched $name
+  }
+}
+set removed {}
+dict for {name place} $before {
+  if {![dict exists $after $name]} {
+    lappend removed $name
+  }
+}
+puts "eco: [llength $touched] cells added, resized or moved, [llength $removed] removed"
+
+# ----------------------------------------------------------------------------
+# Incremental route
+# ----------------------------------------------------------------------------
+
+# Wires of every net on a touched cell are removed and routed again from
+# new guides. Supply nets keep their special wiring.
+set nets {}
+foreach name $touched {
+  foreach net_name [cell_nets [$block findInst $name]] {
+    dict set nets $net_name [$block findNet $net_name]
+  }
+}
+foreach name $removed {
+  foreach net_name [dict get $nets_before $name] {
+    set net [$block findNet $net_name]
+    if {$net ne "NULL"} {
+      dict set nets $net_name $net
+    }
+  }
+}
+if {[dict size $nets] > 0} {
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+global_route -end_incremental
+if {[dict size $nets] > 0} {
+  puts "eco: [dict size $nets] nets routed again"
+  detailed_route -output_drc $results_dir/reports/eco_drc.rpt -droute_end_iter 64 -verbose 0
+}
+check_antennas -report_file $results_dir/reports/eco_antenna.rpt
+
+set fillers {}
+foreach vt {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Routed database
+# ----------------------------------------------------------------------------
+
+# As after routing, the database and DEF come before extraction.
+write_db      $results_dir/eco.odb
+write_def     $results_dir/final.def
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_R DECAP* FILLER*} $results_dir/final.v
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set report $results_dir/reports/eco.rpt
+tee -file $report         {report_worst_slack -max -digits 1}
+tee -file $report -append {report_tns -max -digits 1}
+tee -file $report -append {report_worst_slack -min -digits 1}
+tee -file $report -append {report_tns -min -digits 1}
+tee -file $report -append {report_design_area}
+tee -file $report -append {report_clock_skew -digits 1}
+tee -file $report -append {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+tee -file $report -append {report_checks -path_delay max -group_path_count 5 -digits 1}
+tee -file $report -append {report_checks -path_delay min -group_path_count 5 -digits 1}
+write_spef    $results_dir/final.spef

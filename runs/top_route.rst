@@ -1,0 +1,54 @@
+=====================================
+Top clock tree, routing and ECO
+=====================================
+
+The top was taken from placement through the clock tree, routing and a timing
+ECO on the widened tile (155.52 x 95.04 um), whose outline moved the slots to
+164.16 x 103.68 um. Four runs decided the flow. All figures are the top's own
+reports at SS for setup and at SS and FF for hold, on extracted parasitics
+after routing.
+
+The first run routed clean once the quad pins stood back from the notch. The
+router keeps the notch as an obstruction, and pins that ended on its edge gave
+772 end-of-line and short markers. With 0.096 um of clearance, more than the
+0.04 um end-of-line and 0.048 um corner spacing of M4 to M7, none remain.
+Setup then read +4.6 ps at global route and -7.8 ps after extraction, on the
+reorder banks' write data:
+
+::
+
+    u_collect.g_lane[1].u_buffer.input_beat[72] -> u_reorder.g_bank[5] wdata_in[44]
+      launch clock 793.8 ps, capture clock 684.8 ps, three hold buffers 138 ps
+      slack -16.6 ps (second run, after routing)
+
+The tree builder had put the SRAMs on the tiles' macro tree, which reached
+them about 110 ps ahead of the hub's flops, and hold repair at FF then put
+buffers on the write data that setup at SS could not spare. Repair at global
+route now keeps 15 ps in hand, the gap measured between global route and
+extraction, and an ECO stage repairs the extracted database and routes again
+only the nets of the cells it touched. The SRAM clock pins now leave the net
+before the tree is built, and each SRAM gets one buffer beside the nearest
+leaf that no clock gate stands behind. A first try joined the pins to the
+leaf itself, and six 25 fF pins on one BUFx4 gave that leaf 296 ps of delay.
+
+With the SRAMs on the register tree, the worst path was vtx_valid to the
+enable of the input skid buffer's clock gate, whose clock arrives 190 ps
+ahead of the mean arrival that the port budget counts from. The resizer had
+chosen ICGx8DC, whose enable needs 107 ps of setup at SS against 60 ps for
+ICGx5. The DC variants are no longer used, which closed the path.
+
+The table gives the runs.
+
+====  ==============================  =========  =========  ============  ===========  ===  ========
+Run   Change                          CTS (ps)   GRT (ps)   Routed (ps)   ECO (ps)     DRC  Hold (ps)
+====  ==============================  =========  =========  ============  ===========  ===  ========
+A     notch clearance                 -43.7      +4.6       -7.8          \-           0    +10.0
+B     15 ps margin at GRT, ECO        -43.7      -6.3       -16.6         +6.6         0    +11.2
+C     SRAM clocks on register tree    -91.6      -24.5      -11.3         -1.8         0    +10.5
+D     no DC clock gates               +10.1      +14.7      +13.4         +22.8        0    +10.5
+====  ==============================  =========  =========  ============  ===========  ===  ========
+
+Run D is the flow as committed, on the tile as routed before the DC clock
+gates were excluded at both levels, and its sign-off run is recorded in the
+table of runs. The top's own reports read one extracted SPEF for both
+corners; sign-off extracts again, one corner at a time.
