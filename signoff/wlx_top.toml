@@ -3,7 +3,9 @@
 # Top partition sign-off configuration
 # ============================================================================
 
-include = "signoff/wlx_top.limits.toml"
+# The second file holds the bumps' feed points on the M9 straps, written by
+# scripts/power_sources.py from the routed top.
+include = ["signoff/wlx_top.limits.toml", "signoff/wlx_top.sources.toml"]
 design = "designs/wlx_top.json"
 
 [files]
@@ -85,14 +87,28 @@ name  = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.sv"]
 
 # ----------------------------------------------------------------------------
+# Unread inputs
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["vtx_data[140]", "vtx_data[141]", "vtx_data[142]", "vtx_data[143]", "vtx_data[144]", "vtx_data[145]", "vtx_data[146]", "vtx_data[147]", "vtx_data[148]", "vtx_data[149]", "vtx_data[150]", "vtx_data[151]", "vtx_data[152]", "vtx_data[153]", "vtx_data[154]", "vtx_data[155]", "vtx_data[156]", "vtx_data[157]", "vtx_data[158]", "vtx_data[159]"]
+reason = "bits 159 to 140 of the vertex beat are reserved and ignored"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]"]
+reason = "the slave takes NONSEQ and SEQ transfers alike, so only htrans[1] is read"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, "wlx_tile/scan_in" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in and the top's own chains stitched by the layout flow, so the RTL ties those scan outputs low"
+reason = "scan flops are swapped in and the chains stitched by the layout flow, which runs each tile chain inside a top chain, so the RTL ties the scan outputs low and its tiles' scan inputs, which only shift reads, are held in the comparison"
 
 # ----------------------------------------------------------------------------
 # Clock-domain crossings and resets
@@ -117,8 +133,8 @@ reason = "four-phase commit request from the fabric clock to the core clock"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_ahb.held_packet*"]
-reason = "the held configuration changes only while no request is pending, and the core captures it behind the synchronised request"
+from   = ["u_ahb.held_inverted*"]
+reason = "the held configuration, stored inverted, changes only while no request is pending, and the core captures it behind the synchronised request"
 
 [[crossing]]
 scheme = "synchroniser"
