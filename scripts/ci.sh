@@ -58,7 +58,18 @@ check early         make early
 check flow-top      make place-top
 check floorplan     make check-floorplan
 
-for name in signoff-top signoff-tile; do
+# Four-state reset test, the reset bypass proof, and coverage of the
+# testbench's runs
+check xprop         make xprop
+check reset-bypass  make reset-bypass
+check coverage-top  signoff run signoff/wlx_top.toml  --only coverage --out build/signoff/ci-coverage-top
+check coverage-tile signoff run signoff/wlx_tile.toml --only coverage --out build/signoff/ci-coverage-tile
+
+# Both levels routed and merged to GDS, and a shift through every chain
+check flow-route    make gds-tile gds-top
+check scan          make scan
+
+for name in signoff-top signoff-tile coverage-top coverage-tile; do
   grep -h "^SIGNOFF" "build/ci/$name.log" | sed "s/^/$name: /"
 done
 
