@@ -4,7 +4,7 @@ Top clock tree, routing and ECO
 
 The top was taken from placement through the clock tree, routing and a timing
 ECO on the widened tile (155.52 x 95.04 um), whose outline moved the slots to
-164.16 x 103.68 um. Four runs decided the flow. All figures are the top's own
+164.16 x 103.68 um. Six runs decided the flow. All figures are the top's own
 reports at SS for setup and at SS and FF for hold, on extracted parasitics
 after routing.
 
@@ -37,6 +37,14 @@ ahead of the mean arrival that the port budget counts from. The resizer had
 chosen ICGx8DC, whose enable needs 107 ps of setup at SS against 60 ps for
 ICGx5. The DC variants are no longer used, which closed the path.
 
+On the tile of its final run, whose views moved the top's repair, the same
+flow left 26 router markers between the reorder banks, and extraction refused
+the shorts among them. The banks stand 8.92 um apart with about 145 pins on
+each facing edge, and the placer had filled the 4.6 um strip left between
+their halos. The router named the wires over bank 2 as the cause. The banks'
+pin side now keeps a halo of 6.48 um, which closes the whole gap to cells.
+That lengthened the write paths into the banks, which the ECO took back.
+
 The table gives the runs.
 
 ====  ==============================  =========  =========  ============  ===========  ===  ========
@@ -46,9 +54,10 @@ A     notch clearance                 -43.7      +4.6       -7.8          \-    
 B     15 ps margin at GRT, ECO        -43.7      -6.3       -16.6         +6.6         0    +11.2
 C     SRAM clocks on register tree    -91.6      -24.5      -11.3         -1.8         0    +10.5
 D     no DC clock gates               +10.1      +14.7      +13.4         +22.8        0    +10.5
+E     D on the final tile             -52.3      +16.5      stopped       \-           26   \-
+F     bank pin halo                   -52.7      -7.5       -14.6         +5.2         0    +10.4
 ====  ==============================  =========  =========  ============  ===========  ===  ========
 
-Run D is the flow as committed, on the tile as routed before the DC clock
-gates were excluded at both levels, and its sign-off run is recorded in the
-table of runs. The top's own reports read one extracted SPEF for both
-corners; sign-off extracts again, one corner at a time.
+Run F is the flow as committed, and its sign-off run is recorded in the table
+of runs. The top's own reports read one extracted SPEF for both corners,
+whereas sign-off extracts again, one corner at a time.

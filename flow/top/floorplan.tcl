@@ -235,7 +235,13 @@ foreach inst $banks \
   set x [expr {$corner_x + $column * $grid_unit}]
   set y [expr {$corner_y + $row * $grid_unit}]
   place_on_grid $inst $x $y [facing_orientation $bank $want_x 0] $sram_shift
-  odb::dbBox_create $inst {*}[lrepeat 4 [expr {round($sram_halo * $dbu)}]]
+  set halo [expr {round($sram_halo * $dbu)}]
+  set pin_halo [expr {round($bank_pin_halo * $dbu)}]
+  if {$want_x > 0} {
+    odb::dbBox_create $inst $halo $halo $pin_halo $halo
+  } else {
+    odb::dbBox_create $inst $pin_halo $halo $halo $halo
+  }
 }
 
 foreach inst [concat [instances_of $cache_master] $banks] {

@@ -59,6 +59,10 @@ set slot_rows       4
 # Keep-outs in microns, whole rows and sites
 set tile_halo       1.08
 set sram_halo       2.16
+# The reorder banks stand 8.92 um apart, each with about 145 pins on its
+# facing edge. Their pin side keeps cells out of the whole gap, which the
+# router needs for pin access.
+set bank_pin_halo   6.48
 set tap_distance    25
 
 # Slot of each hub unit, as {column row}; the notch is columns 2 and 3 of
