@@ -240,8 +240,9 @@ Write and read of one cache bank     One waits a cycle. The order is free.
 in one cycle
 Result beats of several lanes for    One per cycle, by round robin among the lanes. The order is free.
 one reorder bank
-Last beat of a slot and its release  The slot is released at the earliest one cycle after its last
-                                     beat is written.
+Last beat of a slot and its release  The slot is released at the earliest in the cycle in which its
+                                     last beat is written, when that beat is alone in asking for
+                                     bank 5 and beat 4 was written in the cycle before.
 Lane choice with equal free space    Round robin from the lane after the previous choice. The order is
                                      free.
 State packet and an item in flight   The packet waits at the head of the lane's input queue.

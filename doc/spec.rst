@@ -487,6 +487,13 @@ entry of that lane's input queue (4 entries), and sends a word only to a lane
 with a credit. Credit counts reset to zero, and each tile returns its credits
 on ``vin_credit`` once its own reset has ended.
 
+A word reaches the bus at the earliest two cycles after its beat is
+accepted. A continue beat of the open strip that carries its position
+reaches it one cycle after, from the input register, when the feeder's issue
+and send stages are empty and the strip's lane has no word queued, a credit
+and no packet pending. The beat then takes its slot at the issue stage
+without a word.
+
 7.5 State packets
 -----------------
 
@@ -514,8 +521,10 @@ Each lane's result beats go into a hub beat buffer of 4 entries, and the hub
 returns one ``res_credit`` pulse for each entry that it frees. A lane's credit
 count resets to zero, and the hub returns its four credits from the eighth
 cycle after the lane's own reset has ended, so a lane must count credits
-from then on. Each reorder bank takes at most one beat per cycle. Among the lanes
-whose oldest buffered beat is for bank k, bank k takes one by round robin.
+from then on. A lane spends a credit in the cycle it arrives, so the four
+credits cover the round trip and a quad's six beats leave in six cycles. Each
+reorder bank takes at most one beat per cycle. Among the lanes whose oldest
+buffered beat is for bank k, bank k takes one by round robin.
 
 8. Reorder buffer
 =================
@@ -523,11 +532,20 @@ whose oldest buffered beat is for bank k, bank k takes one by round robin.
 The reorder buffer holds 128 slots of 384 bits in six banks of
 ``fakeregfile_128x64`` (1R1W), bank k holding beat k of every slot. A slot is
 complete when all six beats or its cull beat have been written. The oldest
-slot is released once it is complete, never in the cycle of its last write.
+slot is released once it is complete, at the earliest in the cycle of its
+last write.
 A culled slot is released without output. A released quad is read from all
 six banks at once and goes to ``quad_*`` through an output register and a
 skid buffer, so ``quad_ready`` low holds the oldest quads and, once all slots
-are in use, the input.
+are in use, the input. The oldest slot is also read in the cycle in which
+its beat 4 or its last beat is written from the head of a beat buffer, and
+the beats written in that cycle are taken from registers instead of their
+banks. When beat 4 was written in the cycle of the read and the last beat is
+then alone at the heads in asking for bank 5, the slot is released in the
+cycle of that write, with the last beat taken from its buffer, and
+``quad_valid`` rises two cycles after the lane sends the beat; otherwise a
+slot read with its last write is released in the next cycle, three cycles
+after.
 
 9. Resets
 =========

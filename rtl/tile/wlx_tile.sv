@@ -145,7 +145,6 @@ module wlx_tile
   logic         busy;
   logic         hold_phase;
   logic         assemble;
-  logic         assemble_ahead;
   logic         quad_cull;
   logic [6:0]   quad_slot;
   logic         quad_point;
@@ -187,7 +186,6 @@ module wlx_tile
     .hold_phase       (hold_phase),
     .bank_in_use      (bank_in_use),
     .assemble         (assemble),
-    .assemble_ahead   (assemble_ahead),
     .quad_cull        (quad_cull),
     .quad_slot        (quad_slot),
     .quad_point       (quad_point),
@@ -210,7 +208,6 @@ module wlx_tile
     .clk            (clk),
     .reset          (reset),
     .assemble       (assemble & ~reset),
-    .assemble_ahead (assemble_ahead),
     .cull           (quad_cull),
     .slot           (quad_slot),
     .point          (quad_point),

@@ -24,7 +24,6 @@ module wlx_tile_datapath
   output logic         hold_phase,
   output logic [1:0]   bank_in_use,
   output logic         assemble,
-  output logic         assemble_ahead,
   output logic         quad_cull,
   output logic [6:0]   quad_slot,
   output logic         quad_point,
@@ -1544,7 +1543,6 @@ module wlx_tile_datapath
 
   logic [95:0] attributes;
   assign assemble = item[5].valid & (phase == ASSEMBLY_PHASE);
-  assign assemble_ahead = item[5].valid & phase_hot_next[ASSEMBLY_PHASE];
   assign quad_slot = slot_late;
   assign quad_point = quad_point_late;
   assign quad_cull = quad_cull_late;

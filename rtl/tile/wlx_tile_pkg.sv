@@ -16,10 +16,10 @@ package wlx_tile_pkg;
 
   localparam logic [3:0] LAST_PHASE = 4'd13;
 
-  // The first beat leaves in phase 2 of the last stage, and the stage holds its
+  // The first beat leaves in phase 1 of the last stage, and the stage holds its
   // beat sources to the end of phase 13, when the datapath stops for a quad that
   // the hub has not yet taken.
-  localparam logic [3:0] ASSEMBLY_PHASE = 4'd2;
+  localparam logic [3:0] ASSEMBLY_PHASE = 4'd1;
   localparam logic [3:0] HOLD_PHASE = 4'd13;
 
   localparam logic [31:0] FP32_TWO = 32'h4000_0000;

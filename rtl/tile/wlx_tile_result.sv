@@ -9,7 +9,6 @@ module wlx_tile_result
   input  logic         clk,
   input  logic         reset,
   input  logic         assemble,
-  input  logic         assemble_ahead,
   input  logic         cull,
   input  logic [6:0]   slot,
   input  logic         point,
@@ -39,17 +38,20 @@ module wlx_tile_result
   // ==========================================================================
 
   // The beat index rests at 0 between quads, so the first beat needs no choice
-  // on the assembly signal.
+  // on the assembly signal. A credit is spent in the cycle it arrives, so
+  // that the four credits cover the round trip through the hub.
   logic       active;
   logic [2:0] beat;
   (* keep *) logic [2:0] beat_next;
   logic [2:0] credits;
+  logic       credit_ready;
   logic [2:0] last;
   logic       send;
   logic       finish;
 
   assign last = cull ? 3'd0 : 3'd5;
-  assign send = (assemble | active) & (credits != 3'd0);
+  assign credit_ready = (credits != 3'd0) | res_credit;
+  assign send = (assemble | active) & credit_ready;
   assign finish = send & (beat == last);
   assign pending = (assemble | active) & ~finish;
   assign beat_next = ((assemble | active) & ~finish) ? beat + 3'(send) : 3'd0;
@@ -83,20 +85,15 @@ module wlx_tile_result
   // A point takes x from the end corner for corners 1 and 2, a line for
   // corners 2 and 3, and both take y from the end corner for corners 2 and 3.
   //
-  // The corner registers hold the corner of the current beat. They load the
-  // corner of the following beat on each send, and corner 0 while the lane
-  // waits for a quad, so the sources must be ready a cycle before assembly.
-  // The operand choices are registered a cycle ahead for that load, in copies
-  // that share one kept source.
-  logic [2:0] target_next;
-  logic       load;
+  // The corner of the current beat is summed in the cycle it is sent, from
+  // operand choices registered a cycle ahead from the next beat index, in
+  // copies that share one kept source. The index rests at 0, so corner 0 is
+  // chosen while the lane waits for a quad.
   (* keep *) logic [1:0] corner_next;
   (* keep *) logic       add_next;
 
-  assign target_next = (pending | assemble_ahead) ? beat_next + 3'd1 : 3'd0;
-  assign corner_next = (target_next == 3'd4) ? 2'd3 : target_next[1:0];
+  assign corner_next = (beat_next == 3'd4) ? 2'd3 : beat_next[1:0];
   assign add_next = corner_next[0] ^ corner_next[1];
-  assign load = send | ~(assemble | active);
 
   // four copies of each choice, one for each quarter of the word
   (* dont_touch *) logic [3:0] add_x;
@@ -158,12 +155,8 @@ module wlx_tile_result
   logic [23:0] corner_x;
   logic [23:0] corner_y;
 
-  always_ff @(posedge clk) begin
-    if (load) begin
-      corner_x <= fix_saturate(sum_x);
-      corner_y <= fix_saturate(sum_y);
-    end
-  end
+  assign corner_x = fix_saturate(sum_x);
+  assign corner_y = fix_saturate(sum_y);
 
   // ==========================================================================
   // Beat data

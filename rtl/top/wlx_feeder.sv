@@ -62,6 +62,9 @@ module wlx_feeder #(
   logic                             head_valid;
   logic [139:0]                     head_beat;
   logic                             head_take;
+  logic                             head_sent;
+  logic                             next_end;
+  logic                             early;
   logic                             issue_clk;
   logic [139:0]                     head_inverted;
   logic [127:0]                     head_position;
@@ -135,6 +138,7 @@ module wlx_feeder #(
   logic                             bypass;
   logic                             direct_ready;
   logic                             head_word_ready;
+  logic                             head_direct;
   logic [2:0]                       head_word_kind;
   logic                             bypass_read;
   logic                             push;
@@ -198,6 +202,15 @@ module wlx_feeder #(
     head_inverted <= ~next_beat;
   end
 
+  // A beat whose word left early (below) makes no word at the head
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      head_sent <= 1'b0;
+    end else if (next_take) begin
+      head_sent <= early;
+    end
+  end
+
   assign head_beat = ~head_inverted;
 
   assign head_position = head_beat[127:0];
@@ -208,7 +221,7 @@ module wlx_feeder #(
   assign is_point     = (head_kind == 2'd0);
   assign is_start     = (head_kind == 2'd1);
   assign segment_end  = (head_kind == 2'd2) && strip_open;
-  assign makes_word   = is_point || is_start || segment_end;
+  assign makes_word   = (is_point || is_start || segment_end) && !head_sent;
   assign needs_slot   = is_point || segment_end;
   assign writes_cache = !head_ref;
   assign head_lane    = segment_end ? strip_lane : chosen_lane;
@@ -232,7 +245,8 @@ module wlx_feeder #(
     assign lane_push[l]               = push && (int'(head_lane) == l);
     assign lane_pop[l]                = grant[l] && !lane_packet_ready[l];
     assign lane_packet_sent[l]        = grant[l] && lane_packet_ready[l];
-    assign lane_word_sent[l]          = grant[l] || (bypass && int'(head_lane) == l);
+    assign lane_word_sent[l]          = grant[l] || (bypass && int'(head_lane) == l)
+                                        || (early && int'(strip_lane) == l);
     assign lane_hold_after_capture[l] = strip_open_next && (int'(strip_lane_next) == l);
 
     wlx_lane_queue #(
@@ -367,14 +381,27 @@ module wlx_feeder #(
   // next edge when the send stage is empty, a cycle ahead of the send stage
   assign head_word_ready = writes_cache || forward_hit;
   assign direct_ready    = bypass_ready && !send_valid && head_word_ready;
-  assign direct_armed    = head_valid;
-  assign direct_valid    = head_take && direct_ready;
+  assign head_direct     = head_take && direct_ready;
   assign head_word_kind  = is_point ? WORD_POINT : is_start ? WORD_START : WORD_END;
-  assign direct_lane     = head_lane;
-  assign direct_kind     = head_word_kind;
-  assign direct_slot     = needs_slot ? next_slot : '0;
-  assign direct_data     = head_ref ? forward_data : head_position;
   assign allocate     = head_take && needs_slot;
+
+  // With the issue register empty, a continue beat of the open strip that
+  // carries its position leaves from the input register, a cycle ahead of
+  // the head, when its lane has nothing queued, a credit and no packet
+  // pending, the send stage is empty and its slot is free. Nothing changes
+  // the strip or the slots in that cycle, and the beat then takes its slot
+  // at the head without a word. The head register alone chooses the source.
+  assign next_end = (next_beat[129:128] == 2'd2) && !next_beat[130];
+  assign early    = next_valid && !head_valid && next_end && strip_open && !send_valid
+                    && lane_empty[strip_lane] && lane_credit_available[strip_lane]
+                    && !lane_packet_pending[strip_lane] && !slots_full;
+
+  assign direct_armed = head_valid || next_valid;
+  assign direct_valid = head_direct || early;
+  assign direct_lane  = head_valid ? head_lane : strip_lane;
+  assign direct_kind  = head_valid ? head_word_kind : WORD_END;
+  assign direct_slot  = (!head_valid || needs_slot) ? next_slot : '0;
+  assign direct_data  = !head_valid ? next_beat[127:0] : head_ref ? forward_data : head_position;
 
   assign forward_hit = forward_valid && (forward_index == head_index);
 

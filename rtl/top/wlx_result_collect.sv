@@ -25,10 +25,15 @@ module wlx_result_collect #(
   output logic [5:0][63:0]       write_data,
   output logic                   write_cull,
 
-  // Completions of the oldest slots among this cycle's writes
+  // Completions of the oldest slots among this cycle's writes, and beats 4
+  // and 5 of the two oldest at the heads of the buffers
   input  logic [2:0][6:0]        watch_slot,
   output logic [2:0]             watch_done,
-  output logic [2:0]             watch_culled
+  output logic [2:0]             watch_culled,
+  output logic [1:0]             watch_last,
+  output logic [1:0]             watch_fourth,
+  output logic                   watch_last_alone,
+  output logic [63:0]            watch_last_data
 );
 
   logic [LANES-1:0]       head_valid;
@@ -135,6 +140,35 @@ module wlx_result_collect #(
         if (slot_match[l][j] && bank_grant[0][l] && head_cull[l]) begin
           watch_culled[j] = 1'b1;
         end
+      end
+    end
+  end
+
+  // From the buffers' registers alone, ahead of the grant. A beat that is
+  // alone in asking for its bank is written in this cycle, whatever the
+  // round robin.
+  logic [1:0][LANES-1:0] last_match;
+  logic [1:0][LANES-1:0] fourth_match;
+
+  for (genvar l = 0; l < LANES; l++) begin : g_watch
+    for (genvar j = 0; j < 2; j++) begin : g_slot
+      assign last_match[j][l]   = slot_match[l][j] && bank_request[5][l];
+      assign fourth_match[j][l] = slot_match[l][j] && bank_request[4][l];
+    end
+  end
+
+  for (genvar j = 0; j < 2; j++) begin : g_watch_slot
+    assign watch_last[j]   = (last_match[j] != '0);
+    assign watch_fourth[j] = (fourth_match[j] != '0) && ((bank_request[4] & ~fourth_match[j]) == '0);
+  end
+
+  assign watch_last_alone = watch_last[0] && ((bank_request[5] & ~last_match[0]) == '0);
+
+  always_comb begin
+    watch_last_data = '0;
+    for (int l = 0; l < LANES; l++) begin
+      if (last_match[0][l]) begin
+        watch_last_data = watch_last_data | head_data[l];
       end
     end
   end

@@ -91,6 +91,10 @@ module wlx_top #(
   logic [2:0][6:0]        watch_slot;
   logic [2:0]             watch_done;
   logic [2:0]             watch_culled;
+  logic [1:0]             watch_last;
+  logic [1:0]             watch_fourth;
+  logic                   watch_last_alone;
+  logic [63:0]            watch_last_data;
 
   // ==========================================================================
   // Resets
@@ -254,7 +258,11 @@ module wlx_top #(
     .write_cull     (write_cull),
     .watch_slot     (watch_slot),
     .watch_done     (watch_done),
-    .watch_culled   (watch_culled)
+    .watch_culled   (watch_culled),
+    .watch_last       (watch_last),
+    .watch_fourth     (watch_fourth),
+    .watch_last_alone (watch_last_alone),
+    .watch_last_data  (watch_last_data)
   );
 
   wlx_reorder u_reorder (
@@ -270,6 +278,10 @@ module wlx_top #(
     .watch_slot   (watch_slot),
     .watch_done   (watch_done),
     .watch_culled (watch_culled),
+    .watch_last       (watch_last),
+    .watch_fourth     (watch_fourth),
+    .watch_last_alone (watch_last_alone),
+    .watch_last_data  (watch_last_data),
     .quad_valid   (quad_valid),
     .quad_ready   (quad_ready),
     .quad_data    (quad_data),
