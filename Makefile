@@ -8,7 +8,7 @@ include tools/tools.mk
 SHELL       := /bin/bash
 .SHELLFLAGS := -e -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: FORCE all ci ci-flow equivalence early check-floorplan picture-top \
+.PHONY: FORCE all ci ci-flow equivalence equivalence-routed early check-floorplan picture-top \
         synth-tile floorplan-tile place-tile check-tile cts-tile route-tile \
         views-tile gds-tile \
         synth-top floorplan-top place-top cts-top route-top eco-top gds-top views-top \
@@ -358,6 +358,18 @@ ci-flow: place-tile check-tile
 equivalence: $(TILE)/place.odb
 	$(EQUIV) -top wlx_tile -netlist $(TILE)/place.v -stages $(TILE)/synth/stages \
 	  -work $(TILE)/equiv $(TILE_RTL)
+
+# The routed tile against the RTL through its synthesis netlist, one group
+# of registers at a time: the logic outside the datapath, the rest of the
+# datapath, the screen unit and each multiply-add unit
+EQUIV_UNITS := -unit '^(?!u_datapath\.)' -unit '^u_datapath\.(?!units\[|u_screen\.)' \
+  -unit '^u_datapath\.u_screen\.' \
+  $(foreach unit,1 3 4 6 0 2 5,-unit '^u_datapath\.units\[$(unit)\]\.')
+
+equivalence-routed: $(TILE)/final.v $(TILE)/synth/wlx_tile.v
+	$(EQUIV) -top wlx_tile -netlist $(TILE)/final.v -synthesis $(TILE)/synth/wlx_tile.v \
+	  -stages $(TILE)/synth/stages -pair '.' $(EQUIV_UNITS) -budget 900 \
+	  -work $(TILE)/equiv-routed $(TILE_RTL)
 
 # Sign-off's early checks: the tile on its placement, the top on its netlist
 early: $(TILE)/place.odb $(TOP)/synth/wlx_top.v

@@ -14,6 +14,10 @@ set tile_def [setting TILE_DEF $flow_root/build/wlx_tile/place.def]
 # The tiles' utilisation target, and the check's own tolerances
 set tile_utilisation 60.0
 set tile_tolerance   5.0
+# The target holds for the routed tile. The placed tile is judged against
+# it less the growth that the tile's floorplan allows for the clock tree
+# and repair.
+set tile_growth      1.067
 set pin_corner_reach 30.0
 
 set failures 0
@@ -325,8 +329,10 @@ if {$tile_block ne ""} {
     }
     set core [$tile_block getCoreArea]
     set percent [expr {100 * $cell_area / ([$core dx] * double([$core dy]))}]
-    report_check tile utilisation [expr {abs($percent - $tile_utilisation) <= $tile_tolerance}] \
-      [format "%.1f%% of the core, target %.0f%% within %.0f points" $percent $tile_utilisation $tile_tolerance]
+    set placed_target [expr {$tile_utilisation / $tile_growth}]
+    report_check tile utilisation [expr {abs($percent - $placed_target) <= $tile_tolerance}] \
+      [format "%.1f%% of the core placed, target %.1f%% (%.0f%% routed) within %.0f points" \
+        $percent $placed_target $tile_utilisation $tile_tolerance]
   }
 
   run_check tile keep-outs {

@@ -97,10 +97,13 @@ def logic_in(strip):
 # The top is a grid of slots, each one tile and its channels, from the
 # outline's southwest corner. A gap is a channel when it ends at another
 # tile, or when it stays inside the tile's own slot. Gaps that run on into
-# another slot open onto the hub or an unused slot.
-slot_width, slot_height = round(155.52 * units), round(103.68 * units)
+# another slot open onto the hub or an unused slot. The outline's bounding
+# box holds four by four slots.
+SLOTS = 4
 die_x = min(x for x, _ in design.die)
 die_y = min(y for _, y in design.die)
+slot_width = (max(x for x, _ in design.die) - die_x) // SLOTS
+slot_height = (max(y for _, y in design.die) - die_y) // SLOTS
 tile_width = max(box[2] - box[0] for _, box, _ in tiles) / units
 tile_height = max(box[3] - box[1] for _, box, _ in tiles) / units
 channels = {"tile": [], "macro": [], "outline": []}
