@@ -17,22 +17,25 @@ global route, because the cells' pins take many of their tracks. The DEF and
 netlist are written before extraction, since extraction drops the router's
 patches and sign-off then saw end-of-line markers on the DEF.
 
-The table gives the two routed tiles. Run 2 excludes the clock gates' DC
-variants at both levels (see the top's record), and is the one that the top
-uses.
+The latency change of the result packer (see the record of the latency runs)
+added 537 cells, and the sizing then gave 18.01 grid units of width, so the
+tile of run 3 is 19 units wide (164.16 x 95.04 um) and routes at 58.1%. Run 2
+excludes the clock gates' DC variants at both levels (see the top's record).
+The table gives the three routed tiles. Run 3 is the tile at RTL freeze.
 
-==========================  ===============  ===============
-Figure                      Run 1            Run 2
-==========================  ===============  ===============
-Setup after the tree        +14.8 ps         +23.3 ps
-Setup after routing         +11.5 ps         +8.7 ps
-Hold after routing          +9.7 ps          +10.1 ps
-Router markers              0                0
-Cell area                   8,934.0 um2      8,920.3 um2
-Utilization                 61.1%            61.0%
-Cells RVT, LVT, SLVT        74.0, 19.2, 6.8% 70.4, 22.1, 7.5%
-==========================  ===============  ===============
+==========================  ===============  ===============  ===============
+Figure                      Run 1            Run 2            Run 3
+==========================  ===============  ===============  ===============
+Width                       155.52 um        155.52 um        164.16 um
+Setup after the tree        +14.8 ps         +23.3 ps         +2.8 ps
+Setup after routing         +11.5 ps         +8.7 ps          +11.8 ps
+Hold after routing          +9.7 ps          +10.1 ps         +10.0 ps
+Router markers              0                0                0
+Cell area                   8,934.0 um2      8,920.3 um2      8,960.0 um2
+Utilization                 61.1%            61.0%            58.1%
+RVT                         74.0%            70.4%            72.4%
+SLVT                        6.8%             7.5%             7.3%
+==========================  ===============  ===============  ===============
 
-Insertion delay in run 2 is 334 to 356 ps by the tree builder's estimate,
-with 802 clock buffers. The sign-off figures of each run are in the table of
-runs.
+In run 3 the tree builder estimates 345 to 356 ps of insertion delay with 740
+clock buffers. The sign-off figures of each run are in the table of runs.

@@ -4,7 +4,7 @@ Top clock tree, routing and ECO
 
 The top was taken from placement through the clock tree, routing and a timing
 ECO on the widened tile (155.52 x 95.04 um), whose outline moved the slots to
-164.16 x 103.68 um. Six runs decided the flow. All figures are the top's own
+164.16 x 103.68 um. Eight runs decided the flow. All figures are the top's own
 reports at SS for setup and at SS and FF for hold, on extracted parasitics
 after routing.
 
@@ -41,8 +41,9 @@ On the tile of its final run, whose views moved the top's repair, the same
 flow left 26 router markers between the reorder banks, and extraction refused
 the shorts among them. The banks stand 8.92 um apart with about 145 pins on
 each facing edge, and the placer had filled the 4.6 um strip left between
-their halos. The router named the wires over bank 2 as the cause. The banks'
-pin side now keeps a halo of 6.48 um, which closes the whole gap to cells.
+their halos. The router named the wires over bank 2 as the cause. The banks
+now keep a halo of 6.48 um at their sides, which closes the whole gap to
+cells.
 That lengthened the write paths into the banks, which the ECO took back.
 
 The table gives the runs.
@@ -56,8 +57,13 @@ C     SRAM clocks on register tree    -91.6      -24.5      -11.3         -1.8  
 D     no DC clock gates               +10.1      +14.7      +13.4         +22.8        0    +10.5
 E     D on the final tile             -52.3      +16.5      stopped       \-           26   \-
 F     bank pin halo                   -52.7      -7.5       -14.6         +5.2         0    +10.4
+G     F at RTL freeze                 +0.2       +0.3       -10.6         +14.1        0    +10.6
+H     bank halo on both sides         +0.1       +30.0      +22.6         +24.0        0    +10.3
 ====  ==============================  =========  =========  ============  ===========  ===  ========
 
-Run F is the flow as committed, and its sign-off run is recorded in the table
-of runs. The top's own reports read one extracted SPEF for both corners,
+Run G is the same flow on the RTL at freeze, with the tile of 19 grid units
+and a bounding box of 691.20 x 414.72 um. The floorplan check then found 655
+row pieces inside the banks' halos, because the row cutter applies one halo
+to both sides of a macro. Run H gives the banks the 6.48 um halo on both
+sides, and its sign-off run is recorded in the table of runs. The top's own reports read one extracted SPEF for both corners,
 whereas sign-off extracts again, one corner at a time.

@@ -236,12 +236,8 @@ foreach inst $banks \
   set y [expr {$corner_y + $row * $grid_unit}]
   place_on_grid $inst $x $y [facing_orientation $bank $want_x 0] $sram_shift
   set halo [expr {round($sram_halo * $dbu)}]
-  set pin_halo [expr {round($bank_pin_halo * $dbu)}]
-  if {$want_x > 0} {
-    odb::dbBox_create $inst $halo $halo $pin_halo $halo
-  } else {
-    odb::dbBox_create $inst $pin_halo $halo $halo $halo
-  }
+  set side_halo [expr {round($bank_side_halo * $dbu)}]
+  odb::dbBox_create $inst $side_halo $halo $side_halo $halo
 }
 
 foreach inst [concat [instances_of $cache_master] $banks] {

@@ -60,9 +60,10 @@ set slot_rows       4
 set tile_halo       1.08
 set sram_halo       2.16
 # The reorder banks stand 8.92 um apart, each with about 145 pins on its
-# facing edge. Their pin side keeps cells out of the whole gap, which the
-# router needs for pin access.
-set bank_pin_halo   6.48
+# facing edge. Their sides keep cells out of the whole gap, which the router
+# needs for pin access. The halo is the same on both sides, because the row
+# cutter applies one halo to both.
+set bank_side_halo  6.48
 set tap_distance    25
 
 # Slot of each hub unit, as {column row}; the notch is columns 2 and 3 of
