@@ -4,9 +4,10 @@ Epazote-WLX design review record
 
 The implementation plan was reviewed before design work by reviewers who had
 no part in it and who worked concrete cases through it. A second reading of
-the plan added three cases (C1 to C3). Every case below was fixed in the plan
-or the specification before the RTL was written, and each has a testbench run
-or a sign-off item that covers it. Testbench runs are named by their
+the plan added three cases (C1 to C3). Those cases were fixed in the plan or
+the specification before the RTL was written. Rows L1 to L9 were found later,
+by sign-off and by the layout runs, and were fixed in the RTL or the flow.
+Each row has a testbench run, a test or a sign-off item that covers it. Testbench runs are named by their
 ``+test=`` plusarg.
 
 1. Findings
@@ -74,6 +75,34 @@ C3    A second commit arrives while lane 0 is       medium    The core captures 
       backlogged and still holds the first                    lane has been sent the previous state         with every lane backlogged and
       commit's packet; the packet is then built               packet, and each lane keeps two               a primitive between them
       from the second commit's values.                        configuration banks (section 7.5)
+L1    The tile's input queue was one memory         medium    One register per entry, each on its own       Sign-off ``rtl`` on the tile
+      written on four gated clocks, which the                 gated clock
+      netlist reader of the RTL check can't map
+      to flops.
+L2    Synthesis merged the test-mode reset bypass   high      The bypass is an inverter and an AO22 of the  Sign-off ``crossings`` on the
+      with a consensus term, so the raw rst_n                 kit, instantiated in the RTL                  top; ``core_reset`` with
+      reached clock-gate enables and flops in                                                               test_mode high; the bypass
+      functional mode.                                                                                      proof
+L3    In shift, rst_n to the synchroniser flops'    medium    False path to their clear pins in shift,      The bypass proof, which fails
+      clear pins missed removal by 103 ps at SS.              whose output the bypass blocks                with test_mode at 0; sign-off
+                                                                                                            ``slack`` in shift
+L4    Top scan ports reached tile scan inputs       high      Each tile chain runs inside the top chain of  Floorplan check of chains;
+      across the die and missed by 189 ps in                  its port, between runs of nearby hub flops    scan shift of the routed top
+      functional mode after placement.
+L5    Four chains a tile would hold about 2,300     medium    Twelve chains a tile, 767 or 768 flops each   Scan shift of the routed tile
+      flops each, against about 1,000 a chain.                                                              and top
+L6    Mirrored SRAMs put their east pins between    medium    Mirrored SRAMs move west by their width       Sign-off ``routing`` on the top
+      M5 tracks, about 1,400 router markers.                  modulo the M5 pitch
+L7    Quad pins ended on the notch edge, which      medium    Notch pins stand back 0.096 um from the       Sign-off ``routing`` on the top;
+      the router keeps as an obstruction, 772                 notch                                         floorplan check of pin edges
+      end-of-line and short markers.
+L8    The tree builder balanced the SRAMs with      high      SRAM clock pins leave the net before the      Clock tree script's insertion
+      the tiles, 110 ps ahead of the hub's flops,             tree and get one buffer each beside the       delays; sign-off ``slack``
+      and hold buffers on the bank write data                 nearest ungated leaf
+      then missed setup by 16.6 ps.
+L9    The clock gates' DC variants need 107 ps of   medium    DC variants are not used                      Sign-off ``slack`` on the top
+      enable setup at SS; the skid gate fed from
+      vtx_valid missed by 1.8 ps.
 ====  ============================================  ========  ============================================  ==============================
 
 The reviewers also checked, and found consistent, the result bandwidth into
@@ -85,9 +114,10 @@ lengths, the IR drop split and the layer plan.
 2. Status
 =========
 
-On the RTL of commit 1707fd4 every testbench run named above passes except
-``latency`` (R11), which measures 100 cycles against 96 for a strip segment
-that waits for its lane's next start point, and stays in the testbench as a
-listed miss. The floorplan check (R10) passes every tile pin and strap on the
-top's tracks and pattern. C1 to C3 were settled in the specification and the
-model before the RTL was written, and their runs pass.
+On the RTL at freeze (commit b2c8fc6) every testbench run named above passes,
+``latency`` (R11) with 95 cycles against 96. The floorplan check (R10) passes
+every tile pin and strap on the top's tracks and pattern in every
+orientation. C1 to C3 were settled in the specification and the model before
+the RTL was written, and their runs pass. The four-state reset simulation
+(R8) passes on the top's RTL. The sign-off items and tests named for L1 to L9
+pass on the routed levels of that commit, as the table of runs records.

@@ -647,10 +647,17 @@ tile lands on the top's tracks.
 12.1 Tile
 ---------
 
-The tile is 146.88 x 95.04 um (17 x 11 grid units). Its height is the slot
-height that the top keeps for the 84 um vertex-cache SRAMs, and its width is
-the least that holds the synthesized cells (7,613.8 um2) and the extra area of
-their scan flops (671.2 um2) at 60%. Placement and repair bring it to 61.9%.
+The tile is 164.16 x 95.04 um (19 x 11 grid units). Its height is the slot
+height that the top keeps for the 84 um vertex-cache SRAMs. Its width is the
+least that holds the routed cells at 60%. The routed cells are the synthesized
+cells (7,647.8 um2) and the extra area of their scan flops (667.7 um2), grown
+by 6.7% for the clock tree and for setup and hold repair, which is the growth
+measured on the first routed tile. That is 14,787.7 um2 over a height of
+95.04 um, or 18.01 grid units of width, so the tile takes 19. The routed tile
+holds 8,960.0 um2 of cells in a core of 15,424.5 um2 (58.1%), within the one
+grid unit of width that the grid allows (56.8% to 63.2%). Eighteen units
+would hold it at 61.3%.
+
 The rows stop 0.54 um short of the north and south edges, so that the edge
 rails stay inside the die and the row count stays even. The pins sit near the
 northeast corner: the vertex bus on the east edge on M4 and M6, within 30 um
@@ -660,9 +667,9 @@ M5. Signals route on M2 to M6.
 12.2 Top
 --------
 
-The outline is an L in a bounding box of 622.08 x 414.72 um, whose northeast
-quarter (311.04 x 207.36 um) is the notch for the attribute-setup unit, so the
-die is 193,491.8 um2. It is a grid of twelve slots of 155.52 x 103.68 um, each
+The outline is an L in a bounding box of 691.20 x 414.72 um, whose northeast
+quarter (345.60 x 207.36 um) is the notch for the attribute-setup unit, so the
+die is 214,990.8 um2. It is a grid of twelve slots of 172.80 x 103.68 um, each
 one tile and one channel of 8.64 um. The table gives each slot's use, counted
 in columns and rows from the southwest corner.
 
@@ -711,6 +718,34 @@ M8, M9   1.600          17.28         top
 The static IR drop limit of 3% per rail is shared as 1% inside a tile and 2%
 in the top, because the two drops add.
 
+The top is fed from flip-chip bumps of 16 um on a checkerboard of 34.56 um
+(four grid units), VDD and VSS alternating along each row and column, so each
+rail's bumps are 48.9 um apart. The L holds 90 bumps of each rail, and each
+lands on the M9 strap of its net under its pad. Sign-off's drop analysis is
+fed at three points on that strap, at the pad's centre line and 6 um to
+either side.
+
+12.4 Outline at RTL freeze
+--------------------------
+
+The outline is fixed at RTL freeze. The tile is 19 x 11 grid units, set by the
+utilization target of section 12.1. A slot adds one grid unit of channel in
+each direction, four by four slots make the bounding box, and the notch is its
+northeast quarter. The table gives the sizes.
+
+==============  ======================  ==============
+Item            Size (um)               Area (um2)
+==============  ======================  ==============
+Tile            164.16 x 95.04          15,601.8
+Slot            172.80 x 103.68         17,915.9
+Bounding box    691.20 x 414.72         286,654.5
+Notch           345.60 x 207.36         71,663.6
+Die             L of box less notch     214,990.8
+==============  ======================  ==============
+
+After the freeze, a change of the RTL needs a reason from a report, a review
+finding or a failing test, and its commit names that reason.
+
 13. Clocks, resets and test
 ===========================
 
@@ -732,9 +767,15 @@ Core in reset (``STATUS[1]``)           clk to hclk     two-flop synchroniser
 Every flop except the reset synchronisers is a scan flop, and every register
 but those synchronisers has a synchronous reset. Clock gates are the kit's
 ICG cells behind a wrapper, enabled during shift by ``scan_en``, and every
-gate's enable includes its domain's reset. A tile has twelve chains of about
-770 flops. The top has seven chains of its own core-clock flops and one of
-its fabric-clock flops, each under 1,000 flops, and passes the tiles' 72
-chains to its own ports. Chains stay inside one clock domain, and no chain
-ends on a synchroniser's first stage. ASAP7's scan flop has only an inverted
+gate's enable includes its domain's reset. A tile has 9,159 scan flops in
+twelve chains of 763 or 764 flops. The plan's four chains a tile assumed about
+3,000 flops. At the measured size four chains would hold about 2,300 flops
+each, beyond the limit of about 1,000 flops a chain, so the tile has twelve.
+Each tile chain runs inside the top chain of the same port number, between
+runs of about ten hub flops nearest the tile's scan pins, which keeps every
+port-to-tile path short. The top's remaining core-clock flops form seven
+chains and its fabric-clock flops one, so the 80 top chains hold 775 to 781
+flops each. Chains stay inside one clock domain, and no chain ends on or
+passes a synchroniser's first stage.
+ASAP7's scan flop has only an inverted
 output, so every chain inverts at each stage.
