@@ -293,7 +293,8 @@ ir-share: $(TARGETS)/ir_share.log
 # ----------------------------------------------------------------------------
 
 # Both levels from their RTL to GDS, the sign-off command on each in turn,
-# then the targets that it does not measure. Every step runs even where an
+# then the targets that it does not measure and the simulations beside the
+# testbench. Every step runs even where an
 # earlier one fails, and the target fails if any did.
 # The top's feed points follow its M9 straps. The file is committed, since
 # the top's configuration includes it.
@@ -307,7 +308,7 @@ signoff: gds-tile views-tile gds-top signoff/wlx_top.sources.toml
 	  signoff run signoff/$$level.toml > build/logs/signoff_$$level.log 2>&1 || status=1; \
 	  tail -n 1 build/logs/signoff_$$level.log; \
 	done; \
-	$(MAKE) -k targets ir-share || status=1; \
+	$(MAKE) -k targets ir-share scan xprop reset-bypass || status=1; \
 	exit $$status
 
 # The views that chip integration takes: GDS, LEF, Liberty at SS and FF,

@@ -58,18 +58,17 @@ check early         make early
 check flow-top      make place-top
 check floorplan     make check-floorplan
 
-# Four-state reset test, the reset bypass proof, and coverage of the
-# testbench's runs
+# Four-state reset test, the reset bypass proof, and the coverage and
+# mutants of the testbench's runs. Routing and the scan shift through the
+# routed levels run in make signoff.
 check xprop         make xprop
 check reset-bypass  make reset-bypass
 check coverage-top  signoff run signoff/wlx_top.toml  --only coverage --out build/signoff/ci-coverage-top
 check coverage-tile signoff run signoff/wlx_tile.toml --only coverage --out build/signoff/ci-coverage-tile
+check mutants-top   signoff run signoff/wlx_top.toml  --only mutants --out build/signoff/ci-mutants-top
+check mutants-tile  signoff run signoff/wlx_tile.toml --only mutants --out build/signoff/ci-mutants-tile
 
-# Both levels routed and merged to GDS, and a shift through every chain
-check flow-route    make gds-tile gds-top
-check scan          make scan
-
-for name in signoff-top signoff-tile coverage-top coverage-tile; do
+for name in signoff-top signoff-tile coverage-top coverage-tile mutants-top mutants-tile; do
   grep -h "^SIGNOFF" "build/ci/$name.log" | sed "s/^/$name: /"
 done
 
