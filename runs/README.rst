@@ -23,8 +23,20 @@ Run   Level      Stage reached                    Commit     WNS (ps)  TNS (ps) 
 5     wlx_top    legal placement, 6 lanes         9e4790c    -452.8    -1,722    \-     \-        \-   92,910 (36%)   ``top_ports.rst``
 6     wlx_top    testbench, 12 runs               1707fd4    \-        \-        \-     \-        \-   \-             ``latency.rst``
 7     wlx_top    legal placement, vertex slot     f7bd77c    -7.3      -7.3      \-     \-        \-   \-             ``top_ports.rst``
+8     wlx_tile   routed, 18 units wide            aa715fb    +11.5     0         +9.7   0         0    8,934 (61%)    ``tile_route.rst``
+9     wlx_tile   whole sign-off of run 8          aa715fb    +22.5     0         +7.4   0         0    8,883 (61%)    ``signoff.rst``
+10    wlx_top    routed and ECO, runs A to F      d16da61    +5.2      0         +10.4  0         0    \-             ``top_route.rst``
+11    wlx_tile   whole sign-off, no DC gates      0328c2d    +25.7     0         +3.3   0         0    8,869 (61%)    ``signoff.rst``
+12    wlx_top    testbench, latency change        b2c8fc6    \-        \-        \-     \-        \-   \-             ``latency.rst``
+13    wlx_tile   routed and whole sign-off, RTL   036dfac    +26.1     0         +1.0   0         0    8,909 (58%)    ``signoff.rst``
+                 freeze
+14    wlx_top    routed, ECO and whole sign-off,  036dfac    TOP_WNS   0         TOP_HOLD  0      0    TOP_AREA       ``signoff.rst``
+                 RTL freeze
 ====  =========  ===============================  =========  ========  ========  =====  ========  ===  =============  ============================
 
 The area of the tile is the placed cell area and its utilisation of the core.
 The area of the top is its placed cell and macro area, tiles included, over
-its L-shaped core of 193,491.8 um2.
+its L-shaped core (193,491.8 um2 in run 5). From run 8 on, figures of a routed
+level come from its own reports after routing, and those of a sign-off run
+from the sign-off command, whose slack is the worst of both modes and all
+corners, with hold at FF.

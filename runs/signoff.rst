@@ -1,0 +1,95 @@
+=====================================
+Whole sign-off runs of both levels
+=====================================
+
+Each level was run through the whole sign-off, in both modes, once its
+routed database, GDS and views existed. The tile ran three times: on its
+first routed layout, after the clock gates' DC variants were excluded, and
+on the RTL at freeze. The top ran on the RTL at freeze; two earlier attempts
+on the layout of run F were stopped by the machine's memory limit (the
+kernel ended the sign-off process after 9 and 24 minutes, while other jobs
+held 13 GB), and the run at freeze was given three parallel checks and the
+machine alone.
+
+1. Tile
+=======
+
+The table gives the main figures of the three tile runs. Slack is the worst
+of both modes and all corners, hold at FF.
+
+==========================  ==============  ==============  ==============
+Figure                      Run 1 (aa715fb) Run 2 (0328c2d) Run 3 (036dfac)
+==========================  ==============  ==============  ==============
+Setup slack, SS             +22.5 ps        +25.7 ps        +26.1 ps
+Hold slack, FF              +7.4 ps         +3.3 ps         +1.0 ps
+Clock skew                  37.8 ps         37.0 ps         33.3 ps
+Static IR drop              0.29%           0.33%           0.31%
+Power (TT, workload)        29.4 mW         29.0 mW         28.4 mW
+Logic cells                 55,103          55,103          55,595
+Utilization                 61.1%           61.0%           58.1%
+Router and deck markers     0, 0            0, 0            0, 0
+Verdict                     FAIL            FAIL            FAIL
+==========================  ==============  ==============  ==============
+
+Runs 1 and 2 failed only where the bench runs: the latency run (100 cycles
+against 96) stopped coverage, mutants and the gate-level runs, and the
+figures were not yet recorded. Run 3, on the RTL at freeze, ends as below::
+
+    PASS  slack        30 of 30 items passed
+    PASS  coverage     3 of 3 items passed
+    FAIL  bench        15 of 16 items passed
+          fail pending/run/test=latency: nothing fails under the pending row
+          wlx_tile:bench:run/test=latency: remove the row
+    PASS  gatesim      24 of 24 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  ir           2 of 2 items passed
+    FAIL  mutants      1 of 2 items passed
+          fail all: 76.667 % (at least 85), 23 of 30 caught (4 others proved
+          equivalent)
+    SIGNOFF FAIL wlx_tile (not signed off): 24 passed; failed: bench, mutants
+
+The bench item failed because the open row of the latency run was still
+listed when the run started; the row is gone, and every bench run passes.
+Seven mutants survived: a bit of the band compare, the stipple step, the
+point dispatch of the sequencer, a carry of the partial y sum, a count of the
+float converter and two special-value terms of the multiply-add units. They
+stand open until the testbench catches them.
+
+2. Top
+======
+
+The top ran on the routed layout of run H (``top_route.rst``), with the
+tiles as hardened blocks by their LEF, GDS and timing views. Timing, layout,
+LVS, equivalence with both the synthesis netlist and the RTL, crossings,
+coverage and the testbench all pass. The worst slack is +30.5 ps for setup
+at SS and +10.0 ps for hold at FF, both in functional mode. These lines are
+from its log::
+
+    PASS  equiv        6 of 6 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  slack        39 of 39 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  coverage     3 of 3 items passed
+    FAIL  ir           0 of 2 items passed
+          fail drop/VDD: 3.0276 % (at most 2), 21.2 mV at u_reorder.g_bank[2].u_ram.u_ram
+          fail drop/VSS: 3.2109 % (at most 2), 22.5 mV at u_reorder.g_bank[4].u_ram.u_ram
+    PASS  bench        16 of 16 items passed
+    PASS  routing      6 of 6 items passed
+    FAIL  gatesim      0 of 24 items passed
+          fail synth/test=workload: ... wlx_tile_screen.sv:83: Assertion failed in
+          wlx_tb.dut.u_g_tile[0].u_tile.u_datapath.u_screen: unique case, but
+          multiple matches found for '1'h1'
+
+The drop is gathered at the inside corner, where the hub's logic and the
+reorder banks sit and the bump array stops at the notch: half of the cells'
+supply pins see less than 2.3 mV, and the worst 1% more than 13.5 mV. A trial
+layout of the same RTL with the M8 and M9 straps every 8.64 um instead of
+17.28 um, which puts two straps of each net under most bumps, read 1.47% on
+VDD and 2.07% on VSS in the ir check alone; the flow has not taken that
+change yet. The IR drop of both levels added per rail is 3.34% on VDD and
+3.53% on VSS by ``make ir-share``, against 3%.
+
+In the gate-level runs the tiles run as their RTL. From a random start
+state the screen unit's one-hot phase select holds several ones before
+reset, and a unique case there stops the simulation at time 0. The tile's
+own gate-level runs, on its netlist, pass 24 of 24.

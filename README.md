@@ -7,47 +7,76 @@ an aliased parallelogram or an antialiased rectangle with caps and coverage
 ramps, carries the stipple count across strips, expands points into clipped
 sprites with texture coordinates, and returns one 384-bit quad per visible
 item in API order. It is hardened on ASAP7 at 1.125 GHz as a top partition,
-`wlx_top`, holding `LANES` copies of one lane tile, `wlx_tile`.
+`wlx_top`, holding six copies of one lane tile, `wlx_tile`.
 
-![Placed top: six tiles in the L, the hub with its SRAMs at the inside corner](runs/wlx_top_place.png)
+![Routed top: six tiles in the L, the hub with its SRAMs at the inside corner](runs/wlx_top_route.png)
 
-The design is not signed off. Both levels are synthesized at full size with
-six lanes and placed within 45 ps of their clock; the clock trees, routing,
-GDS and the whole sign-off run are the next work. The placed tile is in
-`runs/wlx_tile_place.png`.
+Both levels are routed, merged to GDS and run through the whole sign-off.
+Neither level is signed off yet. The tile passes every sign-off check on the
+RTL at freeze except where its last whole run met a stale open row and the
+mutants bar, both since answered. The top passes timing, layout, LVS, DRC
+and equivalence, and misses its share of the IR drop limit, its gate-level
+runs and its mutants bar, as the open items below state.
+
+## RTL freeze
+
+The RTL is frozen at commit b2c8fc6, with the outline that the tile
+utilization target gives (specification, section 12.4):
+
+| Item | Size | Area |
+| --- | --- | --- |
+| Tile | 164.16 x 95.04 um (19 x 11 grid units) | 15,601.8 um2 |
+| Top bounding box | 691.20 x 414.72 um | 286,654.5 um2 |
+| Notch (northeast quarter) | 345.60 x 207.36 um | 71,663.6 um2 |
+| Top die (L) | | 214,990.8 um2 |
+
+From here on an RTL change needs a reason from a report, a review finding or
+a failing test, named in its commit.
 
 ## Targets and results
 
 The table compares each target of the specification with the latest
 measured figure, the run that gave it and the commit of that run. The run
-records in `runs/` give the details.
+records in `runs/` give the details; sign-off figures are from the runs of
+`runs/README.rst`, rows 13 and 14.
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Core clock, slow corner | 889 ps | tile: +43.9 ps WNS after global placement | runs 4, 9e4790c |
-| | | top: -7.3 ps WNS after legal placement | run 7, f7bd77c |
-| Fabric clock | 2.5 ns | met after legal placement | run 7, f7bd77c |
-| Uncertainty, derate | 27 ps setup, 8 ps hold, 5% | in every SDC; early sign-off passes both levels | `make early`, 9e4790c |
-| Port budgets | vertex 400 ps, quad 355 ps, AHB 1.25 ns | constrained at the mean clock arrival; met after legal placement | run 7, f7bd77c |
-| Throughput | 16 cycles per segment per lane or less | 14.22 | testbench `workload`, 1707fd4 |
-| Latency | 96 cycles or less | 100 (open) | testbench `latency`, 1707fd4 |
-| Size | about 222,000 cells, 6 to 8 lanes | 6 lanes: 6 x 55,217 + 18,711 = 350,013 cells (open) | synthesis, 9e4790c |
-| Tile utilisation | 60% | 61.9% after placement | run 4, 9e4790c |
-| Channels | 12 um or less | 8.64 um | floorplan check, 9e4790c |
-| Vt mix per partition | SLVT 35% or less, RVT 30% or more | tile after placement: SLVT 5.2%, RVT 69% | run 4, 9e4790c |
-| Static IR drop | 3% per rail | not run | |
-| Hold at FF, scan shift at 100 MHz, clock gating sign-off | met | not run (no clock tree yet) | |
+| Core clock, SS, setup | 889 ps | tile +26.1 ps, top +30.5 ps (sign-off) | runs 13, 14, 036dfac |
+| Hold, SS and FF | met | tile +1.0 ps, top +10.0 ps (sign-off, FF) | runs 13, 14, 036dfac |
+| Flat timing, both levels | met | setup +19.1 ps at SS, hold +8.0 ps at FF | `make targets`, 036dfac |
+| Fabric clock | 2.5 ns | met (sign-off slack, both modes) | run 14, 036dfac |
+| Scan shift | 100 MHz | setup +3.7 ns at 10 ns (tile); every chain flushed | run 13, `make scan`, 036dfac |
+| Throughput | 16 cycles per segment per lane or less | 14.17 | testbench `workload`, b2c8fc6 |
+| Latency | 96 cycles or less | 95 | testbench `latency`, b2c8fc6 |
+| Size | about 222,000 cells, 6 to 8 lanes | 6 x 55,595 + 20,035 = 353,605 cells (1.6 times) | sign-off size, synthesis, 036dfac |
+| Tile utilization | 60% | 58.1% routed (19 x 11 grid units) | `make targets`, 036dfac |
+| Channels | 12 um or less | 8.64 um | `make targets`, 036dfac |
+| Vt mix per partition | SLVT 35% or less, RVT 30% or more | tile SLVT 7.3%, RVT 72.4%; top SLVT 15.0%, RVT 72.2% | `make targets`, 036dfac |
+| Static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.31%; top 3.03% VDD, 3.21% VSS (open) | runs 13, 14, 036dfac |
+| Router and deck markers | none | 0 at both levels | runs 13, 14, 036dfac |
+| Coverage | 90% of lines and branches | met at both levels | runs 13, 14, 036dfac |
+| Mutants | the locked bar | tile 28 of 30 (93.3%); top 25 of 30 (open) | trial runs, f799e74 |
+| Power, TT workload | reported | tile 28.4 mW | run 13, 036dfac |
 
 ## Open items
 
-- The latency run measures 100 cycles against 96 for a strip segment that
-  waits for its lane's next start point.
-- The block is about 1.6 times the planned cell count at six lanes.
-- The equivalence check of the placed tile ends without an answer
-  (`runs/equivalence.rst`).
-- Mutants do not run in CI yet, because every testbench run must pass first.
-- Slot (0,3) of the top is unused with six lanes.
-- Clock trees, routing, GDS, views and the whole sign-off are not built yet.
+- The top's static IR drop is 3.03% on VDD and 3.21% on VSS against its 2%
+  share, gathered at the inside corner where the hub sits; M8 and M9 straps
+  at twice the density gave 1.47% and 2.07% in a trial layout, which the flow
+  has not yet taken.
+- The top's gate-level runs stop at time 0: the tiles run as their RTL there,
+  and a unique case in the tile's screen unit fires on the random start
+  state before reset. Removing `unique` from that case is an RTL change under
+  this report, not yet made.
+- The top catches 25 of 30 mutants against a bar of 26.
+- The tile's equivalence with its RTL is proved through its synthesis
+  netlist for seven of ten register groups; multiply-add units 0, 2 and 5
+  remain (`runs/equivalence.rst`).
+- The block is about 1.6 times the planned cell count at six lanes, and slot
+  (0,3) of the top is unused.
+- The tile's hold slack at FF is +1.0 ps in sign-off, with the flat design
+  at +8.0 ps.
 
 `signoff/pending` lists each open sign-off item with its figure.
 
@@ -55,16 +84,29 @@ records in `runs/` give the details.
 
 - `doc/spec.rst`: the specification, with the floorplan and clocking.
 - `doc/interface.rst`: ports, registers and the outcome where requests meet.
+- `doc/integration.rst`: the hand-off views, clocks, power and test.
 - `doc/design_review.rst`: the review record and the test that covers each case.
 - `runs/`: the table of runs and a record of each run that decided something.
 - `tools/README.rst`: the tools, their versions and which runs each step.
+
+## Building
+
+`make gds-tile views-tile gds-top views-top` builds both levels from the RTL
+to GDS and timing views, about 15 minutes on 8 threads. `make signoff` does
+that, runs the sign-off command on each level in turn and then the project's
+own target scripts (`make targets`, `make ir-share`). `make handoff` writes
+the views for chip integration to `build/handoff/`. `make scan`, `make xprop`
+and `make reset-bypass` run the scan shift through every chain, the
+four-state reset test and the proof of the reset bypass. Every step reruns
+when the content of its inputs changes.
 
 ## Tools
 
 The project needs the machine's `signoff` command, which is its sign-off:
 only `SIGNOFF PASS` is signed off. Synthesis, the router, the simulator and
 the equivalence checker are named and configured in `tools/` alone. OpenROAD
-(for pictures), Verilator, Python 3 and `jq` are also used.
+(for pictures), KLayout (for the GDS merge), Yosys (for the reset bypass
+proof), Verilator, Python 3 and `jq` are also used.
 
 ## Test command
 
