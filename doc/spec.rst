@@ -36,16 +36,16 @@ Level          Contents
 
 The table lists every clock and reset.
 
-==========  ========  ===========================================================
-Port        Period    Use
-==========  ========  ===========================================================
-``clk``     889 ps    core clock, feeder, lanes, reorder buffer
-``hclk``    2.5 ns    AHB-Lite fabric clock, asynchronous to ``clk``
-``rst_n``   \-        core reset, active low, asserted asynchronously, released
-                      through a synchroniser and stretched (section 9)
-``hresetn`` \-        fabric reset, active low, released on an ``hclk`` edge as
-                      AHB-Lite requires, used as a synchronous reset
-==========  ========  ===========================================================
+===========  ========  ===========================================================
+Port         Period    Use
+===========  ========  ===========================================================
+``clk``      889 ps    core clock, feeder, lanes, reorder buffer
+``hclk``     2.5 ns    AHB-Lite fabric clock, asynchronous to ``clk``
+``rst_n``    \-        core reset, active low, asserted asynchronously, released
+                       through a synchroniser and stretched (section 9)
+``hresetn``  \-        fabric reset, active low, released on an ``hclk`` edge as
+                       AHB-Lite requires, used as a synchronous reset
+===========  ========  ===========================================================
 
 1.3 Modes
 ---------
@@ -238,16 +238,16 @@ infinity, after denormals are read as zeros.
 For each vertex V = (x, y, z, w) of a segment, the distances to the six
 guard-band planes are:
 
-========  =====================  ==========================
-Plane     Distance               Inside when
-========  =====================  ==========================
-left      fma(guard_x, w, x)     x >= -guard_x x w
+========  =======================  ==========================
+Plane     Distance                 Inside when
+========  =======================  ==========================
+left      fma(guard_x, w, x)       x >= -guard_x x w
 right     fma(guard_x, w, neg(x))  x <= guard_x x w
-bottom    fma(guard_y, w, y)     y >= -guard_y x w
+bottom    fma(guard_y, w, y)       y >= -guard_y x w
 top       fma(guard_y, w, neg(y))  y <= guard_y x w
-near      z                      z >= 0
-far       fsub(w, z)             z <= w
-========  =====================  ==========================
+near      z                        z >= 0
+far       fsub(w, z)               z <= w
+========  =======================  ==========================
 
 V is outside a plane when its distance is negative (section 5.2).
 
@@ -305,11 +305,11 @@ is a NaN, has no screen position.
 
 Snap applies to aliased lines whose ``line_width`` is exactly 1.0
 (0x3F80_0000), and moves end points by the diamond-exit rule. Let
-dX = E.x - S.x and dY = E.y - S.y. The line is x-major when |dX| >= |dY|, and
+dX = E.x - S.x and dY = E.y - S.y. The line is x-major when abs(dX) >= abs(dY), and
 its major coordinate is then x, with direction sign(dX) (positive for
 dX = 0); otherwise it is y, with direction sign(dY).
 
-A screen point lies inside its pixel's diamond when |fx - 128| + |fy - 128|
+A screen point lies inside its pixel's diamond when abs(fx - 128) + abs(fy - 128)
 < 128, where fx and fy are the low 8 bits of its x and y.
 
 - If S lies inside its diamond, its major coordinate is moved to the edge of
@@ -325,8 +325,8 @@ The minor coordinate does not change. Snapped coordinates saturate to the
 6.7 Expansion
 -------------
 
-After snapping, dX = E.x - S.x and dY = E.y - S.y. A segment with |dX| <= 1
-and |dY| <= 1 is culled because it has zero length. The threshold of one unit
+After snapping, dX = E.x - S.x and dY = E.y - S.y. A segment with abs(dX) <= 1
+and abs(dY) <= 1 is culled because it has zero length. The threshold of one unit
 covers a segment through the eye (from P to -P), whose clipped end points
 project to the same screen point but for one unit of rounding. Corner
 additions and subtractions saturate to the 16.8 range one at a time, from
@@ -363,7 +363,7 @@ their full ranges.
 The stipple counter c counts screen length in units of 1/256 pixel, modulo
 M = (``stipple_repeat`` + 1) x 4096, which is sixteen pattern bits of
 ``stipple_repeat`` + 1 pixels. The length between two screen points P and Q
-is the major-axis length Lm(P, Q) = max(|Q.x - P.x|, |Q.y - P.y|), measured
+is the major-axis length Lm(P, Q) = max(abs(Q.x - P.x), abs(Q.y - P.y)), measured
 before snapping.
 
 A line start vertex sets the lane's carry to 0. For each segment, with c_in
@@ -623,12 +623,12 @@ latency.
 The first trial synthesis gave the counts below, at the slow corner with
 RVT, LVT and SLVT cells, before scan.
 
-===========  ===========  =============================================
-Level        Cells        Note
-===========  ===========  =============================================
-``wlx_tile`` 63,441       seven multiply-add units take 29,925
-``wlx_top``  19,063       own logic, tiles and SRAMs as black boxes
-===========  ===========  =============================================
+============  ===========  =============================================
+Level         Cells        Note
+============  ===========  =============================================
+``wlx_tile``  63,441       seven multiply-add units take 29,925
+``wlx_top``   19,063       own logic, tiles and SRAMs as black boxes
+============  ===========  =============================================
 
 Six lanes give 399,700 cells, seven 463,100 and eight 526,600, so ``LANES``
 is 6. The block is therefore about 1.8 times the planned 222,000 cells. The

@@ -30,7 +30,7 @@ Run   Level      Stage reached                    Commit     WNS (ps)  TNS (ps) 
 12    wlx_top    testbench, latency change        b2c8fc6    \-        \-        \-     \-        \-   \-             ``latency.rst``
 13    wlx_tile   routed and whole sign-off, RTL   036dfac    +26.1     0         +1.0   0         0    8,909 (58%)    ``signoff.rst``
                  freeze
-14    wlx_top    routed, ECO and whole sign-off,  036dfac    TOP_WNS   0         TOP_HOLD  0      0    TOP_AREA       ``signoff.rst``
+14    wlx_top    routed, ECO and whole sign-off,  036dfac    +30.5     0         +10.0  0         0    104,636 (37%)  ``signoff.rst``
                  RTL freeze
 ====  =========  ===============================  =========  ========  ========  =====  ========  ===  =============  ============================
 

@@ -17,19 +17,19 @@ machine alone.
 The table gives the main figures of the three tile runs. Slack is the worst
 of both modes and all corners, hold at FF.
 
-==========================  ==============  ==============  ==============
-Figure                      Run 1 (aa715fb) Run 2 (0328c2d) Run 3 (036dfac)
-==========================  ==============  ==============  ==============
-Setup slack, SS             +22.5 ps        +25.7 ps        +26.1 ps
-Hold slack, FF              +7.4 ps         +3.3 ps         +1.0 ps
-Clock skew                  37.8 ps         37.0 ps         33.3 ps
-Static IR drop              0.29%           0.33%           0.31%
-Power (TT, workload)        29.4 mW         29.0 mW         28.4 mW
-Logic cells                 55,103          55,103          55,595
-Utilization                 61.1%           61.0%           58.1%
-Router and deck markers     0, 0            0, 0            0, 0
-Verdict                     FAIL            FAIL            FAIL
-==========================  ==============  ==============  ==============
+==========================  ================  ================  ================
+Figure                      Run 1 (aa715fb)   Run 2 (0328c2d)   Run 3 (036dfac)
+==========================  ================  ================  ================
+Setup slack, SS             +22.5 ps          +25.7 ps          +26.1 ps
+Hold slack, FF              +7.4 ps           +3.3 ps           +1.0 ps
+Clock skew                  37.8 ps           37.0 ps           33.3 ps
+Static IR drop              0.29%             0.33%             0.31%
+Power (TT, workload)        29.4 mW           29.0 mW           28.4 mW
+Logic cells                 55,103            55,103            55,595
+Utilization                 61.1%             61.0%             58.1%
+Router and deck markers     0, 0              0, 0              0, 0
+Verdict                     FAIL              FAIL              FAIL
+==========================  ================  ================  ================
 
 Runs 1 and 2 failed only where the bench runs: the latency run (100 cycles
 against 96) stopped coverage, mutants and the gate-level runs, and the
