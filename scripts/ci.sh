@@ -58,17 +58,16 @@ check early         make early
 check flow-top      make place-top
 check floorplan     make check-floorplan
 
-# Four-state reset test, the reset bypass proof, and the coverage and
-# mutants of the testbench's runs. Routing and the scan shift through the
-# routed levels run in make signoff.
+# Four-state reset test, the reset bypass proof, coverage of both levels and
+# the top's mutants, which include the tile's RTL. The tile's own mutants,
+# routing and the scan shift through the routed levels run in make signoff.
 check xprop         make xprop
 check reset-bypass  make reset-bypass
 check coverage-top  signoff run signoff/wlx_top.toml  --only coverage --out build/signoff/ci-coverage-top
 check coverage-tile signoff run signoff/wlx_tile.toml --only coverage --out build/signoff/ci-coverage-tile
 check mutants-top   signoff run signoff/wlx_top.toml  --only mutants --out build/signoff/ci-mutants-top
-check mutants-tile  signoff run signoff/wlx_tile.toml --only mutants --out build/signoff/ci-mutants-tile
 
-for name in signoff-top signoff-tile coverage-top coverage-tile mutants-top mutants-tile; do
+for name in signoff-top signoff-tile coverage-top coverage-tile mutants-top; do
   grep -h "^SIGNOFF" "build/ci/$name.log" | sed "s/^/$name: /"
 done
 
