@@ -52,8 +52,14 @@ The bench item failed because the open row of the latency run was still
 listed when the run started; the row is gone, and every bench run passes.
 Seven mutants survived: a bit of the band compare, the stipple step, the
 point dispatch of the sequencer, a carry of the partial y sum, a count of the
-float converter and two special-value terms of the multiply-add units. They
-stand open until the testbench catches them.
+float converter and two special-value terms of the multiply-add units. The
+testbench now reaches five of them (commit f799e74), and a rerun of the
+bench, coverage, gate-level and mutants checks with ``--record`` passes all
+four, at 93.3% of mutants (28 of 30). The two left cannot reach an output:
+the stipple step's extra count is overwritten at the next item's start, and
+the sequencer sees a point followed by a segment end only if the feeder
+sent a continue beat after a point, which it never does. The whole run of
+the tile has not been repeated since.
 
 2. Top
 ======

@@ -13,8 +13,9 @@ item in API order. It is hardened on ASAP7 at 1.125 GHz as a top partition,
 
 Both levels are routed, merged to GDS and run through the whole sign-off.
 Neither level is signed off yet. The tile passes every sign-off check on the
-RTL at freeze except where its last whole run met a stale open row and the
-mutants bar, both since answered. The top passes timing, layout, LVS, DRC
+RTL at freeze: its last whole run failed only on a stale open row and on the
+mutants bar, and a rerun of the bench, coverage, gate-level and mutants
+checks with the extended testbench passes all four. The top passes timing, layout, LVS, DRC
 and equivalence, and misses its share of the IR drop limit, its gate-level
 runs and its mutants bar, as the open items below state.
 
@@ -56,7 +57,7 @@ records in `runs/` give the details; sign-off figures are from the runs of
 | Static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.31%; top 3.03% VDD, 3.21% VSS (open) | runs 13, 14, 036dfac |
 | Router and deck markers | none | 0 at both levels | runs 13, 14, 036dfac |
 | Coverage | 90% of lines and branches | met at both levels | runs 13, 14, 036dfac |
-| Mutants | the locked bar | tile 28 of 30 (93.3%); top 25 of 30 (open) | trial runs, f799e74 |
+| Mutants | 85% caught | tile 93.3% (28 of 30); top 83.3% (25 of 30, open) | tile: sign-off rerun of the bench checks, f799e74; top: run 14 |
 | Power, TT workload | reported | tile 28.4 mW | run 13, 036dfac |
 
 ## Open items
