@@ -92,10 +92,18 @@ supply pins see less than 2.3 mV, and the worst 1% more than 13.5 mV. A trial
 layout of the same RTL with the M8 and M9 straps every 8.64 um instead of
 17.28 um, which puts two straps of each net under most bumps, read 1.47% on
 VDD and 2.07% on VSS in the ir check alone; the flow has not taken that
-change yet. The IR drop of both levels added per rail is 3.34% on VDD and
-3.53% on VSS by ``make ir-share``, against 3%.
+change yet. ``make ir-share``, which adds the drops of both levels per rail
+from their reports, has not run, because the top's run has no report yet
+(below). Added by hand from the two runs' logs, the tile's 0.31% and the
+top's 3.03% and 3.21% exceed the 3% limit on both rails.
 
 In the gate-level runs the tiles run as their RTL. From a random start
 state the screen unit's one-hot phase select holds several ones before
 reset, and a unique case there stops the simulation at time 0. The tile's
 own gate-level runs, on its netlist, pass 24 of 24.
+
+The top's run did not end within the session. Every check but ``drc`` had
+reported when it was stopped, and the deck had run 195 of the 588 windows
+that it cut from the top's GDS, so the ``drc`` verdict, the run's report
+and its recorded figures are missing. The top's figures above are read from
+its log and from the timing reports in its folder.

@@ -15,9 +15,10 @@ Both levels are routed, merged to GDS and run through the whole sign-off.
 Neither level is signed off yet. The tile passes every sign-off check on the
 RTL at freeze: its last whole run failed only on a stale open row and on the
 mutants bar, and a rerun of the bench, coverage, gate-level and mutants
-checks with the extended testbench passes all four. The top passes timing, layout, LVS, DRC
-and equivalence, and misses its share of the IR drop limit, its gate-level
-runs and its mutants bar, as the open items below state.
+checks with the extended testbench passes all four. The top passes timing, routing, LVS and
+equivalence, and misses its share of the IR drop limit, its gate-level runs
+and its mutants bar; its run was stopped before the DRC deck had finished,
+as the open items below state.
 
 ## RTL freeze
 
@@ -55,7 +56,8 @@ records in `runs/` give the details; sign-off figures are from the runs of
 | Channels | 12 um or less | 8.64 um | `make targets`, 036dfac |
 | Vt mix per partition | SLVT 35% or less, RVT 30% or more | tile SLVT 7.3%, RVT 72.4%; top SLVT 15.0%, RVT 72.2% | `make targets`, 036dfac |
 | Static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.31%; top 3.03% VDD, 3.21% VSS (open) | runs 13, 14, 036dfac |
-| Router and deck markers | none | 0 at both levels | runs 13, 14, 036dfac |
+| Router markers | none | 0 at both levels | runs 13, 14, 036dfac |
+| DRC deck | no marker that sign-off judges | tile passes; top not finished (195 of 588 windows) | runs 13, 14, 036dfac |
 | Coverage | 90% of lines and branches | met at both levels | runs 13, 14, 036dfac |
 | Mutants | 85% caught | tile 93.3% (28 of 30); top 83.3% (25 of 30, open) | tile: sign-off rerun of the bench checks, f799e74; top: run 14 |
 | Power, TT workload | reported | tile 28.4 mW | run 13, 036dfac |
@@ -66,6 +68,9 @@ records in `runs/` give the details; sign-off figures are from the runs of
   share, gathered at the inside corner where the hub sits; M8 and M9 straps
   at twice the density gave 1.47% and 2.07% in a trial layout, which the flow
   has not yet taken.
+- The top's whole sign-off run did not finish: its DRC deck had run 195 of
+  588 windows, so its DRC verdict and recorded figures are missing, and the
+  sum of both levels' IR drop (`make ir-share`) has not run.
 - The top's gate-level runs stop at time 0: the tiles run as their RTL there,
   and a unique case in the tile's screen unit fires on the random start
   state before reset. Removing `unique` from that case is an RTL change under
