@@ -84,6 +84,19 @@ records in `runs/` give the details; sign-off figures are from the runs of
 - The tile's hold slack at FF is +1.0 ps in sign-off, with the flat design
   at +8.0 ps.
 
+The project's own checks have these known limits:
+
+- The scan shift runs without cell delays, so it checks each chain's order,
+  length and inversion, and leaves shift timing to sign-off's shift mode.
+- The four-state test runs on the RTL, where an `if` on an unknown takes its
+  else branch, so it can miss an unknown that a netlist would show.
+- The unit split of the tile's equivalence proof rests on a trace of the
+  RTL's unknown values by reading, not by a tool.
+- The early bus word of the latency change is reached only by the latency
+  run, and a speculative reorder read that meets a write to the same bank
+  address drops that bank's read data, which assumes the SRAM corrupts only
+  that read.
+
 `signoff/pending` lists each open sign-off item with its figure.
 
 ## Documents
