@@ -155,7 +155,8 @@ $(TOP)/synth/wlx_top.v: $(TOP)/.synth.sum
 
 TOP_FLOW := flow/top/settings.tcl $(COMMON) constraints/wlx_top_func.sdc
 
-$(TOP)/.floorplan.sum: $(TOP)/synth/wlx_top.v $(TILE)/wlx_tile.lef flow/top/floorplan.tcl \
+# The top's stages load the tile's LEF and its timing views at both corners.
+$(TOP)/.floorplan.sum: $(TOP)/synth/wlx_top.v $(TILE_VIEWS) flow/top/floorplan.tcl \
                        flow/top/pins.tcl flow/top/pdn.tcl $(TOP_FLOW) FORCE
 	$(call stamp,$(ROUTER))
 

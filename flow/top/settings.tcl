@@ -36,9 +36,10 @@ set macro_libs [dict create slow {} fast {}]
 foreach {corner tag} {slow SS fast FF} {
   dict lappend macro_libs $corner $platform/lib/NLDM/$cache_master.lib
   dict lappend macro_libs $corner $platform/lib/NLDM/$bank_master.lib
-  if {[file exists [dict get $tile_libs $corner]]} {
-    dict lappend macro_libs $corner [dict get $tile_libs $corner]
+  if {![file exists [dict get $tile_libs $corner]]} {
+    error "the tile's $tag view [dict get $tile_libs $corner] is missing: write the tile's views first"
   }
+  dict lappend macro_libs $corner [dict get $tile_libs $corner]
 }
 
 # ----------------------------------------------------------------------------
