@@ -549,6 +549,11 @@ module wlx_tile_datapath
   // Operand selection
   // ==========================================================================
 
+  // Each unit's phase is one-hot from reset on. The cases below take their
+  // items in order, so that the random state of a register before reset
+  // (several phase bits set) selects one of them instead of stopping a
+  // simulation on a unique-case check.
+
   logic point1;
   logic point2;
   logic point3;
@@ -562,7 +567,7 @@ module wlx_tile_datapath
   // unit 0
   always_comb begin
     {unit_a[0], unit_b[0], unit_c[0]} = multiply(FP32_POSITIVE_ZERO, FP32_POSITIVE_ZERO);
-    unique case (1'b1)
+    case (1'b1)
       unit_phase[0][0]: {unit_a[0], unit_b[0], unit_c[0]} = {guard_x, wa, xa};
       unit_phase[0][1]: {unit_a[0], unit_b[0], unit_c[0]} = {guard_y, wa, fp32_neg(ya)};
       unit_phase[0][2]: {unit_a[0], unit_b[0], unit_c[0]} = multiply(distance_left, y[0]);
@@ -585,7 +590,7 @@ module wlx_tile_datapath
   // unit 1
   always_comb begin
     {unit_a[1], unit_b[1], unit_c[1]} = multiply(FP32_POSITIVE_ZERO, FP32_POSITIVE_ZERO);
-    unique case (1'b1)
+    case (1'b1)
       unit_phase[1][0]: {unit_a[1], unit_b[1], unit_c[1]} = {guard_x, wb, xb};
       unit_phase[1][1]: {unit_a[1], unit_b[1], unit_c[1]} = {guard_y, wb, fp32_neg(yb)};
       unit_phase[1][2]: begin
@@ -638,7 +643,7 @@ module wlx_tile_datapath
   // unit 2
   always_comb begin
     {unit_a[2], unit_b[2], unit_c[2]} = multiply(FP32_POSITIVE_ZERO, FP32_POSITIVE_ZERO);
-    unique case (1'b1)
+    case (1'b1)
       unit_phase[2][0]: {unit_a[2], unit_b[2], unit_c[2]} = {guard_x, wa, fp32_neg(xa)};
       unit_phase[2][1]: {unit_a[2], unit_b[2], unit_c[2]} = subtract(wa, za);
       unit_phase[2][2]: {unit_a[2], unit_b[2], unit_c[2]} = multiply(distance_right, y[2]);
@@ -661,7 +666,7 @@ module wlx_tile_datapath
   // unit 3
   always_comb begin
     {unit_a[3], unit_b[3], unit_c[3]} = multiply(FP32_POSITIVE_ZERO, FP32_POSITIVE_ZERO);
-    unique case (1'b1)
+    case (1'b1)
       unit_phase[3][0]: {unit_a[3], unit_b[3], unit_c[3]} = {guard_x, wb, fp32_neg(xb)};
       unit_phase[3][1]: {unit_a[3], unit_b[3], unit_c[3]} = subtract(wb, zb);
       unit_phase[3][2]: {unit_a[3], unit_b[3], unit_c[3]} = multiply(y[3], scale_y);
@@ -686,7 +691,7 @@ module wlx_tile_datapath
   // unit 4
   always_comb begin
     {unit_a[4], unit_b[4], unit_c[4]} = multiply(FP32_POSITIVE_ZERO, FP32_POSITIVE_ZERO);
-    unique case (1'b1)
+    case (1'b1)
       unit_phase[4][0]: {unit_a[4], unit_b[4], unit_c[4]} = {guard_y, wa, ya};
       unit_phase[4][1]: {unit_a[4], unit_b[4], unit_c[4]} = subtract(za, zb);
       unit_phase[4][2]: {unit_a[4], unit_b[4], unit_c[4]} = reciprocal_refine(seed_near_end, y[4]);
@@ -726,7 +731,7 @@ module wlx_tile_datapath
   // unit 5
   always_comb begin
     {unit_a[5], unit_b[5], unit_c[5]} = multiply(FP32_POSITIVE_ZERO, FP32_POSITIVE_ZERO);
-    unique case (1'b1)
+    case (1'b1)
       unit_phase[5][0]: {unit_a[5], unit_b[5], unit_c[5]} = {guard_y, wb, yb};
       unit_phase[5][1]: {unit_a[5], unit_b[5], unit_c[5]} = add(half_width, FP32_HALF);
       unit_phase[5][2]: {unit_a[5], unit_b[5], unit_c[5]} = multiply(distance_bottom, y[5]);
@@ -750,7 +755,7 @@ module wlx_tile_datapath
   // unit 6
   always_comb begin
     {unit_a[6], unit_b[6], unit_c[6]} = multiply(FP32_POSITIVE_ZERO, FP32_POSITIVE_ZERO);
-    unique case (1'b1)
+    case (1'b1)
       unit_phase[6][0]: {unit_a[6], unit_b[6], unit_c[6]} = {extension, FP32_TWO, length_ratio};
       unit_phase[6][1]: begin
         if (point4) begin

@@ -80,7 +80,9 @@ module wlx_tile_screen (
   always_comb begin
     to_next = {fix_second, fix_second_negative, fix_second_carry};
     from_next = {fix_first, fix_first_negative, fix_first_carry};
-    unique case (1'b1)
+    // The span phase has no reset and is one-hot once the datapath's phase
+    // has been reset; the items are taken in order before that.
+    case (1'b1)
       span_phase[7]: {to_next, from_next} = {snap_end_y, 2'b00, snap_start_y, 2'b00};
       span_phase[0]: {to_next, from_next} = {base_end_x, 2'b00, base_start_x, 2'b00};
       span_phase[1]: {to_next, from_next} = {screen_b_x, 2'b00, screen_a_x, 2'b00};
