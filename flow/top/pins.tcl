@@ -56,8 +56,9 @@ proc clear_of_straps {layer position width} {
 # returns the next free position. An edge is west, south, notch_west or
 # notch_south, and pins reach pin_depth into the die, on the notch edges
 # from notch_clearance inside it. Positions are
-# multiples of pin_step, so both layers of a pair are on their tracks.
-proc place_pin_row {ports edge start direction layers} {
+# multiples of pin_step, so both layers of a pair are on their tracks, and
+# a pair takes steps of them.
+proc place_pin_row {ports edge start direction layers {steps 1}} {
   set tech [[ord::get_db] getTech]
   set widths [lmap layer $layers {expr {[[$tech findLayer $layer] getWidth] / double($::dbu)}}]
   set position [expr {round($start / $::pin_step) * $::pin_step}]
@@ -82,7 +83,7 @@ proc place_pin_row {ports edge start direction layers} {
       }
       place_pin -pin_name $port -layer $layer -location $location -pin_size $size
     }
-    set position [expr {$position + $direction * $::pin_step}]
+    set position [expr {$position + $direction * $steps * $::pin_step}]
   }
   return $position
 }
@@ -106,13 +107,15 @@ set north_ports [ports_matching {quad_valid quad_ready}]
 for {set bit 0} {$bit < 192} {incr bit} {
   lappend north_ports "quad_data\[$bit\]"
 }
-place_pin_row $north_ports notch_west [expr {$corner_y + $corner_clearance}] 1 $west_pin_layers
+place_pin_row $north_ports notch_west [expr {$corner_y + $corner_clearance}] 1 $west_pin_layers \
+  $notch_pin_steps
 
 set east_ports {}
 for {set bit 192} {$bit < 384} {incr bit} {
   lappend east_ports "quad_data\[$bit\]"
 }
-place_pin_row $east_ports notch_south [expr {$corner_x + $corner_clearance}] 1 $south_pin_layers
+place_pin_row $east_ports notch_south [expr {$corner_x + $corner_clearance}] 1 $south_pin_layers \
+  $notch_pin_steps
 
 # ----------------------------------------------------------------------------
 # South edge: AHB-Lite, fabric clock and reset, test

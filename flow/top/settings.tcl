@@ -95,6 +95,10 @@ set east_bank_row      -5
 # or M5 tracks and 3 M6 or M7 tracks.
 set pin_step        0.192
 set pin_depth       0.2
+# On the notch edges a pair takes three steps. At one step the 386 quad
+# pins filled 20 um of each edge beside the notch corner, where the
+# detailed router left 389 violations among their buffers and flops.
+set notch_pin_steps 3
 # The router keeps the notch as an obstruction, so pins on its edges stand
 # back from it by more than the end-of-line and corner spacing of M4 to M7
 # (0.04 and 0.048 um in the technology LEF).
