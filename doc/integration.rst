@@ -62,10 +62,10 @@ are from the routed top of commit 036dfac.
 3. Power
 ========
 
-The top's supply pins are its M9 straps, 1.6 um wide on a pitch of 17.28 um
-for each net, VDD and VSS alternating 8.64 um apart. The drop analysis
+The top's supply pins are its M9 straps, 1.6 um wide on a pitch of 8.64 um
+for each net, VDD and VSS alternating 4.32 um apart. The drop analysis
 assumes flip-chip bumps of 16 um on a checkerboard of 34.56 um, VDD and VSS
-alternating, each landing on the M9 strap of its net under its pad. A package
+alternating, each landing on the M9 straps of its net under its pad. A package
 with fewer bumps must be checked again against the 3% limit, of which the
 tile takes 1% and the top 2%.
 

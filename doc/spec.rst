@@ -703,16 +703,20 @@ The table gives the straps. VDD straps on M5 and M6 are centred at
 2.16 + 4.32k um and VSS straps at 4.32k um from each grid line, so the
 pattern maps onto itself under every mirror and every tile strap lies on a top
 strap. The tile's power pins are its M6 straps, and the top's M7 straps reach
-down to them. M8 and M9 carry power over the whole outline.
+down to them. M8 and M9 carry power over the whole outline, so that two straps
+of each net lie under most bumps. The SRAMs' M4 supply pins take extra M5
+straps, twice as dense as over the logic, because with the logic's pattern
+alone the reorder banks read twice the drop of the cells beside them.
 
 =======  =============  ============  =====================
 Layer    Width (um)     Pitch (um)    Level
 =======  =============  ============  =====================
 M1, M2   rails          row           tile and top
 M5       0.120          4.32          tile and top's logic
+M5       0.120          2.16          top, over the SRAMs
 M6       0.288          4.32          tile and top's logic
 M7       0.544          8.64          top
-M8, M9   1.600          17.28         top
+M8, M9   1.600          8.64          top
 =======  =============  ============  =====================
 
 The static IR drop limit of 3% per rail is shared as 1% inside a tile and 2%
@@ -721,9 +725,9 @@ in the top, because the two drops add.
 The top is fed from flip-chip bumps of 16 um on a checkerboard of 34.56 um
 (four grid units), VDD and VSS alternating along each row and column, so each
 rail's bumps are 48.9 um apart. The L holds 90 bumps of each rail, and each
-lands on the M9 strap of its net under its pad. Sign-off's drop analysis is
-fed at three points on that strap, at the pad's centre line and 6 um to
-either side.
+lands on every M9 strap of its net under its pad (two for most pads).
+Sign-off's drop analysis is fed at three points on each such strap, at the
+pad's centre line and 6 um to either side, 540 points for each rail.
 
 12.4 Outline at RTL freeze
 --------------------------

@@ -830,15 +830,54 @@ if {$top_block ne ""} {
   run_check top "R10 straps" {
     # The top's own straps first: their centres fix its pattern. The grid
     # generator may add a short piece where a rail lost its strap, so a
-    # hundredth of them may lie off it.
+    # hundredth of them may lie off it. The SRAMs' denser M5 straps lie
+    # wholly over an SRAM and its halo, where no tile lands, and are
+    # counted apart.
+    set sram_areas {}
+    foreach inst $srams {
+      set box [$inst getBBox]
+      set halo [expr {round($sram_halo * $dbu)}]
+      lappend sram_areas [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                               [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
     set top_faults 0
     set top_straps 0
-    foreach strap [supply_straps $top_block {M5 M6}] {
-      lassign $strap net_name layer centre width
-      if {abs($width - $strap_width($layer)) < 1e-6} {
-        incr top_straps
-        if {![on_strap_pattern $layer $net_name $centre]} {
-          incr top_faults
+    set sram_straps 0
+    foreach net_name {VDD VSS} {
+      foreach swire [[$top_block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+          if {[$box isVia]} {
+            continue
+          }
+          set layer [[$box getTechLayer] getName]
+          if {$layer ni {M5 M6}} {
+            continue
+          }
+          if {[[$box getTechLayer] getDirection] eq "VERTICAL"} {
+            set low [$box xMin]
+            set high [$box xMax]
+          } else {
+            set low [$box yMin]
+            set high [$box yMax]
+          }
+          if {abs([um $top_block [expr {$high - $low}]] - $strap_width($layer)) > 1e-6} {
+            continue
+          }
+          set over_sram 0
+          foreach area $sram_areas {
+            lassign $area x0 y0 x1 y1
+            if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
+              set over_sram 1
+            }
+          }
+          if {$over_sram} {
+            incr sram_straps
+            continue
+          }
+          incr top_straps
+          if {![on_strap_pattern $layer $net_name [um $top_block [expr {($low + $high) / 2.0}]]]} {
+            incr top_faults
+          }
         }
       }
     }
@@ -895,8 +934,9 @@ if {$top_block ne ""} {
       }
     }
     report_check top "R10 straps" [expr {$count > 0 && 100 * $top_faults <= $top_straps && [llength $off] == 0}] \
-      [format "%d tile straps in %s, %d off the top's pattern %s, %d of %d top straps off it" \
-        $count [dict keys $orientations] [llength $off] [lrange [lsort -unique $off] 0 2] $top_faults $top_straps]
+      [format "%d tile straps in %s, %d off the top's pattern %s, %d of %d top straps off it, %d over SRAMs" \
+        $count [dict keys $orientations] [llength $off] [lrange [lsort -unique $off] 0 2] $top_faults $top_straps \
+        $sram_straps]
   }
 
   # The abstract that the top was built with matches the tile's layout.

@@ -64,10 +64,21 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name tiles -macro -cells $tile_master -halo [lrepeat 4 $tile_halo]
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
 
-# The SRAMs' M4 straps take vias from the M5 straps that cross them.
+# The SRAMs' M4 straps take vias from M5 straps that cross them every
+# 2.16 um (sram_strap_pitch) for each net, twice as often as over the logic:
+# with the logic's pattern alone, the reorder banks at the inside corner
+# read twice the drop of the cells beside them, most of it between their
+# pins and the M6 straps. The M5 straps reach M6 where they cross it.
 define_pdn_grid -name srams -macro -cells [list $cache_master $bank_master] \
   -halo [lrepeat 4 $sram_halo]
+add_pdn_stripe -grid srams -layer M5 \
+  -width   $strap_width(M5) \
+  -pitch   $sram_strap_pitch \
+  -offset  [expr {$sram_strap_pitch / 4}] \
+  -spacing [expr {$sram_strap_pitch / 2 - $strap_width(M5)}] \
+  -starts_with POWER
 add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}
 
 pdngen
 

@@ -114,13 +114,15 @@ set pin_strap_clearance 0.1
 
 # M5 and M6 over the top's own logic follow the tile's pattern, so a tile
 # strap in any orientation lies on a top strap. M7 reaches the tile's M6
-# pins, and M8 and M9 span the outline. Offsets are to the VDD centre line,
-# and VSS lies half a pitch further.
+# pins, and M8 and M9 span the outline. M8 and M9 carry no signals, and at
+# 17.28 um the hub at the inside corner dropped 3.0% of VDD, so they repeat
+# every 8.64 um, which puts two straps of each net under most bumps. Offsets
+# are to the VDD centre line, and VSS lies half a pitch further.
 source $flow_root/flow/common/straps.tcl
 foreach {layer width pitch offset} {
   M7 0.544  8.64  2.16
-  M8 1.600 17.28  4.32
-  M9 1.600 17.28  4.32
+  M8 1.600  8.64  2.16
+  M9 1.600  8.64  2.16
 } {
   set strap_width($layer)   $width
   set strap_pitch($layer)   $pitch
@@ -128,6 +130,8 @@ foreach {layer width pitch offset} {
   set strap_spacing($layer) [expr {$pitch / 2 - $width}]
 }
 set rail_width      0.018
+# M5 straps over the SRAMs, for each net (pdn.tcl)
+set sram_strap_pitch 2.16
 
 # ----------------------------------------------------------------------------
 # Placement and routing
