@@ -48,6 +48,37 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
+# The SDC holds scan_en and test_mode by case analysis, under which the
+# timer checks no slew on their trees. Sign-off checks them, and read 31
+# scan-enable pins of the AHB registers up to 5 ps over their 320 ps
+# limit behind an x2 buffer, so every buffer and inverter of both trees
+# smaller than x4 is raised to x4. A general slew repair here also
+# buffered the long scan-out wires and lost 137 ps on them.
+set frontier {}
+foreach port {scan_en test_mode} {
+  lappend frontier [[$block findBTerm $port] getNet]
+}
+set raised 0
+while {[llength $frontier] > 0} {
+  set further {}
+  foreach net $frontier {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] ||
+          ![regexp {^(BUF|INV)x([0-9]+)f?_(ASAP7_75t_[A-Z]+)$} [[$inst getMaster] getName] -> kind size flavor]} {
+        continue
+      }
+      if {$size < 4} {
+        $inst swapMaster [[ord::get_db] findMaster ${kind}x4_$flavor]
+        incr raised
+      }
+      lappend further [[$inst findITerm Y] getNet]
+    }
+  }
+  set frontier $further
+}
+puts "eco: $raised buffers of the scan_en and test_mode trees raised to x4"
+
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
@@ -130,7 +161,9 @@ tee -file $report -append {report_worst_slack -min -digits 1}
 tee -file $report -append {report_tns -min -digits 1}
 tee -file $report -append {report_design_area}
 tee -file $report -append {report_clock_skew -digits 1}
+unset_case_analysis [get_ports {scan_en test_mode}]
 tee -file $report -append {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 tee -file $report -append {report_checks -path_delay max -group_path_count 5 -digits 1}
 tee -file $report -append {report_checks -path_delay min -group_path_count 5 -digits 1}
 write_spef    $results_dir/final.spef
