@@ -3,9 +3,10 @@ Equivalence of the tile
 =====================================
 
 The check proves a tile netlist against its RTL, with scan held off and the
-scan ports left out. On every RTL since the lane's first rework the whole-tile
-job ends without an answer (exit 2) once its search time is spent, so it
-stands as open in CI. Only exit code 0 counts as a pass.
+scan ports left out. From the lane's first rework to the RTL at freeze the
+whole-tile job ended without an answer (exit 2) once its search time was
+spent, and it stood as open in CI. Since the phase multiplexers became plain
+case statements it proves (section 4). Only exit code 0 counts as a pass.
 
 1. Earlier jobs
 ===============
@@ -106,29 +107,29 @@ register, with ``scan_en`` held low, and the doctored copy fails in the
 layout job, which names the changed gate. The checker's own report lines are
 kept with the tools.
 
-4. Open points
-==============
+4. Jobs after the plain case statements
+=======================================
 
-The routed tile is not yet proved against its RTL as a whole. Proved are
-the layout (routed against synthesis netlist), the replaced cells, and seven
-of the ten units: everything outside the datapath, the screen unit, the rest
-of the datapath and multiply-adds 1, 3, 4 and 6. Units 0, 2 and 5 end
-without an answer, and no difference was found in any of them.
+Commit c2018e3 made the tile's eight one-hot phase multiplexers plain case
+statements instead of unique cases, which changed the RTL that the check
+reads and the synthesis netlist. On that RTL every job proves. The table
+gives the jobs, on 8 threads with the machine shared with sign-off runs.
 
-In unit 0 the checker finds no difference, but 117 points stay undecided:
-the result bits ``y[23]`` to ``y[28]`` (about 4,100 gates over 97 inputs and
-registers each) and the operand bits ``multiplicand_s1`` (about 2,200 gates
-over 165). In unit 2 one point stays open, ``product_infinite_s1`` (7,736
-gates over 453 inputs and registers). In unit 5 19 points of stage two stay
-open (``addend_term_s2``, ``addend_sticky_s2``, ``base_exponent_s2``, about
-820 gates over 50 each). The same cones prove in 24 s in units 1, 3, 4 and
-6, so the synthesis of these units differs, and a longer budget or a split
-of the unit is the next step.
+=========================================================  ====  ==================================
+Job                                                        Exit  Time, result
+=========================================================  ====  ==================================
+Whole tile, placed netlist (CI job, clone of 614b64b)      0     35 s, equivalent
+Layout: routed against synthesis netlist                   0     5 s
+Cells: replaced flip-flop cells                            0     2 s
+Unit outside the datapath                                  0     142 s
+Units datapath rest and screen                             0     26 s and 19 s
+Units 1, 3, 4 and 6 (multiply-adds)                        0     20 to 25 s each
+Units 0, 2 and 5 (multiply-adds)                           0     21 to 22 s each
+=========================================================  ====  ==================================
 
-Not checked: glitches on the clock tree in the layout job, which leaves them
-to the timer, and the split of word registers into paired bits, which the hook
-does by text. The units have not been run on the netlists of the latency
-change, whose result packer and credit logic changed. The unit jobs ran from a
-copy of the hook that skips the check that the units cover every register, so
-that they could run side by side. The hook with all ten units was run only
-with a budget of 60 s, under which the first unit (154 s alone) stops it.
+The routed tile of this pass is therefore proved against its RTL through its
+synthesis netlist, unit by unit (``make equivalence-routed``, 9 min 49 s in
+all), and the placed tile as a whole in CI. Why the unique cases kept the
+multiply-add units undecided was not analysed. The limits stated above still
+hold: glitches on the clock tree are left to the timer, and the split of word
+registers into paired bits is done by text.
