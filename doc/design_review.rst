@@ -5,7 +5,7 @@ Epazote-WLX design review record
 The implementation plan was reviewed before design work by reviewers who had
 no part in it and who worked concrete cases through it. A second reading of
 the plan added three cases (C1 to C3). Those cases were fixed in the plan or
-the specification before the RTL was written. Rows L1 to L9 were found later,
+the specification before the RTL was written. Rows L1 to L13 were found later,
 by sign-off and by the layout runs, and were fixed in the RTL or the flow.
 Each row has a testbench run, a test or a sign-off item that covers it. Testbench runs are named by their
 ``+test=`` plusarg.
@@ -103,6 +103,20 @@ L8    The tree builder balanced the SRAMs with      high      SRAM clock pins le
 L9    The clock gates' DC variants need 107 ps of   medium    DC variants are not used                      Sign-off ``slack`` on the top
       enable setup at SS; the skid gate fed from
       vtx_valid missed by 1.8 ps.
+L10   The tile's one-hot phase multiplexers were    medium    Plain case statements, taken in order; the    Sign-off ``gatesim`` on the
+      unique cases. In the top's gate-level runs              phases are one-hot from reset on              top; bench runs from a random
+      the tiles run as RTL, and from a random                                                               start
+      start the check stopped every run at time 0.
+L11   The top dropped 3.03% of VDD and 3.21% of     high      M8 and M9 every 8.64 um, and M5 over the      Sign-off ``ir`` on the top
+      VSS against its 2% share, worst at the                  SRAMs every 2.16 um
+      reorder banks' supply pins.
+L12   All 386 quad pins stood within 20 um of the   medium    A pair of quad pins takes three pin steps     Sign-off ``routing`` on the top;
+      notch corner, where the router left 389                                                               floorplan check of pin edges
+      markers.
+L13   Scan-enable pins of the AHB registers were    medium    The ECO raises the scan-enable and            Sign-off ``electrical`` on the
+      5.3 ps over their 320 ps slew limit; the                test-mode trees' buffers to x4                top
+      flow's timer checks no slew on nets held
+      by case analysis.
 ====  ============================================  ========  ============================================  ==============================
 
 The reviewers also checked, and found consistent, the result bandwidth into

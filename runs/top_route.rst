@@ -59,6 +59,9 @@ E     D on the final tile             -52.3      +16.5      stopped       \-    
 F     bank pin halo                   -52.7      -7.5       -14.6         +5.2         0    +10.4
 G     F at RTL freeze                 +0.2       +0.3       -10.6         +14.1        0    +10.6
 H     bank halo on both sides         +0.1       +30.0      +22.6         +24.0        0    +10.3
+I     denser M8, M9 and SRAM straps   -8.3       -23.4      stopped       \-           389  \-
+J     quad pins at three steps        -97.5      -5.0       -8.8          +12.4        0    +10.1
+K     J, scan-enable buffers at x4    -97.5      -5.0       -8.8          +12.4        0    +10.6
 ====  ==============================  =========  =========  ============  ===========  ===  ========
 
 Run G is the same flow on the RTL at freeze, with the tile of 19 grid units
@@ -67,3 +70,24 @@ row pieces inside the banks' halos, because the row cutter applies one halo
 to both sides of a macro. Run H gives the banks the 6.48 um halo on both
 sides, and its sign-off run is recorded in the table of runs. The top's own reports read one extracted SPEF for both corners,
 whereas sign-off extracts again, one corner at a time.
+
+Runs I to K were made after the tile's phase multiplexers became plain case
+statements (commit c2018e3), which moved the tile's own clock tree by about
+20 ps and so the top's repair. Run I also carries the denser supply grid of
+section 12.3 of the specification. Its detailed route left 389 markers, 200
+of them within 20 um of the notch corner, where all 386 quad pins stood one
+pin step apart and global routing overflowed among their output buffers and
+flops. Run J gives each pair of quad pins three steps, which spreads them
+over about 60 um of each notch edge, and routed clean. Its clock tree came
+out about 150 ps longer than run I's (the tiles' clock pins at 562 ps
+instead of 412 ps), and the vertex input paths, whose budget counts from the
+mean arrival, read -97.5 ps after the tree; repair at global route took them
+to -5.0 ps and the ECO to +12.4 ps.
+
+A sign-off run of the layout checks on run J failed only the slew of 31
+scan-enable pins of the AHB registers, up to 5.3 ps over 320 ps behind an x2
+buffer. The flow's timer checks no slew on nets held by case analysis, so
+its reports had shown none. Run K raises every buffer and inverter of the
+scan-enable and test-mode trees to x4 in the ECO stage, and sign-off's slack
+and electrical checks then pass at +11.3 ps setup (SS) and +9.2 ps hold
+(FF).
