@@ -277,7 +277,7 @@ $(TARGETS)/flat_%.log: $(TOP)/eco.odb $(TILE)/route.odb scripts/targets/flat_tim
 # The drops of both levels from their sign-off reports
 $(TARGETS)/ir_share.log: build/signoff/wlx_tile/report.json build/signoff/wlx_top/report.json scripts/targets/ir_share.py
 	@mkdir -p $(@D)
-	python3 scripts/targets/ir_share.py $^ > $@.new
+	python3 scripts/targets/ir_share.py $(wordlist 1,2,$^) > $@.new
 	@mv $@.new $@
 
 TARGET_LOGS := $(foreach name,vt_mix utilization channels clock_tile_slow clock_tile_fast \
