@@ -128,10 +128,11 @@ lengths, the IR drop split and the layer plan.
 2. Status
 =========
 
-On the RTL at freeze (commit b2c8fc6) every testbench run named above passes,
-``latency`` (R11) with 95 cycles against 96. The floorplan check (R10) passes
-every tile pin and strap on the top's tracks and pattern in every
-orientation. C1 to C3 were settled in the specification and the model before
-the RTL was written, and their runs pass. The four-state reset simulation
-(R8) passes on the top's RTL. The sign-off items and tests named for L1 to L9
-pass on the routed levels of that commit, as the table of runs records.
+On commit 614b64b, with the one RTL change made since freeze, every
+testbench run named above passes, ``latency`` (R11) with 95 cycles against
+96. The floorplan check (R10) passes every tile pin and strap on the top's
+tracks and pattern in every orientation. C1 to C3 were settled in the
+specification and the model before the RTL was written, and their runs pass.
+The four-state reset simulation (R8) passes on the top's RTL. The sign-off
+items and tests named for L1 to L13 pass in the whole sign-off runs of both
+levels on that commit, rows 15 and 16 of the table of runs.

@@ -32,6 +32,10 @@ Run   Level      Stage reached                    Commit     WNS (ps)  TNS (ps) 
                  freeze
 14    wlx_top    routed, ECO and whole sign-off,  036dfac    +30.5     0         +10.0  0         0    104,636 (37%)  ``signoff.rst``
                  RTL freeze
+15    wlx_tile   routed and whole sign-off,       614b64b    +17.1     0         +8.8   0         0    8,862 (57%)    ``signoff.rst``
+                 plain phase cases
+16    wlx_top    routed (runs I to K), ECO and    614b64b    +11.3     0         +9.2   0         0    104,580 (37%)  ``signoff.rst``
+                 whole sign-off
 ====  =========  ===============================  =========  ========  ========  =====  ========  ===  =============  ============================
 
 The area of the tile is the placed cell area and its utilisation of the core.

@@ -3,13 +3,15 @@ Whole sign-off runs of both levels
 =====================================
 
 Each level was run through the whole sign-off, in both modes, once its
-routed database, GDS and views existed. The tile ran three times: on its
-first routed layout, after the clock gates' DC variants were excluded, and
-on the RTL at freeze. The top ran on the RTL at freeze; two earlier attempts
-on the layout of run F were stopped by the machine's memory limit (the
-kernel ended the sign-off process after 9 and 24 minutes, while other jobs
-held 13 GB), and the run at freeze was given three parallel checks and the
-machine alone.
+routed database, GDS and views existed. The tile ran four times: on its
+first routed layout, after the clock gates' DC variants were excluded, on
+the RTL at freeze, and after its phase multiplexers became plain case
+statements. The top ran twice: on the RTL at freeze, when the run was
+stopped before its DRC deck had finished, and on the layout of run K
+(``top_route.rst``). Two earlier attempts on the layout of run F were stopped
+by the machine's memory limit (the kernel ended the sign-off process after 9
+and 24 minutes, while other jobs held 13 GB); later top runs had the machine
+to themselves.
 
 1. Tile
 =======
@@ -107,3 +109,66 @@ reported when it was stopped, and the deck had run 195 of the 588 windows
 that it cut from the top's GDS, so the ``drc`` verdict, the run's report
 and its recorded figures are missing. The top's figures above are read from
 its log and from the timing reports in its folder.
+
+3. Second pass
+==============
+
+The second pass answered the misses above. The tile's phase multiplexers
+became plain case statements (commit c2018e3), the top's supply grid and
+quad pins changed, its ECO raised the scan-enable buffers, and the testbench
+caught three more of the top's mutants (``top_route.rst``, runs I to K).
+Both levels were rebuilt from synthesis and run whole on commit 614b64b with
+``--record``, the tile first, since the top's ``levels`` check needs the
+tile's whole run to have passed. The table gives the main figures.
+
+==========================  ==================  ==================
+Figure                      Tile, run 4         Top, run 2
+==========================  ==================  ==================
+Setup slack, SS             +17.1 ps            +11.3 ps
+Hold slack, FF              +8.8 ps             +9.2 ps
+Static IR drop, VDD / VSS   0.20% / 0.23%       1.31% / 1.58%
+Power (TT, workload)        28.5 mW             246.6 mW
+Logic cells (synthesis)     56,070              20,204
+Mutants caught              28 of 30, 18 of 20  27 of 30, 17 of 20
+Router and deck markers     0, 0                0, 0
+Verdict                     PASS                PASS
+==========================  ==================  ==================
+
+The tile's run ends::
+
+    PASS  gatesim      24 of 24 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  ir           2 of 2 items passed
+    SIGNOFF PASS wlx_tile: 26 passed; not applicable: frozen, macros, antenna,
+    rebuilt, levels, goals, faults, record
+
+The top's run ends::
+
+    PASS  gatesim      24 of 24 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  levels       1 of 1 items passed
+    PASS  goals        2 of 2 items passed
+    SIGNOFF PASS wlx_top: 29 passed; not applicable: frozen, antenna, rebuilt,
+    faults, record
+
+Its DRC deck ran on 588 of the die's 2,940 windows of 10 um, in 66 minutes on
+13 parallel checks, and found no marker that it judges. ``make ir-share``
+adds the drops of both runs per rail: 0.201% + 1.312% = 1.513% on VDD and
+0.230% + 1.582% = 1.812% on VSS, within 3%. The top's power includes the
+tiles' own, by their views and the workload's activity.
+
+Six mutants of the top's draw survive, three in each draw: a band clock-gate
+enable held on and a band gate's clock pin inverted (their registers are
+read only in a later phase), the rsqrt seed's NaN test (its input is the
+square of a fixed-point length), the stipple step (overwritten at the next
+reload), the datapath's clock-gate enable held on (it clocks an empty
+datapath) and one term of the culled-item release, which moves the release
+by one cycle where the specification says only "at the earliest". These are
+readings of the RTL, not proofs. The same work found that the guard-edge
+set of the clip run had sent three of its four vertices as zeros, because
+the simulator keeps only the first element of an assignment pattern of
+function results; each vertex is now assigned on its own.
+

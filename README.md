@@ -12,13 +12,10 @@ item in API order. It is hardened on ASAP7 at 1.125 GHz as a top partition,
 ![Routed top: six tiles in the L, the hub with its SRAMs at the inside corner](runs/wlx_top_route.png)
 
 Both levels are routed, merged to GDS and run through the whole sign-off.
-Neither level is signed off yet. The tile passes every sign-off check on the
-RTL at freeze: its last whole run failed only on a stale open row and on the
-mutants bar, and a rerun of the bench, coverage, gate-level and mutants
-checks with the extended testbench passes all four. The top passes timing, routing, LVS and
-equivalence, and misses its share of the IR drop limit, its gate-level runs
-and its mutants bar; its run was stopped before the DRC deck had finished,
-as the open items below state.
+The tile is signed off: its whole run ends `SIGNOFF PASS` (commit 614b64b).
+The top is signed off too: its whole run on the same commit ends
+`SIGNOFF PASS`, its `levels` check reading the tile's pass. `signoff/pending`
+is empty.
 
 ## RTL freeze
 
@@ -33,56 +30,55 @@ utilization target gives (specification, section 12.4):
 | Top die (L) | | 214,990.8 um2 |
 
 From here on an RTL change needs a reason from a report, a review finding or
-a failing test, named in its commit.
+a failing test, named in its commit. One has been made since: the tile's
+one-hot phase multiplexers became plain case statements (commit c2018e3),
+because their unique cases stopped every gate-level run of the top before
+reset.
 
 ## Targets and results
 
 The table compares each target of the specification with the latest
 measured figure, the run that gave it and the commit of that run. The run
-records in `runs/` give the details; sign-off figures are from the runs of
-`runs/README.rst`, rows 13 and 14.
+records in `runs/` give the details; sign-off figures are from the whole
+runs of `runs/README.rst`, rows 15 and 16, whose figures stand in
+`runs/signoff.csv`.
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Core clock, SS, setup | 889 ps | tile +26.1 ps, top +30.5 ps (sign-off) | runs 13, 14, 036dfac |
-| Hold, SS and FF | met | tile +1.0 ps, top +10.0 ps (sign-off, FF) | runs 13, 14, 036dfac |
-| Flat timing, both levels | met | setup +19.1 ps at SS, hold +8.0 ps at FF | `make targets`, 036dfac |
-| Fabric clock | 2.5 ns | met (sign-off slack, both modes) | run 14, 036dfac |
-| Scan shift | 100 MHz | setup +3.7 ns at 10 ns (tile); every chain flushed | run 13, `make scan`, 036dfac |
-| Throughput | 16 cycles per segment per lane or less | 14.17 | testbench `workload`, b2c8fc6 |
-| Latency | 96 cycles or less | 95 | testbench `latency`, b2c8fc6 |
-| Size | about 222,000 cells, 6 to 8 lanes | 6 x 55,595 + 20,035 = 353,605 cells (1.6 times) | sign-off size, synthesis, 036dfac |
-| Tile utilization | 60% | 58.1% routed (19 x 11 grid units) | `make targets`, 036dfac |
-| Channels | 12 um or less | 8.64 um | `make targets`, 036dfac |
-| Vt mix per partition | SLVT 35% or less, RVT 30% or more | tile SLVT 7.3%, RVT 72.4%; top SLVT 15.0%, RVT 72.2% | `make targets`, 036dfac |
-| Static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.31%; top 3.03% VDD, 3.21% VSS (open) | runs 13, 14, 036dfac |
-| Router markers | none | 0 at both levels | runs 13, 14, 036dfac |
-| DRC deck | no marker that sign-off judges | tile passes; top not finished (195 of 588 windows) | runs 13, 14, 036dfac |
-| Coverage | 90% of lines and branches | met at both levels | runs 13, 14, 036dfac |
-| Mutants | 85% caught | tile 93.3% (28 of 30); top 83.3% (25 of 30, open) | tile: sign-off rerun of the bench checks, f799e74; top: run 14 |
-| Power, TT workload | reported | tile 28.4 mW | run 13, 036dfac |
+| Core clock, SS, setup | 889 ps | tile +17.1 ps, top +11.3 ps (sign-off) | runs 15, 16, 614b64b |
+| Hold, SS and FF | met | tile +8.8 ps, top +9.2 ps (sign-off, FF) | runs 15, 16, 614b64b |
+| Flat timing, both levels | met | setup +9.8 ps at SS, hold +8.8 ps at FF | `make targets`, 0b4d3b3 |
+| Fabric clock | 2.5 ns | met (sign-off slack, both modes) | run 16, 614b64b |
+| Scan shift | 100 MHz | met (sign-off shift mode, both levels); every chain flushed | runs 15, 16, `make scan`, 0b4d3b3 |
+| Throughput | 16 cycles per segment per lane or less | 14.17 | sign-off bench, run 15, 614b64b |
+| Latency | 96 cycles or less | 95 | sign-off bench, run 15, 614b64b |
+| Size | about 222,000 cells, 6 to 8 lanes | 6 x 56,070 + 20,204 = 356,624 cells (1.6 times) | synthesis, c2018e3 |
+| Tile utilization | 60% | 57.8% routed (19 x 11 grid units) | `make targets`, 0b4d3b3 |
+| Channels | 12 um or less | 8.64 um | `make targets`, 0b4d3b3 |
+| Vt mix per partition | SLVT 35% or less, RVT 30% or more | tile SLVT 6.9%, RVT 73.1%; top SLVT 16.0%, RVT 73.8% | `make targets`, 0b4d3b3 |
+| Static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.20% VDD, 0.23% VSS; top 1.31% VDD, 1.58% VSS; sum 1.51% VDD, 1.81% VSS | runs 15, 16, `make ir-share`, 614b64b |
+| Router markers | none | 0 at both levels | runs 15, 16, 614b64b |
+| DRC deck | no marker that sign-off judges | tile passes; top passes (588 of 2,940 windows, as the command draws them) | runs 15, 16, 614b64b |
+| Coverage | 90% of lines and branches | tile 99.8% of lines, 99.8% of branches; top 99.9% of lines, 99.9% of branches | runs 15, 16, 614b64b |
+| Mutants | 85% caught | tile 93.3% (28 of 30); top 90.0% (27 of 30) | runs 15, 16, 614b64b |
+| Equivalence with the RTL | proved | placed tile whole (35 s); routed tile in ten register groups | CI and `make equivalence-routed`, 614b64b |
+| Power, TT workload | reported | tile 28.5 mW; top 246.6 mW, tiles included | runs 15, 16, 614b64b |
 
 ## Open items
 
-- The top's static IR drop is 3.03% on VDD and 3.21% on VSS against its 2%
-  share, gathered at the inside corner where the hub sits; M8 and M9 straps
-  at twice the density gave 1.47% and 2.07% in a trial layout, which the flow
-  has not yet taken.
-- The top's whole sign-off run did not finish: its DRC deck had run 195 of
-  588 windows, so its DRC verdict and recorded figures are missing, and the
-  sum of both levels' IR drop (`make ir-share`) has not run.
-- The top's gate-level runs stop at time 0: the tiles run as their RTL there,
-  and a unique case in the tile's screen unit fires on the random start
-  state before reset. Removing `unique` from that case is an RTL change under
-  this report, not yet made.
-- The top catches 25 of 30 mutants against a bar of 26.
-- The tile's equivalence with its RTL is proved through its synthesis
-  netlist for seven of ten register groups; multiply-add units 0, 2 and 5
-  remain (`runs/equivalence.rst`).
-- The block is about 1.6 times the planned cell count at six lanes, and slot
-  (0,3) of the top is unused.
-- The tile's hold slack at FF is +1.0 ps in sign-off, with the flat design
-  at +8.0 ps.
+No sign-off item is open. These stay:
+
+- The block is about 1.6 times the planned cell count at six lanes
+  (356,624 cells), and slot (0,3) of the top is unused.
+- CI took 42 minutes in a fresh clone (commit 614b64b, shared machine),
+  against an aim of 20.
+- `make signoff` has not been run end to end from a clean checkout; its
+  parts were run one by one on this machine (both levels' flows, both whole
+  sign-off runs, `make targets`, `make ir-share`, `make scan`, `make xprop`,
+  `make reset-bypass`).
+- The top's setup slack is +11.3 ps, and its vertex input paths depend on
+  the clock tree's depth, since their budget counts from the mean arrival
+  (`runs/top_route.rst`, run J).
 
 The project's own checks have these known limits:
 
@@ -96,6 +92,14 @@ The project's own checks have these known limits:
   run, and a speculative reorder read that meets a write to the same bank
   address drops that bank's read data, which assumes the SRAM corrupts only
   that read.
+- Six mutants of the top's draw survive the testbench (three in each draw).
+  By reading of the RTL, five change no output: a band clock-gate enable
+  held on and a band gate's clock inverted reload registers whose readers
+  sample them only in a later phase, the rsqrt seed's NaN test sees only the
+  square of a fixed-point length, the stipple step is overwritten at the
+  next reload, and the datapath's clock-gate enable held on clocks an empty
+  datapath. The sixth moves the release of a culled item by one cycle,
+  which the specification allows. None was proved by a tool.
 
 `signoff/pending` lists each open sign-off item with its figure.
 
