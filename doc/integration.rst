@@ -50,14 +50,15 @@ targets on the routed top (``make targets``).
 ==========  ============  ============  ============  =================
 Clock       Minimum       Maximum       Mean          Skew at the flops
 ==========  ============  ============  ============  =================
-``clk``     694.4 ps      743.6 ps      718.6 ps      49.2 ps
-``hclk``    322.3 ps      350.5 ps      339.0 ps      28.1 ps
+``clk``     843.1 ps      883.4 ps      865.9 ps      40.4 ps
+``hclk``    306.8 ps      340.6 ps      324.2 ps      33.8 ps
 ==========  ============  ============  ============  =================
 
-The ``clk`` figures include the tiles' own trees, by their timing views; the
-tiles' clock pins plus their own trees arrive 3.0 ps ahead of the hub's
-flops on average. At FF the mean arrival of ``clk`` is 391.8 ps. The figures
-are from the routed top of commit 036dfac.
+The ``clk`` figures are the top's own flops. The tiles' clock pins plus
+their own trees, by their timing views, arrive 3.5 ps after those flops on
+average. At FF the mean arrival of ``clk`` is 479.9 ps. The figures are from
+the routed top of commit 0b4d3b3, the layout that the sign-off runs of
+commit 614b64b passed.
 
 3. Power
 ========
