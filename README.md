@@ -70,8 +70,10 @@ No sign-off item is open. These stay:
 
 - The block is about 1.6 times the planned cell count at six lanes
   (356,624 cells), and slot (0,3) of the top is unused.
-- CI took 42 minutes in a fresh clone (commit 614b64b, shared machine),
-  against an aim of 20.
+- CI took 27 minutes in a fresh clone with an empty HOME (commit 9c5b131,
+  14 checks passed, machine otherwise idle), against an aim of 20; the
+  top's mutants (about 7 minutes) and the early checks (about 4) take the
+  most.
 - `make signoff` has not been run end to end from a clean checkout; its
   parts were run one by one on this machine (both levels' flows, both whole
   sign-off runs, `make targets`, `make ir-share`, `make scan`, `make xprop`,
