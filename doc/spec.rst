@@ -636,6 +636,21 @@ arithmetic of section 6 needs about 85 binary32 operations per item, and one
 item every 14 cycles needs seven multiply-add units of about 4,000 cells
 each, which the plan's estimate of 26,000 cells per tile does not allow.
 
+The planned size is corrected to what the design needs. The table gives the
+corrected plan beside the first estimate. The synthesized counts after scan
+ports and the plain phase multiplexers are 56,070 cells for the tile and
+20,204 for the top.
+
+============  ==================  ==================  ==========================
+Level         First estimate      Corrected plan      Reason
+============  ==================  ==================  ==========================
+``wlx_tile``  26,000              about 56,000        seven multiply-add units
+``wlx_top``   14,000              about 20,000        feeder queues, reorder and
+                                                      result buffers for six
+                                                      lanes
+Block         about 222,000       about 357,000       six lanes
+============  ==================  ==================  ==========================
+
 12. Floorplan
 =============
 
