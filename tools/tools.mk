@@ -14,5 +14,8 @@ EQUIV     := tclsh tools/equiv.tcl -threads $(THREADS)
 # Pictures come from OpenROAD itself, since the router draws none.
 VIEWER    := QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -threads $(THREADS)
 
+# Names that no committed file outside this folder may carry
+TOOL_NAMES := gatesyn laypnr poppy eqcheck
+
 # Versions, which the stamps of every step include
 TOOL_VERSIONS := $(shell gatesyn --version; laypnr --version; poppy --version; eqcheck --version; openroad -version)
