@@ -213,13 +213,13 @@ $(TOP)/views.sdc: constraints/wlx_top_func.sdc
 	@mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@
 
-$(TOP)/wlx_top_%.lib: $(TOP)/eco.odb $(TOP)/views.sdc flow/top/views.tcl $(TOP_FLOW)
+$(TOP)/wlx_top_%.lib: $(TOP)/eco.odb $(TOP)/views.sdc $(TILE)/wlx_tile_%.lib flow/top/views.tcl $(TOP_FLOW)
 	VIEW_CORNER=$* $(ROUTER) -log $(TOP)/views_$*.log flow/top/views.tcl > /dev/null
 
 $(TOP)/wlx_top.lef: $(TOP)/wlx_top_slow.lib
 	@test -f $@
 
-TOP_VIEWS := $(TOP)/wlx_top.lef $(TOP)/wlx_top_slow.lib $(TOP)/wlx_top_fast.lib
+TOP_VIEWS := $(TOP)/wlx_top.lef $(foreach corner,slow typical fast,$(TOP)/wlx_top_$(corner).lib)
 
 synth-top:     $(TOP)/synth/wlx_top.v
 floorplan-top: $(TOP)/pdn.odb
@@ -312,23 +312,38 @@ signoff: gds-tile views-tile gds-top signoff/wlx_top.sources.toml
 	$(MAKE) -k targets ir-share scan xprop reset-bypass || status=1; \
 	exit $$status
 
-# The views that chip integration takes: GDS, LEF, Liberty at SS and FF,
-# netlist, SPEF and constraints of both levels, and the tile's pin order.
+# The views that chip integration takes: GDS, LEF, Liberty at SS, TT and FF,
+# netlist, SPEF and constraints of both levels, and each level's pin order.
 HANDOFF := build/handoff
 
-handoff: gds-tile views-tile gds-top views-top scripts/pin_order.py
+HANDOFF_INPUTS := $(foreach level,$(TILE) $(TOP),$(level)/final.gds $(level)/final.v $(level)/final.spef) \
+                  $(TILE_VIEWS) $(TOP_VIEWS) scripts/pin_order.py \
+                  $(foreach level,wlx_tile wlx_top,$(foreach mode,func shift,constraints/$(level)_$(mode).sdc))
+
+# The abstracts and timing views are committed under views/. Their first
+# line, where the router names itself and its build, is replaced by one that
+# names this target and the view script, so that a rebuild of the same layout
+# gives the same files.
+handoff: $(HANDOFF_INPUTS)
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	for level in wlx_tile wlx_top; do \
 	  dir=build/$$level; \
+	  script=flow/$${level#wlx_}/views.tcl; \
 	  cp $$dir/final.gds $(HANDOFF)/$$level.gds; \
-	  cp $$dir/$$level.lef $$dir/$${level}_slow.lib $$dir/$${level}_fast.lib $(HANDOFF)/; \
+	  sed -e '1{/^# generated-by:/d}' $$dir/$$level.lef | \
+	    { echo "# generated-by: make handoff, $$script"; cat; } > $(HANDOFF)/$$level.lef; \
+	  for corner in slow typical fast; do \
+	    sed -e '1{/^\/\* generated-by:.*\*\/$$/d}' $$dir/$${level}_$$corner.lib | \
+	      { echo "/* generated-by: make handoff, $$script */"; cat; } > $(HANDOFF)/$${level}_$$corner.lib; \
+	  done; \
 	  cp $$dir/final.v $(HANDOFF)/$$level.v; \
 	  cp $$dir/final.spef $(HANDOFF)/$$level.spef; \
 	  cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $(HANDOFF)/; \
+	  python3 scripts/pin_order.py $$dir/$$level.lef $$level > $(HANDOFF)/$${level}_pins.csv; \
 	done
-	python3 scripts/pin_order.py $(TILE)/wlx_tile.lef wlx_tile > $(HANDOFF)/wlx_tile_pins.csv
-	python3 scripts/pin_order.py $(TOP)/wlx_top.lef wlx_top > $(HANDOFF)/wlx_top_pins.csv
+	@if grep -l -i -w $(foreach name,$(TOOL_NAMES),-e $(name)) $(HANDOFF)/*.lef $(HANDOFF)/*.lib; then \
+	  echo "handoff: the views above name a tool"; exit 1; fi
 	@ls $(HANDOFF)
 
 # ----------------------------------------------------------------------------

@@ -9,6 +9,18 @@
 source [file join [file dirname [info script]] settings.tcl]
 set corner $::env(VIEW_CORNER)
 set corners [list $corner]
+
+# The layout stages load SS and FF alone. The typical view takes the tile's
+# typical view and the same SRAM views, which the kit gives at one corner.
+if {$corner eq "typical"} {
+  set tile_lib [setting TILE_LIB_TYPICAL $flow_root/build/wlx_tile/wlx_tile_typical.lib]
+  if {![file exists $tile_lib]} {
+    error "the tile's TT view $tile_lib is missing: write the tile's views first"
+  }
+  dict set macro_libs typical [list $platform/lib/NLDM/$cache_master.lib \
+    $platform/lib/NLDM/$bank_master.lib $tile_lib]
+}
+
 read_db $results_dir/eco.odb
 source $flow_root/flow/common/libraries.tcl
 set ::clock_tree_built 1
