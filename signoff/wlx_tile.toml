@@ -65,3 +65,16 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and the four chains are stitched after the first placement, so the RTL ties scan_out low"
+
+# ----------------------------------------------------------------------------
+# Released views
+# ----------------------------------------------------------------------------
+
+# The abstract and timing views under views/ equal those of make handoff.
+[[rebuilt]]
+committed = "views/wlx_tile.lef"
+built     = "build/handoff/wlx_tile.lef"
+
+[[rebuilt]]
+committed = "views/wlx_tile_*.lib"
+built     = "build/handoff/wlx_tile_*.lib"

@@ -145,3 +145,16 @@ reason = "four-phase commit acknowledge from the core clock back to the fabric c
 scheme = "synchroniser"
 from   = ["u_reset.core_in_reset*"]
 reason = "the core-in-reset status bit, read by the fabric clock as STATUS[1]"
+
+# ----------------------------------------------------------------------------
+# Released views
+# ----------------------------------------------------------------------------
+
+# The abstract and timing views under views/ equal those of make handoff.
+[[rebuilt]]
+committed = "views/wlx_top.lef"
+built     = "build/handoff/wlx_top.lef"
+
+[[rebuilt]]
+committed = "views/wlx_top_*.lib"
+built     = "build/handoff/wlx_top_*.lib"
