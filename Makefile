@@ -302,7 +302,7 @@ ir-share: $(TARGETS)/ir_share.log
 signoff/wlx_top.sources.toml: $(TOP)/final.def scripts/power_sources.py
 	python3 scripts/power_sources.py $< $@
 
-signoff: gds-tile views-tile gds-top signoff/wlx_top.sources.toml
+signoff: gds-tile views-tile gds-top handoff signoff/wlx_top.sources.toml
 	@mkdir -p build/logs
 	status=0; \
 	for level in wlx_tile wlx_top; do \
