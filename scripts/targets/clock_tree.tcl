@@ -128,6 +128,7 @@ puts "$corner corner, propagated clocks, parasitics $parasitics"
 set failures 0
 foreach clock [all_clocks] {
   set name [get_name $clock]
+  set failures_before $failures
   set latencies {flop {} macro {} tile {}}
   foreach {edge_option index suffix} {-rise_clock 0 rise -fall_clock 1 fall} {
     set edge_time [sta::time_sta_ui [lindex [$clock waveform] $index]]
@@ -184,7 +185,12 @@ foreach clock [all_clocks] {
     lassign [statistics [dict get $latencies tile]] - - - tile_mean
     puts [format "  %-26s %25.1f" "tile mean less flop mean" [expr {$tile_mean - $mean}]]
   }
-  puts "PASS  $name: insertion delay and skew measured at [llength $all] sinks; the specification sets no limit on either"
+  # A sink left out above fails the clock, whose figures then miss it.
+  if {$failures > $failures_before} {
+    puts "FAIL  $name: [expr {$failures - $failures_before}] sinks left out of the figures above"
+  } else {
+    puts "PASS  $name: insertion delay and skew measured at [llength $all] sinks; the specification sets no limit on either"
+  }
 }
 
 if {$failures} {
