@@ -78,3 +78,29 @@ built     = "build/handoff/wlx_tile.lef"
 [[rebuilt]]
 committed = "views/wlx_tile_*.lib"
 built     = "build/handoff/wlx_tile_*.lib"
+
+# ----------------------------------------------------------------------------
+# Faults of the project's own checks
+# ----------------------------------------------------------------------------
+
+# A recovery run that moved every logic cell to SLVT
+[[fault]]
+name    = "vt_mix_slvt_swap"
+build   = "python3 tests/faults/slvt_swap.py build/wlx_tile/final.def"
+command = "python3 scripts/targets/vt_mix.py build/wlx_tile/final.def"
+says    = "FAIL  wlx_tile SLVT"
+
+# A floorplan two grid units (320 sites) wider than the outline's
+[[fault]]
+name    = "utilization_wide_rows"
+build   = "python3 tests/faults/widen_rows.py build/wlx_tile/final.def 320"
+command = "python3 scripts/targets/utilization.py build/wlx_tile/final.def"
+says    = "FAIL  wlx_tile utilization"
+
+# Chain 3 cut at its 401st flop by a stitch tied low
+[[fault]]
+name    = "scan_cut_chain"
+build   = "python3 tests/faults/cut_chain.py build/wlx_tile/final.v 'u_datapath.u_band.right_edge[29]'"
+command = "tests/scan/run.sh tile build/wlx_tile/final.v"
+says    = "FAIL  tile chains"
+needs   = ["build/wlx_tile/final.v"]

@@ -158,3 +158,53 @@ built     = "build/handoff/wlx_top.lef"
 [[rebuilt]]
 committed = "views/wlx_top_*.lib"
 built     = "build/handoff/wlx_top_*.lib"
+
+# ----------------------------------------------------------------------------
+# Faults of the project's own checks
+# ----------------------------------------------------------------------------
+
+# The floorplan and router scripts run through make, whose -o keeps it from
+# rebuilding the databases that the copy leaves out. The router scripts
+# report to a log, so the command prints its verdicts, or the whole log when
+# the target fails.
+
+# A tile nudged 1.08 um east in the placed top, off the 8.64 um grid
+[[fault]]
+name    = "floorplan_tile_off_grid"
+build   = "python3 tests/faults/move_tile.py build/wlx_top/place.def 'g_tile[5].u_tile' 1080 0"
+command = "make -o build/wlx_tile/place.odb -o build/wlx_top/place.odb check-floorplan"
+says    = "FAIL  top   tile grid"
+needs   = ["build/wlx_tile/place.def", "build/wlx_top/place.def"]
+
+# Tile 5 pushed 4.32 um east, which narrows its channel to the outline and
+# widens the one to tile 1 to 12.96 um
+[[fault]]
+name    = "channels_tile_moved"
+build   = "python3 tests/faults/move_tile.py build/wlx_top/final.def 'g_tile[5].u_tile' 4320 0"
+command = "python3 scripts/targets/channels.py build/wlx_top/final.def --lef build/wlx_tile/wlx_tile.lef --lef $FLOW_HOME/platforms/asap7/lef/fakeram_256x128.lef --lef $FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+says    = "FAIL  channels between tiles"
+
+# The top's VDD drop raised to 2.95%, as with half the bumps, so that the sum
+# with the tile's 0.20% passes 3%
+[[fault]]
+name    = "ir_share_top_drop"
+build   = "python3 tests/faults/raise_drop.py build/signoff/wlx_top/report.json VDD 2.95"
+command = "python3 scripts/targets/ir_share.py build/signoff/wlx_tile/report.json build/signoff/wlx_top/report.json"
+says    = "FAIL  VDD: tile"
+
+# The tile's parasitics tripled, as an extraction with the wrong rules
+[[fault]]
+name    = "flat_timing_tile_spef"
+build   = "python3 tests/faults/scale_spef.py build/wlx_tile/final.spef 3"
+command = "make -B -o build/wlx_top/eco.odb -o build/wlx_tile/route.odb build/targets/flat_slow.log && grep -e '^PASS' -e '^FAIL' build/targets/flat_slow.log || { cat build/targets/flat_slow.log.new; false; }"
+says    = "FAIL  setup at slow flat"
+needs   = ["build/wlx_top/final.v", "build/wlx_top/final.spef", "build/wlx_tile/final.v", "build/wlx_tile/final.spef"]
+
+# A tile view without its own clock tree, whose pins would then count as
+# sinks of zero insertion delay
+[[fault]]
+name    = "clock_tree_no_tile_tree"
+build   = "python3 tests/faults/drop_tree.py build/wlx_tile/wlx_tile_slow.lib"
+command = "make -B -o build/wlx_top/eco.odb -o build/wlx_tile/wlx_tile.lef -o build/wlx_tile/wlx_tile_slow.lib -o build/wlx_tile/wlx_tile_typical.lib -o build/wlx_tile/wlx_tile_fast.lib build/targets/clock_top_slow.log && grep -e '^PASS' -e '^FAIL' build/targets/clock_top_slow.log || { cat build/targets/clock_top_slow.log.new; false; }"
+says    = "the tile view gives no clock tree delay"
+needs   = ["build/wlx_top/eco.odb", "build/wlx_top/final.spef"]
