@@ -3,16 +3,19 @@ Epazote-WLX integration notes
 =====================================
 
 Epazote-WLX is handed to chip integration as one hardened partition,
-``wlx_top``, which holds six hardened copies of the lane tile, ``wlx_tile``.
-The views of both levels are built from the repository by ``make handoff``,
-which writes them to ``build/handoff/``. The specification gives the
-function, the floorplan and the clocking, and the interface description gives
-the ports and registers.
+``wlx_top``, which holds six hardened copies of the lane tile, ``wlx_tile``,
+and eight SRAMs. The views of both levels are built from the repository by
+``make handoff``, which writes them to ``build/handoff/``. The specification
+gives the function, the floorplan and the clocking, and the interface
+description gives the ports and registers. This note gives what the views
+do not carry: the rules behind the port budgets, the power and IR
+assumptions, the test modes, and the limits of the figures.
 
 1. Views
 ========
 
-The table lists the views of each level.
+The table lists the files that ``make handoff`` writes for each level, where
+``LEVEL`` is ``wlx_tile`` or ``wlx_top``.
 
 =========================  =====================================================
 File                       Contents
@@ -22,20 +25,26 @@ File                       Contents
 ``LEVEL.lef``              abstract, with every routing layer that the level
                            uses closed over its whole outline
 ``LEVEL_slow.lib``         timing view at SS (0.63 V, 100 C)
+``LEVEL_typical.lib``      timing view at TT
 ``LEVEL_fast.lib``         timing view at FF
 ``LEVEL.v``                routed netlist, without taps, fill and decap cells
 ``LEVEL.spef``             extracted parasitics of the routed level
 ``LEVEL_func.sdc``         constraints of functional mode
 ``LEVEL_shift.sdc``        constraints of scan shift
-``wlx_tile_pins.csv``      the tile's pin order: pin, direction, edge, layer and
-                           centre, edge by edge
-``wlx_top_pins.csv``       the same for the top
+``LEVEL_pins.csv``         pin order: pin, direction, edge, layer and centre,
+                           edge by edge
 =========================  =====================================================
 
 Each timing view is written in a session that loads its corner alone, from
 the functional constraints without the driving cell, so that no arc carries
 the clock port's driver. ``scan_en`` is left free, so the views hold the
-arcs of both modes, and ``test_mode`` is at its functional value.
+arcs of both modes, and ``test_mode`` is at its functional value. The top's
+views take the tile's views of the same corner.
+
+The LEF and Liberty views of both levels are also committed under
+``views/`` as the released abstracts. Every whole sign-off run compares them
+with those of ``build/handoff/``. The notes on the released views, sections 2
+and 3, give their source layout and how they are renewed.
 
 2. Clocks
 =========
@@ -60,20 +69,167 @@ average. At FF the mean arrival of ``clk`` is 479.9 ps. The figures are from
 the routed top of commit 0b4d3b3, the layout that the sign-off runs of
 commit 614b64b passed.
 
-3. Power
+3. Port budgets
+===============
+
+A port's budget is the part of its clock's period that lies outside the top.
+It counts from the mean arrival of that clock at the top's registers, which
+section 2 gives, and not from the clock pin. A path outside the top therefore
+meets its budget only when its own flops are clocked at that mean arrival.
+The top was closed with a BUFx2_ASAP7_75t_R driving every input and 4 fF on
+every output, and with no outside delay for hold (a minimum of 0 ps). The
+table gives the budgets of the functional constraints, which hold in shift
+as well.
+
+=================================  =======  ===============  ===============
+Ports                              Clock    Input budget     Output budget
+=================================  =======  ===============  ===============
+``vtx_valid``, ``vtx_data``        clk      400 ps           \-
+``vtx_ready``                      clk      \-               400 ps
+``quad_ready``                     clk      355 ps           \-
+``quad_valid``, ``quad_data``      clk      \-               355 ps
+``ahb_*`` inputs, ``hresetn``      hclk     1,250 ps         \-
+``ahb_*`` outputs                  hclk     \-               1,250 ps
+``scan_en``, ``test_mode``         clk      266.7 ps (30%)   \-
+``scan_in``, ``scan_out`` 0 to 78  clk      266.7 ps (30%)   266.7 ps (30%)
+``scan_in``, ``scan_out`` 79       hclk     750 ps (30%)     750 ps (30%)
+=================================  =======  ===============  ===============
+
+``rst_n`` is asserted asynchronously and released through the reset
+synchroniser, so in functional mode its paths are bounded by one core period
+(889 ps) without a clock. In shift both clocks run at 10 ns, and the test
+ports and ``rst_n`` take 30% of it (3 ns). The tile's own ports take 60% of
+the period on each side, which the top meets inside its outline.
+
+4. Power
 ========
+
+4.1 Supply and IR drop
+----------------------
 
 The top's supply pins are its M9 straps, 1.6 um wide on a pitch of 8.64 um
 for each net, VDD and VSS alternating 4.32 um apart. The drop analysis
 assumes flip-chip bumps of 16 um on a checkerboard of 34.56 um, VDD and VSS
-alternating, each landing on the M9 straps of its net under its pad. A package
-with fewer bumps must be checked again against the 3% limit, of which the
-tile takes 1% and the top 2%.
+alternating, 90 of each rail. Each bump lands on the M9 straps of its net
+under its pad and feeds them at three points, 540 points for each rail. A
+package with fewer bumps must be checked again against the limit.
 
-4. Test
+The static drop limit is 3% per rail, of which the tile takes 1% and the top
+2%, because the two drops add. The table gives the drops of the whole
+sign-off runs of commit 614b64b (runs 15 and 16) and their sum by
+``make ir-share`` on those runs' reports.
+
+=======  ==============  ==============  ==============  ==========
+Rail     Tile (run 15)   Top (run 16)    Sum             Limit
+=======  ==============  ==============  ==============  ==========
+VDD      0.201%          1.312%          1.513%          3%
+VSS      0.230%          1.582%          1.812%          3%
+=======  ==============  ==============  ==============  ==========
+
+4.2 Power and the SRAMs
+-----------------------
+
+Power is taken at TT on the testbench's workload run, with activity from a
+simulation without cell delays, so glitch power is left out. Each tile counts
+with the power of its own run, and each SRAM with what its Liberty view gives
+at that activity plus 2 mW, the figure that the specification's limits give
+an SRAM at full rate. The table divides the top's 246.6 mW from run 16
+(commit 614b64b).
+
+==================================  ===========
+Part                                Power (mW)
+==================================  ===========
+Six tiles (28.52 mW each, run 15)   171.1
+Eight SRAMs, by their views         43.6
+Eight SRAMs, 2 mW each              16.0
+The top's own cells                 15.8
+Total                               246.6
+==================================  ===========
+
+5. Test
 =======
 
+The top has two modes. The table gives the value of each test port and the
+constraints that time it.
+
+==============  ===========  =============  =======================  ======================
+Mode            ``scan_en``  ``test_mode``  Clocks                   Constraints
+==============  ===========  =============  =======================  ======================
+Functional      0            0              clk 889 ps, hclk 2.5 ns  ``wlx_top_func.sdc``
+Shift           1            1              both 10 ns               ``wlx_top_shift.sdc``
+==============  ===========  =============  =======================  ======================
+
 ``test_mode`` high bypasses both reset synchronisers, so ``rst_n`` reaches
-the core directly. ``scan_en`` high shifts all 80 chains; each holds 775 to
-781 flops and runs from ``scan_in[i]`` to ``scan_out[i]``, inverting at every
-stage. Scan shift is timed at 10 ns on both clocks.
+the core directly, and the tester must drive ``rst_n`` in step with the shift
+clock. ``scan_en`` high shifts every chain and enables every clock gate.
+Every flop but the reset synchronisers is a scan flop, and each chain runs
+from ``scan_in[i]`` to ``scan_out[i]``. The kit's scan flop has an inverted
+output only, so every chain inverts at each stage. The table gives the
+chains, as ``make scan`` traced them in both routed netlists of commit
+0b4d3b3.
+
+=============  =======  ===========  ==================================================
+Chains         Clock    Flops        Contents
+=============  =======  ===========  ==================================================
+0 to 71        clk      775 or 776   chain ``i mod 12`` of ``g_tile[i / 12]`` (763 or
+                                     764 flops), between runs of hub flops
+72 to 78       clk      779 or 780   the top's own core-clock flops
+79             hclk     781          the fabric-clock flops
+=============  =======  ===========  ==================================================
+
+A tile alone has 12 chains of 763 or 764 flops, 9,159 in all. ``make scan``
+shifted a pattern through every chain of both levels and read it back
+unchanged. That run has no cell delays, and shift timing rests on the
+sign-off runs' shift mode, which both levels passed (runs 15 and 16).
+
+6. Estimates
+============
+
+The kit gives the SRAMs one timing and power view, at TT (0.7 V, 25 C). The
+layout and sign-off use it at SS and FF as well, with a derate of 10% each way
+on its cells against 5% on the others. The figures below rest on that view,
+so they are estimates.
+
+=======================================  =================================================
+Run                                      Figure
+=======================================  =================================================
+run 16, commit 614b64b                   top setup slack +11.3 ps (SS) and hold slack
+                                         +9.2 ps (FF), on paths to and from the SRAMs
+``make targets``, commit 0b4d3b3         flat timing, setup +9.8 ps and hold +8.8 ps
+``make targets``, commit 0b4d3b3         SRAM sinks of the clock tree script, 815.8 to
+                                         925.0 ps at SS
+``make handoff``, commit 988d03c         the top's SS, TT and FF views, on arcs through
+                                         an SRAM
+run 16, commit 614b64b                   top power, 246.6 mW, of which 59.6 mW is the
+                                         SRAMs'
+run 16 and ``make ir-share``, 614b64b    top IR drop (1.312% on VDD, 1.582% on VSS) and
+                                         its sums with the tile's
+=======================================  =================================================
+
+The tile holds no SRAM, so its own figures do not depend on that view.
+
+7. Limits of the project's own checks
+=====================================
+
+Sign-off judges each level whole. The project's own scripts measure what it
+does not, and each is seen to fail on a damaged input among the faults of the
+sign-off configurations (the record of the targets beside sign-off, section
+"Faults"). They have these limits:
+
+- The floorplan and scan checks (``make check-floorplan``) read the placed
+  layouts, not the routed ones.
+- The Vt mix counts cells, not their area.
+- The utilization target is met within one grid unit of the tile's width
+  (56.8% to 63.2%), because the outline lies on the 8.64 um grid.
+- The channel check fails a channel wider than 12 um. A narrower one, or
+  tiles that abut, pass.
+- The clock tree script sets no limit on insertion delay or skew. It fails
+  only where it cannot measure a sink.
+- Flat timing runs in functional mode only, setup at SS and hold at SS and
+  FF.
+- The IR share adds the drops that sign-off reported, and analyses nothing
+  again.
+- The scan shift runs without cell delays, so it checks each chain's order,
+  length and inversion, and leaves shift timing to sign-off's shift mode.
+- The four-state test runs on the RTL, where an ``if`` on an unknown takes its
+  else branch, so it can miss an unknown that a netlist would show.
