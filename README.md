@@ -109,7 +109,8 @@ The project's own checks have these known limits:
 
 - `doc/spec.rst`: the specification, with the floorplan and clocking.
 - `doc/interface.rst`: ports, registers and the outcome where requests meet.
-- `doc/integration.rst`: the hand-off views, clocks, power and test.
+- `doc/integration.rst`: the hand-off views, clocks, port budgets, power, test and estimates.
+- `views/README.rst`: the released abstracts and timing views, and their renewal.
 - `doc/design_review.rst`: the review record and the test that covers each case.
 - `runs/`: the table of runs and a record of each run that decided something.
 - `tools/README.rst`: the tools, their versions and which runs each step.
@@ -117,11 +118,14 @@ The project's own checks have these known limits:
 ## Building
 
 `make gds-tile views-tile gds-top views-top` builds both levels from the RTL
-to GDS and timing views, about 15 minutes on 8 threads. `make signoff` does
-that, runs the sign-off command on each level in turn and then the project's
-own target scripts (`make targets`, `make ir-share`). `make handoff` writes
-the views for chip integration to `build/handoff/`. `make scan`, `make xprop`
-and `make reset-bypass` run the scan shift through every chain, the
+to GDS and timing views, about 15 minutes on 8 threads. `make handoff` writes
+the views for chip integration to `build/handoff/`, and
+`scripts/renew_views.sh` copies their LEF and Liberty files to `views/`, the
+released abstracts that every whole sign-off run compares with the build.
+`make signoff` builds the levels and the hand-off, runs the sign-off command
+on each level in turn and then the project's own target scripts
+(`make targets`, `make ir-share`). `make scan`, `make xprop` and
+`make reset-bypass` run the scan shift through every chain, the
 four-state reset test and the proof of the reset bypass. Every step reruns
 when the content of its inputs changes.
 
