@@ -184,8 +184,8 @@ build   = "python3 tests/faults/move_tile.py build/wlx_top/final.def 'g_tile[5].
 command = "python3 scripts/targets/channels.py build/wlx_top/final.def --lef build/wlx_tile/wlx_tile.lef --lef $FLOW_HOME/platforms/asap7/lef/fakeram_256x128.lef --lef $FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
 says    = "FAIL  channels between tiles"
 
-# The top's VDD drop raised to 2.95%, as with half the bumps, so that the sum
-# with the tile's 0.20% passes 3%
+# The top's VDD drop raised to 2.95%, so that the sum with the tile's 0.20%
+# passes 3%
 [[fault]]
 name    = "ir_share_top_drop"
 build   = "python3 tests/faults/raise_drop.py build/signoff/wlx_top/report.json VDD 2.95"
@@ -200,8 +200,8 @@ command = "make -B -o build/wlx_top/eco.odb -o build/wlx_tile/route.odb build/ta
 says    = "FAIL  setup at slow flat"
 needs   = ["build/wlx_top/final.v", "build/wlx_top/final.spef", "build/wlx_tile/final.v", "build/wlx_tile/final.spef"]
 
-# A tile view without its own clock tree, whose pins would then count as
-# sinks of zero insertion delay
+# A tile view without its own clock tree, so that the tiles' insertion delay
+# can't be added at their clock pins
 [[fault]]
 name    = "clock_tree_no_tile_tree"
 build   = "python3 tests/faults/drop_tree.py build/wlx_tile/wlx_tile_slow.lib"
