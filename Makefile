@@ -153,7 +153,7 @@ $(TOP)/synth/wlx_top.v: $(TOP)/.synth.sum
 	$(TOP_SYNTH) $(TOP_RTL) > $(TOP)/synth/synth.log 2>&1 || { tail -20 $(TOP)/synth/synth.log; exit 1; }
 	@cat $(TOP)/synth/cells.txt
 
-TOP_FLOW := flow/top/settings.tcl $(COMMON) constraints/wlx_top_func.sdc
+TOP_FLOW := flow/top/settings.tcl flow/top/trunk.tcl $(COMMON) constraints/wlx_top_func.sdc
 
 # The top's stages load the tile's LEF and its timing views at both corners.
 $(TOP)/.floorplan.sum: $(TOP)/synth/wlx_top.v $(TILE_VIEWS) flow/top/floorplan.tcl \

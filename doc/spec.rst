@@ -753,10 +753,9 @@ finding or a failing test, and its commit names that reason.
 13. Clocks, resets and test
 ===========================
 
-The core clock reaches the hub, the SRAMs and the six tiles. Each tile builds
-its own tree, and the top's tree treats the tile clock pins with the latency
-of the tile's timing views. The fabric clock reaches only the AHB slave and
-the fabric side of the crossing. The table lists every crossing.
+The core clock reaches the hub, the SRAMs and the six tiles. The fabric clock
+reaches only the AHB slave and the fabric side of the crossing. The table
+lists every crossing.
 
 ======================================  ==============  ==========================
 Signal                                  Direction       Scheme
@@ -783,3 +782,52 @@ flops each. Chains stay inside one clock domain, and no chain ends on or
 passes a synchroniser's first stage.
 ASAP7's scan flop has only an inverted
 output, so every chain inverts at each stage.
+
+13.1 Clock structure
+--------------------
+
+The core clock enters at the ``clk`` pin on the west edge of slot (0,1) and
+is carried by a trunk that the top's clock tree script builds from the
+floorplan. The trunk runs along the pin's row to a centre midway between the
+westmost and eastmost tile clock pins, which lies at the hub's east side
+near (341, 203) um. From the centre, one chain of buffers goes to each of
+the six tile clock pins and one to the centroid of the hub's clock sinks.
+Trunk buffers are SLVT BUFx16f cells at most 150 um apart on M6 and M7.
+The tree builder then builds only the hub's tree below the hub chain, the
+trees behind the hub's clock gates, and the fabric clock's tree. Each tile
+builds its own tree from its clock pin. The SRAMs take their clock from a
+buffer beside the nearest ungated leaf of the hub's tree.
+
+The trunk is balanced so that the tiles' flops and the hub's flops have the
+same mean arrival. A tile's flops are reached through the trunk and the
+tile's own tree, which its timing view gives as the mean of its shortest
+and longest clock tree path. Whichever side is early takes delay buffers
+(SLVT BUFx4) at the end of its chain, one at a time, until it lies within
+half a delay buffer of the later side.
+
+The budget below is derived at the slow corner from the flow's estimate at
+the clock tree stage, before routing. A trunk stage is mostly the buffer's
+own delay: 150 um of wire on M6 or M7 adds about 10 ps to an SLVT BUFx16f's
+47 ps.
+
+==============================================  ============  ===========
+Part                                            Length (um)   Delay (ps)
+==============================================  ============  ===========
+``clk`` pin to the trunk's root                 37            67
+Root to the centre, two stages                  304           117
+Centre split                                                  25
+Centre to the farthest tile pin (tile 5), two   314           113
+stages
+Tile's own tree, mean of its view                             224
+Tile's flops, mean                                            545
+Centre to the hub's centroid, two stages,       83            101
+three delay buffers included
+Hub's tree below the centroid, clock gates                    237
+included
+Hub's flops, mean                                             545
+==============================================  ============  ===========
+
+Tiles 0, 1 and 2 lie 141 um from the centre and take three delay buffers
+each, tiles 3 and 4 take one, and the hub three. The extracted figures of
+the routed top are in the integration notes.
+

@@ -34,12 +34,31 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The tiles' clock pins carry the insertion delay of their views, so the
-# tree reaches them that much earlier than the hub's flops.
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R \
-  -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
-  -sink_clustering_size 24 -sink_clustering_max_diameter 40 -max_skew 30
+# The tree builder balances the branches behind clock gates only in a tree
+# that it builds from the clock's source. It therefore builds the hub's tree
+# from the clk port with the tiles' pins off the clock, and the trunk then
+# replaces the chain of buffers between the port and that tree's first
+# branching buffer. The trunk reaches the tile pins and that buffer.
+source $flow_root/flow/top/trunk.tcl
+
+set clock_port [$block findBTerm clk]
+set tile_pins {}
+foreach iterm [[$clock_port getNet] getITerms] {
+  if {[[[$iterm getInst] getMaster] getName] eq $tile_master} {
+    lappend tile_pins $iterm
+  }
+}
+foreach iterm $tile_pins {
+  $iterm disconnect
+}
+
+clock_tree_synthesis -root_buf $tree_root_buffer -buf_list $tree_buffers \
+  -sink_clustering_size 32 -sink_clustering_max_diameter 60 -max_skew 30
 set_propagated_clock [all_clocks]
+
+build_trunk $clock_port $tile_pins [hub_tree_root $clock_port]
+puts "clock trunk: [balance_trunk] delay buffers"
+keep_trunk
 
 # Each SRAM gets a clock buffer of its own beside the nearest leaf buffer,
 # driven from the same net, so that its clock arrives with that leaf's
@@ -74,7 +93,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-set sram_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R]
+set sram_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
 set srams [dict create]
 foreach entry $sram_clock_pins {
   dict lappend srams [[lindex $entry 0] getInst] [lindex $entry 0]

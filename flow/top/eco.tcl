@@ -79,6 +79,15 @@ while {[llength $frontier] > 0} {
 }
 puts "eco: $raised buffers of the scan_en and test_mode trees raised to x4"
 
+# The routed hub tree comes out faster than its estimate from the
+# placement, and more so than the trunk's chains to the tiles, so the trunk
+# is balanced again on the extracted wires.
+source $flow_root/flow/top/trunk.tcl
+find_trunk
+set trunk_estimate ""
+puts "eco: [balance_trunk] delay buffers on the clock trunk"
+keep_trunk
+
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

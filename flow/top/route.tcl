@@ -25,6 +25,11 @@ set_global_routing_layer_adjustment M4-M7 0.2
 global_route -congestion_iterations 50 \
   -congestion_report_file $results_dir/reports/congestion.rpt
 
+# The trunk's cells and nets are held again in this session.
+source $flow_root/flow/top/trunk.tcl
+find_trunk
+keep_trunk
+
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin

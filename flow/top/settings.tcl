@@ -156,6 +156,27 @@ set decap_master    DECAPx10_ASAP7_75t_R
 set decap_share     0.1
 
 # ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Trunk buffers stand at most this far apart along the trunk, in um, on
+# M6 and M7. A trunk stage is mostly the buffer's own delay (about 48 ps
+# for an RVT BUFx16f at the slow corner, against 12 ps for 100 um of wire),
+# so the buffers are SLVT and far apart. The chains are balanced by delay
+# buffers to within the tolerance in ps.
+set trunk_buffer      BUFx16f_ASAP7_75t_SL
+set trunk_pad_buffer  BUFx4_ASAP7_75t_SL
+set trunk_step        150.0
+set trunk_tolerance   5.0
+set trunk_layers      M6-M7
+# The constraints' late derate, taken off arrivals for the balance
+set clock_late_derate 1.05
+
+# Buffers of the trees below the trunk
+set tree_root_buffer  BUFx16f_ASAP7_75t_SL
+set tree_buffers      {BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 
