@@ -12,7 +12,7 @@ SHELL       := /bin/bash
         synth-tile floorplan-tile place-tile check-tile cts-tile route-tile \
         views-tile gds-tile \
         synth-top floorplan-top place-top cts-top route-top eco-top gds-top views-top \
-        targets ir-share signoff handoff pictures xprop scan reset-bypass
+        targets clock-trunk ir-share signoff handoff pictures xprop scan reset-bypass
 
 TILE := build/wlx_tile
 TOP  := build/wlx_top
@@ -265,6 +265,16 @@ $(TARGETS)/clock_top_%.log: $(TOP)/eco.odb $(TILE_VIEWS) scripts/targets/clock_t
 	DB_FILE=$(TOP)/eco.odb SDC_FILE=constraints/wlx_top_func.sdc SPEF_FILE=$(TOP)/final.spef \
 	  TILE_LIB=$(TILE)/wlx_tile_$*.lib CORNER=$* $(ROUTER) -log $@.new scripts/targets/clock_tree.tcl > /dev/null
 	@mv $@.new $@
+
+# Arrival at each stage of the top's clock trunk, a report without a verdict
+$(TARGETS)/clock_trunk.log: $(TOP)/eco.odb $(TILE_VIEWS) scripts/targets/clock_trunk.tcl scripts/targets/corner.tcl
+	@mkdir -p $(@D)
+	DB_FILE=$(TOP)/eco.odb SDC_FILE=constraints/wlx_top_func.sdc SPEF_FILE=$(TOP)/final.spef \
+	  TILE_LIB=$(TILE)/wlx_tile_slow.lib CORNER=slow $(ROUTER) -log $@.new scripts/targets/clock_trunk.tcl > /dev/null
+	@mv $@.new $@
+
+clock-trunk: $(TARGETS)/clock_trunk.log
+	@sed -n '/corner, late/,$$p' $< | grep -v '^\['
 
 # The top with every tile by instance, against the top's own figures
 $(TARGETS)/flat_%.log: $(TOP)/eco.odb $(TILE)/route.odb scripts/targets/flat_timing.tcl scripts/targets/corner.tcl
