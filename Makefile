@@ -303,23 +303,24 @@ ir-share: $(TARGETS)/ir_share.log
 # Sign-off and hand-off
 # ----------------------------------------------------------------------------
 
-# Both levels from their RTL to GDS, the sign-off command on each in turn,
-# then the targets that it does not measure and the simulations beside the
-# testbench. Every step runs even where an
-# earlier one fails, and the target fails if any did.
 # The top's feed points follow its M9 straps. The file is committed, since
 # the top's configuration includes it.
 signoff/wlx_top.sources.toml: $(TOP)/final.def scripts/power_sources.py
 	python3 scripts/power_sources.py $< $@
 
+# Both levels from their RTL to GDS, the sign-off command on each in turn
+# with the release bars, recording its figures, then the targets that it
+# does not measure, the simulations beside the testbench and the pictures.
+# Every step runs even where an earlier one fails, and the target fails if
+# any did.
 signoff: gds-tile views-tile gds-top handoff signoff/wlx_top.sources.toml
 	@mkdir -p build/logs
 	status=0; \
 	for level in wlx_tile wlx_top; do \
-	  signoff run signoff/$$level.toml > build/logs/signoff_$$level.log 2>&1 || status=1; \
+	  signoff run signoff/$$level.toml --release --record > build/logs/signoff_$$level.log 2>&1 || status=1; \
 	  tail -n 1 build/logs/signoff_$$level.log; \
 	done; \
-	$(MAKE) -k targets ir-share scan xprop reset-bypass || status=1; \
+	$(MAKE) -k targets ir-share scan xprop reset-bypass clock-trunk pictures || status=1; \
 	exit $$status
 
 # The views that chip integration takes: GDS, LEF, Liberty at SS, TT and FF,
