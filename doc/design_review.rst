@@ -7,8 +7,10 @@ no part in it and who worked concrete cases through it. A second reading of
 the plan added three cases (C1 to C3). Those cases were fixed in the plan or
 the specification before the RTL was written. Rows L1 to L13 were found later,
 by sign-off and by the layout runs, and were fixed in the RTL or the flow.
-Each row has a testbench run, a test or a sign-off item that covers it. Testbench runs are named by their
-``+test=`` plusarg.
+Rows L14 to L18 came from a review of both levels' first signed-off results,
+and were fixed in the flow, the testbench, CI and the plan. Each row has a
+testbench run, a test or a sign-off item that covers it. Testbench runs are
+named by their ``+test=`` plusarg.
 
 1. Findings
 ===========
@@ -117,6 +119,23 @@ L13   Scan-enable pins of the AHB registers were    medium    The ECO raises the
       5.3 ps over their 320 ps slew limit; the                test-mode trees' buffers to x4                top
       flow's timer checks no slew on nets held
       by case analysis.
+L14   One call of the tree builder decided the top  high      A trunk built by script from the floorplan    ``make clock-trunk`` and the
+      trunk. The top's flops saw 843 to 883 ps of             (specification, section 13.1), balanced in    clock tree script of the
+      insertion at SS, and a pin change moved the             the ECO on extracted wires; the tile's tree   targets; sign-off ``slack``
+      tiles' clock pins from 412 to 562 ps and the            from SLVT buffers                             and ``clocks``; flat timing
+      vertex input paths from -5 to -97.5 ps.
+L15   The latency run printed 95 cycles, while      medium    The run sweeps every arrival phase of the     ``latency``: prints the
+      strip segments spaced 15 or 29 cycles apart             lane's start points for the slowest items     maximum as
+      took 96, so 95 was not the worst case.                  on an idle lane                               ``segment_latency_cycles``
+L16   Six mutants survived at the top, judged       medium    An assertion that a band register holds       Sign-off ``mutants`` on the
+      unobservable by reading only.                           outside its load phase, and a targeted case   top; the band hold assertion
+                                                              for each other survivor
+L17   CI took 27 minutes against an aim of 20.      low       The checks run in three lanes side by side    CI run time
+                                                              at pinned thread counts
+L18   The plan estimated about 222,000 cells, and   low       The planned size is corrected to about        Sign-off ``size`` on both
+      six lanes need 356,624, because 85 binary32             357,000 cells (specification, section 11)     levels
+      operations per item every 14 cycles need
+      seven multiply-add units per lane.
 ====  ============================================  ========  ============================================  ==============================
 
 The reviewers also checked, and found consistent, the result bandwidth into
