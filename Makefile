@@ -10,8 +10,9 @@ SHELL       := /bin/bash
 .DELETE_ON_ERROR:
 .PHONY: FORCE all ci ci-flow equivalence equivalence-routed early check-floorplan picture-top \
         synth-tile floorplan-tile place-tile check-tile cts-tile route-tile \
-        views-tile gds-tile \
-        synth-top floorplan-top place-top cts-top route-top eco-top gds-top views-top \
+        vt-tile views-tile gds-tile \
+        synth-top floorplan-top place-top cts-top route-top eco-top vt-top gds-top views-top \
+        leakage \
         targets ir-share signoff handoff pictures xprop scan reset-bypass
 
 TILE := build/wlx_tile
@@ -103,9 +104,24 @@ $(TILE)/route.odb: $(TILE)/.route.sum
 	$(ROUTER) -log $(TILE)/route.log flow/tile/route.tcl > /dev/null
 	@head -4 $(TILE)/route.rpt
 
-# The routing stage writes these too. The check makes make read their dates
-# again once the stage has run.
-$(TILE)/final.def $(TILE)/final.v $(TILE)/final.spef: $(TILE)/route.odb
+# The routing stage writes the parasitics too. The check makes make read
+# their dates again once the stage has run.
+$(TILE)/route.spef: $(TILE)/route.odb
+	@test -f $@
+
+# Cells move toward RVT where their slack allows, on the routed wires.
+VT_SWAP := flow/common/vt_swap.tcl
+
+$(TILE)/.final.sum: $(TILE)/route.odb $(TILE)/route.spef flow/tile/vt_swap.tcl $(VT_SWAP) $(COMMON) \
+                    constraints/wlx_tile_func.sdc FORCE
+	$(call stamp,$(ROUTER))
+
+$(TILE)/final.odb: $(TILE)/.final.sum
+	$(ROUTER) -log $(TILE)/final.log flow/tile/vt_swap.tcl > /dev/null
+	@grep '^vt: ' $(TILE)/final.log
+	@head -4 $(TILE)/final.rpt
+
+$(TILE)/final.def $(TILE)/final.v $(TILE)/final.spef: $(TILE)/final.odb
 	@test -f $@
 
 $(TILE)/final.gds: $(TILE)/final.def flow/common/stream.py
@@ -116,7 +132,7 @@ $(TILE)/final.gds: $(TILE)/final.def flow/common/stream.py
 $(TILE)/views.sdc: constraints/wlx_tile_func.sdc
 	grep -v set_driving_cell $< > $@
 
-$(TILE)/wlx_tile_%.lib: $(TILE)/route.odb $(TILE)/views.sdc flow/tile/views.tcl $(COMMON)
+$(TILE)/wlx_tile_%.lib: $(TILE)/final.odb $(TILE)/final.spef $(TILE)/views.sdc flow/tile/views.tcl $(COMMON)
 	VIEW_CORNER=$* $(ROUTER) -log $(TILE)/views_$*.log flow/tile/views.tcl > /dev/null
 
 $(TILE)/wlx_tile.lef: $(TILE)/wlx_tile_slow.lib
@@ -130,6 +146,7 @@ place-tile:     $(TILE)/place.odb $(TILE)/place.png
 check-tile:     $(TILE)/check_func.log $(TILE)/check_shift.log
 cts-tile:       $(TILE)/cts.odb
 route-tile:     $(TILE)/route.odb
+vt-tile:        $(TILE)/final.odb
 views-tile:     $(TILE_VIEWS)
 gds-tile:       $(TILE)/final.gds
 
@@ -199,7 +216,18 @@ $(TOP)/eco.odb: $(TOP)/.eco.sum
 	$(ROUTER) -log $(TOP)/eco.log flow/top/eco.tcl > /dev/null
 	@head -4 $(TOP)/reports/eco.rpt
 
-$(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef: $(TOP)/eco.odb
+$(TOP)/eco.spef: $(TOP)/eco.odb
+	@test -f $@
+
+$(TOP)/.final.sum: $(TOP)/eco.odb $(TOP)/eco.spef flow/top/vt_swap.tcl $(VT_SWAP) $(TOP_FLOW) FORCE
+	$(call stamp,$(ROUTER))
+
+$(TOP)/final.odb: $(TOP)/.final.sum
+	$(ROUTER) -log $(TOP)/final.log flow/top/vt_swap.tcl > /dev/null
+	@grep '^vt: ' $(TOP)/final.log
+	@head -4 $(TOP)/reports/final.rpt
+
+$(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef: $(TOP)/final.odb
 	@test -f $@
 
 # The SRAMs come as abstracts only, and keep no layout in the GDS.
@@ -213,7 +241,7 @@ $(TOP)/views.sdc: constraints/wlx_top_func.sdc
 	@mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@
 
-$(TOP)/wlx_top_%.lib: $(TOP)/eco.odb $(TOP)/views.sdc flow/top/views.tcl $(TOP_FLOW)
+$(TOP)/wlx_top_%.lib: $(TOP)/final.odb $(TOP)/final.spef $(TOP)/views.sdc flow/top/views.tcl $(TOP_FLOW)
 	VIEW_CORNER=$* $(ROUTER) -log $(TOP)/views_$*.log flow/top/views.tcl > /dev/null
 
 $(TOP)/wlx_top.lef: $(TOP)/wlx_top_slow.lib
@@ -227,6 +255,7 @@ place-top:     $(TOP)/place.odb
 cts-top:       $(TOP)/cts.odb
 route-top:     $(TOP)/route.odb
 eco-top:       $(TOP)/eco.odb
+vt-top:        $(TOP)/final.odb
 gds-top:       $(TOP)/final.gds
 views-top:     $(TOP_VIEWS)
 
@@ -254,23 +283,23 @@ $(TARGETS)/channels.log: $(TOP)/final.def $(TILE)/wlx_tile.lef scripts/targets/c
 	@mv $@.new $@
 
 # Insertion delay and skew of each level at each corner, one corner a session
-$(TARGETS)/clock_tile_%.log: $(TILE)/route.odb scripts/targets/clock_tree.tcl scripts/targets/corner.tcl
+$(TARGETS)/clock_tile_%.log: $(TILE)/final.odb scripts/targets/clock_tree.tcl scripts/targets/corner.tcl
 	@mkdir -p $(@D)
-	DB_FILE=$(TILE)/route.odb SDC_FILE=constraints/wlx_tile_func.sdc SPEF_FILE=$(TILE)/final.spef \
+	DB_FILE=$(TILE)/final.odb SDC_FILE=constraints/wlx_tile_func.sdc SPEF_FILE=$(TILE)/final.spef \
 	  CORNER=$* $(ROUTER) -log $@.new scripts/targets/clock_tree.tcl > /dev/null
 	@mv $@.new $@
 
-$(TARGETS)/clock_top_%.log: $(TOP)/eco.odb $(TILE_VIEWS) scripts/targets/clock_tree.tcl scripts/targets/corner.tcl
+$(TARGETS)/clock_top_%.log: $(TOP)/final.odb $(TILE_VIEWS) scripts/targets/clock_tree.tcl scripts/targets/corner.tcl
 	@mkdir -p $(@D)
-	DB_FILE=$(TOP)/eco.odb SDC_FILE=constraints/wlx_top_func.sdc SPEF_FILE=$(TOP)/final.spef \
+	DB_FILE=$(TOP)/final.odb SDC_FILE=constraints/wlx_top_func.sdc SPEF_FILE=$(TOP)/final.spef \
 	  TILE_LIB=$(TILE)/wlx_tile_$*.lib CORNER=$* $(ROUTER) -log $@.new scripts/targets/clock_tree.tcl > /dev/null
 	@mv $@.new $@
 
 # The top with every tile by instance, against the top's own figures
-$(TARGETS)/flat_%.log: $(TOP)/eco.odb $(TILE)/route.odb scripts/targets/flat_timing.tcl scripts/targets/corner.tcl
+$(TARGETS)/flat_%.log: $(TOP)/final.odb $(TILE)/final.odb scripts/targets/flat_timing.tcl scripts/targets/corner.tcl
 	@mkdir -p $(@D)
 	TOP_NETLIST=$(TOP)/final.v TOP_SPEF=$(TOP)/final.spef TILE_NETLIST=$(TILE)/final.v \
-	  TILE_SPEF=$(TILE)/final.spef TOP_REPORT=$(TOP)/reports/eco.rpt CORNER=$* \
+	  TILE_SPEF=$(TILE)/final.spef TOP_REPORT=$(TOP)/reports/final.rpt CORNER=$* \
 	  $(ROUTER) -log $@.new scripts/targets/flat_timing.tcl > /dev/null
 	@mv $@.new $@
 

@@ -67,11 +67,9 @@ check_placement -verbose
 # Routed database
 # ----------------------------------------------------------------------------
 
-# The database and the DEF are written before extraction, which drops the
-# router's patches.
+# The database is written before extraction, which drops the router's
+# patches. The Vt swap writes the final DEF and netlist from it.
 write_db      build/wlx_tile/route.odb
-write_def     build/wlx_tile/final.def
-write_verilog -remove_cells {TAPCELL_ASAP7_75t_R DECAP* FILLER*} build/wlx_tile/final.v
 
 # ----------------------------------------------------------------------------
 # Extraction and results
@@ -88,4 +86,4 @@ tee -file $report -append {report_clock_skew -digits 1}
 tee -file $report -append {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 tee -file $report -append {report_checks -path_delay max -group_path_count 5 -digits 1}
 tee -file $report -append {report_checks -path_delay min -group_path_count 5 -digits 1}
-write_spef    build/wlx_tile/final.spef
+write_spef    build/wlx_tile/route.spef

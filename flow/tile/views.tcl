@@ -10,7 +10,7 @@
 # the arcs of both modes.
 set corner $::env(VIEW_CORNER)
 set corners [list $corner]
-read_db build/wlx_tile/route.odb
+read_db build/wlx_tile/final.odb
 source flow/common/libraries.tcl
 set ::clock_tree_built 1
 read_sdc build/wlx_tile/views.sdc

@@ -148,10 +148,9 @@ check_placement -verbose
 # Routed database
 # ----------------------------------------------------------------------------
 
-# As after routing, the database and DEF come before extraction.
+# As after routing, the database comes before extraction, and the Vt swap
+# writes the final DEF and netlist.
 write_db      $results_dir/eco.odb
-write_def     $results_dir/final.def
-write_verilog -remove_cells {TAPCELL_ASAP7_75t_R DECAP* FILLER*} $results_dir/final.v
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 set report $results_dir/reports/eco.rpt
@@ -166,4 +165,4 @@ tee -file $report -append {report_check_types -max_slew -max_capacitance -max_fa
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 tee -file $report -append {report_checks -path_delay max -group_path_count 5 -digits 1}
 tee -file $report -append {report_checks -path_delay min -group_path_count 5 -digits 1}
-write_spef    $results_dir/final.spef
+write_spef    $results_dir/eco.spef

@@ -9,7 +9,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 set corner $::env(VIEW_CORNER)
 set corners [list $corner]
-read_db $results_dir/eco.odb
+read_db $results_dir/final.odb
 source $flow_root/flow/common/libraries.tcl
 set ::clock_tree_built 1
 read_sdc $results_dir/views.sdc

@@ -1,0 +1,47 @@
+# ============================================================================
+# vt_swap.tcl
+# Top partition Vt swap and final views of the layout
+# ============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+source $flow_root/flow/common/libraries.tcl
+
+read_db $results_dir/eco.odb
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+foreach corner $corners {
+  read_spef -corner $corner $results_dir/eco.spef
+}
+
+# ----------------------------------------------------------------------------
+# Swap
+# ----------------------------------------------------------------------------
+
+# The margins of the ECO before it
+set vt_setup_margin 5
+set vt_hold_margin  $hold_margin
+source $flow_root/flow/common/vt_swap.tcl
+
+# ----------------------------------------------------------------------------
+# Final database
+# ----------------------------------------------------------------------------
+
+write_db      $results_dir/final.odb
+write_def     $results_dir/final.def
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_R DECAP* FILLER*} $results_dir/final.v
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set report $results_dir/reports/final.rpt
+tee -file $report         {report_worst_slack -max -digits 1}
+tee -file $report -append {report_tns -max -digits 1}
+tee -file $report -append {report_worst_slack -min -digits 1}
+tee -file $report -append {report_tns -min -digits 1}
+tee -file $report -append {report_design_area}
+tee -file $report -append {report_clock_skew -digits 1}
+unset_case_analysis [get_ports {scan_en test_mode}]
+tee -file $report -append {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+tee -file $report -append {report_checks -path_delay max -group_path_count 5 -digits 1}
+tee -file $report -append {report_checks -path_delay min -group_path_count 5 -digits 1}
+write_spef    $results_dir/final.spef
