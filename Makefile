@@ -303,6 +303,21 @@ $(TARGETS)/flat_%.log: $(TOP)/final.odb $(TILE)/final.odb scripts/targets/flat_t
 	  $(ROUTER) -log $@.new scripts/targets/flat_timing.tcl > /dev/null
 	@mv $@.new $@
 
+# Leakage at TT of each level before and after its Vt swap
+$(TARGETS)/leakage_tile.log: $(TILE)/route.odb $(TILE)/final.odb scripts/targets/leakage.tcl flow/common/libraries.tcl
+	@mkdir -p $(@D)
+	DB_FILE=$(TILE)/route.odb $(ROUTER) -log $@.before scripts/targets/leakage.tcl > /dev/null
+	DB_FILE=$(TILE)/final.odb $(ROUTER) -log $@.after scripts/targets/leakage.tcl > /dev/null
+	grep -h '^leakage: ' $@.before $@.after > $@
+	@rm $@.before $@.after
+
+$(TARGETS)/leakage_top.log: $(TOP)/eco.odb $(TOP)/final.odb scripts/targets/leakage.tcl flow/common/libraries.tcl
+	@mkdir -p $(@D)
+	DB_FILE=$(TOP)/eco.odb $(ROUTER) -log $@.before scripts/targets/leakage.tcl > /dev/null
+	DB_FILE=$(TOP)/final.odb $(ROUTER) -log $@.after scripts/targets/leakage.tcl > /dev/null
+	grep -h '^leakage: ' $@.before $@.after > $@
+	@rm $@.before $@.after
+
 # The drops of both levels from their sign-off reports
 $(TARGETS)/ir_share.log: build/signoff/wlx_tile/report.json build/signoff/wlx_top/report.json scripts/targets/ir_share.py
 	@mkdir -p $(@D)
@@ -314,6 +329,9 @@ TARGET_LOGS := $(foreach name,vt_mix utilization channels clock_tile_slow clock_
 
 targets: $(TARGET_LOGS)
 	@grep -h -e '^PASS' -e '^FAIL' $^
+
+leakage: $(TARGETS)/leakage_tile.log $(TARGETS)/leakage_top.log
+	@cat $^
 
 ir-share: $(TARGETS)/ir_share.log
 	@grep -h -e '^PASS' -e '^FAIL' $<
