@@ -196,7 +196,7 @@ says    = "FAIL  VDD: tile"
 [[fault]]
 name    = "flat_timing_tile_spef"
 build   = "python3 tests/faults/scale_spef.py build/wlx_tile/final.spef 3"
-command = "make -B -o build/wlx_top/eco.odb -o build/wlx_tile/route.odb build/targets/flat_slow.log && grep -e '^PASS' -e '^FAIL' build/targets/flat_slow.log || { cat build/targets/flat_slow.log.new; false; }"
+command = "make -B -o build/wlx_top/final.odb -o build/wlx_tile/final.odb build/targets/flat_slow.log && grep -e '^PASS' -e '^FAIL' build/targets/flat_slow.log || { cat build/targets/flat_slow.log.new; false; }"
 says    = "FAIL  setup at slow flat"
 needs   = ["build/wlx_top/final.v", "build/wlx_top/final.spef", "build/wlx_tile/final.v", "build/wlx_tile/final.spef"]
 
@@ -205,6 +205,6 @@ needs   = ["build/wlx_top/final.v", "build/wlx_top/final.spef", "build/wlx_tile/
 [[fault]]
 name    = "clock_tree_no_tile_tree"
 build   = "python3 tests/faults/drop_tree.py build/wlx_tile/wlx_tile_slow.lib"
-command = "make -B -o build/wlx_top/eco.odb -o build/wlx_tile/wlx_tile.lef -o build/wlx_tile/wlx_tile_slow.lib -o build/wlx_tile/wlx_tile_typical.lib -o build/wlx_tile/wlx_tile_fast.lib build/targets/clock_top_slow.log && grep -e '^PASS' -e '^FAIL' build/targets/clock_top_slow.log || { cat build/targets/clock_top_slow.log.new; false; }"
+command = "make -B -o build/wlx_top/final.odb -o build/wlx_tile/wlx_tile.lef -o build/wlx_tile/wlx_tile_slow.lib -o build/wlx_tile/wlx_tile_typical.lib -o build/wlx_tile/wlx_tile_fast.lib build/targets/clock_top_slow.log && grep -e '^PASS' -e '^FAIL' build/targets/clock_top_slow.log || { cat build/targets/clock_top_slow.log.new; false; }"
 says    = "the tile view gives no clock tree delay"
-needs   = ["build/wlx_top/eco.odb", "build/wlx_top/final.spef"]
+needs   = ["build/wlx_top/final.odb", "build/wlx_top/final.spef"]

@@ -21,7 +21,7 @@ if {$corner eq "typical"} {
     $platform/lib/NLDM/$bank_master.lib $tile_lib]
 }
 
-read_db $results_dir/eco.odb
+read_db $results_dir/final.odb
 source $flow_root/flow/common/libraries.tcl
 set ::clock_tree_built 1
 read_sdc $results_dir/views.sdc
