@@ -398,6 +398,6 @@ $(TOP)/final.png: $(TOP)/final.def $(TILE)/wlx_tile.lef flow/common/picture.tcl
 
 pictures: $(TILE)/final.png $(TOP)/final.png
 
-# Every check of continuous integration, in turn
+# Every check of continuous integration, in three lanes side by side
 ci:
 	scripts/ci.sh

@@ -1,74 +1,159 @@
 #!/usr/bin/env bash
 # ============================================================================
 # ci.sh
-# Checks of continuous integration, run in turn
+# Checks of continuous integration, in three lanes
 # ============================================================================
 
-# A check whose name stands as a row of signoff/pending is reported as open
-# with that row's reason when it fails; every other failure fails the run.
+# A failing check is reported as open, with the row's reason, when its name
+# stands as a row of signoff/pending. Any other failure fails the run.
 
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
+rm -f build/ci/*.result build/ci/*.pid
+
+# ----------------------------------------------------------------------------
+# Lane widths
+# ----------------------------------------------------------------------------
+
+# The layout lane takes the 8 threads of tools/tools.mk, the mutants lane 4
+# and the sources lane 3, so that no more than the 15 cores are busy at once.
+mutant_jobs=4
+signoff_jobs=3
+
+# ----------------------------------------------------------------------------
+# Lanes
+# ----------------------------------------------------------------------------
+
+check() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  "$@" > "build/ci/$name.log" 2>&1
+  echo "$? $((SECONDS - start))" > "build/ci/$name.result.new"
+  mv "build/ci/$name.result.new" "build/ci/$name.result"
+}
+
+# Waits for a check of another lane, or for that lane to end
+after() {
+  local lane
+  until [ -e "build/ci/$1.result" ]; do
+    lane=$(cat "build/ci/$2.pid" 2> /dev/null)
+    if [ -n "$lane" ] && ! kill -0 "$lane" 2> /dev/null; then
+      return
+    fi
+    sleep 2
+  done
+}
+
+# Tile through placement, its equivalence and the early checks, then the
+# top through placement and the floorplan and scan targets of both levels.
+# Every make call that builds a layout target stays in this lane, so that no
+# two of them build the same target at once. Keep the order: the early checks
+# synthesize the top before the tile's timing views exist, and the floorplan
+# check synthesizes it again with them.
+layout_lane() {
+  check flow-tile     make ci-flow
+  check equivalence   make equivalence
+  check early         make early
+  after signoff-tile  sources
+  check flow-top      make place-top
+  check floorplan     make check-floorplan
+}
+
+# The top's mutants, which include the tile's RTL, then the unit tests, the
+# four-state reset test and the reset bypass proof
+mutants_lane() {
+  check mutants-top   signoff run signoff/wlx_top.toml  --only mutants -j "$mutant_jobs" \
+                      --out build/signoff/ci-mutants-top
+  check unit-fp       bash tests/fp/run.sh
+  check xprop         make xprop
+  check reset-bypass  make reset-bypass
+}
+
+# Sources, testbench and coverage of both levels, and the model's self-test.
+# The sign-off command reads the tile's routed DEF wherever one exists, so
+# the tile's bench run ends before the tile is routed and its coverage starts
+# after, as in a serial run.
+sources_lane() {
+  check signoff-tile  signoff run signoff/wlx_tile.toml --only lock,design,bench -j "$signoff_jobs" \
+                      --out build/signoff/ci-tile
+  check signoff-top   signoff run signoff/wlx_top.toml  --only lock,design,bench -j "$signoff_jobs" \
+                      --out build/signoff/ci-top
+  check coverage-top  signoff run signoff/wlx_top.toml  --only coverage -j "$signoff_jobs" \
+                      --out build/signoff/ci-coverage-top
+  check unit-model    bash tests/model/run.sh
+  after flow-top      layout
+  check coverage-tile signoff run signoff/wlx_tile.toml --only coverage -j "$signoff_jobs" \
+                      --out build/signoff/ci-coverage-tile
+}
+
+# Each lane runs in its own process group, so that an interrupt can stop
+# the tools that it started.
+set -m
+lanes=()
+trap 'kill -- $(printf -- "-%s " "${lanes[@]}") 2> /dev/null; exit 130' INT TERM
+for lane in layout mutants sources; do
+  "${lane}_lane" < /dev/null &
+  lanes+=($!)
+  echo $! > "build/ci/$lane.pid"
+done
+
+# ----------------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------------
 
 passed=0
 failed=0
 open=0
+failures=()
 
 pending_reason() {
   awk -v key="$1" '$1 == key { $1 = ""; sub(/^ +/, ""); print; exit }' signoff/pending
 }
 
-check() {
-  local name=$1
-  shift
-  local log=build/ci/$name.log
-  local start=$SECONDS
-  if "$@" > "$log" 2>&1; then
-    printf 'PASS  %-22s %5d s\n' "$name" $((SECONDS - start))
-    passed=$((passed + 1))
-    return
+# Lines come in this order whichever lane finishes first. A check with no
+# result once every lane has ended did not run, and fails.
+for name in unit-fp unit-model signoff-top signoff-tile flow-tile equivalence early \
+            flow-top floorplan xprop reset-bypass coverage-top coverage-tile mutants-top; do
+  result=build/ci/$name.result
+  while [ ! -e "$result" ] && [ -n "$(jobs -rp)" ]; do
+    sleep 2
+  done
+
+  if [ ! -e "$result" ]; then
+    printf 'FAIL  %-22s        did not run\n' "$name"
+    [ -e "build/ci/$name.log" ] && failures+=("$name")
+    failed=$((failed + 1))
+    continue
   fi
-  local reason
+
+  read -r status seconds < "$result"
+  if [ "$status" -eq 0 ]; then
+    printf 'PASS  %-22s %5d s\n' "$name" "$seconds"
+    passed=$((passed + 1))
+    continue
+  fi
+
   reason=$(pending_reason "$name")
   if [ -n "$reason" ]; then
-    printf 'OPEN  %-22s %5d s  %s\n' "$name" $((SECONDS - start)) "$reason"
+    printf 'OPEN  %-22s %5d s  %s\n' "$name" "$seconds" "$reason"
     open=$((open + 1))
   else
-    printf 'FAIL  %-22s %5d s  see %s\n' "$name" $((SECONDS - start)) "$log"
-    tail -n 15 "$log" | sed 's/^/      /'
+    printf 'FAIL  %-22s %5d s  see build/ci/%s.log\n' "$name" "$seconds" "$name"
+    failures+=("$name")
     failed=$((failed + 1))
   fi
-}
+done
+wait
 
-# Unit tests of the arithmetic and of the model
-check unit-fp       bash tests/fp/run.sh
-check unit-model    bash tests/model/run.sh
-
-# Sign-off of the sources and the testbench
-check signoff-top   signoff run signoff/wlx_top.toml  --only lock,design,bench --out build/signoff/ci-top
-check signoff-tile  signoff run signoff/wlx_tile.toml --only lock,design,bench --out build/signoff/ci-tile
-
-# Tile through placement, its equivalence, and the early checks
-check flow-tile     make ci-flow
-check equivalence   make equivalence
-check early         make early
-
-# Top through placement, and the floorplan and scan targets of both levels
-check flow-top      make place-top
-check floorplan     make check-floorplan
-
-# Four-state reset test, the reset bypass proof, coverage of both levels and
-# the top's mutants, which include the tile's RTL. The tile's own mutants,
-# routing and the scan shift through the routed levels run in make signoff.
-check xprop         make xprop
-check reset-bypass  make reset-bypass
-check coverage-top  signoff run signoff/wlx_top.toml  --only coverage --out build/signoff/ci-coverage-top
-check coverage-tile signoff run signoff/wlx_tile.toml --only coverage --out build/signoff/ci-coverage-tile
-check mutants-top   signoff run signoff/wlx_top.toml  --only mutants --out build/signoff/ci-mutants-top
+for name in "${failures[@]}"; do
+  echo "$name:"
+  tail -n 15 "build/ci/$name.log" | sed 's/^/      /'
+done
 
 for name in signoff-top signoff-tile coverage-top coverage-tile mutants-top; do
-  grep -h "^SIGNOFF" "build/ci/$name.log" | sed "s/^/$name: /"
+  grep -h "^SIGNOFF" "build/ci/$name.log" 2>/dev/null | sed "s/^/$name: /"
 done
 
 echo "$open open"
