@@ -57,35 +57,35 @@ layout_lane() {
   check equivalence   make equivalence
   check early         make early
   after signoff-tile  sources
+  after coverage-tile sources
   check flow-top      make place-top
   check floorplan     make check-floorplan
 }
 
-# The top's mutants, which include the tile's RTL, then the unit tests, the
+# The unit tests, the top's mutants, which include the tile's RTL, the
 # four-state reset test and the reset bypass proof
 mutants_lane() {
+  check unit-fp       bash tests/fp/run.sh
   check mutants-top   signoff run signoff/wlx_top.toml  --only mutants -j "$mutant_jobs" \
                       --out build/signoff/ci-mutants-top
-  check unit-fp       bash tests/fp/run.sh
   check xprop         make xprop
   check reset-bypass  make reset-bypass
 }
 
-# Sources, testbench and coverage of both levels, and the model's self-test.
+# The model's self-test, then sources, testbench and coverage of both levels.
 # The sign-off command reads the tile's routed DEF wherever one exists, so
-# the tile's bench run ends before the tile is routed and its coverage starts
-# after, as in a serial run.
+# the tile's runs end before the tile is routed, as in a serial run before
+# its layout.
 sources_lane() {
+  check unit-model    bash tests/model/run.sh
   check signoff-tile  signoff run signoff/wlx_tile.toml --only lock,design,bench -j "$signoff_jobs" \
                       --out build/signoff/ci-tile
+  check coverage-tile signoff run signoff/wlx_tile.toml --only coverage -j "$signoff_jobs" \
+                      --out build/signoff/ci-coverage-tile
   check signoff-top   signoff run signoff/wlx_top.toml  --only lock,design,bench -j "$signoff_jobs" \
                       --out build/signoff/ci-top
   check coverage-top  signoff run signoff/wlx_top.toml  --only coverage -j "$signoff_jobs" \
                       --out build/signoff/ci-coverage-top
-  check unit-model    bash tests/model/run.sh
-  after flow-top      layout
-  check coverage-tile signoff run signoff/wlx_tile.toml --only coverage -j "$signoff_jobs" \
-                      --out build/signoff/ci-coverage-tile
 }
 
 # Each lane runs in its own process group, so that an interrupt can stop
