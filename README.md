@@ -70,10 +70,13 @@ No sign-off item is open. These stay:
 
 - The block is about 1.6 times the planned cell count at six lanes
   (356,624 cells), and slot (0,3) of the top is unused.
-- CI took 27 minutes in a fresh clone with an empty HOME (commit 9c5b131,
-  14 checks passed, machine otherwise idle), against an aim of 20; the
-  top's mutants (about 7 minutes) and the early checks (about 4) take the
-  most.
+- CI runs its checks in three lanes side by side: the layout checks on 8
+  threads, the top's mutants on 4 jobs and the other sign-off runs on 3.
+  `.ci/run` took 16 minutes in a fresh clone with an empty HOME (commit
+  e905d5f, 14 checks passed), against an aim of 20 and the 27 minutes of
+  the serial checks on an idle machine (commit 9c5b131). Other work shared
+  the machine during that run, at a mean one-minute load of 13 of which CI
+  gave about 7, so the time on an idle machine has not been measured.
 - `make signoff` has not been run end to end from a clean checkout; its
   parts were run one by one on this machine (both levels' flows, both whole
   sign-off runs, `make targets`, `make ir-share`, `make scan`, `make xprop`,
