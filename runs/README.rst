@@ -36,6 +36,8 @@ Run   Level      Stage reached                    Commit     WNS (ps)  TNS (ps) 
                  plain phase cases
 16    wlx_top    routed (runs I to K), ECO and    614b64b    +11.3     0         +9.2   0         0    104,580 (37%)  ``signoff.rst``
                  whole sign-off
+17    wlx_top    testbench, latency sweep and     ea60794    \-        \-        \-     \-        \-   \-             ``latency.rst``,
+                 mutant cases                                                                                         ``top_mutants.rst``
 ====  =========  ===============================  =========  ========  ========  =====  ========  ===  =============  ============================
 
 The area of the tile is the placed cell area and its utilisation of the core.

@@ -96,3 +96,73 @@ new path from the beat buffers' heads into the output register's last beat
 is at -7.8 ps, where that register had +130 ps, and the vertex bus's valid
 bits go from -367 to -428 ps; the hub's worst path, into the overwrite
 check, stays at about -520 ps.
+
+Latency over the lane interval
+==============================
+
+The latency run now also sweeps its slowest items over every phase of the
+lane interval. The items are antialiased segments with round caps (width 9,
+stipple on) and points of size 16, in a 1920 x 1080 viewport with a guard
+band of 1.25, and every case starts with all lanes idle. Each kind takes 16
+offsets between its measured vertex and the last vertex of the item that its
+lane started before it, one of each phase and the first two phases again.
+
+- A strip segment is the second segment of a two-segment strip, whose last
+  vertex comes 14 to 29 cycles after the second.
+- A first segment follows a lone segment on the same lane by 22 to 37
+  cycles. Five points between them take the other lanes, so the round robin
+  brings the measured segment back to the lane that still runs the first.
+- A band point is placed in the same way after another band point. Each is
+  centred on a corner of the guard band, which clips two of its edges.
+
+Every quad is checked against the model. The run fails when a measured
+vertex arrives at another offset than the one asked for, or when a kind
+misses a phase. The earlier items are themselves first segments and points
+on idle lanes, which start at once. The run prints the largest latency of
+the random rounds, the earlier items and the sweep as
+``FIGURE segment_latency_cycles``.
+
+The table gives the sweep's figures from the sign-off bench of commit
+ea60794 (``signoff run signoff/wlx_top.toml --only design,bench --out
+build/signoff/tb-bench-top``). The tile's bench (``signoff/wlx_tile.toml``)
+gives the same lines.
+
+==============  ========  ============  ===============  ================
+Kind            Offsets   Latency       Most, at offset  Earlier item
+==============  ========  ============  ===============  ================
+Strip segment   14 to 29  83 to 96      96 at 16         86
+First segment   22 to 37  84 to 97      97 at 29         84
+Band point      22 to 37  84 to 97      97 at 29         84
+==============  ========  ============  ===============  ================
+
+The figure is 97 cycles, so the run fails against the limit of 96::
+
+    latency: strip segments by offset from 14: 86 83 96 95 94 93 92 91 90 89 88 87 86 85 84 83
+    latency: first segments by offset from 22: 90 89 88 87 86 85 84 97 96 95 94 93 92 91 90 89
+    latency: the slowest is the first segments 29 cycles after the earlier item
+    FIGURE segment_latency_cycles 97
+    BENCH ERROR at 15065439 ps, cycle 16946: segment_latency_cycles 97 is above 96, from the first segments 29 cycles after the earlier item
+
+A first segment or a point that reaches its lane at a start point leaves 84
+cycles after its last vertex, and one that arrives a cycle later waits 13
+cycles for the next start point, which gives 97. A strip segment takes 83
+cycles after a start point, so it stays at 96. Both waits count as
+uncontended under the specification, section 10.2, because the lane started
+its previous item at least 14 cycles before. A first version of the sweep
+took 28 offsets, two of each phase (commit cb8ecc4), and its second
+interval repeated the first exactly in every kind, so no longer effect
+shows. The RTL was not changed, and the run stays in the testbench as a
+failing run.
+
+While the latency run fails, sign-off's coverage, mutant and gate-level
+checks cannot run, because their first step runs every run without a change
+and needs all of them to pass (commit cb8ecc4, ``signoff run
+signoff/wlx_top.toml --only mutants,coverage -j 6 --out
+build/signoff/tb-mut-top``)::
+
+    ERROR mutants      0 of 1 items passed, 346 s
+            error run: with no mutant on, run test=latency of wlx_tb does not pass on the RTL as Yosys reads it: BENCH FAIL with 1 errors ...
+
+``signoff/pending`` lists the bench item and these checks on both levels.
+The gate-level check was not run, and is listed because every gate-level
+run repeats the latency run.
