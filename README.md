@@ -14,8 +14,11 @@ item in API order. It is hardened on ASAP7 at 1.125 GHz as a top partition,
 Both levels are routed, merged to GDS and run through the whole sign-off.
 The tile is signed off: its whole run ends `SIGNOFF PASS` (commit 614b64b).
 The top is signed off too: its whole run on the same commit ends
-`SIGNOFF PASS`, its `levels` check reading the tile's pass. `signoff/pending`
-is empty.
+`SIGNOFF PASS`, its `levels` check reading the tile's pass. Since then the
+latency run covers every phase of the lane interval, and it measures 97
+cycles against 96 (commit 77b7bdc, `runs/latency.rst`). While it fails,
+sign-off's bench item of both levels fails and their coverage, mutant and
+gate-level checks cannot run, and `signoff/pending` lists them.
 
 ## RTL freeze
 
@@ -51,7 +54,7 @@ runs of `runs/README.rst`, rows 15 and 16, whose figures stand in
 | Fabric clock | 2.5 ns | met (sign-off slack, both modes) | run 16, 614b64b |
 | Scan shift | 100 MHz | met (sign-off shift mode, both levels); every chain flushed | runs 15, 16, `make scan`, 0b4d3b3 |
 | Throughput | 16 cycles per segment per lane or less | 14.17 | sign-off bench, run 15, 614b64b |
-| Latency | 96 cycles or less | 95 | sign-off bench, run 15, 614b64b |
+| Latency | 96 cycles or less | 97, a first segment or a point one cycle after its lane's start point (strip segments 96); fails | sign-off bench, ea60794 |
 | Size | about 222,000 cells, 6 to 8 lanes | 6 x 56,070 + 20,204 = 356,624 cells (1.6 times) | synthesis, c2018e3 |
 | Tile utilization | 60% | 57.8% routed (19 x 11 grid units) | `make targets`, 0b4d3b3 |
 | Channels | 12 um or less | 8.64 um | `make targets`, 0b4d3b3 |
@@ -59,15 +62,19 @@ runs of `runs/README.rst`, rows 15 and 16, whose figures stand in
 | Static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.20% VDD, 0.23% VSS; top 1.31% VDD, 1.58% VSS; sum 1.51% VDD, 1.81% VSS | runs 15, 16, `make ir-share`, 614b64b |
 | Router markers | none | 0 at both levels | runs 15, 16, 614b64b |
 | DRC deck | no marker that sign-off judges | tile passes; top passes (588 of 2,940 windows, as the command draws them) | runs 15, 16, 614b64b |
-| Coverage | 90% of lines and branches | tile 99.8% of lines, 99.8% of branches; top 99.9% of lines, 99.9% of branches | runs 15, 16, 614b64b |
-| Mutants | 85% caught | tile 93.3% (28 of 30); top 90.0% (27 of 30) | runs 15, 16, 614b64b |
+| Coverage | 90% of lines and branches | tile 99.8% of lines, 99.8% of branches; top 99.9% of lines, 99.9% of branches; cannot run while the latency run fails | runs 15, 16, 614b64b |
+| Mutants | 85% caught | tile 93.3% (28 of 30); top 90.0% (27 of 30); cannot run while the latency run fails, and gives the same counts with its bound printed instead | runs 15, 16, 614b64b; c666fb0 (`runs/top_mutants.rst`) |
 | Equivalence with the RTL | proved | placed tile whole (35 s); routed tile in ten register groups | CI and `make equivalence-routed`, 614b64b |
 | Power, TT workload | reported | tile 28.5 mW; top 246.6 mW, tiles included | runs 15, 16, 614b64b |
 
 ## Open items
 
-No sign-off item is open. These stay:
+The latency item is open, with the checks that it stops. These stay:
 
+- The latency run measures 97 cycles against 96. A first segment or a
+  point that reaches a lane one cycle after its start point, while the lane
+  still runs an earlier item, waits 13 cycles for the next one and then
+  takes 84 (`runs/latency.rst`). The RTL is unchanged.
 - The block is about 1.6 times the planned cell count at six lanes
   (356,624 cells), and slot (0,3) of the top is unused.
 - CI took 27 minutes in a fresh clone with an empty HOME (commit 9c5b131,
@@ -101,7 +108,10 @@ The project's own checks have these known limits:
   square of a fixed-point length, the stipple step is overwritten at the
   next reload, and the datapath's clock-gate enable held on clocks an empty
   datapath. The sixth moves the release of a culled item by one cycle,
-  which the specification allows. None was proved by a tool.
+  which the specification allows. None was proved by a tool. The band hold
+  check (`tb/wlx_tb_band_hold.sv`) catches the first two, but only in
+  `tb/run.sh` and the simulator, because sign-off refuses a bench that binds
+  into the design (`runs/top_mutants.rst`). CI does not run `tb/run.sh`.
 
 `signoff/pending` lists each open sign-off item with its figure.
 
