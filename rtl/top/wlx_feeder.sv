@@ -64,7 +64,20 @@ module wlx_feeder #(
   logic                             head_take;
   logic                             head_sent;
   logic                             next_end;
+  logic                             next_point;
+  logic                             next_start;
+  logic [2:0]                       next_word_kind;
+  logic                             next_in_strip;
+  logic                             head_free;
+  logic                             slot_free;
+  logic                             early_ready;
+  logic [2:0]                       early_lane;
+  logic [6:0]                       early_slot;
   logic                             early;
+  logic                             word_from_input;
+  logic [2:0]                       sent_lane;
+  logic [2:0]                       start_lane;
+  logic                             choice_move;
   logic                             issue_clk;
   logic [139:0]                     head_inverted;
   logic [127:0]                     head_position;
@@ -206,8 +219,10 @@ module wlx_feeder #(
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       head_sent <= 1'b0;
+      sent_lane <= '0;
     end else if (next_take) begin
       head_sent <= early;
+      sent_lane <= early_lane;
     end
   end
 
@@ -225,6 +240,7 @@ module wlx_feeder #(
   assign needs_slot   = is_point || segment_end;
   assign writes_cache = !head_ref;
   assign head_lane    = segment_end ? strip_lane : chosen_lane;
+  assign start_lane   = head_sent ? sent_lane : chosen_lane;
 
   // ==========================================================================
   // Lane queues
@@ -235,7 +251,7 @@ module wlx_feeder #(
     strip_lane_next = strip_lane;
     if (head_take && is_start) begin
       strip_open_next = 1'b1;
-      strip_lane_next = chosen_lane;
+      strip_lane_next = start_lane;
     end else if (head_take && is_point) begin
       strip_open_next = 1'b0;
     end
@@ -246,7 +262,7 @@ module wlx_feeder #(
     assign lane_pop[l]                = grant[l] && !lane_packet_ready[l];
     assign lane_packet_sent[l]        = grant[l] && lane_packet_ready[l];
     assign lane_word_sent[l]          = grant[l] || (bypass && int'(head_lane) == l)
-                                        || (early && int'(strip_lane) == l);
+                                        || (early && int'(early_lane) == l);
     assign lane_hold_after_capture[l] = strip_open_next && (int'(strip_lane_next) == l);
 
     wlx_lane_queue #(
@@ -278,7 +294,7 @@ module wlx_feeder #(
       .free                (lane_free[l]),
       .capture             (capture),
       .hold_after_capture  (lane_hold_after_capture[l]),
-      .hold_opening        (head_take && is_start && head_before_capture && int'(chosen_lane) == l),
+      .hold_opening        (head_take && is_start && head_before_capture && int'(start_lane) == l),
       .strip_closing       (head_take && (is_start || is_point)),
       .packet_allowed_next (before_capture_next == 2'd0),
       .packet_word_sent    (lane_packet_sent[l]),
@@ -301,8 +317,11 @@ module wlx_feeder #(
 
   // The choice moves on as if a start or point beat at the head were taken,
   // because acceptance is known only late in the cycle. A beat that waits
-  // then goes to a later choice, which changes no quad.
-  assign assign_lane = head_valid && (is_start || is_point);
+  // then goes to a later choice, which changes no quad. A start or point
+  // beat that can leave early from the input register takes the choice
+  // there instead, and keeps that lane at the head.
+  assign assign_lane = head_valid && (is_start || is_point) && !head_sent;
+  assign choice_move = assign_lane || (early_ready && (next_point || next_start) && word_from_input);
 
   wlx_lane_choice #(
     .LANES     (LANES),
@@ -311,7 +330,7 @@ module wlx_feeder #(
     .clk         (clk),
     .reset_n     (reset_n),
     .lane_free   (lane_free),
-    .assign_now  (assign_lane),
+    .assign_now  (choice_move),
     .chosen_lane (chosen_lane)
   );
 
@@ -385,23 +404,43 @@ module wlx_feeder #(
   assign head_word_kind  = is_point ? WORD_POINT : is_start ? WORD_START : WORD_END;
   assign allocate     = head_take && needs_slot;
 
-  // With the issue register empty, a continue beat of the open strip that
-  // carries its position leaves from the input register, a cycle ahead of
-  // the head, when its lane has nothing queued, a credit and no packet
-  // pending, the send stage is empty and its slot is free. Nothing changes
-  // the strip or the slots in that cycle, and the beat then takes its slot
-  // at the head without a word. The head register alone chooses the source.
-  assign next_end = (next_beat[129:128] == 2'd2) && !next_beat[130];
-  assign early    = next_valid && !head_valid && next_end && strip_open && !send_valid
-                    && lane_empty[strip_lane] && lane_credit_available[strip_lane]
-                    && !lane_packet_pending[strip_lane] && !slots_full;
+  // Early words from the input register
+  //
+  // A beat that carries its position leaves from the input register, a
+  // cycle ahead of the head, when the issue register is empty or holds a
+  // beat whose own word left early and which is taken in this cycle. Its
+  // lane must have nothing queued, a credit and no packet pending, the send
+  // stage must be empty and a slot must be free. A point or a start beat
+  // goes to the chosen lane, and a continue beat of the open strip, or of
+  // the strip that the start beat at the head opens, to the strip's lane.
+  // The beat then takes its slot at the head without a word.
+  assign next_end       = (next_beat[129:128] == 2'd2) && !next_beat[130];
+  assign next_point     = (next_beat[129:128] == 2'd0) && !next_beat[130];
+  assign next_start     = (next_beat[129:128] == 2'd1) && !next_beat[130];
+  assign next_word_kind = next_point ? WORD_POINT : next_start ? WORD_START : WORD_END;
+
+  // The head register alone chooses the source
+  assign word_from_input = !head_valid || head_sent;
+
+  // Strip and slot as the sent beat at the head leaves them
+  assign next_in_strip = head_valid ? (is_start || (strip_open && !is_point)) : strip_open;
+  assign early_lane    = !next_end ? chosen_lane : (head_valid && is_start) ? sent_lane : strip_lane;
+  assign early_slot    = next_slot + 7'(head_valid && needs_slot);
+  assign slot_free     = (head_valid && needs_slot) ? (used_slots < 8'd127) : !slots_full;
+
+  assign early_ready = next_valid && !send_valid && lane_empty[early_lane]
+                       && lane_credit_available[early_lane]
+                       && !lane_packet_pending[early_lane] && slot_free;
+  assign head_free   = !head_valid || (head_sent && head_take);
+  assign early       = early_ready && head_free
+                       && (next_point || next_start || (next_end && next_in_strip));
 
   assign direct_armed = head_valid || next_valid;
   assign direct_valid = head_direct || early;
-  assign direct_lane  = head_valid ? head_lane : strip_lane;
-  assign direct_kind  = head_valid ? head_word_kind : WORD_END;
-  assign direct_slot  = (!head_valid || needs_slot) ? next_slot : '0;
-  assign direct_data  = !head_valid ? next_beat[127:0] : head_ref ? forward_data : head_position;
+  assign direct_lane  = word_from_input ? early_lane : head_lane;
+  assign direct_kind  = word_from_input ? next_word_kind : head_word_kind;
+  assign direct_slot  = word_from_input ? (next_start ? '0 : early_slot) : needs_slot ? next_slot : '0;
+  assign direct_data  = word_from_input ? next_beat[127:0] : head_ref ? forward_data : head_position;
 
   assign forward_hit = forward_valid && (forward_index == head_index);
 
