@@ -487,12 +487,17 @@ entry of that lane's input queue (4 entries), and sends a word only to a lane
 with a credit. Credit counts reset to zero, and each tile returns its credits
 on ``vin_credit`` once its own reset has ended.
 
-A word reaches the bus at the earliest two cycles after its beat is
-accepted. A continue beat of the open strip that carries its position
-reaches it one cycle after, from the input register, when the feeder's issue
-and send stages are empty and the strip's lane has no word queued, a credit
-and no packet pending. The beat then takes its slot at the issue stage
-without a word.
+A beat passes the feeder's input register, issue register and send stage,
+and its word reaches the bus at the earliest two cycles after the beat is
+accepted. A beat that carries its position (``ref`` = 0) can instead send its
+word from the input register and reach the bus one cycle after acceptance.
+This happens when the issue register is empty, or holds a beat whose word
+has already left and which is taken in that cycle, and when the send stage
+is empty, a reorder slot is free and the word's lane has no word queued, a
+credit and no packet pending. A point or line start beat goes to the lane
+chosen in that cycle, and a continue beat to the lane of the open strip or
+of the strip that the start beat in the issue register opens. The beat then
+takes its slot and its lane at the issue stage without a word.
 
 7.5 State packets
 -----------------
@@ -613,6 +618,12 @@ A segment that waits behind an earlier segment of its own strip is
 contended. The latency run spaces a strip's vertices by at least the lane
 interval, and prints ``FIGURE segment_latency_cycles N``, the largest such
 latency.
+
+A strip segment, a first segment or a point whose word reaches an idle lane,
+or a busy lane at a start point, leaves 83 cycles after its last vertex is
+accepted. One that reaches a busy lane a cycle after a start point waits 13
+cycles for the next one, which gives the largest uncontended latency of 96
+cycles.
 
 11. Lane count
 ==============

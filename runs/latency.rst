@@ -166,3 +166,69 @@ build/signoff/tb-mut-top``)::
 ``signoff/pending`` lists the bench item and these checks on both levels.
 The gate-level check was not run, and is listed because every gate-level
 run repeats the latency run.
+
+First segments and points from the input register
+=================================================
+
+The cycle that first segments and points lost lay in the feeder's issue
+register. A continue beat of the open strip already sent its word to the
+bus from the input register, one cycle after acceptance. A point or a line
+start beat waited for the issue register, because its lane is chosen there,
+and reached the bus a cycle later. The continue beat of a first segment
+follows its start beat by one cycle in the run, so it found the issue
+register full and took the same path.
+
+Commit 069b03b lets a point or start beat that carries its position send
+its word from the input register to the chosen lane, under the conditions
+that the continue beat already had. The lane choice moves on in that cycle
+instead of at the issue register, and a new register (``sent_lane``) keeps
+the beat's lane for the issue stage, where the beat takes its slot and opens
+or closes its strip without a word. A beat can also leave early while the
+issue register holds a beat whose word has already left and which is taken
+in that cycle, so the continue beat of a first segment follows its start
+beat, and back-to-back points keep one latency. The specification, sections
+7.4 and 10.2, is updated.
+
+The change adds three flops (``sent_lane``) and changes the logic in front
+of the bus register, the issue register's ``head_sent``, the lane credits
+and the lane choice register. The early word now also depends on the issue
+stage's take, which already drives the input register's load. The lane
+choice moves on from a condition that reads the chosen lane's queue flags,
+which adds a 6-to-1 mux and a few gates to the register-to-register path
+through the choice. No new path starts at a port. Synthesis was not run on
+the change, so the slack of these paths is not known.
+
+The table gives the sweep's figures before (commit ea60794, as above) and
+after (commit 069b03b, ``signoff run signoff/wlx_top.toml --only
+design,bench --out build/signoff/rtl-bench-top``).
+
+=================================  ========  ========
+Figure                             Before    After
+=================================  ========  ========
+Strip segment, most                96        96
+First segment, most                97        96
+Band point, most                   97        96
+Earlier item, idle lane, most      86        83
+segment_latency_cycles             97        96
+lane_segment_cycles                14.17     14.26
+=================================  ========  ========
+
+The latency run's lines of the run after the change are::
+
+    latency: strip segments by offset from 14: 83 96 95 94 93 92 91 90 89 88 87 86 85 84 83 96
+    latency: first segments by offset from 22: 89 88 87 86 85 84 83 96 95 94 93 92 91 90 89 88
+    latency: band points by offset from 22: 89 88 87 86 85 84 83 96 95 94 93 92 91 90 89 88
+    FIGURE segment_latency_cycles 96
+    BENCH PASS
+
+The workload run's figure is 0.09 cycles worse, within the limit of 16.
+The before figure is from the workload run of the current testbench on the
+feeder of commit 80cff92, built by Verilator outside sign-off. The cause of
+the difference was not examined. The lane choice now moves on a cycle
+earlier for beats that leave early, which can change the lanes of later
+beats, and that is the likely source.
+
+Every run of both levels' benches passed with every quad equal to the
+model (``signoff run signoff/wlx_tile.toml --only design,bench --out
+build/signoff/rtl-bench-tile`` gives the same figures), and the bench items
+of the latency run left ``signoff/pending``.
