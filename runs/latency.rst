@@ -232,3 +232,16 @@ Every run of both levels' benches passed with every quad equal to the
 model (``signoff run signoff/wlx_tile.toml --only design,bench --out
 build/signoff/rtl-bench-tile`` gives the same figures), and the bench items
 of the latency run left ``signoff/pending``.
+
+With the latency run passing, the top's coverage and mutant checks run again
+(commit 15f4f02, ``signoff run signoff/wlx_top.toml --only mutants,coverage
+-j 6 --out build/signoff/rtl-mut-top``). Coverage is 100% of lines (1659 of
+1659) and of branches (812 of 812). The mutant check catches 27 of 30 and 17
+of 20 of the control draw, and the six survivors are those of the testbench
+record against the top's survivors. The tile's coverage is 100% of lines
+(1119 of 1119) and of branches (544 of 544) on commit d7c5bd0
+(``signoff run signoff/wlx_tile.toml --only coverage -j 6 --out
+build/signoff/rtl-cov-tile``). The tile's mutant check
+and both levels' gate-level checks were not run. Their rows left
+``signoff/pending`` with the others, because they stood only for the latency
+run.
