@@ -226,6 +226,19 @@ proc pad_chain {name driver} {
   return $pad
 }
 
+# The delay buffer taken out again, where it overshoots the target by more
+# than it was short
+proc unpad_chain {pad driver} {
+  set input [[$pad findITerm A] getNet]
+  set net [[$pad findITerm Y] getNet]
+  [$driver findITerm A] disconnect
+  [$driver findITerm A] connect $input
+  set ::trunk_cells [lsearch -all -inline -not -exact $::trunk_cells $pad]
+  set ::trunk_nets [lsearch -all -inline -not -exact $::trunk_nets $net]
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $net
+}
+
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -237,8 +250,8 @@ proc net_driver {net} {
 
 # The tiles' flops and the hub's flops come out at the same mean arrival.
 # Whichever side is early takes delay buffers, one at a time, until it is
-# within the tolerance of the target or one more buffer would overshoot it
-# by more.
+# within the tolerance of the target. A buffer that would overshoot the
+# target by more than the chain was short is taken out again.
 proc estimate_trunk {} {
   if {$::trunk_estimate ne ""} {
     estimate_parasitics $::trunk_estimate
@@ -269,6 +282,11 @@ proc balance_trunk {} {
       set step [expr {($name eq "hub" ? [hub_arrival] : [tile_arrival [lindex [dict get $::branches $name] 0]]) - $arrival}]
       if {$step < 1.0} {
         error "a delay buffer on the $name chain added $step ps"
+      }
+      if {$step - $missing > $missing} {
+        unpad_chain $pad $last
+        estimate_trunk
+        break
       }
       incr padded
     }
