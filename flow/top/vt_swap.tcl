@@ -6,22 +6,40 @@
 source [file join [file dirname [info script]] settings.tcl]
 source $flow_root/flow/common/libraries.tcl
 
+# The parasitics come before the constraints, so that the mean clock
+# arrival that the port budgets count from is that of the extracted tree.
+# Read the other way round, a scan_in path gained 21 ps.
 read_db $results_dir/eco.odb
 set ::clock_tree_built 1
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
 foreach corner $corners {
   read_spef -corner $corner $results_dir/eco.spef
 }
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
 # Swap
 # ----------------------------------------------------------------------------
 
+# Cells on the ports' paths keep their Vt, held by dont_touch for the swap.
+# Sign-off read a swapped scan_in path 27 ps worse than the flow, with its
+# own port drive and the reference register at the mean arrival.
+set port_cells {}
+foreach cell [concat [get_fanout -from [all_inputs -no_clocks] -only_cells -flat] \
+                     [get_fanin -to [all_outputs] -only_cells -flat]] {
+  set inst [sta::sta_to_db_inst $cell]
+  if {$inst ne "NULL" && ![$inst isDoNotTouch]} {
+    lappend port_cells $cell
+  }
+}
+set_dont_touch $port_cells
+puts "vt: [llength $port_cells] cells on port paths kept"
+
 # The margins of the ECO before it
 set vt_setup_margin 5
 set vt_hold_margin  $hold_margin
 source $flow_root/flow/common/vt_swap.tcl
+unset_dont_touch $port_cells
 
 # ----------------------------------------------------------------------------
 # Final database
