@@ -21,25 +21,47 @@ set_propagated_clock [all_clocks]
 # Swap
 # ----------------------------------------------------------------------------
 
-# Cells on the ports' paths keep their Vt, held by dont_touch for the swap.
-# Sign-off read a swapped scan_in path 27 ps worse than the flow, with its
-# own port drive and the reference register at the mean arrival.
-set port_cells {}
-foreach cell [concat [get_fanout -from [all_inputs -no_clocks] -only_cells -flat] \
-                     [get_fanin -to [all_outputs] -only_cells -flat]] {
-  set inst [sta::sta_to_db_inst $cell]
-  if {$inst ne "NULL" && ![$inst isDoNotTouch]} {
-    lappend port_cells $cell
+# Cells on the paths of the ports, tiles and SRAMs keep their Vt, held by
+# dont_touch for the swap. Sign-off read a swapped scan_in path 27 ps and a
+# path into a tile 12 ps worse than the flow.
+set macro_inputs  {}
+set macro_outputs {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set pin [get_pins [string map {\[ \\[ \] \\]} [$inst getName]/[[$iterm getMTerm] getName]]]
+    if {[$iterm isInputSignal]} {
+      lappend macro_inputs $pin
+    } elseif {[$iterm isOutputSignal]} {
+      lappend macro_outputs $pin
+    }
   }
 }
-set_dont_touch $port_cells
-puts "vt: [llength $port_cells] cells on port paths kept"
+
+set kept_cells {}
+foreach cell [concat [get_fanout -from [all_inputs -no_clocks] -only_cells -flat] \
+                     [get_fanin -to [all_outputs] -only_cells -flat] \
+                     [get_fanin -to $macro_inputs -only_cells -flat] \
+                     [get_fanout -from $macro_outputs -only_cells -flat]] {
+  set inst [sta::sta_to_db_inst $cell]
+  if {$inst ne "NULL" && ![$inst isDoNotTouch]} {
+    lappend kept_cells $cell
+  }
+}
+set_dont_touch $kept_cells
+puts "vt: [llength $kept_cells] cells on the paths of ports and macros kept"
 
 # The margins of the ECO before it
 set vt_setup_margin 5
 set vt_hold_margin  $hold_margin
 source $flow_root/flow/common/vt_swap.tcl
-unset_dont_touch $port_cells
+unset_dont_touch $kept_cells
 
 # ----------------------------------------------------------------------------
 # Final database
