@@ -36,6 +36,10 @@ Run   Level      Stage reached                    Commit     WNS (ps)  TNS (ps) 
                  plain phase cases
 16    wlx_top    routed (runs I to K), ECO and    614b64b    +11.3     0         +9.2   0         0    104,580 (37%)  ``signoff.rst``
                  whole sign-off
+17    wlx_tile   Vt swap of run 15, sign-off      3e6b33c    +6.4      0         +8.8   0         0    8,913 (58%)    ``vt_swap.rst``
+                 timing checks
+18    wlx_top    from synthesis on run 17's       23be8d1    +3.1      0         +11.2  0         0    104,739 (37%)  ``vt_swap.rst``
+                 views, Vt swap, sign-off timing
 ====  =========  ===============================  =========  ========  ========  =====  ========  ===  =============  ============================
 
 The area of the tile is the placed cell area and its utilisation of the core.
