@@ -250,8 +250,12 @@ proc net_driver {net} {
 
 # The tiles' flops and the hub's flops come out at the same mean arrival.
 # Whichever side is early takes delay buffers, one at a time, until it is
-# within the tolerance of the target. A buffer that would overshoot the
-# target by more than the chain was short is taken out again.
+# within the tolerance of the target. On a tile's chain a buffer that would
+# overshoot the target by more than the chain was short is taken out again.
+# The hub keeps it, so that the hub is never early against the tiles: in a
+# flat run the tiles' flops set the mean arrival that the ports count from,
+# and an early hub loses hold at its outputs. At FF the tiles came out about
+# 5 ps later against the hub than at SS.
 proc estimate_trunk {} {
   if {$::trunk_estimate ne ""} {
     estimate_parasitics $::trunk_estimate
@@ -283,7 +287,7 @@ proc balance_trunk {} {
       if {$step < 1.0} {
         error "a delay buffer on the $name chain added $step ps"
       }
-      if {$step - $missing > $missing} {
+      if {$name ne "hub" && $step - $missing > $missing} {
         unpad_chain $pad $last
         estimate_trunk
         break
