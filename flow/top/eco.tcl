@@ -6,11 +6,17 @@
 source [file join [file dirname [info script]] settings.tcl]
 source $flow_root/flow/common/libraries.tcl
 
+# The parasitics come before the constraints, so that the mean clock
+# arrival that the port budgets count from is that of the extracted tree.
+# Read the other way round, the port paths read up to 21 ps better than
+# sign-off reads them.
 read_db $results_dir/route.odb
 set ::clock_tree_built 1
+foreach corner $corners {
+  read_spef -corner $corner $results_dir/route.spef
+}
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
-read_spef $results_dir/route.spef
 
 set_routing_layers -signal $signal_layers -clock M4-M7
 set block [ord::get_db_block]
