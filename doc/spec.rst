@@ -776,6 +776,22 @@ Die             L of box less notch     214,990.8
 After the freeze, a change of the RTL needs a reason from a report, a review
 finding or a failing test, and its commit names that reason.
 
+12.5 Threshold voltages
+-----------------------
+
+Synthesis and timing repair use RVT, LVT and SLVT cells. Flops and clock
+gates are RVT, and the clock trees' buffers are SLVT. After each level's
+last timing repair (the tile's routing, the top's ECO), a stage on the
+routed database moves logic cells toward RVT, one step at a time (SLVT to
+LVT, LVT to RVT), while every path through a moved cell keeps 5 ps of setup
+at SS and 10 ps of hold, timed on the extracted wires. Cells on the top's
+paths to and from its ports, tiles and SRAMs keep their Vt, because
+sign-off reads those paths against the port budgets with its own drivers and
+extraction. The swap keeps footprints, so the wires stand as routed, and
+the final views, GDS and netlist come from the swapped database. Each
+partition must keep SLVT at 35% of its cells or less and RVT at 30% or
+more.
+
 13. Clocks, resets and test
 ===========================
 
