@@ -784,7 +784,8 @@ gates are RVT, and the clock trees' buffers are SLVT. After each level's
 last timing repair (the tile's routing, the top's ECO), a stage on the
 routed database moves logic cells toward RVT, one step at a time (SLVT to
 LVT, LVT to RVT), while every path through a moved cell keeps 5 ps of setup
-at SS and 10 ps of hold, timed on the extracted wires. Cells on the top's
+at SS and 10 ps of hold (or the level's worst hold, where that is lower),
+timed on the extracted wires. Cells on the top's
 paths to and from its ports, tiles and SRAMs keep their Vt, because
 sign-off reads those paths against the port budgets with its own drivers and
 extraction. The swap keeps footprints, so the wires stand as routed, and
