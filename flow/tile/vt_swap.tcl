@@ -18,8 +18,10 @@ foreach corner $corners {
 # ----------------------------------------------------------------------------
 
 # Routing repaired setup to 0 ps and hold to 10 ps. A swapped cell keeps
-# 5 ps of setup on every path through it, the margin of the top's ECO.
-set vt_setup_margin 5
+# 20 ps of setup on every path through it. After a swap to 5 ps, flat
+# timing across the hierarchy read a multiply-add path inside every tile
+# at -6.4 ps, 11.4 ps under the tile's own figure.
+set vt_setup_margin 20
 set vt_hold_margin  10
 source flow/common/vt_swap.tcl
 
