@@ -49,25 +49,34 @@ and 3, give their source layout and how they are renewed.
 2. Clocks
 =========
 
-``clk`` (889 ps) and ``hclk`` (2.5 ns) are asynchronous to each other. The
-top's port budgets count from the mean arrival of each clock at its
-registers, so the clock that integration delivers to the top's ``clk`` and
-``hclk`` pins must be balanced against that arrival. The table gives the
-insertion delay from each clock pin at SS, from the clock tree script of the
-targets on the routed top (``make targets``).
+``clk`` (889 ps) and ``hclk`` (2.5 ns) are asynchronous to each other.
+Inside the top, ``clk`` runs on a trunk that the clock tree script builds
+from the floorplan (specification, section 13.1) to the six tiles and to
+the root of the hub's tree, and the trunk is balanced so that the tiles'
+flops and the hub's flops share one mean arrival. The top's port budgets
+count from the mean arrival of each clock at its registers, so the clock
+that integration delivers to the top's ``clk`` and ``hclk`` pins must be
+balanced against that arrival. The table gives the insertion delay from
+each clock pin, midway between early and late arrival, from the clock tree
+script of the targets (``make targets``) on the routed top.
 
-==========  ============  ============  ============  =================
-Clock       Minimum       Maximum       Mean          Skew at the flops
-==========  ============  ============  ============  =================
-``clk``     843.1 ps      883.4 ps      865.9 ps      40.4 ps
-``hclk``    306.8 ps      340.6 ps      324.2 ps      33.8 ps
-==========  ============  ============  ============  =================
+==========  ======  ============  ============  ============  =================
+Clock       Corner  Minimum       Maximum       Mean          Skew at the flops
+==========  ======  ============  ============  ============  =================
+``clk``     SS      498.1 ps      532.0 ps      509.9 ps      33.9 ps
+``clk``     FF      330.4 ps      359.4 ps      338.4 ps      29.1 ps
+``hclk``    SS      213.3 ps      233.3 ps      226.0 ps      20.0 ps
+``hclk``    FF      125.8 ps      138.8 ps      133.3 ps      12.9 ps
+==========  ======  ============  ============  ============  =================
 
-The ``clk`` figures are the top's own flops. The tiles' clock pins plus
-their own trees, by their timing views, arrive 3.5 ps after those flops on
-average. At FF the mean arrival of ``clk`` is 479.9 ps. The figures are from
-the routed top of commit 0b4d3b3, the layout that the sign-off runs of
-commit 614b64b passed.
+The ``clk`` figures are the top's own flops. The tiles' flops, through
+their clock pins and their own trees by their timing views, arrive 6.3 ps
+before the top's flops on average at SS and 2.4 ps after them at FF. The
+tiles' clock pins are reached at 294.5 to 308.7 ps (late arrival at SS,
+``make clock-trunk``). Inside a tile, ``clk`` reaches the flops at 220.3 to
+249.9 ps at SS (mean 232.4, skew 29.6) and 136.9 to 158.5 ps at FF. The
+SRAMs' clock pins lie at 441.6 to 582.9 ps at SS. The figures are from the
+routed layout of commit d9818cc.
 
 3. Port budgets
 ===============

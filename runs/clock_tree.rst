@@ -75,10 +75,43 @@ K      0b4d3b3           843.1 to 883.4  40.4         +3.5         +12.4       +
 L      scratch           371.9 to 545.1  173.3        +16.9        +47.0       +12.1     +4.5
 M      scratch           430.8 to 463.6  32.8         +35.4        +27.0       +10.9     -2.1
 N      9d6617c           474.0 to 509.6  35.6         +1.9         +35.4       +11.0     +7.6
+O      d9818cc           498.1 to 532.0  33.9         -6.3         +21.0       +10.7     +7.6
 =====  ================  ==============  ===========  ===========  ==========  ========  ==========
 
 Run M's layout passed sign-off's slack, electrical and clocks checks at
 +31.6 ps setup and +10.8 ps hold. Runs L and M were made from scripts that
-were not committed. The tile's clock pins, routed, arrive at 286.1 to
-298.1 ps late at SS in run N (``make clock-trunk``), against 548.4 to
-571.3 ps in run K.
+were not committed.
+
+Run O is the layout of the whole sign-off. Beside the trunk it has the Vt
+swap of both levels, the feeder's early send for first segments and points,
+and the parasitics read ahead of the constraints in the ECO. A first build
+of it left the hub 8.3 ps early at SS and 12.2 ps at FF, within half a
+delay buffer of the tiles, and flat timing at FF then read -3.0 ps of output
+hold at the quad pins. The hub's chain now keeps a delay buffer that
+overshoots, so that the hub is never early, and run O's hub is 6.3 ps late
+at SS and 2.4 ps early at FF.
+
+3. Spread between runs
+======================
+
+No two of these runs differ only in a change away from the clock, so the
+spread is read over runs N and O, whose trunk and balance rules are the
+same apart from the hub's delay buffer, and whose other differences (the Vt
+swap, the feeder's RTL and the ECO's reading order) do not touch the clock.
+The table gives the late arrival at the tiles' clock pins at SS
+(``make clock-trunk``) and the mean of the hub's flops.
+
+=====================================  =================  =================
+Figure                                 Before (I, J)      After (N, O)
+=====================================  =================  =================
+Tile clock pins, late at SS            412 and 562 ps     286.1 to 298.1 and
+                                                          294.5 to 308.7 ps
+Move of each tile pin between runs     150 ps             1.4 to 22.6 ps
+Hub flops, mean at SS                  \-                 494.3 and 509.9 ps
+=====================================  =================  =================
+
+The trunk's buffers stand at the same computed points in every run, so the
+pins move only by their delay buffers and by the hub tree's root, which the
+tree builder places. Five tile pins moved by 1.4 to 7.4 ps. Tile 0's moved
+by 22.6 ps, because its chain took one delay buffer more in run O's ECO to
+follow the hub, which came out 15.6 ps later than in run N.
