@@ -153,15 +153,16 @@ gds-tile:       $(TILE)/final.gds
 # Top partition
 # ----------------------------------------------------------------------------
 
-# The tile is a black box, timed by its own view once that exists, and the
-# SRAM views come last.
+# The tile is a black box, timed by its own slow view, and the SRAM views
+# come last. The view is a prerequisite, so that a clean build synthesizes
+# the top exactly as a build in which the tile already stands.
 TOP_SYNTH := $(SYNTH) -top wlx_top -out $(TOP)/synth -sdc constraints/wlx_top_func.sdc \
              -reset rst_n -reset hresetn -blackbox wlx_tile \
-             $(if $(wildcard $(TILE)/wlx_tile_slow.lib),-macro_lib $(TILE)/wlx_tile_slow.lib) \
+             -macro_lib $(TILE)/wlx_tile_slow.lib \
              $(foreach sram,$(SRAMS),-macro_lib $(KIT)/lib/NLDM/$(sram).lib)
 
 $(TOP)/.synth.sum: $(TOP_RTL) tools/synth.tcl constraints/wlx_top_func.sdc \
-                   $(wildcard $(TILE)/wlx_tile_slow.lib) FORCE
+                   $(TILE)/wlx_tile_slow.lib FORCE
 	$(call stamp,$(TOP_SYNTH))
 
 $(TOP)/synth/wlx_top.v: $(TOP)/.synth.sum

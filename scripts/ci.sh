@@ -46,18 +46,19 @@ after() {
   done
 }
 
-# Tile through placement, its equivalence and the early checks, then the
+# Tile through placement and its equivalence, then the early checks, the
 # top through placement and the floorplan and scan targets of both levels.
 # Every make call that builds a layout target stays in this lane, so that no
-# two of them build the same target at once. Keep the order: the early checks
-# synthesize the top before the tile's timing views exist, and the floorplan
-# check synthesizes it again with them.
+# two of them build the same target at once. The top's synthesis for the
+# early checks needs the tile's timing view, so the tile is routed there,
+# after the tile's sign-off runs of the other lane, which read its routed
+# DEF wherever one exists.
 layout_lane() {
   check flow-tile     make ci-flow
   check equivalence   make equivalence
-  check early         make early
   after signoff-tile  sources
   after coverage-tile sources
+  check early         make early
   check flow-top      make place-top
   check floorplan     make check-floorplan
 }
