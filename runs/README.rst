@@ -42,6 +42,10 @@ Run   Level      Stage reached                    Commit     WNS (ps)  TNS (ps) 
                  timing checks
 19    wlx_top    from synthesis on run 18's       23be8d1    +3.1      0         +11.2  0         0    104,739 (37%)  ``vt_swap.rst``
                  views, Vt swap, sign-off timing
+20    wlx_top    testbench, feeder's early send   069b03b    \-        \-        \-     \-        \-   \-             ``latency.rst``
+21    wlx_tile   routed with the SLVT tree,       9d6617c    +26.6     0         +5.5   0         0    8,777 (57%)    ``clock_tree.rst``
+                 sign-off timing checks
+22    wlx_top    clock trunk, runs L to N, ECO    9d6617c    +35.4     0         +11.0  0         0    \-             ``clock_tree.rst``
 ====  =========  ===============================  =========  ========  ========  =====  ========  ===  =============  ============================
 
 The area of the tile is the placed cell area and its utilisation of the core.
