@@ -355,16 +355,18 @@ ir-share: $(TARGETS)/ir_share.log
 signoff/wlx_top.sources.toml: $(TOP)/final.def scripts/power_sources.py
 	python3 scripts/power_sources.py $< $@
 
-# Both levels from their RTL to GDS, the sign-off command on each in turn
-# with the release bars, recording its figures, then the targets that it
-# does not measure, the simulations beside the testbench and the pictures.
+# Both levels from their RTL to GDS, the sign-off command on each in turn,
+# recording its figures, then the targets that it does not measure, the
+# simulations beside the testbench and the pictures. The command refuses to
+# record in a run with the release bars, so a release run follows once the
+# record is committed.
 # Every step runs even where an earlier one fails, and the target fails if
 # any did.
 signoff: gds-tile views-tile gds-top handoff signoff/wlx_top.sources.toml
 	@mkdir -p build/logs
 	status=0; \
 	for level in wlx_tile wlx_top; do \
-	  signoff run signoff/$$level.toml --release --record > build/logs/signoff_$$level.log 2>&1 || status=1; \
+	  signoff run signoff/$$level.toml --record > build/logs/signoff_$$level.log 2>&1 || status=1; \
 	  tail -n 1 build/logs/signoff_$$level.log; \
 	done; \
 	$(MAKE) -k targets ir-share scan xprop reset-bypass leakage clock-trunk pictures || status=1; \
@@ -447,7 +449,7 @@ equivalence-routed: $(TILE)/final.v $(TILE)/synth/wlx_tile.v
 	  -work $(TILE)/equiv-routed $(TILE_RTL)
 
 # Sign-off's early checks: the tile on its placement, the top on its netlist
-early: $(TILE)/place.odb $(TOP)/synth/wlx_top.v
+early: $(TILE)/place.odb $(TOP)/synth/wlx_top.v $(TILE_VIEWS)
 	signoff run signoff/wlx_tile.toml --early $(TILE)/place.def
 	signoff run signoff/wlx_top.toml --early $(TOP)/synth/wlx_top.v
 
