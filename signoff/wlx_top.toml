@@ -184,12 +184,13 @@ build   = "python3 tests/faults/move_tile.py build/wlx_top/final.def 'g_tile[5].
 command = "python3 scripts/targets/channels.py build/wlx_top/final.def --lef build/wlx_tile/wlx_tile.lef --lef $FLOW_HOME/platforms/asap7/lef/fakeram_256x128.lef --lef $FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
 says    = "FAIL  channels between tiles"
 
-# The top's VDD drop raised to 2.95%, so that the sum with the tile's 0.20%
-# passes 3%
+# The top's VDD drop raised to 2.95%, so that the sum with the tile's 0.25%
+# passes 3%. The inputs are fixed copies of the reports' IR items, since a
+# whole run writes its own report only at its end.
 [[fault]]
 name    = "ir_share_top_drop"
-build   = "python3 tests/faults/raise_drop.py build/signoff/wlx_top/report.json VDD 2.95"
-command = "python3 scripts/targets/ir_share.py build/signoff/wlx_tile/report.json build/signoff/wlx_top/report.json"
+build   = "python3 tests/faults/raise_drop.py tests/cases/ir_share/wlx_top.json VDD 2.95"
+command = "python3 scripts/targets/ir_share.py tests/cases/ir_share/wlx_tile.json tests/cases/ir_share/wlx_top.json"
 says    = "FAIL  VDD: tile"
 
 # The tile's parasitics tripled, as an extraction with the wrong rules
