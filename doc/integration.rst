@@ -76,7 +76,8 @@ tiles' clock pins are reached at 294.5 to 308.7 ps (late arrival at SS,
 ``make clock-trunk``). Inside a tile, ``clk`` reaches the flops at 220.3 to
 249.9 ps at SS (mean 232.4, skew 29.6) and 136.9 to 158.5 ps at FF. The
 SRAMs' clock pins lie at 441.6 to 582.9 ps at SS. The figures are from the
-routed layout of commit d9818cc.
+routed layout of commit d9818cc, which ``make signoff`` built again
+unchanged from a clean checkout of commit c06a368.
 
 3. Port budgets
 ===============
@@ -125,14 +126,14 @@ package with fewer bumps must be checked again against the limit.
 
 The static drop limit is 3% per rail, of which the tile takes 1% and the top
 2%, because the two drops add. The table gives the drops of the whole
-sign-off runs of commit 614b64b (runs 15 and 16) and their sum by
-``make ir-share`` on those runs' reports.
+sign-off runs of ``make signoff`` on commit c06a368 (runs 23 and 24) and
+their sum by ``make ir-share`` on those runs' reports.
 
 =======  ==============  ==============  ==============  ==========
-Rail     Tile (run 15)   Top (run 16)    Sum             Limit
+Rail     Tile (run 23)   Top (run 24)    Sum             Limit
 =======  ==============  ==============  ==============  ==========
-VDD      0.201%          1.312%          1.513%          3%
-VSS      0.230%          1.582%          1.812%          3%
+VDD      0.254%          1.316%          1.570%          3%
+VSS      0.323%          1.582%          1.905%          3%
 =======  ==============  ==============  ==============  ==========
 
 4.2 Power and the SRAMs
@@ -142,17 +143,17 @@ Power is taken at TT on the testbench's workload run, with activity from a
 simulation without cell delays, so glitch power is left out. Each tile counts
 with the power of its own run, and each SRAM with what its Liberty view gives
 at that activity plus 2 mW, the figure that the specification's limits give
-an SRAM at full rate. The table divides the top's 246.6 mW from run 16
-(commit 614b64b).
+an SRAM at full rate. The table divides the top's 239.7 mW from run 24
+(commit c06a368).
 
 ==================================  ===========
 Part                                Power (mW)
 ==================================  ===========
-Six tiles (28.52 mW each, run 15)   171.1
+Six tiles (27.42 mW each, run 23)   164.5
 Eight SRAMs, by their views         43.6
 Eight SRAMs, 2 mW each              16.0
-The top's own cells                 15.8
-Total                               246.6
+The top's own cells                 15.6
+Total                               239.7
 ==================================  ===========
 
 5. Test
@@ -175,14 +176,14 @@ Every flop but the reset synchronisers is a scan flop, and each chain runs
 from ``scan_in[i]`` to ``scan_out[i]``. The kit's scan flop has an inverted
 output only, so every chain inverts at each stage. The table gives the
 chains, as ``make scan`` traced them in both routed netlists of commit
-0b4d3b3.
+c06a368.
 
 =============  =======  ===========  ==================================================
 Chains         Clock    Flops        Contents
 =============  =======  ===========  ==================================================
 0 to 71        clk      775 or 776   chain ``i mod 12`` of ``g_tile[i / 12]`` (763 or
                                      764 flops), between runs of hub flops
-72 to 78       clk      779 or 780   the top's own core-clock flops
+72 to 78       clk      780 or 781   the top's own core-clock flops
 79             hclk     781          the fabric-clock flops
 =============  =======  ===========  ==================================================
 
@@ -202,16 +203,16 @@ so they are estimates.
 =======================================  =================================================
 Run                                      Figure
 =======================================  =================================================
-run 16, commit 614b64b                   top setup slack +11.3 ps (SS) and hold slack
-                                         +9.2 ps (FF), on paths to and from the SRAMs
-``make targets``, commit 0b4d3b3         flat timing, setup +9.8 ps and hold +8.8 ps
-``make targets``, commit 0b4d3b3         SRAM sinks of the clock tree script, 815.8 to
-                                         925.0 ps at SS
-``make handoff``, commit 988d03c         the top's SS, TT and FF views, on arcs through
+run 24, commit c06a368                   top setup slack +9.2 ps (SS) and hold slack
+                                         +9.7 ps (FF), on paths to and from the SRAMs
+``make targets``, commit c06a368         flat timing, setup +5.0 ps and hold +7.6 ps
+``make targets``, commit c06a368         SRAM sinks of the clock tree script, 441.6 to
+                                         582.9 ps at SS
+``make handoff``, commit c06a368         the top's SS, TT and FF views, on arcs through
                                          an SRAM
-run 16, commit 614b64b                   top power, 246.6 mW, of which 59.6 mW is the
+run 24, commit c06a368                   top power, 239.7 mW, of which 59.6 mW is the
                                          SRAMs'
-run 16 and ``make ir-share``, 614b64b    top IR drop (1.312% on VDD, 1.582% on VSS) and
+run 24 and ``make ir-share``, c06a368    top IR drop (1.316% on VDD, 1.582% on VSS) and
                                          its sums with the tile's
 =======================================  =================================================
 

@@ -46,6 +46,10 @@ Run   Level      Stage reached                    Commit     WNS (ps)  TNS (ps) 
 21    wlx_tile   routed with the SLVT tree,       9d6617c    +26.6     0         +5.5   0         0    8,777 (57%)    ``clock_tree.rst``
                  sign-off timing checks
 22    wlx_top    clock trunk, runs L to N, ECO    9d6617c    +35.4     0         +11.0  0         0    \-             ``clock_tree.rst``
+23    wlx_tile   make signoff, clean checkout,    c06a368    +21.5     0         +5.5   0         0    8,726 (57%)    ``signoff.rst``
+                 whole sign-off: PASS
+24    wlx_top    make signoff, clean checkout,    c06a368    +9.2      0         +9.7   0         0    \-             ``signoff.rst``
+                 whole sign-off: faults FAIL
 ====  =========  ===============================  =========  ========  ========  =====  ========  ===  =============  ============================
 
 The area of the tile is the placed cell area and its utilisation of the core.

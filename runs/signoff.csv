@@ -1,30 +1,30 @@
 name,figure,value
-wlx_tile,bench_lane_segment_cycles,14.17
-wlx_tile,bench_segment_latency_cycles,95
-wlx_tile,cell_area_um2,8862.48
+wlx_tile,bench_lane_segment_cycles,14.26
+wlx_tile,bench_segment_latency_cycles,96
+wlx_tile,cell_area_um2,8725.75
 wlx_tile,core_area_um2,15424.5
 wlx_tile,die_area_um2,15601.8
 wlx_tile,excepted_endpoints,0
 wlx_tile,exceptions,2
-wlx_tile,hold_slack_ns,0.008799
+wlx_tile,hold_slack_ns,0.005538
 wlx_tile,period_ns,0.889
-wlx_tile,power_mw,28.5188
-wlx_tile,setup_slack_ns,0.017085
+wlx_tile,power_mw,27.4222
+wlx_tile,setup_slack_ns,0.021468
 wlx_tile,synth_cells,56070
 wlx_tile,timed_endpoints,36772
-wlx_tile,wire_length_um,362084
-wlx_top,bench_lane_segment_cycles,14.17
-wlx_top,bench_segment_latency_cycles,95
-wlx_top,cell_area_um2,6012.63
+wlx_tile,wire_length_um,358752
+wlx_top,bench_lane_segment_cycles,14.26
+wlx_top,bench_segment_latency_cycles,96
+wlx_top,cell_area_um2,5811.43
 wlx_top,core_area_um2,285685
 wlx_top,die_area_um2,286654
 wlx_top,excepted_endpoints,1420
 wlx_top,exceptions,15
-wlx_top,hold_slack_ns,0.009226
+wlx_top,hold_slack_ns,0.009717
 wlx_top,max_delays_ns,0.889
 wlx_top,period_ns,0.889
-wlx_top,power_mw,246.583
-wlx_top,setup_slack_ns,0.011326
-wlx_top,synth_cells,20204
-wlx_top,timed_endpoints,33058
-wlx_top,wire_length_um,607966
+wlx_top,power_mw,239.732
+wlx_top,setup_slack_ns,0.009192
+wlx_top,synth_cells,20192
+wlx_top,timed_endpoints,33070
+wlx_top,wire_length_um,610913

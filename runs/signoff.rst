@@ -172,3 +172,92 @@ set of the clip run had sent three of its four vertices as zeros, because
 the simulator keeps only the first element of an assignment pattern of
 function results; each vertex is now assigned on its own.
 
+
+4. Clean checkout
+=================
+
+``make signoff`` ran in a fresh clone with ``build/`` linked to an empty
+folder. The first attempt, on commit 6458a08, built both levels from the
+RTL to GDS, views and hand-off in 27 minutes and stopped at the sign-off
+command, which refuses ``--record`` together with ``--release``::
+
+    SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+Its target scripts, scan shift, four-state test and reset bypass proof all
+passed on that layout. The clone was moved to commit c06a368, which records
+without the release bars and changes nothing that the layout reads, and
+``make signoff`` ran again: it rebuilt nothing but the hand-off and ran both
+levels' whole sign-off with ``--record``, the tile first, then the scripts.
+This layout has the top's planned clock trunk and the tile's SLVT tree
+(``clock_tree.rst``), the Vt swap of both levels (``vt_swap.rst``) and the
+feeder's early send (``latency.rst``). The table gives the main figures.
+
+==========================  ==================  ==================
+Figure                      Tile, run 23        Top, run 24
+==========================  ==================  ==================
+Setup slack, SS             +21.5 ps            +9.2 ps
+Hold slack, FF              +5.5 ps             +9.7 ps
+Static IR drop, VDD / VSS   0.25% / 0.32%       1.32% / 1.58%
+Power (TT, workload)        27.4 mW             239.7 mW
+Clock insertion, SS mean    233.3 ps            512.9 ps
+Logic cells (synthesis)     56,070              20,192
+Mutants caught              28 of 30, 18 of 20  27 of 30, 17 of 20
+Coverage, lines/branches    100% / 100%         100% / 100%
+Router and deck markers     0, 0                0, 0
+Verdict                     PASS                FAIL (faults)
+==========================  ==================  ==================
+
+The tile's run took 28 minutes and ends::
+
+    PASS  rebuilt      4 of 4 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  clocks       10 of 10 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  goals        1 of 1 items passed
+    PASS  faults       3 of 3 items passed
+    SIGNOFF PASS wlx_tile: 29 passed; not applicable: frozen, macros, antenna,
+    levels, record
+
+The tile's worst setup path at SS runs from ``u_datapath.guard_y_bank`` to
+``u_datapath.units[4].u_fma.product_infinite_s1`` (+21.5 ps), and its worst
+hold path at FF from the port ``vin_data[22]`` to ``in_data[22]`` (+5.5 ps),
+both in functional mode. The tile's drop is worst at the first buffer
+behind its datapath clock gate, 0.32% on VSS, against 0.23% with the RVT
+tree.
+
+The top's run took 72 minutes, 4,319 s of them in the DRC deck on 588 of
+the die's 2,940 windows, and ends::
+
+    PASS  rebuilt      4 of 4 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  levels       1 of 1 items passed
+    PASS  goals        3 of 3 items passed
+    ERROR faults       4 of 5 items passed
+            error ir_share_top_drop: the command fails without the fault: FAIL  VSS: no drop from the top
+    SIGNOFF FAIL wlx_top (not signed off): 30 passed; failed: faults; not applicable: frozen, antenna, record
+
+Every check of the design passed. The one failure is the fault of the IR
+share script, which planted a higher drop in the top's own report.json and
+ran the script on it. A whole run writes that report only at its end, so in
+a clean checkout the script found no report even without the fault, and the
+fault check counts that as a fault that cannot be told apart. The fault now
+reads fixed copies of both levels' IR items in ``tests/cases/ir_share/``, and
+``signoff run signoff/wlx_top.toml --only faults`` passes all five faults on
+commit f4efe01. The whole run of the top has not been made again with
+it, so the top is not signed off by a whole run of this layout.
+
+The top's worst setup path at SS runs from
+``u_feeder.u_input.main_beat[128]`` to ``u_feeder.u_choice.chosen_q[0]``
+(+9.2 ps), the lane choice that reads the chosen lane's queue flags since the
+feeder's early send. Its worst hold path at FF, +9.7 ps, runs from
+``u_ahb.g_register[0].value_q[5]`` to ``u_ahb.held_inverted[154]`` on the
+fabric clock. The top's drop is worst at the east reorder banks' supply
+pins. After both runs, ``make targets``, ``make ir-share`` (1.570% on VDD,
+1.905% on VSS), ``make scan``, ``make xprop``, ``make reset-bypass``,
+``make leakage`` and ``make clock-trunk`` all passed or reported on this
+layout.

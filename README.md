@@ -11,11 +11,18 @@ item in API order. It is hardened on ASAP7 at 1.125 GHz as a top partition,
 
 ![Routed top: six tiles in the L, the hub with its SRAMs at the inside corner](runs/wlx_top_route.png)
 
-Both levels are routed, merged to GDS and run through the whole sign-off.
-The tile is signed off: its whole run ends `SIGNOFF PASS` (commit 614b64b).
-The top is signed off too: its whole run on the same commit ends
-`SIGNOFF PASS`, its `levels` check reading the tile's pass. `signoff/pending`
-is empty.
+Both levels are routed, merged to GDS and run through the whole sign-off
+from a clean checkout: `make signoff` on commit c06a368 ran each level's
+whole sign-off with `--record`. The tile is signed off: its run ends
+`SIGNOFF PASS` with 29 checks passed. The top's run passed every check of
+the design (30 checks) and failed only `faults`, because the fault of the
+IR share script read the top's own report, which a whole run writes at its
+end. That fault now reads fixed inputs and passes (`signoff run ... --only
+faults`, commit f4efe01), but the top's whole run has not been made again, so
+the top is not signed off on this layout. Every target script of the
+project passed on it. `signoff/pending` is empty. Release 1.0 is not
+tagged: the sign-off command refuses to record in a run with the release
+bars, so the release runs (`--release`) follow the committed record.
 
 ## RTL freeze
 
@@ -30,59 +37,73 @@ utilization target gives (specification, section 12.4):
 | Top die (L) | | 214,990.8 um2 |
 
 From here on an RTL change needs a reason from a report, a review finding or
-a failing test, named in its commit. One has been made since: the tile's
+a failing test, named in its commit. Two have been made since. The tile's
 one-hot phase multiplexers became plain case statements (commit c2018e3),
 because their unique cases stopped every gate-level run of the top before
-reset.
+reset. The feeder sends the bus word of a point or a segment's start beat
+straight from its input register, as it did for a strip's continue beat
+(commit 069b03b), because the latency run's sweep over the lane interval
+measured 97 cycles against 96.
 
 ## Targets and results
 
-The table compares each target of the specification with the latest
-measured figure, the run that gave it and the commit of that run. The run
-records in `runs/` give the details; sign-off figures are from the whole
-runs of `runs/README.rst`, rows 15 and 16, whose figures stand in
-`runs/signoff.csv`.
+The table compares each target of the specification with the measured
+figure, the run that gave it and the commit of that run. Unless the row
+says otherwise, the figures come from one `make signoff` in a clean
+checkout of commit c06a368 (rows 23 and 24 of `runs/README.rst`), whose sign-off figures stand in
+`runs/signoff.csv` and whose record is `runs/signoff.rst`, section 4.
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Core clock, SS, setup | 889 ps | tile +17.1 ps, top +11.3 ps (sign-off) | runs 15, 16, 614b64b |
-| Hold, SS and FF | met | tile +8.8 ps, top +9.2 ps (sign-off, FF) | runs 15, 16, 614b64b |
-| Flat timing, both levels | met | setup +9.8 ps at SS, hold +8.8 ps at FF | `make targets`, 0b4d3b3 |
-| Fabric clock | 2.5 ns | met (sign-off slack, both modes) | run 16, 614b64b |
-| Scan shift | 100 MHz | met (sign-off shift mode, both levels); every chain flushed | runs 15, 16, `make scan`, 0b4d3b3 |
-| Throughput | 16 cycles per segment per lane or less | 14.17 | sign-off bench, run 15, 614b64b |
-| Latency | 96 cycles or less | 95 | sign-off bench, run 15, 614b64b |
-| Size, planned | about 357,000 cells at 6 lanes (specification, section 11; first estimate 222,000) | 6 x 56,070 + 20,204 = 356,624 cells | synthesis, c2018e3 |
-| Tile utilization | 60% | 57.8% routed (19 x 11 grid units) | `make targets`, 0b4d3b3 |
-| Channels | 12 um or less | 8.64 um | `make targets`, 0b4d3b3 |
-| Vt mix per partition | SLVT 35% or less, RVT 30% or more | tile SLVT 6.9%, RVT 73.1%; top SLVT 16.0%, RVT 73.8% | `make targets`, 0b4d3b3 |
-| Static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.20% VDD, 0.23% VSS; top 1.31% VDD, 1.58% VSS; sum 1.51% VDD, 1.81% VSS | runs 15, 16, `make ir-share`, 614b64b |
-| Router markers | none | 0 at both levels | runs 15, 16, 614b64b |
-| DRC deck | no marker that sign-off judges | tile passes; top passes (588 of 2,940 windows, as the command draws them) | runs 15, 16, 614b64b |
-| Coverage | 90% of lines and branches | tile 99.8% of lines, 99.8% of branches; top 99.9% of lines, 99.9% of branches | runs 15, 16, 614b64b |
-| Mutants | 85% caught | tile 93.3% (28 of 30); top 90.0% (27 of 30) | runs 15, 16, 614b64b |
-| Equivalence with the RTL | proved | placed tile whole (35 s); routed tile in ten register groups | CI and `make equivalence-routed`, 614b64b |
-| Power, TT workload | reported | tile 28.5 mW; top 246.6 mW, tiles included | runs 15, 16, 614b64b |
+| Core clock, SS, setup | 889 ps | tile +21.5 ps, top +9.2 ps (sign-off) | runs 23, 24 |
+| Hold, SS and FF | met | tile +5.5 ps, top +9.7 ps (sign-off, FF) | runs 23, 24 |
+| Flat timing, both levels | met | setup +5.0 ps at SS, hold +7.6 ps at FF | `make targets` |
+| Fabric clock | 2.5 ns | met (sign-off slack, both modes) | run 24 |
+| Scan shift | 100 MHz | met (sign-off shift mode, both levels); 12 tile chains and 80 top chains flushed | runs 23, 24, `make scan` |
+| Throughput | 16 cycles per segment per lane or less | 14.26 | sign-off bench, runs 23, 24 |
+| Latency, uncontended | 96 cycles or less | 96, every phase of the lane interval | sign-off bench, runs 23, 24 |
+| Size, planned | about 357,000 cells at 6 lanes (specification, section 11; first estimate 222,000) | 6 x 56,070 + 20,192 = 356,612 cells | synthesis |
+| Outline | tile 15,602 um2, top box 286,655 um2 | 15,601.8 um2; 286,654.5 um2 | sign-off goals, runs 23, 24 |
+| Tile utilization | 60% | 56.9% routed (19 x 11 grid units) | `make targets` |
+| Channels | 12 um or less | 8.64 um | `make targets` |
+| Vt mix per partition | SLVT 35% or less, RVT 30% or more | tile SLVT 2.9%, RVT 88.5%; top SLVT 13.5%, RVT 76.0% | `make targets` |
+| Leakage at TT, after the Vt swap | reported | tile 35.39 uW (62.35 before); top's own cells 83.80 uW (91.40 before) | `make leakage` |
+| Static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.25% VDD, 0.32% VSS; top 1.32% VDD, 1.58% VSS; sum 1.570% VDD, 1.905% VSS | runs 23, 24, `make ir-share` |
+| Clock insertion, SS | reported | top's flops 498.1 to 532.0 ps (mean 509.9, skew 33.9); tile's flops 220.3 to 249.9 ps (mean 232.4) | `make targets` |
+| Router markers | none | 0 at both levels | runs 23, 24 |
+| DRC deck | no marker that sign-off judges | tile passes; top passes (588 of 2,940 windows, as the command draws them) | runs 23, 24 |
+| Coverage | 90% of lines and branches | tile 100% and 100%; top 100% and 100% | runs 23, 24 |
+| Mutants | 85% caught, 70% in control | tile 28 of 30, 18 of 20; top 27 of 30, 17 of 20 | runs 23, 24 |
+| Equivalence with the RTL | proved | final netlist against synthesis, and RTL against the final netlist (sign-off `equiv`, `rtl`); placed tile whole in CI | runs 23, 24, CI |
+| Released views | equal to the build | LEF and Liberty (SS, TT, FF) of both levels | sign-off `rebuilt`, runs 23, 24 |
+| Power, TT workload | reported | tile 27.4 mW; top 239.7 mW, tiles included | runs 23, 24 |
 
-## Open items
+## Closed and open
 
-No sign-off item is open. These stay:
+Closed: every target in the table, the tile's whole sign-off from a clean
+checkout, every check of the top's whole sign-off but its fault of the IR
+share script, the project's target scripts, the scan shift, the four-state
+test and the reset bypass proof, the hand-off views and the released
+abstracts (`views/`), which each whole run finds equal to the build.
 
+These stay open:
+
+- The top's whole sign-off again with the mended fault, then the release
+  runs of both levels (`--release`) on the commit that holds their record,
+  and the `v1.0` tag after them.
 - Slot (0,3) of the top is unused with six lanes.
-- CI runs its checks in three lanes side by side: the layout checks on 8
-  threads, the top's mutants on 4 jobs and the other sign-off runs on 3.
-  `.ci/run` took 16 minutes in a fresh clone with an empty HOME (commit
-  e905d5f, 14 checks passed), against an aim of 20 and the 27 minutes of
-  the serial checks on an idle machine (commit 9c5b131). Other work shared
-  the machine during that run, at a mean one-minute load of 13 of which CI
-  gave about 7, so the time on an idle machine has not been measured.
-- `make signoff` has not been run end to end from a clean checkout; its
-  parts were run one by one on this machine (both levels' flows, both whole
-  sign-off runs, `make targets`, `make ir-share`, `make scan`, `make xprop`,
-  `make reset-bypass`).
-- The top's setup slack is +11.3 ps, and its vertex input paths depend on
-  the clock tree's depth, since their budget counts from the mean arrival
-  (`runs/top_route.rst`, run J).
+- Flat setup across the hierarchy is +5.0 ps at SS, and the tile's
+  utilization is 56.9% against the floor of 56.8% that the grid allows.
+- The trunk's delay buffers (about 20 ps at SS) balance the tiles against
+  the hub to within about half a buffer: the tiles' flops arrive 6.3 ps
+  before the hub's at SS and 2.4 ps after them at FF.
+- The top's Vt swap leaves the paths to and from its ports, tiles and SRAMs
+  alone, which sign-off read up to 27 ps worse than the flow once swapped,
+  so the top's own leakage falls by 8% where the tile's falls by 43%.
+- CI runs in three lanes and passed all 14 checks on commit c06a368, in 48
+  minutes at the lowest priority beside a whole sign-off run. On commit
+  e905d5f it took 16 minutes on a shared machine. The time on an idle
+  machine against the aim of 20 minutes has not been measured.
 
 The project's own checks have these known limits:
 
@@ -103,13 +124,17 @@ The project's own checks have these known limits:
   square of a fixed-point length, the stipple step is overwritten at the
   next reload, and the datapath's clock-gate enable held on clocks an empty
   datapath. The sixth moves the release of a culled item by one cycle,
-  which the specification allows. None was proved by a tool.
-
-`signoff/pending` lists each open sign-off item with its figure.
+  which the specification allows. None was proved by a tool. The band hold
+  check (`tb/wlx_tb_band_hold.sv`) catches the first two, but only in
+  `tb/run.sh` and the simulator, because sign-off refuses a bench that binds
+  into the design (`runs/top_mutants.rst`). CI does not run `tb/run.sh`.
+- Flat timing reads a tile's inner paths with the top's clock tree, and read
+  them 11.4 ps under the tile's own figure after a swap to 5 ps; the tile's
+  Vt swap therefore keeps 20 ps of setup (`runs/vt_swap.rst`).
 
 ## Documents
 
-- `doc/spec.rst`: the specification, with the floorplan and clocking.
+- `doc/spec.rst`: the specification, with the floorplan, clocking and Vt plan.
 - `doc/interface.rst`: ports, registers and the outcome where requests meet.
 - `doc/integration.rst`: the hand-off views, clocks, port budgets, power, test and estimates.
 - `views/README.rst`: the released abstracts and timing views, and their renewal.
@@ -117,18 +142,22 @@ The project's own checks have these known limits:
 - `runs/`: the table of runs and a record of each run that decided something.
 - `tools/README.rst`: the tools, their versions and which runs each step.
 
-## Building
+## Building and hand-off
 
 `make gds-tile views-tile gds-top views-top` builds both levels from the RTL
-to GDS and timing views, about 15 minutes on 8 threads. `make handoff` writes
-the views for chip integration to `build/handoff/`, and
-`scripts/renew_views.sh` copies their LEF and Liberty files to `views/`, the
-released abstracts that every whole sign-off run compares with the build.
-`make signoff` builds the levels and the hand-off, runs the sign-off command
-on each level in turn and then the project's own target scripts
-(`make targets`, `make ir-share`). `make scan`, `make xprop` and
-`make reset-bypass` run the scan shift through every chain, the
-four-state reset test and the proof of the reset bypass. Every step reruns
+to GDS and timing views: synthesis, floorplan, placement with scan
+stitching, clock tree, routing, the top's ECO and the Vt swap of each level,
+about 30 minutes on 8 threads. `make handoff` writes the views
+for chip integration to `build/handoff/`: GDS, LEF, Liberty at SS, TT and
+FF, the routed netlist, SPEF, the SDC of both modes and the pin order of
+both levels. `scripts/renew_views.sh` copies the LEF and Liberty files to
+`views/`, the released abstracts that every whole sign-off run compares with
+the build. `make signoff` builds the levels and the hand-off, runs the
+sign-off command on each level in turn with the release bars, recording its
+figures, and then the project's own scripts: `make targets` (Vt mix,
+utilization, channels, clock trees and flat timing at SS and FF),
+`make ir-share`, `make scan`, `make xprop`, `make reset-bypass`,
+`make leakage`, `make clock-trunk` and the pictures. Every step reruns
 when the content of its inputs changes.
 
 ## Tools
@@ -144,4 +173,5 @@ proof), Verilator, Python 3 and `jq` are also used.
     make ci
 
 CI runs `.ci/run`, which installs what the checks use and then runs this
-command.
+command. It runs its checks in three lanes side by side: the layout checks
+on 8 threads, the top's mutants on 4 jobs and the other sign-off runs on 3.
