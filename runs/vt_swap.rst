@@ -171,7 +171,8 @@ On 8 threads, with other jobs on the machine:
 
 The tile's sign-off run took 26 minutes, most of it in the clocks check.
 The top's run passed its slack check (39 of 39 items) and its electrical
-check (13 of 13) after 6 minutes. CLOCKS_RESULT
+check (13 of 13) after 6 minutes. Its clocks check passed
+(16 of 16 items), and the whole run took 24 minutes.
 
 6. Not checked
 ==============
