@@ -131,6 +131,10 @@ change (``signoff run signoff/wlx_top.toml --only mutants,coverage -j 6
     ERROR mutants      0 of 1 items passed, 346 s
             error run: with no mutant on, run test=latency of wlx_tb does not pass on the RTL as Yosys reads it: BENCH FAIL with 1 errors ...
 
+With the rows of ``signoff/pending``, the same commands on commit 80cff92
+report both checks of both levels as open and exit with 0, the tile's with
+``--out build/signoff/tb-mut-tile``.
+
 The counts were therefore taken on an uncommitted copy of commit c666fb0 in
 which the latency run prints its figure against 96 instead of failing. The
 commands were the same for both levels, with ``--out`` in a scratch folder.
