@@ -261,3 +261,11 @@ pins. After both runs, ``make targets``, ``make ir-share`` (1.570% on VDD,
 1.905% on VSS), ``make scan``, ``make xprop``, ``make reset-bypass``,
 ``make leakage`` and ``make clock-trunk`` all passed or reported on this
 layout.
+
+The tile's release run followed on commit e3ec499, which holds the record,
+in the same clone (``signoff run signoff/wlx_tile.toml --release --out
+build/signoff/wlx_tile-release``, 27 minutes). It ends
+``SIGNOFF PASS wlx_tile: 30 passed; not applicable: frozen, macros, antenna,
+levels``, its ``record`` check finding every figure within 2% of
+``runs/signoff.csv``. The top's release run waits for its whole run with
+the mended fault.

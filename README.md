@@ -22,7 +22,9 @@ faults`, commit f4efe01), but the top's whole run has not been made again, so
 the top is not signed off on this layout. Every target script of the
 project passed on it. `signoff/pending` is empty. Release 1.0 is not
 tagged: the sign-off command refuses to record in a run with the release
-bars, so the release runs (`--release`) follow the committed record.
+bars, so the release runs (`--release`) follow the committed record. The
+tile's release run on commit e3ec499 ends `SIGNOFF PASS` with 30 checks
+passed; the top's waits for its whole run with the mended fault.
 
 ## RTL freeze
 
@@ -88,9 +90,9 @@ abstracts (`views/`), which each whole run finds equal to the build.
 
 These stay open:
 
-- The top's whole sign-off again with the mended fault, then the release
-  runs of both levels (`--release`) on the commit that holds their record,
-  and the `v1.0` tag after them.
+- The top's whole sign-off again with the mended fault, then its release
+  run (`--release`) on the commit that holds its record, and the `v1.0` tag
+  after it.
 - Slot (0,3) of the top is unused with six lanes.
 - Flat setup across the hierarchy is +5.0 ps at SS, and the tile's
   utilization is 56.9% against the floor of 56.8% that the grid allows.
