@@ -147,20 +147,20 @@ lengths, the IR drop split and the layer plan.
 2. Status
 =========
 
-On commit c06a368, with the two RTL changes made since freeze, every
+On commit df0f1a6, with the two RTL changes made since freeze, every
 testbench run named above passes, ``latency`` (R11, L15) with 96 cycles
 against 96 over every phase of the lane interval. The floorplan check (R10)
 passes every tile pin and strap on the top's tracks and pattern in every
 orientation. C1 to C3 were settled in the specification and the model before
 the RTL was written, and their runs pass. The four-state reset simulation
 (R8) passes on the top's RTL. The sign-off items and tests named for L1 to
-L18 pass in the whole sign-off runs of both levels from a clean checkout of
-that commit, rows 23 and 24 of the table of runs, and in ``make targets``
-and ``make clock-trunk`` on the same layout. The top's run failed only its
-fault of the IR share script, which read the run's own report before the
-run had written it; that fault now reads fixed inputs. Under L16, all six survivors
-still survive in sign-off's count. The band hold assertion catches two of
-them (7 and 12) in the project's own runs, but sign-off's bench check
-refuses a bench that binds into the design. CI passed all 14 checks in three lanes on commit
-c06a368 (48 minutes at the lowest priority beside a whole sign-off run; the
-time on an idle machine is not measured).
+L18 pass in the whole sign-off runs of both levels from one clean checkout
+of that commit, rows 25 and 26 of the table of runs, which both end
+``SIGNOFF PASS``, and in ``make targets`` and ``make clock-trunk`` on the
+same layout. The fault of the IR share script, which failed row 24, reads
+fixed inputs and passes. Under L16, all six survivors still survive in
+sign-off's count. The band hold assertion catches two of them (7 and 12) in
+the project's own runs, but sign-off's bench check refuses a bench that binds
+into the design. CI passed all 14 checks in three lanes on commit c06a368 (48
+minutes at the lowest priority beside a whole sign-off run; the time on an
+idle machine is not measured).

@@ -77,7 +77,7 @@ tiles' clock pins are reached at 294.5 to 308.7 ps (late arrival at SS,
 249.9 ps at SS (mean 232.4, skew 29.6) and 136.9 to 158.5 ps at FF. The
 SRAMs' clock pins lie at 441.6 to 582.9 ps at SS. The figures are from the
 routed layout of commit d9818cc, which ``make signoff`` built again
-unchanged from a clean checkout of commit c06a368.
+unchanged from clean checkouts of commits c06a368 and df0f1a6.
 
 3. Port budgets
 ===============
@@ -126,8 +126,9 @@ package with fewer bumps must be checked again against the limit.
 
 The static drop limit is 3% per rail, of which the tile takes 1% and the top
 2%, because the two drops add. The table gives the drops of the whole
-sign-off runs of ``make signoff`` on commit c06a368 (runs 23 and 24) and
-their sum by ``make ir-share`` on those runs' reports.
+sign-off runs of ``make signoff`` on commit c06a368 (runs 23 and 24),
+equal again on commit df0f1a6 (runs 25 and 26), and their sum by
+``make ir-share`` on those runs' reports.
 
 =======  ==============  ==============  ==============  ==========
 Rail     Tile (run 23)   Top (run 24)    Sum             Limit

@@ -50,6 +50,10 @@ Run   Level      Stage reached                    Commit     WNS (ps)  TNS (ps) 
                  whole sign-off: PASS
 24    wlx_top    make signoff, clean checkout,    c06a368    +9.2      0         +9.7   0         0    \-             ``signoff.rst``
                  whole sign-off: faults FAIL
+25    wlx_tile   make signoff, clean checkout     df0f1a6    +21.5     0         +5.5   0         0    8,726 (57%)    ``signoff.rst``
+                 on a new machine: PASS
+26    wlx_top    make signoff, clean checkout     df0f1a6    +9.2      0         +9.7   0         0    \-             ``signoff.rst``
+                 on a new machine: PASS
 ====  =========  ===============================  =========  ========  ========  =====  ========  ===  =============  ============================
 
 The area of the tile is the placed cell area and its utilisation of the core.

@@ -269,3 +269,64 @@ build/signoff/wlx_tile-release``, 27 minutes). It ends
 levels``, its ``record`` check finding every figure within 2% of
 ``runs/signoff.csv``. The top's release run waits for its whole run with
 the mended fault.
+
+5. Clean checkout on a new machine
+==================================
+
+``make signoff`` ran again in a fresh clone of commit df0f1a6, with
+``build/`` linked to an empty folder, on a machine of the same kind that
+held no earlier build. It rebuilt both levels from the RTL to GDS, views and
+hand-off, ran the tile's and then the top's whole sign-off with
+``--record``, and then the target scripts, the scan shift, the four-state
+test, the reset bypass proof, the leakage and clock trunk reports and the
+pictures. It took 113 minutes and exited 0: every step passed. The tile's
+routed DEF is byte for byte the one of the earlier clean checkout (the
+build repeats at 8 threads), and the record it wrote, ``runs/signoff.csv``,
+is equal to the committed one, so every figure of section 4 stands for this
+run too (runs 25 and 26).
+
+The tile's run took 14 minutes and ends::
+
+    PASS  faults       3 of 3 items passed
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS wlx_tile: 29 passed; not applicable: frozen, macros, antenna,
+    levels, record
+
+The top's run took 59 minutes, 3,377 s to the end of the DRC deck on 588 of
+the die's 2,940 windows, and ends::
+
+    PASS  lvs          7 of 7 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  levels       1 of 1 items passed
+    PASS  goals        3 of 3 items passed
+    PASS  faults       5 of 5 items passed
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS wlx_top: 31 passed; not applicable: frozen, antenna, record
+
+The fault of the IR share script, which failed run 24, passes with its
+fixed inputs. Both levels are signed off by one ``make signoff`` on one
+commit. The worst paths are those of section 4: the tile's setup +21.5 ps at
+SS (``u_datapath.guard_y_bank`` to
+``u_datapath.units[4].u_fma.product_infinite_s1``) and hold +5.5 ps at FF
+(``vin_data[22]`` to ``in_data[22]``); the top's setup +9.2 ps at SS
+(``u_feeder.u_input.main_beat[128]`` to ``u_feeder.u_choice.chosen_q[0]``)
+and hold +9.7 ps at FF on the fabric clock (``u_ahb``). The scripts after
+the runs printed::
+
+    PASS  wlx_tile SLVT 2.9% of cells, at most 35%
+    PASS  wlx_tile RVT  88.5% of cells, at least 30%
+    PASS  wlx_top SLVT 13.5% of cells, at most 35%
+    PASS  wlx_top RVT  76.0% of cells, at least 30%
+    PASS  wlx_tile utilization 56.9%, target 60% within one grid unit of width (56.8% to 63.2%)
+    PASS  channels between tiles: 6, narrowest 8.64 um (g_tile\[1\].u_tile east), widest 8.64 um (g_tile\[5\].u_tile west), at most 12 um
+    PASS  setup at slow flat: WNS 5.0 ps, TNS 0.0 ps
+    PASS  hold at slow flat: WNS 27.9 ps, TNS 0.0 ps
+    PASS  hold at fast flat: WNS 7.6 ps, TNS 0.0 ps
+    PASS  VDD: tile 0.254% + top 1.316% = 1.570%, at most 3%
+    PASS  VSS: tile 0.323% + top 1.582% = 1.905%, at most 3%
+      SCAN PASS: 12 chains, longest 764, 1592 bits a chain
+      SCAN PASS: 80 chains, longest 781, 1626 bits a chain
+    XPROP PASS
+    PASS  test_mode 1: reset_out_n equals rst_n for every state of the synchroniser

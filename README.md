@@ -11,20 +11,17 @@ item in API order. It is hardened on ASAP7 at 1.125 GHz as a top partition,
 
 ![Routed top: six tiles in the L, the hub with its SRAMs at the inside corner](runs/wlx_top_route.png)
 
-Both levels are routed, merged to GDS and run through the whole sign-off
-from a clean checkout: `make signoff` on commit c06a368 ran each level's
-whole sign-off with `--record`. The tile is signed off: its run ends
-`SIGNOFF PASS` with 29 checks passed. The top's run passed every check of
-the design (30 checks) and failed only `faults`, because the fault of the
-IR share script read the top's own report, which a whole run writes at its
-end. That fault now reads fixed inputs and passes (`signoff run ... --only
-faults`, commit f4efe01), but the top's whole run has not been made again, so
-the top is not signed off on this layout. Every target script of the
-project passed on it. `signoff/pending` is empty. Release 1.0 is not
-tagged: the sign-off command refuses to record in a run with the release
-bars, so the release runs (`--release`) follow the committed record. The
-tile's release run on commit e3ec499 ends `SIGNOFF PASS` with 30 checks
-passed; the top's waits for its whole run with the mended fault.
+This is release 1.0 of the block, tagged `v1.0`. Both levels are signed
+off: one `make signoff` in a fresh clone of commit df0f1a6, with `build/`
+linked to an empty folder, rebuilt both levels from the RTL to GDS, ran each
+level's whole sign-off with `--record` and ended `SIGNOFF PASS` at both (29
+checks passed on the tile, 31 on the top), and every target script of the
+project passed after it (runs 25 and 26 of `runs/README.rst`,
+`runs/signoff.rst`, section 5). `signoff/pending` is empty. The sign-off
+command refuses to record in a run with the release bars, so the release
+runs (`signoff run signoff/NAME.toml --release`) are made on the release
+commit, which holds the record, and `runs/signoff.rst`, section 6, gives
+their verdicts.
 
 ## RTL freeze
 
@@ -52,48 +49,54 @@ measured 97 cycles against 96.
 The table compares each target of the specification with the measured
 figure, the run that gave it and the commit of that run. Unless the row
 says otherwise, the figures come from one `make signoff` in a clean
-checkout of commit c06a368 (rows 23 and 24 of `runs/README.rst`), whose sign-off figures stand in
-`runs/signoff.csv` and whose record is `runs/signoff.rst`, section 4.
+checkout of commit df0f1a6 (runs 25 and 26 of `runs/README.rst`), whose
+sign-off figures stand in `runs/signoff.csv` and whose record is
+`runs/signoff.rst`, section 5. The same layout, built from commit c06a368
+(runs 23 and 24), gave every figure equal, and section 4 of that record
+holds its worst paths.
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Core clock, SS, setup | 889 ps | tile +21.5 ps, top +9.2 ps (sign-off) | runs 23, 24 |
-| Hold, SS and FF | met | tile +5.5 ps, top +9.7 ps (sign-off, FF) | runs 23, 24 |
+| Core clock, SS, setup | 889 ps | tile +21.5 ps, top +9.2 ps (sign-off) | runs 25, 26 |
+| Hold, SS and FF | met | tile +5.5 ps, top +9.7 ps (sign-off, FF) | runs 25, 26 |
 | Flat timing, both levels | met | setup +5.0 ps at SS, hold +7.6 ps at FF | `make targets` |
-| Fabric clock | 2.5 ns | met (sign-off slack, both modes) | run 24 |
-| Scan shift | 100 MHz | met (sign-off shift mode, both levels); 12 tile chains and 80 top chains flushed | runs 23, 24, `make scan` |
-| Throughput | 16 cycles per segment per lane or less | 14.26 | sign-off bench, runs 23, 24 |
-| Latency, uncontended | 96 cycles or less | 96, every phase of the lane interval | sign-off bench, runs 23, 24 |
+| Fabric clock | 2.5 ns | met (sign-off slack, both modes) | run 26 |
+| Scan shift | 100 MHz | met (sign-off shift mode, both levels); 12 tile chains and 80 top chains flushed | runs 25, 26, `make scan` |
+| Throughput | 16 cycles per segment per lane or less | 14.26 | sign-off bench, runs 25, 26 |
+| Latency, uncontended | 96 cycles or less | 96, every phase of the lane interval | sign-off bench, runs 25, 26 |
 | Size, planned | about 357,000 cells at 6 lanes (specification, section 11; first estimate 222,000) | 6 x 56,070 + 20,192 = 356,612 cells | synthesis |
-| Outline | tile 15,602 um2, top box 286,655 um2 | 15,601.8 um2; 286,654.5 um2 | sign-off goals, runs 23, 24 |
+| Outline | tile 15,602 um2, top box 286,655 um2 | 15,601.8 um2; 286,654.5 um2 | sign-off goals, runs 25, 26 |
 | Tile utilization | 60% | 56.9% routed (19 x 11 grid units) | `make targets` |
 | Channels | 12 um or less | 8.64 um | `make targets` |
 | Vt mix per partition | SLVT 35% or less, RVT 30% or more | tile SLVT 2.9%, RVT 88.5%; top SLVT 13.5%, RVT 76.0% | `make targets` |
 | Leakage at TT, after the Vt swap | reported | tile 35.39 uW (62.35 before); top's own cells 83.80 uW (91.40 before) | `make leakage` |
-| Static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.25% VDD, 0.32% VSS; top 1.32% VDD, 1.58% VSS; sum 1.570% VDD, 1.905% VSS | runs 23, 24, `make ir-share` |
+| Static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.25% VDD, 0.32% VSS; top 1.32% VDD, 1.58% VSS; sum 1.570% VDD, 1.905% VSS | runs 25, 26, `make ir-share` |
 | Clock insertion, SS | reported | top's flops 498.1 to 532.0 ps (mean 509.9, skew 33.9); tile's flops 220.3 to 249.9 ps (mean 232.4) | `make targets` |
-| Router markers | none | 0 at both levels | runs 23, 24 |
-| DRC deck | no marker that sign-off judges | tile passes; top passes (588 of 2,940 windows, as the command draws them) | runs 23, 24 |
-| Coverage | 90% of lines and branches | tile 100% and 100%; top 100% and 100% | runs 23, 24 |
-| Mutants | 85% caught, 70% in control | tile 28 of 30, 18 of 20; top 27 of 30, 17 of 20 | runs 23, 24 |
-| Equivalence with the RTL | proved | final netlist against synthesis, and RTL against the final netlist (sign-off `equiv`, `rtl`); placed tile whole in CI | runs 23, 24, CI |
-| Released views | equal to the build | LEF and Liberty (SS, TT, FF) of both levels | sign-off `rebuilt`, runs 23, 24 |
-| Power, TT workload | reported | tile 27.4 mW; top 239.7 mW, tiles included | runs 23, 24 |
+| Router markers | none | 0 at both levels | runs 25, 26 |
+| DRC deck | no marker that sign-off judges | tile passes; top passes (588 of 2,940 windows, as the command draws them) | runs 25, 26 |
+| Coverage | 90% of lines and branches | tile 100% and 100%; top 100% and 100% | runs 25, 26 |
+| Mutants | 85% caught, 70% in control | tile 28 of 30, 18 of 20; top 27 of 30, 17 of 20 | runs 25, 26 |
+| Equivalence with the RTL | proved | final netlist against synthesis, and RTL against the final netlist (sign-off `equiv`, `rtl`); placed tile whole in CI | runs 25, 26, CI |
+| Released views | equal to the build | LEF and Liberty (SS, TT, FF) of both levels | sign-off `rebuilt`, runs 25, 26 |
+| Power, TT workload | reported | tile 27.4 mW; top 239.7 mW, tiles included | runs 25, 26 |
 
 ## Closed and open
 
-Closed: every target in the table, the tile's whole sign-off from a clean
-checkout, every check of the top's whole sign-off but its fault of the IR
-share script, the project's target scripts, the scan shift, the four-state
-test and the reset bypass proof, the hand-off views and the released
-abstracts (`views/`), which each whole run finds equal to the build.
+Closed: every target in the table, the whole sign-off of both levels from
+one clean checkout, the project's target scripts, the scan shift, the
+four-state test and the reset bypass proof, the hand-off views and the
+released abstracts (`views/`), which each whole run finds equal to the
+build.
 
 These stay open:
 
-- The top's whole sign-off again with the mended fault, then its release
-  run (`--release`) on the commit that holds its record, and the `v1.0` tag
-  after it.
 - Slot (0,3) of the top is unused with six lanes.
+- Four mutants of the tile's draw survive (7, 10, 90 and 92, two in each
+  draw), within the target; none was proved harmless by a tool.
+- The tile's locked limits give `cells = 52000` as twice a first estimate of
+  26,000 cells, while the corrected plan is about 56,000 (specification,
+  section 11). Sign-off's size check passes at 56,070 cells, so no pending
+  row stands for it.
 - Flat setup across the hierarchy is +5.0 ps at SS, and the tile's
   utilization is 56.9% against the floor of 56.8% that the grid allows.
 - The trunk's delay buffers (about 20 ps at SS) balance the tiles against
@@ -155,8 +158,8 @@ FF, the routed netlist, SPEF, the SDC of both modes and the pin order of
 both levels. `scripts/renew_views.sh` copies the LEF and Liberty files to
 `views/`, the released abstracts that every whole sign-off run compares with
 the build. `make signoff` builds the levels and the hand-off, runs the
-sign-off command on each level in turn with the release bars, recording its
-figures, and then the project's own scripts: `make targets` (Vt mix,
+sign-off command on each level in turn with `--record`, writing its
+figures to `runs/signoff.csv`, and then the project's own scripts: `make targets` (Vt mix,
 utilization, channels, clock trees and flat timing at SS and FF),
 `make ir-share`, `make scan`, `make xprop`, `make reset-bypass`,
 `make leakage`, `make clock-trunk` and the pictures. Every step reruns
