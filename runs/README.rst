@@ -54,6 +54,10 @@ Run   Level      Stage reached                    Commit     WNS (ps)  TNS (ps) 
                  on a new machine: PASS
 26    wlx_top    make signoff, clean checkout     df0f1a6    +9.2      0         +9.7   0         0    \-             ``signoff.rst``
                  on a new machine: PASS
+27    wlx_tile   release run, whole sign-off      749d540    +21.5     0         +5.5   0         0    8,726 (57%)    ``signoff.rst``
+                 with the release bars: PASS
+28    wlx_top    release run, whole sign-off      749d540    +9.2      0         +9.7   0         0    \-             ``signoff.rst``
+                 with the release bars: PASS
 ====  =========  ===============================  =========  ========  ========  =====  ========  ===  =============  ============================
 
 The area of the tile is the placed cell area and its utilisation of the core.

@@ -330,3 +330,27 @@ the runs printed::
       SCAN PASS: 80 chains, longest 781, 1626 bits a chain
     XPROP PASS
     PASS  test_mode 1: reset_out_n equals rst_n for every state of the synchroniser
+
+6. Release runs
+===============
+
+The release runs followed in the same clone, on commit 749d540, which holds
+the record of section 5 and the README's statement of release 1.0, and
+which is tagged ``v1.0``. Each ran the whole sign-off with the release bars
+into a folder of its own (``signoff run signoff/NAME.toml --release --out
+build/signoff/NAME-release``), the tile first.
+
+The tile's run took 24 minutes and ends::
+
+    PASS  faults       3 of 3 items passed
+    PASS  record       16 of 16 items passed
+    SIGNOFF PASS wlx_tile: 30 passed; not applicable: frozen, macros, antenna, levels
+
+The top's run took 63 minutes, 3,740 s to the end of the DRC deck, and ends::
+
+    PASS  drc          3 of 3 items passed
+    PASS  record       17 of 17 items passed
+    SIGNOFF PASS wlx_top: 32 passed; not applicable: frozen, antenna
+
+Both ``record`` checks found every figure of the runs within the bounds of
+``runs/signoff.csv``, and every figure was equal to that of section 5.

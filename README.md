@@ -20,8 +20,9 @@ project passed after it (runs 25 and 26 of `runs/README.rst`,
 `runs/signoff.rst`, section 5). `signoff/pending` is empty. The sign-off
 command refuses to record in a run with the release bars, so the release
 runs (`signoff run signoff/NAME.toml --release`) are made on the release
-commit, which holds the record, and `runs/signoff.rst`, section 6, gives
-their verdicts.
+commit, which holds the record: on commit 749d540, tagged `v1.0`, both end
+`SIGNOFF PASS` (30 checks passed on the tile and 32 on the top, the record
+check among them; `runs/signoff.rst`, section 6).
 
 ## RTL freeze
 
