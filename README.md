@@ -106,10 +106,10 @@ These stay open:
 - The top's Vt swap leaves the paths to and from its ports, tiles and SRAMs
   alone, which sign-off read up to 27 ps worse than the flow once swapped,
   so the top's own leakage falls by 8% where the tile's falls by 43%.
-- CI runs in three lanes and passed all 14 checks on commit c06a368, in 48
-  minutes at the lowest priority beside a whole sign-off run. On commit
-  e905d5f it took 16 minutes on a shared machine. The time on an idle
-  machine against the aim of 20 minutes has not been measured.
+- CI misses its aim of 20 minutes: in a fresh clone of commit 749d540, run
+  through `.ci/run` with an empty HOME on an otherwise idle machine, it
+  passed all 14 checks in three lanes in 26 minutes 25 seconds. The top's
+  mutant check alone takes 13 minutes 23 seconds of it.
 
 The project's own checks have these known limits:
 
