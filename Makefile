@@ -12,6 +12,8 @@ SHELL       := /bin/bash
         synth-tile floorplan-tile place-tile check-tile cts-tile route-tile \
         vt-tile views-tile gds-tile \
         synth-top floorplan-top place-top cts-top route-top eco-top vt-top gds-top views-top \
+        synth-compact floorplan-compact place-compact cts-compact route-compact eco-compact \
+        vt-compact gds-compact views-compact \
         leakage targets clock-trunk ir-share signoff handoff pictures xprop scan reset-bypass
 
 TILE := build/wlx_tile
@@ -153,111 +155,133 @@ gds-tile:       $(TILE)/final.gds
 # Top partition
 # ----------------------------------------------------------------------------
 
-# The tile is a black box, timed by its own slow view, and the SRAM views
-# come last. The view is a prerequisite, so that a clean build synthesizes
-# the top exactly as a build in which the tile already stands.
-TOP_SYNTH := $(SYNTH) -top wlx_top -out $(TOP)/synth -sdc constraints/wlx_top_func.sdc \
-             -reset rst_n -reset hresetn -blackbox wlx_tile \
-             -macro_lib $(TILE)/wlx_tile_slow.lib \
-             $(foreach sram,$(SRAMS),-macro_lib $(KIT)/lib/NLDM/$(sram).lib)
-
-$(TOP)/.synth.sum: $(TOP_RTL) tools/synth.tcl constraints/wlx_top_func.sdc \
-                   $(TILE)/wlx_tile_slow.lib FORCE
-	$(call stamp,$(TOP_SYNTH))
-
-$(TOP)/synth/wlx_top.v: $(TOP)/.synth.sum
-	@mkdir -p $(@D)
-	$(TOP_SYNTH) $(TOP_RTL) > $(TOP)/synth/synth.log 2>&1 || { tail -20 $(TOP)/synth/synth.log; exit 1; }
-	@cat $(TOP)/synth/cells.txt
+# Each outline of the top builds in a folder of its own name from the same
+# scripts, which read the outline's settings from flow/top/outlines/.
+# Release 1.0 takes the tile's views from the tile's build, and the compact
+# outline the tile's released views under views/. The tile is a black box,
+# timed by its own slow view, and the SRAM views come last. The view is a
+# prerequisite, so that a clean build synthesizes the top exactly as a
+# build in which the tile already stands.
+TOP     := build/wlx_top
+COMPACT := build/wlx_top_compact
 
 TOP_FLOW := flow/top/settings.tcl flow/top/trunk.tcl $(COMMON) constraints/wlx_top_func.sdc
 
-# The top's stages load the tile's LEF and its timing views at both corners.
-$(TOP)/.floorplan.sum: $(TOP)/synth/wlx_top.v $(TILE_VIEWS) flow/top/floorplan.tcl \
-                       flow/top/pins.tcl flow/top/pdn.tcl $(TOP_FLOW) FORCE
-	$(call stamp,$(ROUTER))
+# $(1): outline, $(2): short name of its make targets, $(3): folder of the
+# tile's views
+define top_rules
+$(1)_DIR        := build/$(1)
+$(1)_TILE_VIEWS := $(3)/wlx_tile.lef $(foreach corner,slow typical fast,$(3)/wlx_tile_$(corner).lib)
+$(1)_FLOW       := $(TOP_FLOW) flow/top/outlines/$(1).tcl
+$(1)_ROUTER     := $(if $(filter wlx_top,$(1)),,TOP_OUTLINE=$(1) )$(ROUTER)
+$(1)_SYNTH      := $(SYNTH) -top wlx_top -out build/$(1)/synth -sdc constraints/wlx_top_func.sdc \
+                   -reset rst_n -reset hresetn -blackbox wlx_tile \
+                   -macro_lib $(3)/wlx_tile_slow.lib \
+                   $(foreach sram,$(SRAMS),-macro_lib $(KIT)/lib/NLDM/$(sram).lib)
 
-$(TOP)/pdn.odb: $(TOP)/.floorplan.sum
-	$(ROUTER) -log $(TOP)/floorplan.log flow/top/floorplan.tcl > /dev/null
-	$(ROUTER) -log $(TOP)/pins.log flow/top/pins.tcl > /dev/null
-	$(ROUTER) -log $(TOP)/pdn.log flow/top/pdn.tcl > /dev/null
+build/$(1)/.synth.sum: $(TOP_RTL) tools/synth.tcl constraints/wlx_top_func.sdc \
+                       $(3)/wlx_tile_slow.lib FORCE
+	$$(call stamp,$$($(1)_SYNTH))
+
+build/$(1)/synth/wlx_top.v: build/$(1)/.synth.sum
+	@mkdir -p $$(@D)
+	$$($(1)_SYNTH) $(TOP_RTL) > build/$(1)/synth/synth.log 2>&1 || { tail -20 build/$(1)/synth/synth.log; exit 1; }
+	@cat build/$(1)/synth/cells.txt
+
+# The top's stages load the tile's LEF and its timing views at both corners.
+build/$(1)/.floorplan.sum: build/$(1)/synth/wlx_top.v $$($(1)_TILE_VIEWS) flow/top/floorplan.tcl \
+                           flow/top/pins.tcl flow/top/pdn.tcl $$($(1)_FLOW) FORCE
+	$$(call stamp,$$($(1)_ROUTER))
+
+build/$(1)/pdn.odb: build/$(1)/.floorplan.sum
+	$$($(1)_ROUTER) -log build/$(1)/floorplan.log flow/top/floorplan.tcl > /dev/null
+	$$($(1)_ROUTER) -log build/$(1)/pins.log flow/top/pins.tcl > /dev/null
+	$$($(1)_ROUTER) -log build/$(1)/pdn.log flow/top/pdn.tcl > /dev/null
 
 # The top's chains run through the tiles', whose length it reads from the
 # tile's final netlist.
-$(TOP)/.place.sum: $(TOP)/pdn.odb $(TILE)/final.v flow/top/place.tcl $(TOP_FLOW) FORCE
-	$(call stamp,$(ROUTER))
+build/$(1)/.place.sum: build/$(1)/pdn.odb $(TILE)/final.v flow/top/place.tcl $$($(1)_FLOW) FORCE
+	$$(call stamp,$$($(1)_ROUTER))
 
-$(TOP)/place.odb: $(TOP)/.place.sum
-	$(ROUTER) -log $(TOP)/place.log flow/top/place.tcl > /dev/null
+build/$(1)/place.odb: build/$(1)/.place.sum
+	$$($(1)_ROUTER) -log build/$(1)/place.log flow/top/place.tcl > /dev/null
 
-$(TOP)/.cts.sum: $(TOP)/place.odb $(TILE_VIEWS) flow/top/cts.tcl $(TOP_FLOW) FORCE
-	$(call stamp,$(ROUTER))
+build/$(1)/.cts.sum: build/$(1)/place.odb $$($(1)_TILE_VIEWS) flow/top/cts.tcl $$($(1)_FLOW) FORCE
+	$$(call stamp,$$($(1)_ROUTER))
 
-$(TOP)/cts.odb: $(TOP)/.cts.sum
-	$(ROUTER) -log $(TOP)/cts.log flow/top/cts.tcl > /dev/null
-	@head -3 $(TOP)/reports/cts.rpt
+build/$(1)/cts.odb: build/$(1)/.cts.sum
+	$$($(1)_ROUTER) -log build/$(1)/cts.log flow/top/cts.tcl > /dev/null
+	@head -3 build/$(1)/reports/cts.rpt
 
-$(TOP)/.route.sum: $(TOP)/cts.odb flow/top/route.tcl $(TOP_FLOW) FORCE
-	$(call stamp,$(ROUTER))
+build/$(1)/.route.sum: build/$(1)/cts.odb flow/top/route.tcl $$($(1)_FLOW) FORCE
+	$$(call stamp,$$($(1)_ROUTER))
 
-$(TOP)/route.odb: $(TOP)/.route.sum
-	$(ROUTER) -log $(TOP)/route.log flow/top/route.tcl > /dev/null
-	@head -4 $(TOP)/reports/route.rpt
+build/$(1)/route.odb: build/$(1)/.route.sum
+	$$($(1)_ROUTER) -log build/$(1)/route.log flow/top/route.tcl > /dev/null
+	@head -4 build/$(1)/reports/route.rpt
 
 # Violations left after routing are repaired on the extracted database,
 # and only the nets of touched cells are routed again.
-$(TOP)/route.spef: $(TOP)/route.odb
-	@test -f $@
+build/$(1)/route.spef: build/$(1)/route.odb
+	@test -f $$@
 
-$(TOP)/.eco.sum: $(TOP)/route.odb flow/top/eco.tcl $(TOP_FLOW) FORCE
-	$(call stamp,$(ROUTER))
+build/$(1)/.eco.sum: build/$(1)/route.odb flow/top/eco.tcl $$($(1)_FLOW) FORCE
+	$$(call stamp,$$($(1)_ROUTER))
 
-$(TOP)/eco.odb: $(TOP)/.eco.sum
-	$(ROUTER) -log $(TOP)/eco.log flow/top/eco.tcl > /dev/null
-	@head -4 $(TOP)/reports/eco.rpt
+build/$(1)/eco.odb: build/$(1)/.eco.sum
+	$$($(1)_ROUTER) -log build/$(1)/eco.log flow/top/eco.tcl > /dev/null
+	@head -4 build/$(1)/reports/eco.rpt
 
-$(TOP)/eco.spef: $(TOP)/eco.odb
-	@test -f $@
+build/$(1)/eco.spef: build/$(1)/eco.odb
+	@test -f $$@
 
-$(TOP)/.final.sum: $(TOP)/eco.odb $(TOP)/eco.spef flow/top/vt_swap.tcl $(VT_SWAP) $(TOP_FLOW) FORCE
-	$(call stamp,$(ROUTER))
+build/$(1)/.final.sum: build/$(1)/eco.odb build/$(1)/eco.spef flow/top/vt_swap.tcl $(VT_SWAP) $$($(1)_FLOW) FORCE
+	$$(call stamp,$$($(1)_ROUTER))
 
-$(TOP)/final.odb: $(TOP)/.final.sum
-	$(ROUTER) -log $(TOP)/final.log flow/top/vt_swap.tcl > /dev/null
-	@grep '^vt: ' $(TOP)/final.log
-	@head -4 $(TOP)/reports/final.rpt
+build/$(1)/final.odb: build/$(1)/.final.sum
+	$$($(1)_ROUTER) -log build/$(1)/final.log flow/top/vt_swap.tcl > /dev/null
+	@grep '^vt: ' build/$(1)/final.log
+	@head -4 build/$(1)/reports/final.rpt
 
-$(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef: $(TOP)/final.odb
-	@test -f $@
+build/$(1)/final.def build/$(1)/final.v build/$(1)/final.spef: build/$(1)/final.odb
+	@test -f $$@
 
 # The SRAMs come as abstracts only, and keep no layout in the GDS.
-$(TOP)/final.gds: $(TOP)/final.def $(TILE)/final.gds $(TILE)/wlx_tile.lef flow/common/stream.py
-	$(STREAM) $@ $< $(LYT) --lef $(KIT_LEFS) $(TILE)/wlx_tile.lef \
+build/$(1)/final.gds: build/$(1)/final.def $(TILE)/final.gds $(3)/wlx_tile.lef flow/common/stream.py
+	$(STREAM) $$@ $$< $(LYT) --lef $(KIT_LEFS) $(3)/wlx_tile.lef \
 	  $(foreach sram,$(SRAMS),$(KIT)/lef/$(sram).lef) \
-	  --gds $(KIT_GDS) $(TILE)/final.gds --empty 'fake.*' > $(TOP)/stream.log
+	  --gds $(KIT_GDS) $(TILE)/final.gds --empty 'fake.*' > build/$(1)/stream.log
 
 # The top's views, as the tile's
-$(TOP)/views.sdc: constraints/wlx_top_func.sdc
-	@mkdir -p $(@D)
-	grep -v set_driving_cell $< > $@
+build/$(1)/views.sdc: constraints/wlx_top_func.sdc
+	@mkdir -p $$(@D)
+	grep -v set_driving_cell $$< > $$@
 
-$(TOP)/wlx_top_%.lib: $(TOP)/final.odb $(TOP)/final.spef $(TOP)/views.sdc $(TILE)/wlx_tile_%.lib flow/top/views.tcl $(TOP_FLOW)
-	VIEW_CORNER=$* $(ROUTER) -log $(TOP)/views_$*.log flow/top/views.tcl > /dev/null
+build/$(1)/wlx_top_%.lib: build/$(1)/final.odb build/$(1)/final.spef build/$(1)/views.sdc $(3)/wlx_tile_%.lib \
+                          flow/top/views.tcl $$($(1)_FLOW)
+	VIEW_CORNER=$$* $$($(1)_ROUTER) -log build/$(1)/views_$$*.log flow/top/views.tcl > /dev/null
 
-$(TOP)/wlx_top.lef: $(TOP)/wlx_top_slow.lib
-	@test -f $@
+build/$(1)/wlx_top.lef: build/$(1)/wlx_top_slow.lib
+	@test -f $$@
 
-TOP_VIEWS := $(TOP)/wlx_top.lef $(foreach corner,slow typical fast,$(TOP)/wlx_top_$(corner).lib)
+$(1)_VIEWS := build/$(1)/wlx_top.lef $(foreach corner,slow typical fast,build/$(1)/wlx_top_$(corner).lib)
 
-synth-top:     $(TOP)/synth/wlx_top.v
-floorplan-top: $(TOP)/pdn.odb
-place-top:     $(TOP)/place.odb
-cts-top:       $(TOP)/cts.odb
-route-top:     $(TOP)/route.odb
-eco-top:       $(TOP)/eco.odb
-vt-top:        $(TOP)/final.odb
-gds-top:       $(TOP)/final.gds
-views-top:     $(TOP_VIEWS)
+synth-$(2):     build/$(1)/synth/wlx_top.v
+floorplan-$(2): build/$(1)/pdn.odb
+place-$(2):     build/$(1)/place.odb
+cts-$(2):       build/$(1)/cts.odb
+route-$(2):     build/$(1)/route.odb
+eco-$(2):       build/$(1)/eco.odb
+vt-$(2):        build/$(1)/final.odb
+gds-$(2):       build/$(1)/final.gds
+views-$(2):     $$($(1)_VIEWS)
+endef
+
+$(eval $(call top_rules,wlx_top,top,$(TILE)))
+$(eval $(call top_rules,wlx_top_compact,compact,views))
+
+TOP_VIEWS     := $(wlx_top_VIEWS)
+COMPACT_VIEWS := $(wlx_top_compact_VIEWS)
 
 # ----------------------------------------------------------------------------
 # Targets that sign-off does not measure

@@ -50,8 +50,8 @@ if {$slot_height < $cache_height + 2 * $grid_unit} {
 # Outline
 # ----------------------------------------------------------------------------
 
-# The bounding box holds four by four slots, and its northeast quarter is the
-# notch for the attribute-setup unit, so the die and core are an L.
+# The bounding box holds the outline's slots, and its northeast quarter is
+# the notch for the attribute-setup unit, so the die and core are an L.
 set box_width    [expr {$slot_columns * $slot_width}]
 set box_height   [expr {$slot_rows * $slot_height}]
 set corner_x     [expr {[lindex $corner_slot 0] * $slot_width}]
@@ -170,15 +170,15 @@ proc instances_of {master_name} {
 # Tiles
 # ----------------------------------------------------------------------------
 
-# Tiles take the outer slots, nearest the inside corner first, each at the
-# slot's southwest with the channel to its north and east, and mirrored so
-# that its pin corner faces the inside corner. Every pin edge then faces a
+# Tiles take the slots that the notch and the hub leave, nearest the inside
+# corner first, each at the slot's southwest with the channel to its north
+# and east, and mirrored so that its pin corner faces the inside corner. Every pin edge then faces a
 # channel or the hub, never a die edge.
 set hub_slots [list $cache_slot $north_bank_slot $east_bank_slot $fabric_slot $vertex_slot]
 set tile_slots {}
 for {set column 0} {$column < $slot_columns} {incr column} {
   for {set row 0} {$row < $slot_rows} {incr row} {
-    if {$column >= [lindex $corner_slot 0] && $row >= [lindex $corner_slot 1]} {
+    if {$column + 1 > [lindex $corner_slot 0] && $row + 1 > [lindex $corner_slot 1]} {
       continue
     }
     if {[list $column $row] in $hub_slots} {

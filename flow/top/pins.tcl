@@ -51,23 +51,33 @@ proc clear_of_straps {layer position width} {
   return [expr {$distance >= ($::strap_width($layer) + $width) / 2 + $::pin_strap_clearance}]
 }
 
-# Places the ports in pairs along one edge from position start (um), one of
-# each pair on each layer, stepping up (direction 1) or down (-1), and
-# returns the next free position. An edge is west, south, notch_west or
-# notch_south, and pins reach pin_depth into the die, on the notch edges
-# from notch_clearance inside it. Positions are
-# multiples of pin_step, so both layers of a pair are on their tracks, and
-# a pair takes steps of them.
+proc pins_clear {layers widths position} {
+  foreach layer $layers width $widths {
+    if {![clear_of_straps $layer $position $width]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Places the ports in groups along one edge from position start (um), one
+# of each group on each layer (a pair on two layers), stepping up
+# (direction 1) or down (-1), and returns the next free position. An edge
+# is west, south, notch_west or notch_south, and pins reach pin_depth into
+# the die, on the notch edges from notch_clearance inside it. Positions are
+# multiples of pin_step, so every layer of a group is on its tracks, and a
+# group takes steps of them.
 proc place_pin_row {ports edge start direction layers {steps 1}} {
   set tech [[ord::get_db] getTech]
   set widths [lmap layer $layers {expr {[[$tech findLayer $layer] getWidth] / double($::dbu)}}]
   set position [expr {round($start / $::pin_step) * $::pin_step}]
-  foreach {first second} $ports {
-    while {![clear_of_straps [lindex $layers 0] $position [lindex $widths 0]] ||
-           ![clear_of_straps [lindex $layers 1] $position [lindex $widths 1]]} {
+  set count [llength $layers]
+  for {set index 0} {$index < [llength $ports]} {incr index $count} {
+    set group [lrange $ports $index [expr {$index + $count - 1}]]
+    while {![pins_clear $layers $widths $position]} {
       set position [expr {$position + $direction * $::pin_step}]
     }
-    foreach port [list $first $second] layer $layers width $widths {
+    foreach port $group layer $layers width $widths {
       if {$port eq ""} {
         continue
       }
@@ -89,14 +99,42 @@ proc place_pin_row {ports edge start direction layers {steps 1}} {
 }
 
 # ----------------------------------------------------------------------------
+# Test ports
+# ----------------------------------------------------------------------------
+
+# The tiles' chains come first, and the chains of the top's own flops follow.
+set tile_chains 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $tile_master} {
+    foreach mterm [[$inst getMaster] getMTerms] {
+      if {[string match {scan_in*} [$mterm getName]]} {
+        incr tile_chains
+      }
+    }
+  }
+}
+set own_chain_ports {}
+for {set chain $tile_chains} {$chain < $tile_chains + $scan_chains} {incr chain} {
+  lappend own_chain_ports "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+set test_ports [ports_matching {scan_en test_mode scan_in* scan_out*}]
+
+# ----------------------------------------------------------------------------
 # West edge: vertex input, core clock and reset
 # ----------------------------------------------------------------------------
 
 # The vertex bus enters at the top of the vertex slot's west edge, nearest
-# the notch, and runs down from there.
+# the notch, and runs down from there. Where the outline puts the test pins
+# on the west edge, they follow it.
 set west_ports [ports_matching {clk rst_n vtx_valid vtx_ready vtx_data*}]
+if {$test_pin_edge eq "west"} {
+  lappend west_ports {*}$test_ports
+}
 set top [expr {([lindex $vertex_slot 1] + 1) * $slot_height - $corner_clearance}]
-place_pin_row $west_ports west $top -1 $west_pin_layers
+set end [place_pin_row $west_ports west $top -1 $west_pin_layers]
+if {$end < [lindex $vertex_slot 1] * $slot_height + $corner_clearance} {
+  error "the west pins overrun the vertex slot to $end um"
+}
 
 # ----------------------------------------------------------------------------
 # Notch edges: quad output
@@ -114,45 +152,36 @@ set east_ports {}
 for {set bit 192} {$bit < 384} {incr bit} {
   lappend east_ports "quad_data\[$bit\]"
 }
-place_pin_row $east_ports notch_south [expr {$corner_x + $corner_clearance}] 1 $south_pin_layers \
+place_pin_row $east_ports notch_south [expr {$corner_x + $corner_clearance}] 1 $notch_south_pin_layers \
   $notch_pin_steps
 
 # ----------------------------------------------------------------------------
 # South edge: AHB-Lite, fabric clock and reset, test
 # ----------------------------------------------------------------------------
 
-# These share the south edge of the fabric slot, about its centre, but
-# for the chains of the top's own flops: their ports sit in the channel
+# The AHB-Lite pins stand about the centre of the fabric slot's column.
+# Where the test pins share the south edge, they follow the AHB-Lite pins,
+# but for the chains of the top's own flops: their ports sit in the channel
 # that runs north from the south edge to the inside corner, so that the
 # chains through the hub start and end close to them.
-set tile_chains 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $tile_master} {
-    foreach mterm [[$inst getMaster] getMTerms] {
-      if {[string match {scan_in*} [$mterm getName]]} {
-        incr tile_chains
-      }
+set south_ports [ports_matching {hclk hresetn ahb_*}]
+if {$test_pin_edge eq "south"} {
+  foreach port $test_ports {
+    if {$port ni $own_chain_ports} {
+      lappend south_ports $port
     }
-  }
-}
-set own_chain_ports {}
-for {set chain $tile_chains} {$chain < $tile_chains + $scan_chains} {incr chain} {
-  lappend own_chain_ports "scan_in\[$chain\]" "scan_out\[$chain\]"
-}
-set south_ports {}
-foreach port [ports_matching {hclk hresetn ahb_* scan_en test_mode scan_in* scan_out*}] {
-  if {$port ni $own_chain_ports} {
-    lappend south_ports $port
   }
 }
 set centre [expr {([lindex $fabric_slot 0] + 0.5) * $slot_width}]
 set start  [expr {$centre - [llength $south_ports] * $pin_step / 2}]
 place_pin_row $south_ports south $start 1 $south_pin_layers
 
-set start [expr {$corner_x - $channel + $tile_halo}]
-set end   [place_pin_row $own_chain_ports south $start 1 $south_pin_layers]
-if {$end > $corner_x - $tile_halo} {
-  error "the top's chain ports overrun their channel to $end um"
+if {$test_pin_edge eq "south"} {
+  set start [expr {$corner_x - $channel + $tile_halo}]
+  set end   [place_pin_row $own_chain_ports south $start 1 $south_pin_layers]
+  if {$end > $corner_x - $tile_halo} {
+    error "the top's chain ports overrun their channel to $end um"
+  }
 }
 
 # ----------------------------------------------------------------------------

@@ -23,7 +23,7 @@ add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 
 # ----------------------------------------------------------------------------
-# Fabric slot and vertex corner
+# Fabric box and vertex corner
 # ----------------------------------------------------------------------------
 
 set die  [$block getDieArea]
@@ -38,7 +38,10 @@ proc slot_box {slot} {
     [expr {min([$::core xMax], ($column + 1) * $::slot_width)}] \
     [expr {min([$::core yMax], ($row + 1) * $::slot_height)}]]
 }
-lassign [slot_box $fabric_slot] x0 y0 x1 y1
+lassign $fabric_box column row columns rows
+lassign [slot_box [list $column $row]] x0 y0
+set x1 [expr {min([$core xMax], round(($column + $columns) * $slot_width))}]
+set y1 [expr {min([$core yMax], round(($row + $rows) * $slot_height))}]
 
 # The vertex pins enter at the top of the vertex slot's west edge. The
 # ready flop, both reset synchronisers and the gates in front of vtx_ready
@@ -101,8 +104,8 @@ foreach name [dict keys $vertex_cells] {
 puts "vertex corner: [llength [$vertex_group getInsts]] cells"
 
 # The fabric-clock flops, with the logic that feeds them and their
-# synchronisers, and the decoupling cells keep to the southwest slot beside
-# the AHB pins. Other cells may share it.
+# synchronisers, and the decoupling cells keep to the fabric box beside the
+# AHB pins. Other cells may share it.
 set fabric_cells [dict create]
 foreach cell [all_registers -clock [get_clocks hclk] -cells] {
   dict set fabric_cells [get_full_name $cell] 1
@@ -131,7 +134,7 @@ for {set index 0} {$index < $decap_count} {incr index} {
   $group addInst [odb::dbInst_create $block $decap fabric_decap_$index]
 }
 global_connect
-puts "fabric slot: [llength [$group getInsts]] cells, $decap_count of them decoupling cells"
+puts "fabric box: [llength [$group getInsts]] cells, $decap_count of them decoupling cells"
 
 # ----------------------------------------------------------------------------
 # Scan chains
@@ -369,7 +372,7 @@ report_stage "global placement" $report
 
 # Ports get buffers and the design its slew and load repair, and the cells
 # are then legalised. The legaliser keeps cells of no group out of the
-# fabric slot and the vertex corner, so the new buffers that stand in them
+# fabric box and the vertex corner, so the new buffers that stand in them
 # join their groups first.
 buffer_ports
 repair_design

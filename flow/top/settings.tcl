@@ -16,15 +16,20 @@ proc setting {name default} {
   return $default
 }
 
+# Each outline has a settings file of its own, and builds in a folder of
+# its own name.
+set outline     [setting TOP_OUTLINE  wlx_top]
+source $flow_root/flow/top/outlines/$outline.tcl
+
 set platform    $::env(FLOW_HOME)/platforms/asap7
-set results_dir [setting TOP_RESULTS  $flow_root/build/wlx_top]
+set results_dir [setting TOP_RESULTS  $flow_root/build/$outline]
 set netlist     [setting TOP_NETLIST  $results_dir/synth/wlx_top.v]
 set sdc_file    [setting TOP_SDC      $flow_root/constraints/wlx_top_func.sdc]
-set tile_lef    [setting TILE_LEF     $flow_root/build/wlx_tile/wlx_tile.lef]
+set tile_lef    [setting TILE_LEF     $tile_view_dir/wlx_tile.lef]
 set tile_netlist [setting TILE_NETLIST $flow_root/build/wlx_tile/final.v]
 set tile_libs   [dict create \
-  slow [setting TILE_LIB_SLOW $flow_root/build/wlx_tile/wlx_tile_slow.lib] \
-  fast [setting TILE_LIB_FAST $flow_root/build/wlx_tile/wlx_tile_fast.lib]]
+  slow [setting TILE_LIB_SLOW $tile_view_dir/wlx_tile_slow.lib] \
+  fast [setting TILE_LIB_FAST $tile_view_dir/wlx_tile_fast.lib]]
 
 set tile_master       wlx_tile
 set cache_master      fakeram_256x128
@@ -54,8 +59,6 @@ set site            asap7sc7p5t
 set grid_unit       8.64
 set channel_units   1
 set channel_limit   12.0
-set slot_columns    4
-set slot_rows       4
 
 # Keep-outs in microns, whole rows and sites
 set tile_halo       1.08
@@ -66,17 +69,6 @@ set sram_halo       2.16
 # cutter applies one halo to both.
 set bank_side_halo  6.48
 set tap_distance    25
-
-# Slot of each hub unit, as {column row}; the notch is columns 2 and 3 of
-# rows 2 and 3, so the inside corner lies at column 2, row 2. The vertex
-# slot, west of the cache, takes no tile, so that the vertex pins enter
-# beside the hub and rst_n reaches the quad pins within its 534 ps.
-set corner_slot     {2 2}
-set cache_slot      {1 1}
-set north_bank_slot {1 2}
-set east_bank_slot  {2 1}
-set fabric_slot     {0 0}
-set vertex_slot     {0 1}
 
 # SRAM origins in grid units from the inside corner, so that the hub stays
 # at the corner whatever the tile's width
@@ -103,10 +95,10 @@ set notch_pin_steps 3
 # back from it by more than the end-of-line and corner spacing of M4 to M7
 # (0.04 and 0.048 um in the technology LEF).
 set notch_clearance 0.096
-set west_pin_layers     {M4 M6}
-set south_pin_layers    {M5 M7}
-set corner_clearance    4.32
-set pin_strap_clearance 0.1
+set west_pin_layers        {M4 M6}
+set notch_south_pin_layers {M5 M7}
+set corner_clearance       4.32
+set pin_strap_clearance    0.1
 
 # ----------------------------------------------------------------------------
 # Power grid
@@ -151,7 +143,7 @@ set route_setup_margin 15
 set vertex_patterns {u_feeder.u_input.ready_q* u_reset.u_sync.* u_reset.u_port_sync.*}
 set vertex_corner   {34.56 43.2}
 
-# Decoupling cells fill this share of the fabric slot
+# Decoupling cells fill this share of the fabric box
 set decap_master    DECAPx10_ASAP7_75t_R
 set decap_share     0.1
 

@@ -13,7 +13,7 @@ set corners [list $corner]
 # The layout stages load SS and FF alone. The typical view takes the tile's
 # typical view and the same SRAM views, which the kit gives at one corner.
 if {$corner eq "typical"} {
-  set tile_lib [setting TILE_LIB_TYPICAL $flow_root/build/wlx_tile/wlx_tile_typical.lib]
+  set tile_lib [setting TILE_LIB_TYPICAL $tile_view_dir/wlx_tile_typical.lib]
   if {![file exists $tile_lib]} {
     error "the tile's TT view $tile_lib is missing: write the tile's views first"
   }
