@@ -589,11 +589,16 @@ if {$top_block ne ""} {
   set notch_reach [expr {round(0.2 * $dbu)}]
   set horizontal {M2 M4 M6}
   set vertical   {M3 M5 M7}
+  # The test ports take the edge, and the south edge the layers, that the
+  # outline's settings give.
+  set west_patterns  {vtx_* clk rst_n}
+  set south_patterns {ahb_* hclk hresetn}
+  lappend ${test_pin_edge}_patterns scan_en test_mode scan_in* scan_out*
   set pin_rules [list \
-    west        {vtx_* clk rst_n}                       {$x0 == [$die xMin]}                     $horizontal \
+    west        $west_patterns                          {$x0 == [$die xMin]}                     $horizontal \
     notch_west  {quad_data_low quad_valid quad_ready}   {$x1 <= $corner_x && $x1 >= $corner_x - $notch_reach && $y0 >= $corner_y}   $horizontal \
     notch_south {quad_data_high}                        {$y1 <= $corner_y && $y1 >= $corner_y - $notch_reach && $x0 >= $corner_x}   $vertical \
-    south       {ahb_* hclk hresetn scan_en test_mode scan_in* scan_out*} {$y0 == [$die yMin]} $vertical]
+    south       $south_patterns                         {$y0 == [$die yMin]}                     $south_pin_layers]
   foreach {edge patterns test layers} $pin_rules {
     run_check top "pins $edge" {
       set count 0
@@ -689,8 +694,8 @@ if {$top_block ne ""} {
 
   run_check top layers {
     set range [routing_layer_range $flow_root/flow/top/settings.tcl]
-    set limit [limits_top_layer $flow_root/signoff/wlx_top.limits.toml]
-    set supply_limit [limits_top_layer $flow_root/signoff/wlx_top.limits.toml top_supply_layer]
+    set limit [limits_top_layer $flow_root/signoff/$outline.limits.toml]
+    set supply_limit [limits_top_layer $flow_root/signoff/$outline.limits.toml top_supply_layer]
     set high {}
     foreach bterm [$top_block getBTerms] {
       if {[$bterm getSigType] in {POWER GROUND}} {
