@@ -874,3 +874,182 @@ Tiles 0, 1 and 2 lie 141 um from the centre and take three delay buffers
 each, tiles 3 and 4 take one, and the hub three. The extracted figures of
 the routed top are in the integration notes.
 
+
+14. Compact six-lane outline
+============================
+
+Release 1.1 adds a second outline of the top for six lanes. It keeps the
+RTL, ``LANES`` = 6, the tile as released (its GDS, LEF and Liberty) and every
+target of this specification, and packs the top into a bounding box of at
+most three quarters of the release 1.0 box. Both outlines are built from the
+same scripts. Each reads its slot counts, corner slot, hub slots, fabric box,
+pin edges and tile views from a settings file of its own.
+
+14.1 Outline
+------------
+
+The bounding box is three slots wide and four high, 518.40 x 414.72 um (60 x
+48 grid units). The notch for the attribute-setup unit is its northeast
+quarter, 259.20 x 207.36 um, so the inside corner lies at (259.20, 207.36)
+um, halfway across slot column 1. The table gives the sizes.
+
+==================  ======================  ==============
+Item                Size (um)               Area (um2)
+==================  ======================  ==============
+Bounding box        518.40 x 414.72         214,990.8
+Notch               259.20 x 207.36         53,747.7
+Die                 L of box less notch     161,243.1
+Release 1.0 box     691.20 x 414.72         286,654.5
+==================  ======================  ==============
+
+The box is exactly three quarters of the release 1.0 box.
+
+A smaller box fails one of four rules, which also hold for release 1.0:
+
+1. A tile takes a slot of 20 x 12 grid units, its own 19 x 11 units and one
+   unit of channel. Channels are one grid unit (8.64 um), the only width on
+   the grid within the 12 um limit. Tiles are mirrored and never rotated,
+   because their pins and straps follow the layers' directions.
+2. The vertex slot touches the west edge and abuts the hub at the inside
+   corner, with no tile between. The top crosses a tile only on M7, which is
+   vertical, so a horizontal bus cannot pass over one. The 138-bit vertex
+   bus and the asynchronous drop of ``vtx_ready`` by ``rst_n`` (489 ps) would
+   otherwise run through an 8.64 um channel across a tile's width.
+3. The vertex-cache SRAMs (16.72 x 84.00 um) stand upright in a region of at
+   least one slot row.
+4. The hub, with its 14 SRAMs' keep-outs and the result buses of six tiles,
+   needs about two slots of area besides the vertex slot. Its cells and
+   SRAMs take about 11,000 um2.
+
+A box of two slot rows has a one-row west arm. Rule 2 then makes the west
+arm all hub, so six tiles stand in one row and the box is 1,036.8 x 207.36
+um, no smaller. A box of four rows and two and a half columns (432.00 x
+414.72 um, 179,159 um2) holds six tiles only with every full slot a tile,
+which leaves the hub two strips of half a slot and one of a quarter, none
+on the west edge beside the hub. Three rows with three and a half columns
+hold five tiles. Five or more rows with fewer than two and a half columns
+leave the hub only strips of half a slot row, which rule 3 forbids. Three
+columns and four rows is therefore the least box.
+
+14.2 Slots
+----------
+
+The south arm holds two rows of three slots, and the west arm two rows of
+one and a half. The table gives each slot's use, in columns and rows from
+the southwest corner.
+
+================================  ===================================================
+Slots                             Contents
+================================  ===================================================
+(1,1)                             feeder, both vertex-cache SRAMs facing each other
+                                  west of the corner, three reorder banks
+                                  (quad_data[383:192]) east of it below the notch's
+                                  south edge
+Half column, x 172.80 to 259.20,  three reorder banks (quad_data[191:0]) along the
+rows 2 and 3                      notch's west edge, result collection
+(0,1)                             vertex pins, clk and rst_n, the input ready flop,
+                                  both reset synchronisers and the gates in front of
+                                  ``vtx_ready`` at its northwest corner; test pins
+                                  below the vertex pins; the AHB slave, the fabric
+                                  side of the crossing and decoupling in its south
+                                  half
+(1,0) (2,1) (0,2) (2,0) (0,3)     tiles 0 to 5, mirrored (R0, MX or MY) so that their
+(0,0)                             pin corner faces the hub
+================================  ===================================================
+
+The SRAMs keep their release 1.0 offsets from the inside corner in grid
+units. Every tile but tile 3, in slot (2,0), touches a hub region along
+a channel, and tile 3's pins reach slot (1,1) across one channel crossing.
+The farthest tile pin lies 226 um from the inside corner, against 400 um in
+release 1.0.
+
+14.3 Pins
+---------
+
+Pins go in pairs on two layers at steps of 0.192 um, and stand clear of the
+straps of their layers. The table gives each edge, measured on the pin
+placement of the compact top.
+
+==============  =================================  =========  ======================
+Edge            Ports                              Layers     Span (um)
+==============  =================================  =========  ======================
+West            ``clk``, ``rst_n``, vertex input   M4, M6     y 182.4 to 202.8
+                (164 ports)
+West            ``scan_en``, ``test_mode``, scan   M4, M6     y 161.5 to 182.2
+                chains (162 ports)
+Notch west      ``quad_valid``, ``quad_ready``,    M4, M6     y 212.0 to 281.1,
+                ``quad_data[191:0]``                          of 207.36
+Notch south     ``quad_data[383:192]``             M5, M7     x 263.5 to 332.2,
+                                                              of 259.20
+South           ``hclk``, ``hresetn``, AHB-Lite    M7         x 78.3 to 98.1
+                (84 ports)
+==============  =================================  =========  ======================
+
+On the notch edges a pair takes three steps, as in release 1.0, and each
+row ends inside the hub: the notch south row ends 13 um short of tile 1's
+slot at x 345.60 um. The south edge is all tiles, whose obstructions end at
+M6, so the AHB-Lite pins stand on M7 alone over tile 5 and reach the fabric
+cells in the vertex slot, 104 um north, on M7 over the tile.
+
+14.4 Routing at the inside corner
+---------------------------------
+
+Each tile has 77 result pins (64 data, beat, slot, cull, valid and credit)
+and 140 vertex bus pins (138 data, valid and credit). Six result buses, six
+branches of the vertex bus and the 386 quad pins meet in slot (1,1) and the
+half column. The table compares the wires that cross each boundary of the
+hub with the signal tracks there on M4 to M7, less the straps.
+
+=====================================  =======  ============  ==============
+Boundary                               Wires    Length (um)   Tracks
+=====================================  =======  ============  ==============
+West edge of the half column           434      207.4         about 6,900
+(tiles 2 and 4)
+Slot (1,1) south edge (tile 0, and     434      172.8         about 5,200
+tile 3 by the channel)
+Slot (1,1) east edge (tile 1)          217      95.0          about 2,800
+Slot (0,1) south edge (tile 5)         217      172.8         about 5,200
+Notch south row into slot (1,1)        192      68.7          about 2,000
+Notch west row into the half column    194      69.1          about 2,300
+=====================================  =======  ============  ==============
+
+No boundary takes more than one track in ten. The rows next to the corner
+also carry the feeder's broadcast and the result collection, and the
+placement and global route of the compact top are judged from the
+congestion map before detailed routing (runs record, compact top).
+
+14.5 Power grid and bumps
+-------------------------
+
+The strap pattern, widths and layers are those of section 12.3, and the
+M8 and M9 straps span the compact L. The bump checkerboard of 34.56 um
+holds 66 bumps of each rail over the compact L, against 90 in release 1.0,
+and sign-off is fed at 396 points a rail. The share of the IR limit stays
+1% in a tile and 2% in the top. The top draws the same current from fewer
+bumps, so its drop is checked by sign-off on the routed compact top and the
+sum with the tile's drop by the IR share script.
+
+14.6 Clock trunk
+----------------
+
+The trunk is built by the same script as in release 1.0, from the
+compact floorplan. The ``clk`` pin stands on the west edge of slot (0,1) at
+y = 202.8 um, and the trunk's centre lies midway between the westmost and
+eastmost tile clock pins, at (254.9, 202.8) um beside the inside corner. The
+budget below is the flow's estimate at the clock tree stage at SS.
+
+==============================================  ============  ===========
+Part                                            Length (um)   Delay (ps)
+==============================================  ============  ===========
+Root to the centre, two stages                  218
+Centre to the farthest tile pin (tile 3), two   228
+stages
+Tile's flops, mean                                            473
+Hub's flops, mean, before delay buffers                       482
+==============================================  ============  ===========
+
+The hub takes six delay buffers, tiles 1 and 2 two each and tile 0 one,
+to meet the tiles within half a delay buffer. The insertion delay falls
+from 525 ps in release 1.0 to 473 ps at the same stage, because the trunk
+is 86 um shorter from the root to the centre. The extracted figures of the
+routed compact top are in the integration notes.
