@@ -134,6 +134,16 @@ foreach name $removed {
     }
   }
 }
+# Nets that the router left with a marker are routed again with them.
+set channel [open $results_dir/reports/route_drc.rpt]
+foreach {- name} [regexp -all -inline {net:(\S+)} [read $channel]] {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    dict set nets $name $net
+  }
+}
+close $channel
+
 if {[dict size $nets] > 0} {
   dict for {name net} $nets {
     set wire [$net getWire]

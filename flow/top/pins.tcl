@@ -159,22 +159,40 @@ place_pin_row $east_ports notch_south [expr {$corner_x + $corner_clearance}] 1 $
 # South edge: AHB-Lite, fabric clock and reset, test
 # ----------------------------------------------------------------------------
 
-# The AHB-Lite pins stand about the centre of the fabric slot's column.
-# Where the test pins share the south edge, they follow the AHB-Lite pins,
-# but for the chains of the top's own flops: their ports sit in the channel
-# that runs north from the south edge to the inside corner, so that the
-# chains through the hub start and end close to them.
-set south_ports [ports_matching {hclk hresetn ahb_*}]
-if {$test_pin_edge eq "south"} {
-  foreach port $test_ports {
-    if {$port ni $own_chain_ports} {
-      lappend south_ports $port
+# The outline gives the AHB-Lite rows. A row about a centre, given in
+# slots, spreads to either side of it. A row in a channel, given by the slot
+# column east of it, fills the channel from its west edge and must end
+# inside it. Where the test pins share the south edge, they follow the first
+# row, but for the chains of the top's own flops: their ports sit in the
+# channel that runs north from the south edge to the inside corner, so that
+# the chains through the hub start and end close to them.
+set first 1
+foreach row $south_pin_rows {
+  lassign $row patterns kind column
+  set south_ports [ports_matching $patterns]
+  if {$first && $test_pin_edge eq "south"} {
+    foreach port $test_ports {
+      if {$port ni $own_chain_ports} {
+        lappend south_ports $port
+      }
+    }
+  }
+  set first 0
+  switch $kind {
+    centre {
+      set start [expr {$column * $slot_width - [llength $south_ports] * $pin_step / 2}]
+      place_pin_row $south_ports south $start 1 $south_pin_layers
+    }
+    channel {
+      set low  [expr {ceil(($column * $slot_width - $channel + $channel_pin_clearance) / $pin_step) * $pin_step}]
+      set high [expr {$column * $slot_width - $channel_pin_clearance}]
+      set end  [place_pin_row $south_ports south $low 1 $south_pin_layers]
+      if {$end - $pin_step > $high + 1e-6} {
+        error "the pins of $patterns overrun their channel to $end um"
+      }
     }
   }
 }
-set centre [expr {([lindex $fabric_slot 0] + 0.5) * $slot_width}]
-set start  [expr {$centre - [llength $south_ports] * $pin_step / 2}]
-place_pin_row $south_ports south $start 1 $south_pin_layers
 
 if {$test_pin_edge eq "south"} {
   set start [expr {$corner_x - $channel + $tile_halo}]

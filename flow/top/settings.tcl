@@ -98,6 +98,8 @@ set notch_clearance 0.096
 set west_pin_layers        {M4 M6}
 set notch_south_pin_layers {M5 M7}
 set corner_clearance       4.32
+# Pins in a channel keep this far from the tiles' obstructions on each side
+set channel_pin_clearance  0.144
 set pin_strap_clearance    0.1
 
 # ----------------------------------------------------------------------------

@@ -43,3 +43,9 @@ set fabric_box      {0 0 1 1}
 # from the south edge to the inside corner.
 set test_pin_edge    south
 set south_pin_layers {M5 M7}
+
+# AHB-Lite rows on the south edge, as {ports kind slots}: one row about
+# the middle of the fabric slot
+set south_pin_rows {
+  {{hclk hresetn ahb_*} centre 0.5}
+}

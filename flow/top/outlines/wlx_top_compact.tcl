@@ -39,8 +39,21 @@ set fabric_box      {0 1 1 0.5}
 # Pin edges
 # ----------------------------------------------------------------------------
 
-# Tiles fill the south edge, so the AHB-Lite pins stand on M7 alone, which
-# the tiles leave free, and reach the fabric cells over tile (0,0). The
-# test pins follow the vertex pins down the vertex slot's west edge.
+# Tiles fill the south edge, so the AHB-Lite pins stand in the channels of
+# row 0, whose rows take their buffers, on M5 and M7. Inputs use the channel
+# east of tile 5, which runs north to the fabric cells in slot (0,1), and
+# outputs the channel east of tile 0, which runs north to slot (1,1). No
+# channel holds all 84 ports: 8.64 um less the straps of both layers leaves
+# about 30 pairs. Over a tile, on M7 alone, the router had no row for the
+# ports' buffers and no layer below M7 to jog on, and left slews of up to
+# 455 ps and shorts against the tile. The test pins follow the vertex pins
+# down the vertex slot's west edge.
 set test_pin_edge    west
-set south_pin_layers {M7}
+set south_pin_layers {M5 M7}
+
+# AHB-Lite rows on the south edge, as {ports kind slots}: a channel row is
+# named by the slot column east of its channel.
+set south_pin_rows {
+  {{hclk hresetn ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready} channel 1}
+  {{ahb_hrdata* ahb_hreadyout ahb_hresp} channel 2}
+}
