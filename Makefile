@@ -14,7 +14,8 @@ SHELL       := /bin/bash
         synth-top floorplan-top place-top cts-top route-top eco-top vt-top gds-top views-top \
         synth-compact floorplan-compact place-compact cts-compact route-compact eco-compact \
         vt-compact gds-compact views-compact \
-        leakage targets clock-trunk ir-share signoff handoff pictures xprop scan reset-bypass
+        leakage targets clock-trunk ir-share signoff handoff pictures xprop scan reset-bypass \
+        check-floorplan-compact early-compact
 
 TILE := build/wlx_tile
 TOP  := build/wlx_top
@@ -290,10 +291,9 @@ COMPACT_VIEWS := $(wlx_top_compact_VIEWS)
 TARGETS := build/targets
 SRAM_LEFS := $(foreach sram,$(SRAMS),$(KIT)/lef/$(sram).lef)
 
-$(TARGETS)/vt_mix.log: $(TILE)/final.def $(TOP)/final.def scripts/targets/vt_mix.py scripts/targets/layout.py
+$(TARGETS)/vt_mix_tile.log: $(TILE)/final.def scripts/targets/vt_mix.py scripts/targets/layout.py
 	@mkdir -p $(@D)
-	{ python3 scripts/targets/vt_mix.py $(TILE)/final.def && \
-	  python3 scripts/targets/vt_mix.py $(TOP)/final.def; } > $@.new
+	python3 scripts/targets/vt_mix.py $< > $@.new
 	@mv $@.new $@
 
 $(TARGETS)/utilization.log: $(TILE)/final.def scripts/targets/utilization.py scripts/targets/layout.py
@@ -301,43 +301,14 @@ $(TARGETS)/utilization.log: $(TILE)/final.def scripts/targets/utilization.py scr
 	python3 scripts/targets/utilization.py $< > $@.new
 	@mv $@.new $@
 
-$(TARGETS)/channels.log: $(TOP)/final.def $(TILE)/wlx_tile.lef scripts/targets/channels.py scripts/targets/layout.py
-	@mkdir -p $(@D)
-	python3 scripts/targets/channels.py $< --lef $(TILE)/wlx_tile.lef $(foreach lef,$(SRAM_LEFS),--lef $(lef)) > $@.new
-	@mv $@.new $@
-
-# Insertion delay and skew of each level at each corner, one corner a session
+# Insertion delay and skew of the tile at each corner, one corner a session
 $(TARGETS)/clock_tile_%.log: $(TILE)/final.odb scripts/targets/clock_tree.tcl scripts/targets/corner.tcl
 	@mkdir -p $(@D)
 	DB_FILE=$(TILE)/final.odb SDC_FILE=constraints/wlx_tile_func.sdc SPEF_FILE=$(TILE)/final.spef \
 	  CORNER=$* $(ROUTER) -log $@.new scripts/targets/clock_tree.tcl > /dev/null
 	@mv $@.new $@
 
-$(TARGETS)/clock_top_%.log: $(TOP)/final.odb $(TILE_VIEWS) scripts/targets/clock_tree.tcl scripts/targets/corner.tcl
-	@mkdir -p $(@D)
-	DB_FILE=$(TOP)/final.odb SDC_FILE=constraints/wlx_top_func.sdc SPEF_FILE=$(TOP)/final.spef \
-	  TILE_LIB=$(TILE)/wlx_tile_$*.lib CORNER=$* $(ROUTER) -log $@.new scripts/targets/clock_tree.tcl > /dev/null
-	@mv $@.new $@
-
-# Arrival at each stage of the top's clock trunk, a report without a verdict
-$(TARGETS)/clock_trunk.log: $(TOP)/final.odb $(TILE_VIEWS) scripts/targets/clock_trunk.tcl scripts/targets/corner.tcl
-	@mkdir -p $(@D)
-	DB_FILE=$(TOP)/final.odb SDC_FILE=constraints/wlx_top_func.sdc SPEF_FILE=$(TOP)/final.spef \
-	  TILE_LIB=$(TILE)/wlx_tile_slow.lib CORNER=slow $(ROUTER) -log $@.new scripts/targets/clock_trunk.tcl > /dev/null
-	@mv $@.new $@
-
-clock-trunk: $(TARGETS)/clock_trunk.log
-	@sed -n '/corner, late/,$$p' $< | grep -v '^\['
-
-# The top with every tile by instance, against the top's own figures
-$(TARGETS)/flat_%.log: $(TOP)/final.odb $(TILE)/final.odb scripts/targets/flat_timing.tcl scripts/targets/corner.tcl
-	@mkdir -p $(@D)
-	TOP_NETLIST=$(TOP)/final.v TOP_SPEF=$(TOP)/final.spef TILE_NETLIST=$(TILE)/final.v \
-	  TILE_SPEF=$(TILE)/final.spef TOP_REPORT=$(TOP)/reports/final.rpt CORNER=$* \
-	  $(ROUTER) -log $@.new scripts/targets/flat_timing.tcl > /dev/null
-	@mv $@.new $@
-
-# Leakage at TT of each level before and after its Vt swap
+# Leakage at TT of the tile before and after its Vt swap
 $(TARGETS)/leakage_tile.log: $(TILE)/route.odb $(TILE)/final.odb scripts/targets/leakage.tcl flow/common/libraries.tcl
 	@mkdir -p $(@D)
 	DB_FILE=$(TILE)/route.odb $(ROUTER) -log $@.before scripts/targets/leakage.tcl > /dev/null
@@ -345,51 +316,97 @@ $(TARGETS)/leakage_tile.log: $(TILE)/route.odb $(TILE)/final.odb scripts/targets
 	grep -h '^leakage: ' $@.before $@.after > $@
 	@rm $@.before $@.after
 
-$(TARGETS)/leakage_top.log: $(TOP)/eco.odb $(TOP)/final.odb scripts/targets/leakage.tcl flow/common/libraries.tcl
-	@mkdir -p $(@D)
-	DB_FILE=$(TOP)/eco.odb $(ROUTER) -log $@.before scripts/targets/leakage.tcl > /dev/null
-	DB_FILE=$(TOP)/final.odb $(ROUTER) -log $@.after scripts/targets/leakage.tcl > /dev/null
-	grep -h '^leakage: ' $@.before $@.after > $@
-	@rm $@.before $@.after
+# The targets of each outline of the top. $(1): outline, $(2): folder of
+# its logs, $(3): folder of the tile's views
+define top_targets
+$(2)/vt_mix.log: build/$(1)/final.def scripts/targets/vt_mix.py scripts/targets/layout.py
+	@mkdir -p $$(@D)
+	python3 scripts/targets/vt_mix.py $$< > $$@.new
+	@mv $$@.new $$@
 
-# The drops of both levels from their sign-off reports
-$(TARGETS)/ir_share.log: build/signoff/wlx_tile/report.json build/signoff/wlx_top/report.json scripts/targets/ir_share.py
-	@mkdir -p $(@D)
-	python3 scripts/targets/ir_share.py $(wordlist 1,2,$^) > $@.new
-	@mv $@.new $@
+$(2)/channels.log: build/$(1)/final.def $(3)/wlx_tile.lef scripts/targets/channels.py scripts/targets/layout.py
+	@mkdir -p $$(@D)
+	python3 scripts/targets/channels.py $$< --lef $(3)/wlx_tile.lef $(foreach lef,$(SRAM_LEFS),--lef $(lef)) > $$@.new
+	@mv $$@.new $$@
 
-TARGET_LOGS := $(foreach name,vt_mix utilization channels clock_tile_slow clock_tile_fast \
-                 clock_top_slow clock_top_fast flat_slow flat_fast,$(TARGETS)/$(name).log)
+# Insertion delay and skew at each corner, one corner a session
+$(2)/clock_top_%.log: build/$(1)/final.odb $$($(1)_TILE_VIEWS) scripts/targets/clock_tree.tcl scripts/targets/corner.tcl
+	@mkdir -p $$(@D)
+	DB_FILE=build/$(1)/final.odb SDC_FILE=constraints/wlx_top_func.sdc SPEF_FILE=build/$(1)/final.spef \
+	  TILE_LIB=$(3)/wlx_tile_$$*.lib CORNER=$$* $(ROUTER) -log $$@.new scripts/targets/clock_tree.tcl > /dev/null
+	@mv $$@.new $$@
+
+# Arrival at each stage of the clock trunk, a report without a verdict
+$(2)/clock_trunk.log: build/$(1)/final.odb $$($(1)_TILE_VIEWS) scripts/targets/clock_trunk.tcl scripts/targets/corner.tcl
+	@mkdir -p $$(@D)
+	DB_FILE=build/$(1)/final.odb SDC_FILE=constraints/wlx_top_func.sdc SPEF_FILE=build/$(1)/final.spef \
+	  TILE_LIB=$(3)/wlx_tile_slow.lib CORNER=slow $(ROUTER) -log $$@.new scripts/targets/clock_trunk.tcl > /dev/null
+	@mv $$@.new $$@
+
+# The top with every tile by instance, against the top's own figures
+$(2)/flat_%.log: build/$(1)/final.odb $(TILE)/final.odb scripts/targets/flat_timing.tcl scripts/targets/corner.tcl
+	@mkdir -p $$(@D)
+	TOP_NETLIST=build/$(1)/final.v TOP_SPEF=build/$(1)/final.spef TILE_NETLIST=$(TILE)/final.v \
+	  TILE_SPEF=$(TILE)/final.spef TOP_REPORT=build/$(1)/reports/final.rpt CORNER=$$* \
+	  $(ROUTER) -log $$@.new scripts/targets/flat_timing.tcl > /dev/null
+	@mv $$@.new $$@
+
+# Leakage at TT before and after the Vt swap
+$(2)/leakage_top.log: build/$(1)/eco.odb build/$(1)/final.odb scripts/targets/leakage.tcl flow/common/libraries.tcl
+	@mkdir -p $$(@D)
+	DB_FILE=build/$(1)/eco.odb $(ROUTER) -log $$@.before scripts/targets/leakage.tcl > /dev/null
+	DB_FILE=build/$(1)/final.odb $(ROUTER) -log $$@.after scripts/targets/leakage.tcl > /dev/null
+	grep -h '^leakage: ' $$@.before $$@.after > $$@
+	@rm $$@.before $$@.after
+
+# The drops of the tile and this top from their sign-off reports
+$(2)/ir_share.log: build/signoff/wlx_tile/report.json build/signoff/$(1)/report.json scripts/targets/ir_share.py
+	@mkdir -p $$(@D)
+	python3 scripts/targets/ir_share.py $$(wordlist 1,2,$$^) > $$@.new
+	@mv $$@.new $$@
+
+$(1)_TARGET_LOGS := $(foreach name,vt_mix channels clock_top_slow clock_top_fast flat_slow flat_fast,$(2)/$(name).log)
+endef
+
+$(eval $(call top_targets,wlx_top,$(TARGETS),$(TILE)))
+$(eval $(call top_targets,wlx_top_compact,$(TARGETS)/compact,views))
+
+TARGET_LOGS := $(foreach name,vt_mix_tile utilization clock_tile_slow clock_tile_fast,$(TARGETS)/$(name).log) \
+               $(wlx_top_TARGET_LOGS) $(wlx_top_compact_TARGET_LOGS)
 
 targets: $(TARGET_LOGS)
-	@grep -h -e '^PASS' -e '^FAIL' $^
+	@grep -H -e '^PASS' -e '^FAIL' $^ | sed 's|^build/targets/||'
 
-leakage: $(TARGETS)/leakage_tile.log $(TARGETS)/leakage_top.log
-	@cat $^
+leakage: $(TARGETS)/leakage_tile.log $(TARGETS)/leakage_top.log $(TARGETS)/compact/leakage_top.log
+	@grep -H '' $^ | sed 's|^build/targets/||'
 
-ir-share: $(TARGETS)/ir_share.log
-	@grep -h -e '^PASS' -e '^FAIL' $<
+ir-share: $(TARGETS)/ir_share.log $(TARGETS)/compact/ir_share.log
+	@grep -H -e '^PASS' -e '^FAIL' $^ | sed 's|^build/targets/||'
+
+clock-trunk: $(TARGETS)/clock_trunk.log $(TARGETS)/compact/clock_trunk.log
+	@for log in $^; do echo "$$log:"; sed -n '/corner, late/,$$p' $$log | grep -v '^\['; done
 
 # ----------------------------------------------------------------------------
 # Sign-off and hand-off
 # ----------------------------------------------------------------------------
 
-# The top's feed points follow its M9 straps. The file is committed, since
-# the top's configuration includes it.
-signoff/wlx_top.sources.toml: $(TOP)/final.def scripts/power_sources.py
+# Each top's feed points follow its M9 straps. The files are committed,
+# since the tops' configurations include them.
+signoff/%.sources.toml: build/%/final.def scripts/power_sources.py
 	python3 scripts/power_sources.py $< $@
 
-# Both levels from their RTL to GDS, the sign-off command on each in turn,
+# Every level from its RTL to GDS, the sign-off command on each in turn,
 # recording its figures, then the targets that it does not measure, the
 # simulations beside the testbench and the pictures. The command refuses to
 # record in a run with the release bars, so a release run follows once the
 # record is committed.
 # Every step runs even where an earlier one fails, and the target fails if
 # any did.
-signoff: gds-tile views-tile gds-top handoff signoff/wlx_top.sources.toml
+signoff: gds-tile views-tile gds-top gds-compact handoff signoff/wlx_top.sources.toml \
+         signoff/wlx_top_compact.sources.toml
 	@mkdir -p build/logs
 	status=0; \
-	for level in wlx_tile wlx_top; do \
+	for level in wlx_tile wlx_top wlx_top_compact; do \
 	  signoff run signoff/$$level.toml --record > build/logs/signoff_$$level.log 2>&1 || status=1; \
 	  tail -n 1 build/logs/signoff_$$level.log; \
 	done; \
@@ -397,11 +414,14 @@ signoff: gds-tile views-tile gds-top handoff signoff/wlx_top.sources.toml
 	exit $$status
 
 # The views that chip integration takes: GDS, LEF, Liberty at SS, TT and FF,
-# netlist, SPEF and constraints of both levels, and each level's pin order.
+# netlist, SPEF and constraints of every level, and each level's pin order.
+# Each is named by its level: wlx_tile, wlx_top or wlx_top_compact, whose
+# design is wlx_top.
 HANDOFF := build/handoff
+LEVELS  := wlx_tile:wlx_tile:tile wlx_top:wlx_top:top wlx_top_compact:wlx_top:top
 
-HANDOFF_INPUTS := $(foreach level,$(TILE) $(TOP),$(level)/final.gds $(level)/final.v $(level)/final.spef) \
-                  $(TILE_VIEWS) $(TOP_VIEWS) scripts/pin_order.py \
+HANDOFF_INPUTS := $(foreach level,$(TILE) $(TOP) $(COMPACT),$(level)/final.gds $(level)/final.v $(level)/final.spef) \
+                  $(TILE_VIEWS) $(TOP_VIEWS) $(COMPACT_VIEWS) scripts/pin_order.py \
                   $(foreach level,wlx_tile wlx_top,$(foreach mode,func shift,constraints/$(level)_$(mode).sdc))
 
 # The abstracts and timing views are committed under views/. Their first
@@ -411,20 +431,23 @@ HANDOFF_INPUTS := $(foreach level,$(TILE) $(TOP),$(level)/final.gds $(level)/fin
 handoff: $(HANDOFF_INPUTS)
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
-	for level in wlx_tile wlx_top; do \
+	for entry in $(LEVELS); do \
+	  IFS=: read -r level design stage <<< "$$entry"; \
 	  dir=build/$$level; \
-	  script=flow/$${level#wlx_}/views.tcl; \
+	  script=flow/$$stage/views.tcl; \
 	  cp $$dir/final.gds $(HANDOFF)/$$level.gds; \
-	  sed -e '1{/^# generated-by:/d}' $$dir/$$level.lef | \
+	  sed -e '1{/^# generated-by:/d}' $$dir/$$design.lef | \
 	    { echo "# generated-by: make handoff, $$script"; cat; } > $(HANDOFF)/$$level.lef; \
 	  for corner in slow typical fast; do \
-	    sed -e '1{/^\/\* generated-by:.*\*\/$$/d}' $$dir/$${level}_$$corner.lib | \
+	    sed -e '1{/^\/\* generated-by:.*\*\/$$/d}' $$dir/$${design}_$$corner.lib | \
 	      { echo "/* generated-by: make handoff, $$script */"; cat; } > $(HANDOFF)/$${level}_$$corner.lib; \
 	  done; \
 	  cp $$dir/final.v $(HANDOFF)/$$level.v; \
 	  cp $$dir/final.spef $(HANDOFF)/$$level.spef; \
-	  cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $(HANDOFF)/; \
-	  python3 scripts/pin_order.py $$dir/$$level.lef $$level > $(HANDOFF)/$${level}_pins.csv; \
+	  for mode in func shift; do \
+	    cp constraints/$${design}_$$mode.sdc $(HANDOFF)/$${level}_$$mode.sdc; \
+	  done; \
+	  python3 scripts/pin_order.py $$dir/$$design.lef $$design > $(HANDOFF)/$${level}_pins.csv; \
 	done
 	@if grep -l -i -w $(foreach name,$(TOOL_NAMES),-e $(name)) $(HANDOFF)/*.lef $(HANDOFF)/*.lib; then \
 	  echo "handoff: the views above name a tool"; exit 1; fi
@@ -439,8 +462,9 @@ handoff: $(HANDOFF_INPUTS)
 xprop:
 	tests/xprop/run.sh
 
-scan: $(TILE)/final.v $(TOP)/final.v
+scan: $(TILE)/final.v $(TOP)/final.v $(COMPACT)/final.v
 	tests/scan/run.sh
+	SCAN_DIR=build/scan/compact tests/scan/run.sh top $(COMPACT)/final.v $(TILE)/final.v
 
 # The proof behind the shift mode's false path to the reset synchronisers
 reset-bypass:
@@ -477,9 +501,15 @@ early: $(TILE)/place.odb $(TOP)/synth/wlx_top.v $(TILE_VIEWS)
 	signoff run signoff/wlx_tile.toml --early $(TILE)/place.def
 	signoff run signoff/wlx_top.toml --early $(TOP)/synth/wlx_top.v
 
-# The floorplan and scan targets of both placed levels
+early-compact: $(COMPACT)/synth/wlx_top.v
+	signoff run signoff/wlx_top_compact.toml --early $(COMPACT)/synth/wlx_top.v
+
+# The floorplan and scan targets of the placed tile and each placed top
 check-floorplan: $(TILE)/place.odb $(TOP)/place.odb
 	$(VIEWER) scripts/check_floorplan.tcl
+
+check-floorplan-compact: $(TILE)/place.odb $(COMPACT)/place.odb
+	TOP_OUTLINE=wlx_top_compact $(VIEWER) scripts/check_floorplan.tcl
 
 # The top's layout picture
 $(TOP)/reports/place.png: $(TOP)/place.odb flow/top/picture.tcl
@@ -495,7 +525,11 @@ $(TOP)/final.png: $(TOP)/final.def $(TILE)/wlx_tile.lef flow/common/picture.tcl
 	MACRO_LEFS="$(TILE)/wlx_tile.lef $(SRAM_LEFS)" DEF_FILE=$< IMAGE_FILE=$@ \
 	  $(VIEWER) -log $(TOP)/final_picture.log flow/common/picture.tcl > /dev/null
 
-pictures: $(TILE)/final.png $(TOP)/final.png
+$(COMPACT)/final.png: $(COMPACT)/final.def views/wlx_tile.lef flow/common/picture.tcl
+	MACRO_LEFS="views/wlx_tile.lef $(SRAM_LEFS)" DEF_FILE=$< IMAGE_FILE=$@ \
+	  $(VIEWER) -log $(COMPACT)/final_picture.log flow/common/picture.tcl > /dev/null
+
+pictures: $(TILE)/final.png $(TOP)/final.png $(COMPACT)/final.png
 
 # Every check of continuous integration, in three lanes side by side
 ci:

@@ -94,18 +94,18 @@ def logic_in(strip):
     return found
 
 
-# The top is a grid of slots, each one tile and its channels, from the
-# outline's southwest corner. A gap is a channel when it ends at another
-# tile, or when it stays inside the tile's own slot. Gaps that run on into
-# another slot open onto the hub or an unused slot. The outline's bounding
-# box holds four by four slots.
-SLOTS = 4
+# The top is a grid of slots, each one tile and one grid unit of channel to
+# its north and east, from the outline's southwest corner. A gap is a
+# channel when it ends at another tile, or when it stays inside the tile's
+# own slot. Gaps that run on into another slot open onto the hub or an
+# unused slot.
+GRID = 8.64
 die_x = min(x for x, _ in design.die)
 die_y = min(y for _, y in design.die)
-slot_width = (max(x for x, _ in design.die) - die_x) // SLOTS
-slot_height = (max(y for _, y in design.die) - die_y) // SLOTS
 tile_width = max(box[2] - box[0] for _, box, _ in tiles) / units
 tile_height = max(box[3] - box[1] for _, box, _ in tiles) / units
+slot_width = round((tile_width + GRID) * units)
+slot_height = round((tile_height + GRID) * units)
 channels = {"tile": [], "macro": [], "outline": []}
 faults = []
 for name, tile_box, _ in sorted(tiles):
