@@ -904,32 +904,36 @@ Release 1.0 box     691.20 x 414.72         286,654.5
 
 The box is exactly three quarters of the release 1.0 box.
 
-A smaller box fails one of four rules, which also hold for release 1.0:
+A smaller box fails one of these rules, which also hold for release 1.0:
 
-1. A tile takes a slot of 20 x 12 grid units, its own 19 x 11 units and one
-   unit of channel. Channels are one grid unit (8.64 um), the only width on
-   the grid within the 12 um limit. Tiles are mirrored and never rotated,
-   because their pins and straps follow the layers' directions.
-2. The vertex slot touches the west edge and abuts the hub at the inside
+1. A tile takes 19 x 11 grid units and is mirrored, never rotated, because
+   its pins and straps follow the layers' directions. Its pins lie on its
+   north and east edges within 30 um of one corner, and each pin edge faces
+   a channel of one grid unit (8.64 um) or the hub. Tiles may abut on edges
+   without pins.
+2. A channel takes the vertex buses of at most two tiles (280 wires). Two
+   more would pass its vertical tracks on M3, M5 and M7.
+3. The vertex slot touches the west edge and abuts the hub at the inside
    corner, with no tile between. The top crosses a tile only on M7, which is
    vertical, so a horizontal bus cannot pass over one. The 138-bit vertex
    bus and the asynchronous drop of ``vtx_ready`` by ``rst_n`` (489 ps) would
-   otherwise run through an 8.64 um channel across a tile's width.
-3. The vertex-cache SRAMs (16.72 x 84.00 um) stand upright in a region of at
-   least one slot row.
-4. The hub, with its 14 SRAMs' keep-outs and the result buses of six tiles,
-   needs about two slots of area besides the vertex slot. Its cells and
-   SRAMs take about 11,000 um2.
+   otherwise run through a channel across a tile's width.
+4. The vertex-cache SRAMs (16.72 x 84.00 um) stand upright in a region of at
+   least one slot row, and the hub, with its eight SRAMs and their keep-outs,
+   needs about two slots of area besides the vertex slot.
+5. The inside corner lies on the grid, so the box is an even number of grid
+   units in each direction.
 
-A box of two slot rows has a one-row west arm. Rule 2 then makes the west
-arm all hub, so six tiles stand in one row and the box is 1,036.8 x 207.36
-um, no smaller. A box of four rows and two and a half columns (432.00 x
-414.72 um, 179,159 um2) holds six tiles only with every full slot a tile,
-which leaves the hub two strips of half a slot and one of a quarter, none
-on the west edge beside the hub. Three rows with three and a half columns
-hold five tiles. Five or more rows with fewer than two and a half columns
-leave the hub only strips of half a slot row, which rule 3 forbids. Three
-columns and four rows is therefore the least box.
+Row 0 holds three tiles: with two, the south arm's second row would need the
+vertex slot, the hub and two tiles, 80 units. Three tiles need 57 units and
+two channels, and rule 5 makes that 60 units. The west arm is then 30 units
+wide and holds one tile a row, so its two tiles need two rows. Each arm is
+at least two tile rows high, and tile 1's north-edge pins need a channel
+below the notch, so the box is 48 units high. A box of two slot rows has a
+one-row west arm, which rule 3 makes all hub, and puts six tiles in one row
+of 1,036.8 um. Taller boxes are at most 40 units wide, so the west arm's
+tiles stand in one column and two of them share a channel with a third
+tile's bus, against rule 2. Three slots by four is therefore the least box.
 
 14.2 Slots
 ----------
@@ -957,11 +961,26 @@ rows 2 and 3                      notch's west edge, result collection
 (0,0)                             pin corner faces the hub
 ================================  ===================================================
 
-The SRAMs keep their release 1.0 offsets from the inside corner in grid
-units. Every tile but tile 3, in slot (2,0), touches a hub region along
-a channel, and tile 3's pins reach slot (1,1) across one channel crossing.
-The farthest tile pin lies 226 um from the inside corner, against 400 um in
-release 1.0.
+The SRAMs keep their release 1.0 origins relative to the inside corner,
+given in the table in grid units (8.64 um) east and north of it. Every
+SRAM keeps 2.16 um clear of cells on each side, and the reorder banks 6.48
+um on their east and west sides, so every keep-out ends within 10 grid
+units of the corner. Both SRAM types have their pins on their west edge on
+M4, and a mirrored (MY) SRAM faces east.
+
+========================  ===============  ===========  ==============
+SRAM                      Origin (units)   Orientation  Faces
+========================  ===============  ===========  ==============
+Vertex cache 0            -7, -11          MY           east
+Vertex cache 1            -3, -11          R0           west
+Reorder banks 0 to 2      -7, -5, -3; 2    MY           the notch
+Reorder banks 3 to 5      2, 4, 6; -5      R0           the corner
+========================  ===============  ===========  ==============
+
+Every tile but tile 3, in slot (2,0), touches a hub region along a channel,
+and tile 3's pins reach slot (1,1) through the channel that it shares with
+tile 0. The farthest tile pin, tile 5's vertex bus, lies 237 um from the
+inside corner, against 400 um in release 1.0.
 
 14.3 Pins
 ---------
@@ -981,15 +1000,21 @@ Notch west      ``quad_valid``, ``quad_ready``,    M4, M6     y 212.0 to 281.1,
                 ``quad_data[191:0]``                          of 207.36
 Notch south     ``quad_data[383:192]``             M5, M7     x 263.5 to 332.2,
                                                               of 259.20
-South           ``hclk``, ``hresetn``, AHB-Lite    M7         x 78.3 to 98.1
-                (84 ports)
+South           ``hclk``, ``hresetn``, AHB-Lite    M5, M7     x 164.4 to 170.1
+                inputs (50 ports)
+South           AHB-Lite outputs (34 ports)        M5, M7     x 337.2 to 341.0
 ==============  =================================  =========  ======================
 
 On the notch edges a pair takes three steps, as in release 1.0, and each
 row ends inside the hub: the notch south row ends 13 um short of tile 1's
-slot at x 345.60 um. The south edge is all tiles, whose obstructions end at
-M6, so the AHB-Lite pins stand on M7 alone over tile 5 and reach the fabric
-cells in the vertex slot, 104 um north, on M7 over the tile.
+slot at x 345.60 um. The south edge is all tiles, so the AHB-Lite pins
+stand in the two channels of row 0, whose rows take the ports' buffers.
+The inputs use the channel east of tile 5, which runs north to the fabric
+cells in slot (0,1), and the outputs the channel east of tile 0, which runs
+north to slot (1,1). A channel holds about 30 pairs between the straps, so
+neither holds all 84 ports. The ports first stood on M7 over tile 5, where
+their buffers had no row and their wires no layer to jog on (runs record,
+compact top).
 
 14.4 Routing at the inside corner
 ---------------------------------
@@ -997,26 +1022,33 @@ cells in the vertex slot, 104 um north, on M7 over the tile.
 Each tile has 77 result pins (64 data, beat, slot, cull, valid and credit)
 and 140 vertex bus pins (138 data, valid and credit). Six result buses, six
 branches of the vertex bus and the 386 quad pins meet in slot (1,1) and the
-half column. The table compares the wires that cross each boundary of the
-hub with the signal tracks there on M4 to M7, less the straps.
+half column. Free signal tracks, less the straps and their spacing, are
+20.8 a micron on M4, 18.5 on M5, 12.3 on M6 and 13.0 on M7. The table
+compares the wires that cross each boundary with those tracks on M4 to M7.
 
 =====================================  =======  ============  ==============
 Boundary                               Wires    Length (um)   Tracks
 =====================================  =======  ============  ==============
 West edge of the half column           434      207.4         about 6,900
 (tiles 2 and 4)
-Slot (1,1) south edge (tile 0, and     434      172.8         about 5,200
-tile 3 by the channel)
+South edge of the half column, from    860      86.4          about 2,700
+slot (1,1)
+Channel east of tile 0 (vertex buses   314      8.64          about 270,
+of tiles 0 and 3, AHB-Lite outputs)                           and M3
+Strip under the notch above tile 1     104      8.64          about 290
+(its north-edge pins)
+Channel east of tile 5 (vertex bus of  190      8.64          about 270,
+tile 5, AHB-Lite inputs)                                      and M3
 Slot (1,1) east edge (tile 1)          217      95.0          about 2,800
-Slot (0,1) south edge (tile 5)         217      172.8         about 5,200
 Notch south row into slot (1,1)        192      68.7          about 2,000
 Notch west row into the half column    194      69.1          about 2,300
 =====================================  =======  ============  ==============
 
-No boundary takes more than one track in ten. The rows next to the corner
-also carry the feeder's broadcast and the result collection, and the
-placement and global route of the compact top are judged from the
-congestion map before detailed routing (runs record, compact top).
+The channel east of tile 0 is the fullest boundary. It also has the
+channel's M3 tracks, about 240, which its buffers' pins share. The south
+edge of the half column carries one wire in three of its tracks. The
+global route of the compact top judges these boundaries (runs record,
+compact top).
 
 14.5 Power grid and bumps
 -------------------------
