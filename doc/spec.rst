@@ -1064,24 +1064,35 @@ sum with the tile's drop by the IR share script.
 14.6 Clock trunk
 ----------------
 
-The trunk is built by the same script as in release 1.0, from the
-compact floorplan. The ``clk`` pin stands on the west edge of slot (0,1) at
-y = 202.8 um, and the trunk's centre lies midway between the westmost and
-eastmost tile clock pins, at (254.9, 202.8) um beside the inside corner. The
-budget below is the flow's estimate at the clock tree stage at SS.
+The trunk is built by the same script as in release 1.0, from the compact
+floorplan, and balanced by the rule of section 13.1. The ``clk`` pin stands
+on the west edge of slot (0,1) at y = 202.8 um, and the trunk's centre lies
+midway between the westmost and eastmost tile clock pins, at (254.9, 202.8)
+um beside the inside corner. The root is 218 um from the centre, against 304
+um in release 1.0, and the farthest tile pin (tile 3) is 228 um from it,
+against 314 um. The table gives the late arrivals at SS on the routed
+compact top's extracted wires, from the trunk report of the targets.
 
 ==============================================  ============  ===========
 Part                                            Length (um)   Delay (ps)
 ==============================================  ============  ===========
-Root to the centre, two stages                  218
-Centre to the farthest tile pin (tile 3), two   228
-stages
-Tile's flops, mean                                            473
-Hub's flops, mean, before delay buffers                       482
+``clk`` pin to the root's output                37            49
+Root to the centre, two stages                  218           82
+Centre split                                                  24
+Centre to tile 3's pin, two stages and one      228           101
+delay buffer
+Tile's own tree, mean of its view                             206
+Tile's flops, mean                                            457
+Centre to the hub's root, one stage and six     34            157
+delay buffers
+Hub's tree below its root, clock gates                        142
+included
+Hub's flops, mean                                             452
 ==============================================  ============  ===========
 
-The hub takes six delay buffers, tiles 1 and 2 two each and tile 0 one,
-to meet the tiles within half a delay buffer. The insertion delay falls
-from 525 ps in release 1.0 to 473 ps at the same stage, because the trunk
-is 86 um shorter from the root to the centre. The extracted figures of the
-routed compact top are in the integration notes.
+Each chain to a tile has two or three trunk stages and one or two delay
+buffers, and the hub's chain six, because the hub's own tree is shorter
+than a tile's. The top's flops see 439.7 to 462.2 ps at SS (skew 22.5 ps)
+and 283.9 to 303.0 ps at FF (skew 19.1 ps), against 498.1 to 532.0 ps and
+330.4 to 359.4 ps in release 1.0. The tiles' flops arrive 4.1 ps after the
+hub's mean at SS and 10.5 ps after it at FF, within one delay buffer.
