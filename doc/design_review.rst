@@ -136,6 +136,48 @@ L18   The plan estimated about 222,000 cells, and   low       The planned size i
       six lanes need 356,624, because 85 binary32             357,000 cells (specification, section 11)     levels
       operations per item every 14 cycles need
       seven multiply-add units per lane.
+L19   The README named release 1.0 by the tag       medium    Each release is named by its commit in the    A fresh clone's tag list, read
+      ``v1.0``, and a fresh clone of the                      README and the runs record, and a tag is      against the README
+      repository holds no tag.                                claimed only where a fresh clone shows it
+L20   The runs table gave the top's area as a       low       The table states that the flow's share is     Table of runs, note below it
+      share of its L-shaped core, but 104,739 um2             of the core's bounding box, and gives the
+      at 37% is about 283,000 um2, the bounding               share of the L die for both tops
+      box.
+L21   The band hold assertion catches two top       low       ``make band-hold`` runs it, in ``make         ``make band-hold``; CI
+      mutants that survive the sign-off bench,                signoff`` and in CI
+      but only ``tb/run.sh`` ran it, and neither
+      CI nor ``make signoff`` called that.
+L22   CI took 26 minutes 25 seconds on an idle      low       See the CI record in the runs folder          CI run time
+      machine against the aim of 20, the top's
+      mutant check 13 minutes 23 seconds of it.
+S1    Compact top: the channel east of tile 0       high      None in the floorplan. The channel also has   Global route and routing of
+      carries the vertex buses of tiles 0 and 3,              about 240 M3 tracks, and section 14.1 allows  the compact top (run D of the
+      280 wires against about 272 free M5 and M7              at most two tiles' buses a channel            compact top's record);
+      tracks.                                                                                               sign-off ``routing``
+S2    Compact top: the same current through 66      high      Sign-off measured the drop on the routed      Sign-off ``ir`` on the compact
+      bumps a rail instead of 90 scales the top's             compact top: 1.473% on VDD and 1.750% on      top; ``make ir-share``
+      VSS drop from 1.582% to about 2.16%, over               VSS. The drop follows the local current
+      its 2% share.                                           density under an unchanged bump pitch
+S3    Compact top: the routing table missed the     medium    Rows for these boundaries added to section    Global route of the compact
+      half column's south edge (about 860 wires,              14.4, and the corner judged from the global   top, congestion report (run D)
+      one track in three) and the strips above                route
+      tiles 1 and 3 (104 wires, 36% of the
+      tracks).
+S4    Compact top: the clock budget gave 473 ps,    medium    Section 14.6 gives the extracted arrivals of  ``make clock-trunk`` and the
+      below the 504 ps floor of section 13.1's                the routed compact top, balanced by the rule  clock tree targets of the
+      stage delays, against a wrong release 1.0               of section 13.1                               compact top; sign-off
+      figure, with delay buffers on the later                                                               ``clocks``
+      side.
+S5    Compact top: the SRAM origins were given by   medium    Section 14.2 gives each SRAM's origin,        Floorplan check of the compact
+      reference to figures that section 12.2 does             orientation and keep-out in grid units from   top: keep-outs and
+      not state, and the hub was said to have 14              the corner, and the count is 8                orientation, in CI
+      SRAMs.
+S6    Compact top: the least-box derivation said    low       Section 14.1 derives the box from the tile    Sign-off goal
+      one grid unit is the only channel width on              rules, abutment included, the buses a         ``die_area_um2``; floorplan
+      the grid, but abutting tiles are on it too.             channel can take and the grid of the corner   check ``outline``
+S7    Compact top: the farthest tile pin lies 237   low       Corrected in section 14.2                     Placed compact top, tile 5's
+      um from the inside corner (tile 5's vertex                                                            pins
+      bus), not 226 um.
 ====  ============================================  ========  ============================================  ==============================
 
 The reviewers also checked, and found consistent, the result bandwidth into

@@ -15,7 +15,10 @@ assumptions, the test modes, and the limits of the figures.
 ========
 
 The table lists the files that ``make handoff`` writes for each level, where
-``LEVEL`` is ``wlx_tile`` or ``wlx_top``.
+``LEVEL`` is ``wlx_tile``, ``wlx_top`` (release 1.0) or ``wlx_top_compact``
+(the compact six-lane top of release 1.1, section 8). Both tops are the
+design ``wlx_top``, so the compact top's abstract, timing views and netlist
+name their cell ``wlx_top``.
 
 =========================  =====================================================
 File                       Contents
@@ -244,3 +247,51 @@ sign-off configurations (the record of the targets beside sign-off, section
   length and inversion, and leaves shift timing to sign-off's shift mode.
 - The four-state test runs on the RTL, where an ``if`` on an unknown takes its
   else branch, so it can miss an unknown that a netlist would show.
+
+8. Compact six-lane top
+=======================
+
+Release 1.1 adds a compact outline of the same top, ``wlx_top_compact``,
+with the same RTL, ports, registers, constraints and tile. Only the outline,
+the pins' places and the figures differ. The specification, section 14,
+gives its floorplan.
+
+The table gives the outline that the cluster reserves for it.
+
+==========================  ======================  ==============
+Item                        Size (um)               Area (um2)
+==========================  ======================  ==============
+Bounding box                518.40 x 414.72         214,990.8
+Notch for the setup unit    259.20 x 207.36         53,747.7
+(northeast quarter)
+Die                         L of box less notch     161,243.1
+==========================  ======================  ==============
+
+The attribute-setup unit's notch is its northeast quarter, 259.20 um wide
+and 207.36 um high, with its southwest corner at (259.20, 207.36) um. Its
+west edge carries ``quad_valid``, ``quad_ready`` and ``quad_data[191:0]``
+from y 212.0 to 281.1 um, and its south edge ``quad_data[383:192]`` from x
+263.5 to 332.2 um. The vertex, clock, reset and test pins stand on the west
+edge from y 161.5 to 202.8 um. The AHB-Lite inputs, ``hclk`` and
+``hresetn`` stand on the south edge from x 164.4 to 170.1 um, and the
+AHB-Lite outputs from x 337.2 to 341.0 um, in the two channels between the
+tiles of the south row. The pin order file gives every pin.
+
+The port budgets, test modes, scan chains and IR share of the sections
+above hold for the compact top as they stand. Its bump field holds 66 bumps
+of each rail, against 90, and sign-off feeds it at 396 points a rail. A
+package with another bump field must be checked again against the 2% share.
+Its clock figures at the flops, from the clock tree targets on the routed
+layout, are these:
+
+==========  ======  ============  ============  ============  =================
+Clock       Corner  Sinks         First (ps)    Last (ps)     Skew (ps)
+==========  ======  ============  ============  ============  =================
+``clk``     SS      6,329 flops   439.7         462.2         22.5
+``clk``     FF      6,329 flops   283.9         303.0         19.1
+``hclk``    SS      781 flops     158.9         167.3         8.4
+==========  ======  ============  ============  ============  =================
+
+The tiles' flops arrive 4.1 ps after the mean of the top's flops at SS and
+10.5 ps after it at FF. These figures come from the layout of commit
+92bdc76, which the runs record of the compact top describes.
