@@ -58,11 +58,23 @@ Run   Level      Stage reached                    Commit     WNS (ps)  TNS (ps) 
                  with the release bars: PASS
 28    wlx_top    release run, whole sign-off      749d540    +9.2      0         +9.7   0         0    \-             ``signoff.rst``
                  with the release bars: PASS
+29    wlx_top    rebuilt from its outline         92bdc76    +5.0      0         +10.0  0         0    104,379        ``compact_top.rst``
+                 settings, DEF unchanged                                                                  (37%, 48.6%)
+30    compact    runs A to D, routed, ECO and     92bdc76    +5.1      0         +12.9  0         0    103,902        ``compact_top.rst``
+                 Vt swap                                                                                  (49%, 64.4%)
+31    compact    sign-off power and IR checks     92bdc76    \-        \-        \-     \-        \-   \-             ``compact_top.rst``
+                 of run 30
 ====  =========  ===============================  =========  ========  ========  =====  ========  ===  =============  ============================
 
+The level ``compact`` is the compact six-lane top, ``wlx_top_compact``.
+
 The area of the tile is the placed cell area and its utilisation of the core.
-The area of the top is its placed cell and macro area, tiles included, over
-its L-shaped core (193,491.8 um2 in run 5). From run 8 on, figures of a routed
+The area of the top is its placed cell and macro area, tiles included. Its
+share is the one that the flow reports, of the core's bounding box, and from
+run 29 on the share of the L die follows it, for both tops alike (214,990.8
+um2 for release 1.0 and 161,243.1 um2 for the compact top). Up to run 28 the
+share was wrongly called one of the L-shaped core: 104,739 um2 at 37% is a
+share of the bounding box, about 283,000 um2. From run 8 on, figures of a routed
 level come from its own reports after routing, and those of a sign-off run
 from the sign-off command, whose slack is the worst of both modes and all
 corners, with hold at FF.

@@ -335,8 +335,10 @@ the runs printed::
 ===============
 
 The release runs followed in the same clone, on commit 749d540, which holds
-the record of section 5 and the README's statement of release 1.0, and
-which is tagged ``v1.0``. Each ran the whole sign-off with the release bars
+the record of section 5 and the README's statement of release 1.0. That
+commit is release 1.0. A tag ``v1.0`` was made in that clone only, and a
+fresh clone of the repository holds no tag, so release 1.0 is named by its
+commit. Each ran the whole sign-off with the release bars
 into a folder of its own (``signoff run signoff/NAME.toml --release --out
 build/signoff/NAME-release``), the tile first.
 

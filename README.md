@@ -11,7 +11,7 @@ item in API order. It is hardened on ASAP7 at 1.125 GHz as a top partition,
 
 ![Routed top: six tiles in the L, the hub with its SRAMs at the inside corner](runs/wlx_top_route.png)
 
-This is release 1.0 of the block, tagged `v1.0`. Both levels are signed
+This is release 1.0 of the block, commit 749d540. Both levels are signed
 off: one `make signoff` in a fresh clone of commit df0f1a6, with `build/`
 linked to an empty folder, rebuilt both levels from the RTL to GDS, ran each
 level's whole sign-off with `--record` and ended `SIGNOFF PASS` at both (29
@@ -20,7 +20,7 @@ project passed after it (runs 25 and 26 of `runs/README.rst`,
 `runs/signoff.rst`, section 5). `signoff/pending` is empty. The sign-off
 command refuses to record in a run with the release bars, so the release
 runs (`signoff run signoff/NAME.toml --release`) are made on the release
-commit, which holds the record: on commit 749d540, tagged `v1.0`, both end
+commit, which holds the record: on commit 749d540, both end
 `SIGNOFF PASS` (30 checks passed on the tile and 32 on the top, the record
 check among them; `runs/signoff.rst`, section 6).
 
