@@ -490,8 +490,8 @@ if {$top_block ne ""} {
   set tech [[$top_block getDb] getTech]
   # The outline's points come from the DEF's text, since this release of
   # the database hands polygons to Tcl as opaque objects.
-  set outline [die_points $top_def]
-  foreach {x y} $outline {
+  set die_outline [die_points $top_def]
+  foreach {x y} $die_outline {
     if {$x > [$die xMin] && $x < [$die xMax] && $y > [$die yMin] && $y < [$die yMax]} {
       set corner_x $x
       set corner_y $y
@@ -510,7 +510,7 @@ if {$top_block ne ""} {
   }
 
   run_check top outline {
-    set points [llength [lsort -unique [lmap {x y} $outline {list $x $y}]]]
+    set points [llength [lsort -unique [lmap {x y} $die_outline {list $x $y}]]]
     set passed [expr {$points == 6 && [info exists corner_x]
                       && 2 * $corner_x == [$die xMax] && 2 * $corner_y == [$die yMax]}]
     foreach value [list [$die dx] [$die dy]] {
