@@ -393,7 +393,7 @@ signoff: gds-tile views-tile gds-top handoff signoff/wlx_top.sources.toml
 	  signoff run signoff/$$level.toml --record > build/logs/signoff_$$level.log 2>&1 || status=1; \
 	  tail -n 1 build/logs/signoff_$$level.log; \
 	done; \
-	$(MAKE) -k targets ir-share scan xprop reset-bypass leakage clock-trunk pictures || status=1; \
+	$(MAKE) -k targets ir-share scan xprop reset-bypass band-hold leakage clock-trunk pictures || status=1; \
 	exit $$status
 
 # The views that chip integration takes: GDS, LEF, Liberty at SS, TT and FF,
@@ -445,6 +445,13 @@ scan: $(TILE)/final.v $(TOP)/final.v
 # The proof behind the shift mode's false path to the reset synchronisers
 reset-bypass:
 	tests/reset/prove_bypass.sh 1
+
+# Every run of the testbench with the band registers' hold check bound into
+# each tile. Sign-off's bench refuses a checker that binds into the design,
+# so only this target runs it.
+.PHONY: band-hold
+band-hold:
+	tb/run.sh
 
 # ----------------------------------------------------------------------------
 # Continuous integration
