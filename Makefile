@@ -479,14 +479,25 @@ equivalence-routed: $(TILE)/final.v $(TILE)/synth/wlx_tile.v
 	  -stages $(TILE)/synth/stages -pair '.' $(EQUIV_UNITS) -budget 900 \
 	  -work $(TILE)/equiv-routed $(TILE_RTL)
 
-# Sign-off's early checks: the tile on its placement, the top on its netlist
+# Sign-off's early checks: the tile on its placement, the top on its netlist.
+# They take the threads that every other tool takes.
 early: $(TILE)/place.odb $(TOP)/synth/wlx_top.v $(TILE_VIEWS)
-	signoff run signoff/wlx_tile.toml --early $(TILE)/place.def
-	signoff run signoff/wlx_top.toml --early $(TOP)/synth/wlx_top.v
+	signoff run signoff/wlx_tile.toml --early $(TILE)/place.def -j $(THREADS)
+	signoff run signoff/wlx_top.toml --early $(TOP)/synth/wlx_top.v -j $(THREADS)
+
+# The compact top's early check, on its netlist synthesized with the tile's
+# released views
+.PHONY: early-compact check-floorplan-compact
+early-compact: $(COMPACT)/synth/wlx_top.v $(wlx_top_compact_TILE_VIEWS)
+	signoff run signoff/wlx_top_compact.toml --early $(COMPACT)/synth/wlx_top.v -j $(THREADS)
 
 # The floorplan and scan targets of both placed levels
 check-floorplan: $(TILE)/place.odb $(TOP)/place.odb
 	$(VIEWER) scripts/check_floorplan.tcl
+
+# The compact top's floorplan and scan targets, beside the placed tile
+check-floorplan-compact: $(TILE)/place.odb $(COMPACT)/place.odb
+	TOP_OUTLINE=wlx_top_compact $(VIEWER) scripts/check_floorplan.tcl
 
 # The top's layout picture
 $(TOP)/reports/place.png: $(TOP)/place.odb flow/top/picture.tcl
