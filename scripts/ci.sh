@@ -10,7 +10,7 @@
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
-rm -f build/ci/*.result build/ci/*.pid
+rm -f build/ci/*.result build/ci/*.step build/ci/*.pid
 
 # ----------------------------------------------------------------------------
 # Lane widths
@@ -18,6 +18,9 @@ rm -f build/ci/*.result build/ci/*.pid
 
 # The layout lane takes the 8 threads of tools/tools.mk, the mutants lane 4
 # and the sources lane 3, so that no more than the 15 cores are busy at once.
+# The simulations in the two narrow lanes keep to their widths: the
+# four-state test takes 4 threads, the unit tests 2 and the testbench build
+# of the band hold check 2.
 mutant_jobs=4
 signoff_jobs=3
 
@@ -34,6 +37,16 @@ check() {
   mv "build/ci/$name.result.new" "build/ci/$name.result"
 }
 
+# A build step ahead of a check, timed like one. A step that fails is built
+# again by the check that needs it, which then fails.
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  "$@" > "build/ci/$name.log" 2>&1
+  echo "$? $((SECONDS - start))" > "build/ci/$name.step"
+}
+
 # Waits for a check of another lane, or for that lane to end
 after() {
   local lane
@@ -46,39 +59,39 @@ after() {
   done
 }
 
-# Tile through placement and its equivalence, then the early checks, the
-# top through placement and the floorplan and scan targets of both levels.
 # Every make call that builds a layout target stays in this lane, so that no
-# two of them build the same target at once. The top's synthesis for the
-# early checks needs the tile's timing view, so the tile is routed there,
-# after the tile's sign-off runs of the other lane, which read its routed
-# DEF wherever one exists.
+# two of them build the same target at once. The sign-off command reads the
+# tile's routed DEF wherever one exists, so the tile's Vt swap, which writes
+# it, waits for the tile's runs of the sources lane. The tile's clock tree
+# and routing come before that wait, and so does the compact top's early
+# check, which takes the tile's released views.
 layout_lane() {
-  check flow-tile     make ci-flow
-  check equivalence   make equivalence
-  after signoff-tile  sources
-  after coverage-tile sources
-  check early         make early
-  check flow-top      make place-top
-  check floorplan     make check-floorplan
+  check flow-tile         make ci-flow
+  check equivalence       make equivalence
+  step  route-tile        make route-tile
+  check early-compact     make early-compact
+  after signoff-tile      sources
+  after coverage-tile     sources
+  check early             make early
+  check flow-top          make place-top
+  check floorplan         make check-floorplan
+  check floorplan-compact make check-floorplan-compact
 }
 
-# The unit tests, the top's mutants, which include the tile's RTL, the
-# four-state reset test and the reset bypass proof
+# The top's mutants, the longest check, start at once. The four-state reset
+# test, the reset bypass proof and the unit tests follow.
 mutants_lane() {
-  check unit-fp       bash tests/fp/run.sh
   check mutants-top   signoff run signoff/wlx_top.toml  --only mutants -j "$mutant_jobs" \
                       --out build/signoff/ci-mutants-top
   check xprop         make xprop
   check reset-bypass  make reset-bypass
+  check unit-fp       bash tests/fp/run.sh
 }
 
-# The model's self-test, then sources, testbench and coverage of both levels.
-# The sign-off command reads the tile's routed DEF wherever one exists, so
-# the tile's runs end before the tile is routed, as in a serial run before
-# its layout.
+# Sources, testbench and coverage of the tile first, which the layout lane
+# waits for, then those of the top, the model's self-test and the band hold
+# check
 sources_lane() {
-  check unit-model    bash tests/model/run.sh
   check signoff-tile  signoff run signoff/wlx_tile.toml --only lock,design,bench -j "$signoff_jobs" \
                       --out build/signoff/ci-tile
   check coverage-tile signoff run signoff/wlx_tile.toml --only coverage -j "$signoff_jobs" \
@@ -87,6 +100,8 @@ sources_lane() {
                       --out build/signoff/ci-top
   check coverage-top  signoff run signoff/wlx_top.toml  --only coverage -j "$signoff_jobs" \
                       --out build/signoff/ci-coverage-top
+  check unit-model    bash tests/model/run.sh
+  check band-hold     make band-hold
 }
 
 # Each lane runs in its own process group, so that an interrupt can stop
@@ -116,7 +131,8 @@ pending_reason() {
 # Lines come in this order whichever lane finishes first. A check with no
 # result once every lane has ended did not run, and fails.
 for name in unit-fp unit-model signoff-top signoff-tile flow-tile equivalence early \
-            flow-top floorplan xprop reset-bypass coverage-top coverage-tile mutants-top; do
+            flow-top floorplan early-compact floorplan-compact xprop reset-bypass band-hold \
+            coverage-top coverage-tile mutants-top; do
   result=build/ci/$name.result
   while [ ! -e "$result" ] && [ -n "$(jobs -rp)" ]; do
     sleep 2
