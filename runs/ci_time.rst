@@ -1,0 +1,191 @@
+=====================================
+CI lanes and run time
+=====================================
+
+CI runs its checks in three lanes side by side: the layout lane on the 8
+threads that the layout tools are pinned to, the mutants lane on 4 and the
+sources lane on 3. Release 1.0 ran 14 checks this way, and a fresh clone of
+commit 749d540 took 26 min 25 s through ``.ci/run`` on an idle machine,
+13 min 23 s of it in the top's mutant check. The aim is 20 minutes.
+
+1. Time of each check
+=====================
+
+Each check was run alone or beside one other, on an otherwise idle machine,
+on commit 3d78b9e at the lowest priority. The layout tools ran on 6 threads
+instead of 8, and sign-off on the job counts that CI gives it. The table
+splits ``make early`` into the steps that it builds.
+
+==================  =======  ==========================================  =======
+Check               Lane     Step                                        Seconds
+==================  =======  ==========================================  =======
+flow-tile           layout   synthesis and placement of the tile         52
+equivalence         layout   placed tile against the RTL                 15
+early               layout   tile clock tree                             26
+                             tile routing                                30
+                             tile Vt swap                                213
+                             tile views, three corners                   10
+                             top synthesis on the tile's slow view       17
+                             sign-off early runs, tile then top          101, 31
+flow-top            layout   top floorplan, pins, grid and placement     25
+floorplan           layout   floorplan and scan targets                  10
+unit-fp             mutants  arithmetic unit tests                       48
+mutants-top         mutants  sign-off mutants, 4 jobs                    548
+xprop               mutants  four-state reset test                       1
+reset-bypass        mutants  reset bypass proof                          0
+unit-model          sources  model self-test                             19
+signoff-tile        sources  sign-off lock, design and bench, 3 jobs     94
+coverage-tile       sources  sign-off coverage, 3 jobs                   113
+signoff-top         sources  sign-off lock, design and bench, 3 jobs     87
+coverage-top        sources  sign-off coverage, 3 jobs                   125
+band-hold           (new)    testbench with the band hold check          172
+==================  =======  ==========================================  =======
+
+The layout lane holds 8 threads but uses few of them for most of its
+length. A repeat of the tile's Vt swap took 386 s of processor time in
+259 s, about 1.5 threads, and the top's early run 116 s in 40 s, about 3. The mutant check
+took 221 s to reach its first mutant (mutation, the model build and the runs
+without a mutant) and 309 s in mutant runs on its 4 jobs. The early runs had
+no job count, so the command chose how many of their twelve timing sessions
+(two for each mode and corner) run at once.
+
+2. Cause
+========
+
+Three causes were examined.
+
+- The tile is routed in the layout lane so that ``make early`` can
+  synthesize the top on the tile's slow view. This stays. The top's
+  placement (``flow-top``) needs the tile's routed netlist and its built
+  views, and the compact top's placement needs the routed netlist too. The
+  top's early run reads the tile's Liberty from the build, as
+  ``signoff/wlx_top.toml`` names it, so a top synthesized on ``views/``
+  would still leave the routing in CI and would need another sign-off
+  configuration.
+- The layout lane waits for the tile's sign-off runs. This wait is needed,
+  since a sign-off run of the tile that finds ``build/wlx_tile/final.def``
+  exports that layout and lists it among its inputs, and the Vt swap writes
+  that file. In release 1.0 the sources lane ran the model's self-test
+  ahead of the tile's runs, and by the times of section 1 the layout lane
+  sat idle for 159 s after the tile's equivalence.
+- The lane widths do not follow where the time goes, as section 1 shows for
+  the layout lane. They stay at 8, 4 and 3, because the layout tools are
+  pinned to 8 threads so that their results repeat, and the mutants lane
+  cannot grow without passing 15.
+
+The order of the lanes explains less than two minutes of the run. With the
+per-check times of section 4, the 14 checks of release 1.0 take 764 s in its
+lane order and 680 s in the new one, against 26 min 25 s measured. The rest
+of that run's time was in its checks, whose own times were not kept (its
+mutant check took 803 s, against 548 s and 567 s here), and the difference
+was not found.
+
+3. Lanes
+========
+
+The new order is given in the table below. Every make call that builds a
+layout target still runs in the layout lane, so that no two build the same
+target at once.
+
+=======  =======  ===============================================================
+Lane     Threads  Order
+=======  =======  ===============================================================
+layout   8        flow-tile, equivalence, tile clock tree and routing as a step,
+                  early-compact, wait for signoff-tile and coverage-tile, early,
+                  flow-top, floorplan, floorplan-compact
+mutants  4        mutants-top, xprop, reset-bypass, unit-fp
+sources  3        signoff-tile, coverage-tile, signoff-top, coverage-top,
+                  unit-model, band-hold
+=======  =======  ===============================================================
+
+The tile's clock tree and routing do not write the file that the tile's
+sign-off runs read, so they move ahead of the wait. A failure in that step
+is built again, and reported, by ``early``. The mutant check starts at once.
+The early runs take ``-j $(THREADS)``, the layout lane's 8.
+
+The compact top's checks are ``make early-compact`` and ``make
+check-floorplan-compact``. The first synthesizes the top on the tile's
+released views and needs no routed tile, so it fills the layout lane before
+the wait. The second places the compact top, which reads the tile's routed
+netlist.
+
+4. Whole run
+============
+
+One fresh clone of commit 1fa98c4 ran ``CI=true bash .ci/run`` with an empty
+HOME at the lowest priority. Two whole sign-off runs of another checkout ran
+beside it at normal priority, with a load average of 12 to 16. The run took
+719 s, 11 min 59 s, for 17 checks. The table gives each check's own time
+from ``build/ci/*.result``, with its start and end in the run.
+
+==================  =======  ======  =====  =====  ========
+Check               Lane     Result  Start  End    Seconds
+==================  =======  ======  =====  =====  ========
+flow-tile           layout   PASS    0      60     60
+equivalence         layout   PASS    60     76     16
+(tile routing)      layout   step    76     141    65
+early-compact       layout   FAIL    141    159    18
+(wait)              layout           159    189    30
+early               layout   PASS    189    639    448
+flow-top            layout   PASS    639    672    33
+floorplan           layout   FAIL    672    682    10
+floorplan-compact   layout   FAIL    682    717    35
+mutants-top         mutants  PASS    0      567    567
+xprop               mutants  PASS    567    568    1
+reset-bypass        mutants  PASS    568    568    0
+unit-fp             mutants  PASS    568    627    59
+signoff-tile        sources  PASS    0      82     82
+coverage-tile       sources  PASS    82     189    107
+signoff-top         sources  PASS    189    278    89
+coverage-top        sources  PASS    278    405    127
+unit-model          sources  PASS    405    424    19
+band-hold           sources  PASS    424    618    194
+==================  =======  ======  =====  =====  ========
+
+The run ended ``14 passed, 3 failed`` with exit status 2. Inside ``early``,
+the Vt swap took 231 s, the views and the top's synthesis 40 s, and the
+early runs 136 s and 41 s. The clone had no lock file beside it, so sign-off
+judged its lock check not applicable.
+
+A sample of the run's processes every 5 s counted 8.5 running threads on
+average. Four of the 145 samples counted more than 15 (19 to 27), all
+between 105 s and 175 s, while the sign-off command built its models for
+``coverage-tile`` and ``mutants-top``. At 170 s and 175 s the layout lane
+was waiting, so those threads came from the sign-off runs of
+``coverage-tile`` and ``mutants-top``, which at times run more threads than
+their job counts.
+
+5. Band hold check
+==================
+
+``make band-hold`` runs ``tb/run.sh``, the testbench's twelve runs with
+``tb/wlx_tb_band_hold.sv`` bound into every tile. ``make signoff`` runs it
+beside the other simulations, and CI in the sources lane. It passed all
+twelve runs in 172 s alone and 194 s in the whole run, most of it the
+Verilator build on 2 jobs.
+
+The check was seen to fail on a scratch copy of the repository, outside the
+work tree, in which the enable of the band unit's second gate
+(``u_second_gate``, which loads ``band_second``) was tied to 1. ``make
+band-hold`` failed all twelve runs and exited with status 2. Each run logged
+41 errors, the first of the ``points`` run being::
+
+    BENCH ERROR at 133796 ps, cycle 151: band register band_second of wlx_tb.dut.g_tile[0].u_tile.u_datapath.u_band.u_band_hold.unnamedblk1 changed outside its load phase
+
+6. Open
+=======
+
+- ``floorplan`` fails on commit 3d78b9e. ``scripts/check_floorplan.tcl``
+  sets ``outline`` to the die's points (line 493) after the top's settings
+  set it to the outline's name, so its ``layers`` check opens a limits file
+  named after the points. The same fault fails ``floorplan-compact``.
+- ``early-compact`` fails until ``signoff/wlx_top_compact.toml`` exists on
+  this branch: the command stops with no configuration to read.
+- The 26 min 25 s of release 1.0 was not repeated, and the per-check times
+  of that run are not known.
+- The per-check times of section 1 were taken with the layout tools on 6
+  threads. ``floorplan-compact`` was not timed alone.
+- The early runs of the tile (136 s) and the top (41 s) use about 3 of the
+  layout lane's 8 threads, and the tile's needs only the placed tile. The
+  next saving is to run the tile's early run during the wait, which needs
+  ``early`` to be split in two.
