@@ -410,7 +410,7 @@ signoff: gds-tile views-tile gds-top gds-compact handoff signoff/wlx_top.sources
 	  signoff run signoff/$$level.toml --record > build/logs/signoff_$$level.log 2>&1 || status=1; \
 	  tail -n 1 build/logs/signoff_$$level.log; \
 	done; \
-	$(MAKE) -k targets ir-share scan xprop reset-bypass leakage clock-trunk pictures || status=1; \
+	$(MAKE) -k targets ir-share scan xprop reset-bypass band-hold leakage clock-trunk pictures || status=1; \
 	exit $$status
 
 # The views that chip integration takes: GDS, LEF, Liberty at SS, TT and FF,
@@ -470,6 +470,13 @@ scan: $(TILE)/final.v $(TOP)/final.v $(COMPACT)/final.v
 reset-bypass:
 	tests/reset/prove_bypass.sh 1
 
+# Every run of the testbench with the band registers' hold check bound into
+# each tile. Sign-off's bench refuses a checker that binds into the design,
+# so only this target runs it.
+.PHONY: band-hold
+band-hold:
+	tb/run.sh
+
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
@@ -496,18 +503,22 @@ equivalence-routed: $(TILE)/final.v $(TILE)/synth/wlx_tile.v
 	  -stages $(TILE)/synth/stages -pair '.' $(EQUIV_UNITS) -budget 900 \
 	  -work $(TILE)/equiv-routed $(TILE_RTL)
 
-# Sign-off's early checks: the tile on its placement, the top on its netlist
+# Sign-off's early checks: the tile on its placement, the top on its netlist.
+# They take the threads that every other tool takes.
 early: $(TILE)/place.odb $(TOP)/synth/wlx_top.v $(TILE_VIEWS)
-	signoff run signoff/wlx_tile.toml --early $(TILE)/place.def
-	signoff run signoff/wlx_top.toml --early $(TOP)/synth/wlx_top.v
+	signoff run signoff/wlx_tile.toml --early $(TILE)/place.def -j $(THREADS)
+	signoff run signoff/wlx_top.toml --early $(TOP)/synth/wlx_top.v -j $(THREADS)
 
-early-compact: $(COMPACT)/synth/wlx_top.v
-	signoff run signoff/wlx_top_compact.toml --early $(COMPACT)/synth/wlx_top.v
+# The compact top's early check, on its netlist synthesized with the tile's
+# released views
+early-compact: $(COMPACT)/synth/wlx_top.v $(wlx_top_compact_TILE_VIEWS)
+	signoff run signoff/wlx_top_compact.toml --early $(COMPACT)/synth/wlx_top.v -j $(THREADS)
 
 # The floorplan and scan targets of the placed tile and each placed top
 check-floorplan: $(TILE)/place.odb $(TOP)/place.odb
 	$(VIEWER) scripts/check_floorplan.tcl
 
+# The compact top's, beside the placed tile
 check-floorplan-compact: $(TILE)/place.odb $(COMPACT)/place.odb
 	TOP_OUTLINE=wlx_top_compact $(VIEWER) scripts/check_floorplan.tcl
 
