@@ -143,13 +143,14 @@ L20   The runs table gave the top's area as a       low       The table states t
       share of its L-shaped core, but 104,739 um2             of the core's bounding box, and gives the
       at 37% is about 283,000 um2, the bounding               share of the L die for both tops
       box.
-L21   The band hold assertion catches two top       low       ``make band-hold`` runs it, in ``make         ``make band-hold``; CI
-      mutants that survive the sign-off bench,                signoff`` and in CI
+L21   The band hold assertion catches two top       low       ``make band-hold`` runs the testbench with    ``make band-hold``; CI
+      mutants that survive the sign-off bench,                it, in ``make signoff`` and in CI
       but only ``tb/run.sh`` ran it, and neither
       CI nor ``make signoff`` called that.
-L22   CI took 26 minutes 25 seconds on an idle      low       See the CI record in the runs folder          CI run time
-      machine against the aim of 20, the top's
-      mutant check 13 minutes 23 seconds of it.
+L22   CI took 26 minutes 25 seconds on an idle      low       The top's mutants start at once, the tile's   CI run time (CI record in the
+      machine against the aim of 20, the top's                sources first, and the tile is routed while   runs folder)
+      mutant check 13 minutes 23 seconds of it.               the layout lane waits for them, every check
+                                                              kept
 S1    Compact top: the channel east of tile 0       high      None in the floorplan. The channel also has   Global route and routing of
       carries the vertex buses of tiles 0 and 3,              about 240 M3 tracks, and section 14.1 allows  the compact top (run D of the
       280 wires against about 272 free M5 and M7              at most two tiles' buses a channel            compact top's record);

@@ -167,8 +167,8 @@ several seconds with the load.
   coverage, mutant and gate-level checks cannot run. ``signoff/pending``
   lists them.
 - The six survivors stand in sign-off's count. The band hold check catches
-  7 and 12 in the project's own runs only, and CI does not run
-  ``tb/run.sh``.
+  7 and 12 in the project's own runs only. Since release 1.1 it runs in
+  CI, in ``make signoff`` and as ``make band-hold`` (``ci_time.rst``).
 - The specification gives no rule that a gated register holds outside its
   load phases. The check rests on section 13 and on the band unit's
   schedule.

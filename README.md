@@ -133,7 +133,8 @@ The project's own checks have these known limits:
   which the specification allows. None was proved by a tool. The band hold
   check (`tb/wlx_tb_band_hold.sv`) catches the first two, but only in
   `tb/run.sh` and the simulator, because sign-off refuses a bench that binds
-  into the design (`runs/top_mutants.rst`). CI does not run `tb/run.sh`.
+  into the design (`runs/top_mutants.rst`). CI, `make signoff` and
+  `make band-hold` run it.
 - Flat timing reads a tile's inner paths with the top's clock tree, and read
   them 11.4 ps under the tile's own figure after a swap to 5 ps; the tile's
   Vt swap therefore keeps 20 ps of setup (`runs/vt_swap.rst`).
@@ -179,5 +180,6 @@ proof), Verilator, Python 3 and `jq` are also used.
     make ci
 
 CI runs `.ci/run`, which installs what the checks use and then runs this
-command. It runs its checks in three lanes side by side: the layout checks
-on 8 threads, the top's mutants on 4 jobs and the other sign-off runs on 3.
+command. It runs its 17 checks in three lanes side by side: the layout
+checks on 8 threads, the top's mutants on 4 jobs and the other sign-off
+runs and the band hold check on 3 (`runs/ci_time.rst`).
