@@ -156,7 +156,7 @@ S1    Compact top: the channel east of tile 0       high      None in the floorp
       280 wires against about 272 free M5 and M7              at most two tiles' buses a channel            compact top's record);
       tracks.                                                                                               sign-off ``routing``
 S2    Compact top: the same current through 66      high      Sign-off measured the drop on the routed      Sign-off ``ir`` on the compact
-      bumps a rail instead of 90 scales the top's             compact top: 1.473% on VDD and 1.750% on      top; ``make ir-share``
+      bumps a rail instead of 90 scales the top's             compact top: 1.485% on VDD and 1.760% on      top; ``make ir-share``
       VSS drop from 1.582% to about 2.16%, over               VSS. The drop follows the local current
       its 2% share.                                           density under an unchanged bump pitch
 S3    Compact top: the routing table missed the     medium    Rows for these boundaries added to section    Global route of the compact

@@ -87,14 +87,17 @@ bounding box and 64.4% of the L die (161,243.1 um2).
 3. Power, IR drop and clocks
 ============================
 
-Sign-off's power and IR checks on run D's layout (``--only power,ir``) read
-73.4 mW at the TT workload, in which the tiles and SRAMs count only as far
-as their Liberty and the specification's 2 mW a SRAM state them, and a
-static drop of
-1.473% on VDD (at reorder bank 4) and 1.750% on VSS (at reorder bank 2),
-against 1.316% and 1.582% for release 1.0 with 90 bumps a rail. Both are
+Sign-off's power and IR checks on run D's layout (``--only power,ir``)
+first ran before the tile's own whole run had ended, so the tiles counted
+only as their Liberty states them: 73.4 mW and a drop of 1.473% on VDD and
+1.750% on VSS. Run again once the tile's run had passed, with each tile at
+its own run's power, they read 237.9 mW at the TT workload and a static
+drop of 1.485% on VDD (at reorder bank 4) and 1.760% on VSS (at reorder
+bank 2), against 1.316% and 1.582% for release 1.0 with 90 bumps a rail.
+The tiles' current adds little, since most of it enters the tiles' own
+grids straight from the M7 to M9 straps above them. Both figures are
 estimates, since the SRAM views are typical only. The sum with the tile's
-drop is 1.727% on VDD and 2.073% on VSS, within 3%.
+drop is 1.739% on VDD and 2.083% on VSS, within 3%.
 
 The clock tree targets read the top's flops at 439.7 to 462.2 ps at SS
 (skew 22.5 ps) and 283.9 to 303.0 ps at FF (skew 19.1 ps), against 498.1 to
