@@ -97,7 +97,7 @@ bank 2), against 1.316% and 1.582% for release 1.0 with 90 bumps a rail.
 The tiles' current adds little, since most of it enters the tiles' own
 grids straight from the M7 to M9 straps above them. Both figures are
 estimates, since the SRAM views are typical only. The sum with the tile's
-drop is 1.739% on VDD and 2.083% on VSS, within 3%.
+drop is 1.740% on VDD and 2.083% on VSS, within 3%.
 
 The clock tree targets read the top's flops at 439.7 to 462.2 ps at SS
 (skew 22.5 ps) and 283.9 to 303.0 ps at FF (skew 19.1 ps), against 498.1 to
