@@ -401,15 +401,21 @@ signoff/%.sources.toml: build/%/final.def scripts/power_sources.py
 # record in a run with the release bars, so a release run follows once the
 # record is committed.
 # Every step runs even where an earlier one fails, and the target fails if
-# any did.
+# any did. The tops' levels check reads the tile's report, so the tile runs
+# first; the two tops then run side by side, each on half the cores.
+SIGNOFF_JOBS := 7
+
 signoff: gds-tile views-tile gds-top gds-compact handoff signoff/wlx_top.sources.toml \
          signoff/wlx_top_compact.sources.toml
 	@mkdir -p build/logs
 	status=0; \
-	for level in wlx_tile wlx_top wlx_top_compact; do \
-	  signoff run signoff/$$level.toml --record > build/logs/signoff_$$level.log 2>&1 || status=1; \
-	  tail -n 1 build/logs/signoff_$$level.log; \
+	signoff run signoff/wlx_tile.toml --record -j 14 > build/logs/signoff_wlx_tile.log 2>&1 || status=1; \
+	tail -n 1 build/logs/signoff_wlx_tile.log; \
+	for level in wlx_top wlx_top_compact; do \
+	  signoff run signoff/$$level.toml --record -j $(SIGNOFF_JOBS) > build/logs/signoff_$$level.log 2>&1 & \
 	done; \
+	for level in wlx_top wlx_top_compact; do wait -n || status=1; done; \
+	for level in wlx_top wlx_top_compact; do tail -n 1 build/logs/signoff_$$level.log; done; \
 	$(MAKE) -k targets ir-share scan xprop reset-bypass band-hold leakage clock-trunk pictures || status=1; \
 	exit $$status
 
