@@ -132,6 +132,7 @@ $(TILE)/final.gds: $(TILE)/final.def flow/common/stream.py
 # The views are written one corner a session, from constraints without the
 # driving cell. The LEF comes with the slow view.
 $(TILE)/views.sdc: constraints/wlx_tile_func.sdc
+	@mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@
 
 $(TILE)/wlx_tile_%.lib: $(TILE)/final.odb $(TILE)/final.spef $(TILE)/views.sdc flow/tile/views.tcl $(COMMON)
