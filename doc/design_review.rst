@@ -207,3 +207,18 @@ the project's own runs, but sign-off's bench check refuses a bench that binds
 into the design. CI passed all 14 checks in three lanes on commit c06a368 (48
 minutes at the lowest priority beside a whole sign-off run; the time on an
 idle machine is not measured).
+
+On commit b89233f, one ``make signoff`` from a new checkout with an empty
+build folder passed the whole sign-off of the tile, the release 1.0 top and
+the compact top, rows 32 to 34 of the table of runs, and every target
+script after them, ``make band-hold`` (L21) among them. The items named for
+S1 to S7 pass there: the compact top's ``routing`` with no marker (S1), its
+``ir`` at 1.485% on VDD and 1.760% on VSS and ``make ir-share`` (S2), its
+``clocks`` and ``make clock-trunk`` (S4), and its goal ``die_area_um2`` at
+214,991 um2 against at most 214,991 (S6); S3 and S7 rest on run D of the
+compact top's record, whose figures the build repeats. A fresh clone's tag
+list holds no tag, and the README names each release by its commit (L19).
+The table of runs states the share's measure for both tops (L20). CI passed
+all 17 checks of that commit in a fresh clone in 8 minutes 27 seconds on an
+otherwise idle machine (L22), with the compact top's early and floorplan
+checks and the floorplan check of S5 among them.

@@ -64,6 +64,12 @@ Run   Level      Stage reached                    Commit     WNS (ps)  TNS (ps) 
                  Vt swap                                                                                  (49%, 64.4%)
 31    compact    sign-off power and IR checks     92bdc76    \-        \-        \-     \-        \-   \-             ``compact_top.rst``
                  of run 30
+32    wlx_tile   make signoff, clean checkout     b89233f    +21.5     0         +5.5   0         0    8,726 (57%)    ``signoff.rst``
+                 on a new machine: PASS
+33    wlx_top    make signoff, clean checkout     b89233f    +9.2      0         +9.7   0         0    104,379        ``signoff.rst``
+                 on a new machine: PASS                                                                   (37%, 48.6%)
+34    compact    make signoff, clean checkout     b89233f    +13.5     0         +13.0  0         0    103,902        ``signoff.rst``
+                 on a new machine: PASS                                                                   (49%, 64.4%)
 ====  =========  ===============================  =========  ========  ========  =====  ========  ===  =============  ============================
 
 The level ``compact`` is the compact six-lane top, ``wlx_top_compact``.

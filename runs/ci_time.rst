@@ -172,15 +172,42 @@ band-hold`` failed all twelve runs and exited with status 2. Each run logged
 
     BENCH ERROR at 133796 ps, cycle 151: band register band_second of wlx_tb.dut.g_tile[0].u_tile.u_datapath.u_band.u_band_hold.unnamedblk1 changed outside its load phase
 
-6. Open
+6. Whole run on an idle machine
+===============================
+
+A fresh clone of commit b89233f ran ``.ci/run`` with ``CI=true`` and an
+empty HOME, on a machine that ran nothing else but an editor. It passed
+all 17 checks in 8 min 27 s (``real`` of ``time``), against the aim of 20
+minutes and the 26 min 25 s of release 1.0. Its summary::
+
+    PASS  unit-fp                   38 s
+    PASS  unit-model                17 s
+    PASS  signoff-top               63 s
+    PASS  signoff-tile              62 s
+    PASS  flow-tile                 37 s
+    PASS  equivalence               11 s
+    PASS  early                    286 s
+    PASS  flow-top                  19 s
+    PASS  floorplan                  7 s
+    PASS  early-compact             37 s
+    PASS  floorplan-compact         22 s
+    PASS  xprop                      0 s
+    PASS  reset-bypass               0 s
+    PASS  band-hold                127 s
+    PASS  coverage-top              97 s
+    PASS  coverage-tile             80 s
+    PASS  mutants-top              467 s
+    0 open
+    17 passed, 0 failed
+
+The top's mutant check, 467 s, is the longest, and starts at once in its
+own lane, so the run ends shortly after it. The floorplan checks of both
+outlines pass since commit 4f68320 mended the outline name in
+``scripts/check_floorplan.tcl``.
+
+7. Open
 =======
 
-- ``floorplan`` fails on commit 3d78b9e. ``scripts/check_floorplan.tcl``
-  sets ``outline`` to the die's points (line 493) after the top's settings
-  set it to the outline's name, so its ``layers`` check opens a limits file
-  named after the points. The same fault fails ``floorplan-compact``.
-- ``early-compact`` fails until ``signoff/wlx_top_compact.toml`` exists on
-  this branch: the command stops with no configuration to read.
 - The 26 min 25 s of release 1.0 was not repeated, and the per-check times
   of that run are not known.
 - The per-check times of section 1 were taken with the layout tools on 6

@@ -28,3 +28,18 @@ wlx_top,setup_slack_ns,0.009192
 wlx_top,synth_cells,20192
 wlx_top,timed_endpoints,33070
 wlx_top,wire_length_um,610913
+wlx_top_compact,bench_lane_segment_cycles,14.26
+wlx_top_compact,bench_segment_latency_cycles,96
+wlx_top_compact,cell_area_um2,5491.85
+wlx_top_compact,core_area_um2,214208
+wlx_top_compact,die_area_um2,214991
+wlx_top_compact,excepted_endpoints,1420
+wlx_top_compact,exceptions,15
+wlx_top_compact,hold_slack_ns,0.01303
+wlx_top_compact,max_delays_ns,0.889
+wlx_top_compact,period_ns,0.889
+wlx_top_compact,power_mw,237.898
+wlx_top_compact,setup_slack_ns,0.013472
+wlx_top_compact,synth_cells,20192
+wlx_top_compact,timed_endpoints,33070
+wlx_top_compact,wire_length_um,494794

@@ -356,3 +356,98 @@ The top's run took 63 minutes, 3,740 s to the end of the DRC deck, and ends::
 
 Both ``record`` checks found every figure of the runs within the bounds of
 ``runs/signoff.csv``, and every figure was equal to that of section 5.
+
+7. Release 1.1: clean checkout
+==============================
+
+``make -j2 signoff`` ran in a new checkout of commit b89233f, with
+``build/`` linked to an empty folder, on a new machine of the same kind that
+held no earlier build. It rebuilt the tile, the release 1.0 top and the
+compact top from the RTL to GDS, views and hand-off, ran the tile's whole
+sign-off with ``--record``, then both tops' whole sign-offs side by side
+with ``--record``, each on 7 cores, and then the target scripts, the scan
+shift of all three levels, the four-state test, the reset bypass proof, the
+band hold check, the leakage and clock trunk reports and the pictures. It
+took 61 minutes and exited 0: every step passed (runs 32 to 34).
+
+Two attempts on this machine ended before it, within a minute, each on a
+fault of the Makefile that a parallel make from an empty folder meets:
+the tile's view constraints were written before their folder existed
+(mended in commit b89233f). No sign-off ran in either.
+
+The layouts repeat: the release 1.0 top's routed DEF has the SHA-256 of
+the build before the outline settings (``6b7e054b...583a``, the compact
+top's record, section 1), and the tile's and 1.0 top's figures that the
+runs wrote to ``runs/signoff.csv`` are equal to the committed ones. The
+compact top's figures are new rows.
+
+The tile's run took 9 minutes on 14 cores and ends::
+
+    PASS  faults       3 of 3 items passed
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS wlx_tile: 29 passed; not applicable: frozen, macros, antenna,
+    levels, record
+
+The release 1.0 top's run took 44 minutes, 2,642 s to the end of the DRC
+deck on 588 of the die's 2,940 windows, and ends::
+
+    PASS  drc          3 of 3 items passed
+    PASS  levels       1 of 1 items passed
+    PASS  goals        3 of 3 items passed
+    PASS  faults       5 of 5 items passed
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS wlx_top: 31 passed; not applicable: frozen, antenna, record
+
+The compact top's run took 35 minutes, 2,088 s to the end of the DRC deck
+on 437 of the die's 2,184 windows, and ends::
+
+    PASS  rebuilt      4 of 4 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  levels       1 of 1 items passed
+    PASS  goals        3 of 3 items passed
+    PASS  faults       7 of 7 items passed
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS wlx_top_compact: 31 passed; not applicable: frozen, antenna, record
+
+The compact top's figures, with the 1.0 top's from the same make run:
+
+==============================  ==================================  ==================================
+Figure                          Release 1.0 top                     Compact top
+==============================  ==================================  ==================================
+Setup, SS                       +9.2 ps, ``u_feeder.u_input.        +13.5 ps, ``u_collect.g_lane[0].
+                                main_beat[128]`` to                 u_buffer.read_pointer[0]`` to
+                                ``u_feeder.u_choice.chosen_q[0]``   ``u_reorder.quad_inverted[382]``
+Hold, FF                        +9.7 ps, fabric clock, ``u_ahb``    +13.0 ps, fabric clock, ``u_ahb``
+Bounding box (goal)             286,654 um2 (at most 286,655)       214,991 um2 (at most 214,991)
+Power, TT workload              239.7 mW                            237.9 mW
+Static IR drop                  1.316% VDD, 1.582% VSS              1.485% VDD (reorder bank 4),
+                                                                    1.760% VSS (reorder bank 2)
+Mutants                         27 of 30, 17 of 20 in control       27 of 30, 17 of 20 in control
+Coverage                        100% of 1,659 lines, 812 branches   100% of 1,659 lines, 812 branches
+Wire length                     610,913 um                          494,794 um
+==============================  ==================================  ==================================
+
+The compact top's bounding box is 214,990.8 um2, which the command rounds
+to 214,991 against its goal of at most 214,991. Both tops leave the same
+six mutants alive (7, 12 and 27 of the whole draw, 91, 98 and 107 of the
+control draw), the six that the README names.
+The scripts after the runs printed, for the compact top::
+
+    PASS  wlx_top SLVT 11.3% of cells, at most 35%
+    PASS  wlx_top RVT  78.8% of cells, at least 30%
+    PASS  channels between tiles: 8, narrowest 8.64 um (g_tile\[0\].u_tile east), widest 8.64 um (g_tile\[5\].u_tile east), at most 12 um
+    PASS  channels tile to outline: 4, narrowest 8.64 um (g_tile\[1\].u_tile east), widest 8.64 um (g_tile\[4\].u_tile north), at most 12 um
+    PASS  setup at slow flat: WNS 5.1 ps, TNS 0.0 ps
+    PASS  hold at slow flat: WNS 27.9 ps, TNS 0.0 ps
+    PASS  hold at fast flat: WNS 7.6 ps, TNS 0.0 ps
+    PASS  VDD: tile 0.254% + top 1.485% = 1.740%, at most 3%
+    PASS  VSS: tile 0.323% + top 1.760% = 2.083%, at most 3%
+      SCAN PASS: 80 chains, longest 781, 1626 bits a chain
+    leakage: wlx_top  eco.odb       74.10 uW   RVT  27790 (75.3%)  LVT   4254 (11.5%)  SLVT   4862 (13.2%)
+    leakage: wlx_top  final.odb     65.37 uW   RVT  29088 (78.8%)  LVT   3664 ( 9.9%)  SLVT   4154 (11.3%)
+
+and for the tile and the release 1.0 top the lines of section 5, equal to
+them. The clock tree targets read the compact top's flops at 439.7 to 462.2
+ps at SS (mean 452.4, skew 22.5) and 283.9 to 303.0 ps at FF (mean 293.3,
+skew 19.1); the band hold check passed all 12 runs of the testbench.

@@ -9,20 +9,31 @@ sprites with texture coordinates, and returns one 384-bit quad per visible
 item in API order. It is hardened on ASAP7 at 1.125 GHz as a top partition,
 `wlx_top`, holding six copies of one lane tile, `wlx_tile`.
 
-![Routed top: six tiles in the L, the hub with its SRAMs at the inside corner](runs/wlx_top_route.png)
+![Routed compact top: four tiles in the south arm, two in the west arm, the hub at the inside corner](runs/wlx_top_compact_route.png)
 
-This is release 1.0 of the block, commit 749d540. Both levels are signed
-off: one `make signoff` in a fresh clone of commit df0f1a6, with `build/`
-linked to an empty folder, rebuilt both levels from the RTL to GDS, ran each
-level's whole sign-off with `--record` and ended `SIGNOFF PASS` at both (29
-checks passed on the tile, 31 on the top), and every target script of the
-project passed after it (runs 25 and 26 of `runs/README.rst`,
-`runs/signoff.rst`, section 5). `signoff/pending` is empty. The sign-off
-command refuses to record in a run with the release bars, so the release
-runs (`signoff run signoff/NAME.toml --release`) are made on the release
-commit, which holds the record: on commit 749d540, both end
-`SIGNOFF PASS` (30 checks passed on the tile and 32 on the top, the record
-check among them; `runs/signoff.rst`, section 6).
+This is release 1.1 of the block: the commit that first holds this
+statement, with the record of its clean-checkout run. It adds a compact
+six-lane top, `wlx_top_compact`, to release 1.0: the same RTL with
+`LANES = 6`, the tile exactly as released (its GDS, LEF and Liberty under
+`views/`) and every target of the specification, in an L whose bounding box
+is 518.40 x 414.72 um, three quarters of the 1.0 top's (specification,
+section 14). Release 1.0's top, `wlx_top`, is built and signed off exactly
+as before, from the same scripts with its own outline settings.
+
+All three levels are signed off: one `make -j2 signoff` in a new checkout
+of commit b89233f, with `build/` linked to an empty folder on a new
+machine, rebuilt the tile and both tops from the RTL to GDS, ran each
+level's whole sign-off with `--record` and ended `SIGNOFF PASS` at all
+three (29 checks passed on the tile, 31 on each top), and every target
+script of the project passed after it (runs 32 to 34 of
+`runs/README.rst`; `runs/signoff.rst`, section 7). `signoff/pending` is
+empty. The sign-off command refuses to record in a run with the release
+bars, so the release runs (`signoff run signoff/NAME.toml --release`) are
+made on the release commit, which holds the record, and are recorded after
+it (`runs/signoff.rst`, section 8).
+
+Release 1.0 is commit 749d540. No release has a tag that a fresh clone of
+the repository shows, so each is named by its commit.
 
 ## RTL freeze
 
@@ -48,68 +59,83 @@ measured 97 cycles against 96.
 ## Targets and results
 
 The table compares each target of the specification with the measured
-figure, the run that gave it and the commit of that run. Unless the row
-says otherwise, the figures come from one `make signoff` in a clean
-checkout of commit df0f1a6 (runs 25 and 26 of `runs/README.rst`), whose
-sign-off figures stand in `runs/signoff.csv` and whose record is
-`runs/signoff.rst`, section 5. The same layout, built from commit c06a368
-(runs 23 and 24), gave every figure equal, and section 4 of that record
-holds its worst paths.
+figures of the tile, the release 1.0 top and the compact top of release
+1.1. Unless the row says otherwise, the figures come from the one
+`make signoff` of commit b89233f (runs 32 to 34 of `runs/README.rst`),
+whose sign-off figures stand in `runs/signoff.csv` and whose record is
+`runs/signoff.rst`, section 7. The tile and the release 1.0 top repeat the
+figures of release 1.0's clean checkout (commit df0f1a6, runs 25 and 26)
+exactly, and section 4 of that record holds their worst paths.
 
-| Target | Specification | Measured | Run, commit |
-| --- | --- | --- | --- |
-| Core clock, SS, setup | 889 ps | tile +21.5 ps, top +9.2 ps (sign-off) | runs 25, 26 |
-| Hold, SS and FF | met | tile +5.5 ps, top +9.7 ps (sign-off, FF) | runs 25, 26 |
-| Flat timing, both levels | met | setup +5.0 ps at SS, hold +7.6 ps at FF | `make targets` |
-| Fabric clock | 2.5 ns | met (sign-off slack, both modes) | run 26 |
-| Scan shift | 100 MHz | met (sign-off shift mode, both levels); 12 tile chains and 80 top chains flushed | runs 25, 26, `make scan` |
-| Throughput | 16 cycles per segment per lane or less | 14.26 | sign-off bench, runs 25, 26 |
-| Latency, uncontended | 96 cycles or less | 96, every phase of the lane interval | sign-off bench, runs 25, 26 |
-| Size, planned | about 357,000 cells at 6 lanes (specification, section 11; first estimate 222,000) | 6 x 56,070 + 20,192 = 356,612 cells | synthesis |
-| Outline | tile 15,602 um2, top box 286,655 um2 | 15,601.8 um2; 286,654.5 um2 | sign-off goals, runs 25, 26 |
-| Tile utilization | 60% | 56.9% routed (19 x 11 grid units) | `make targets` |
-| Channels | 12 um or less | 8.64 um | `make targets` |
-| Vt mix per partition | SLVT 35% or less, RVT 30% or more | tile SLVT 2.9%, RVT 88.5%; top SLVT 13.5%, RVT 76.0% | `make targets` |
-| Leakage at TT, after the Vt swap | reported | tile 35.39 uW (62.35 before); top's own cells 83.80 uW (91.40 before) | `make leakage` |
-| Static IR drop | 3% per rail (tile 1%, top 2%) | tile 0.25% VDD, 0.32% VSS; top 1.32% VDD, 1.58% VSS; sum 1.570% VDD, 1.905% VSS | runs 25, 26, `make ir-share` |
-| Clock insertion, SS | reported | top's flops 498.1 to 532.0 ps (mean 509.9, skew 33.9); tile's flops 220.3 to 249.9 ps (mean 232.4) | `make targets` |
-| Router markers | none | 0 at both levels | runs 25, 26 |
-| DRC deck | no marker that sign-off judges | tile passes; top passes (588 of 2,940 windows, as the command draws them) | runs 25, 26 |
-| Coverage | 90% of lines and branches | tile 100% and 100%; top 100% and 100% | runs 25, 26 |
-| Mutants | 85% caught, 70% in control | tile 28 of 30, 18 of 20; top 27 of 30, 17 of 20 | runs 25, 26 |
-| Equivalence with the RTL | proved | final netlist against synthesis, and RTL against the final netlist (sign-off `equiv`, `rtl`); placed tile whole in CI | runs 25, 26, CI |
-| Released views | equal to the build | LEF and Liberty (SS, TT, FF) of both levels | sign-off `rebuilt`, runs 25, 26 |
-| Power, TT workload | reported | tile 27.4 mW; top 239.7 mW, tiles included | runs 25, 26 |
+| Target | Specification | Tile | Release 1.0 top | Compact top (1.1) | Run, commit |
+| --- | --- | --- | --- | --- | --- |
+| Core clock, SS, setup | 889 ps | +21.5 ps | +9.2 ps | +13.5 ps | sign-off, runs 32 to 34, b89233f |
+| Hold, SS and FF | met | +5.5 ps (FF) | +9.7 ps (FF) | +13.0 ps (FF) | sign-off, runs 32 to 34, b89233f |
+| Flat timing, tile inside the top | met | \- | setup +5.0 ps at SS, hold +7.6 ps at FF | setup +5.1 ps at SS, hold +7.6 ps at FF | `make targets`, b89233f |
+| Fabric clock | 2.5 ns | \- | met | met | sign-off slack, both modes, b89233f |
+| Scan shift | 100 MHz | met; 12 chains flushed | met; 80 chains flushed | met; 80 chains flushed | sign-off shift mode and `make scan`, b89233f |
+| Throughput | 16 cycles per segment per lane or less | 14.26 | 14.26 | 14.26 | sign-off bench, b89233f |
+| Latency, uncontended | 96 cycles or less | 96 | 96 | 96 | sign-off bench, b89233f |
+| Size, planned | about 357,000 cells at 6 lanes (specification, section 11; first estimate 222,000) | 56,070 cells | 6 x 56,070 + 20,192 = 356,612 | 6 x 56,070 + 20,192 = 356,612 | synthesis, b89233f |
+| Outline | tile 15,602 um2; 1.0 top box 286,655 um2; compact box at most 214,991 um2 | 164.16 x 95.04 um, 15,601.8 um2 | 691.20 x 414.72 um box, 286,654.5 um2; L die 214,990.8 um2 | 518.40 x 414.72 um box, 214,990.8 um2; L die 161,243.1 um2 | sign-off goals, b89233f |
+| Used share | reported | 56.9% of the core | 104,379 um2: 37% of the box, 48.6% of the L die | 103,902 um2: 49% of the box, 64.4% of the L die | flow's final report, b89233f |
+| Tile utilization | 60% | 56.9% routed (19 x 11 grid units) | \- | \- | `make targets`, b89233f |
+| Channels | 12 um or less | \- | 8.64 um | 8.64 um | `make targets`, b89233f |
+| Vt mix per partition | SLVT 35% or less, RVT 30% or more | SLVT 2.9%, RVT 88.5% | SLVT 13.5%, RVT 76.0% | SLVT 11.3%, RVT 78.8% | `make targets`, b89233f |
+| Leakage at TT, after the Vt swap | reported | 35.39 uW (62.35 before) | own cells 83.80 uW (91.40 before) | own cells 65.37 uW (74.10 before) | `make leakage`, b89233f |
+| Static IR drop | 3% per rail (tile 1%, top 2%) | 0.25% VDD, 0.32% VSS | 1.32% VDD, 1.58% VSS; with the tile 1.570% and 1.905% | 1.49% VDD, 1.76% VSS; with the tile 1.740% and 2.083% | sign-off and `make ir-share`, b89233f |
+| Clock insertion at the level's flops | reported | 220.3 to 249.9 ps at SS (skew 29.6) | 498.1 to 532.0 ps at SS (skew 33.9); 330.4 to 359.4 ps at FF (skew 29.1) | 439.7 to 462.2 ps at SS (skew 22.5); 283.9 to 303.0 ps at FF (skew 19.1) | `make targets`, b89233f |
+| Router markers | none | 0 | 0 | 0 | sign-off, b89233f |
+| DRC deck | no marker that sign-off judges | passes (36 of 170 windows) | passes (588 of 2,940 windows) | passes (437 of 2,184 windows) | sign-off, b89233f |
+| Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | 100% and 100% | sign-off, b89233f |
+| Mutants | 85% caught, 70% in control | 28 of 30, 18 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | sign-off, b89233f |
+| Equivalence with the RTL | proved | final netlist against synthesis, and RTL against the final netlist (sign-off `equiv`, `rtl`); placed tile whole in CI | as the tile | as the tile | sign-off, b89233f; CI |
+| Released views | equal to the build | LEF and Liberty (SS, TT, FF) | LEF and Liberty | LEF and Liberty | sign-off `rebuilt`, b89233f |
+| Power, TT workload | reported | 27.4 mW | 239.7 mW, tiles included | 237.9 mW, tiles included | sign-off, b89233f |
+
+The measures of the "Used share" row are the same for both tops: the
+placed area of cells, SRAMs and tiles, as a share of the core's bounding
+box (as the flow reports it) and of the L die.
 
 ## Closed and open
 
-Closed: every target in the table, the whole sign-off of both levels from
-one clean checkout, the project's target scripts, the scan shift, the
-four-state test and the reset bypass proof, the hand-off views and the
+Closed: every target in the table at all three levels, the whole sign-off
+of the tile and both tops from one clean checkout, the project's target
+scripts, the scan shift, the four-state test, the reset bypass proof and
+the band hold check, the hand-off views of all three levels and the
 released abstracts (`views/`), which each whole run finds equal to the
-build.
+build, and CI within its aim of 20 minutes: all 17 checks in 8 minutes 27
+seconds in a fresh clone of commit b89233f on an otherwise idle machine
+(`runs/ci_time.rst`, section 6). The compact outline is specified in section 14 of the
+specification, and its review's faults, with release 1.0's review
+findings, stand in `doc/design_review.rst`, each with the run that covers
+it.
 
 These stay open:
 
-- Slot (0,3) of the top is unused with six lanes.
+- Slot (0,3) of the release 1.0 top is unused with six lanes; the compact
+  top is the outline that leaves no slot empty.
+- The compact top's bounding box, 214,990.8 um2, meets its goal of at most
+  214,991 um2 with 0.2 um2 to spare: any growth of the outline fails it.
 - Four mutants of the tile's draw survive (7, 10, 90 and 92, two in each
   draw), within the target; none was proved harmless by a tool.
 - The tile's locked limits give `cells = 52000` as twice a first estimate of
   26,000 cells, while the corrected plan is about 56,000 (specification,
   section 11). Sign-off's size check passes at 56,070 cells, so no pending
   row stands for it.
-- Flat setup across the hierarchy is +5.0 ps at SS, and the tile's
-  utilization is 56.9% against the floor of 56.8% that the grid allows.
+- Flat setup across the hierarchy is +5.0 ps at SS in the 1.0 top and +5.1
+  ps in the compact top, and the tile's utilization is 56.9% against the
+  floor of 56.8% that the grid allows.
 - The trunk's delay buffers (about 20 ps at SS) balance the tiles against
-  the hub to within about half a buffer: the tiles' flops arrive 6.3 ps
-  before the hub's at SS and 2.4 ps after them at FF.
-- The top's Vt swap leaves the paths to and from its ports, tiles and SRAMs
-  alone, which sign-off read up to 27 ps worse than the flow once swapped,
-  so the top's own leakage falls by 8% where the tile's falls by 43%.
-- CI misses its aim of 20 minutes: in a fresh clone of commit 749d540, run
-  through `.ci/run` with an empty HOME on an otherwise idle machine, it
-  passed all 14 checks in three lanes in 26 minutes 25 seconds. The top's
-  mutant check alone takes 13 minutes 23 seconds of it.
+  the hub to within about half a buffer: in the 1.0 top the tiles' flops
+  arrive 6.3 ps before the hub's at SS and 2.4 ps after them at FF, in the
+  compact top 4.1 ps and 10.5 ps after them.
+- The tops' Vt swap leaves the paths to and from their ports, tiles and
+  SRAMs alone, which sign-off read up to 27 ps worse than the flow once
+  swapped, so a top's own leakage falls by 8 to 12% where the tile's falls
+  by 43%.
+- The SRAM views are typical only, so the tops' IR drops and the timing of
+  paths through the SRAMs are estimates, as sign-off notes.
 
 The project's own checks have these known limits:
 
@@ -151,21 +177,25 @@ The project's own checks have these known limits:
 
 ## Building and hand-off
 
-`make gds-tile views-tile gds-top views-top` builds both levels from the RTL
-to GDS and timing views: synthesis, floorplan, placement with scan
-stitching, clock tree, routing, the top's ECO and the Vt swap of each level,
-about 30 minutes on 8 threads. `make handoff` writes the views
-for chip integration to `build/handoff/`: GDS, LEF, Liberty at SS, TT and
-FF, the routed netlist, SPEF, the SDC of both modes and the pin order of
-both levels. `scripts/renew_views.sh` copies the LEF and Liberty files to
-`views/`, the released abstracts that every whole sign-off run compares with
-the build. `make signoff` builds the levels and the hand-off, runs the
-sign-off command on each level in turn with `--record`, writing its
-figures to `runs/signoff.csv`, and then the project's own scripts: `make targets` (Vt mix,
-utilization, channels, clock trees and flat timing at SS and FF),
-`make ir-share`, `make scan`, `make xprop`, `make reset-bypass`,
-`make leakage`, `make clock-trunk` and the pictures. Every step reruns
-when the content of its inputs changes.
+`make gds-tile views-tile gds-top views-top gds-compact views-compact`
+builds the three levels from the RTL to GDS and timing views: the tile, the
+release 1.0 top (`build/wlx_top`) and the compact six-lane top
+(`build/wlx_top_compact`), each through synthesis, floorplan, placement with
+scan stitching, clock tree, routing, the top's ECO and the Vt swap. Both
+tops run the same scripts under `flow/top/`, each with its outline's
+settings file under `flow/top/outlines/`; the compact top takes the tile's
+released views under `views/`. `make handoff` writes the views for chip
+integration to `build/handoff/`: GDS, LEF, Liberty at SS, TT and FF, the
+routed netlist, SPEF, the SDC of both modes and the pin order of each level.
+`scripts/renew_views.sh` copies the LEF and Liberty files to `views/`, the
+released abstracts that every whole sign-off run compares with the build.
+`make signoff` builds the levels and the hand-off, runs the sign-off command
+with `--record` on the tile and then on both tops side by side, writing
+their figures to `runs/signoff.csv`, and then the project's own scripts:
+`make targets` (Vt mix, utilization, channels, clock trees and flat timing
+at SS and FF), `make ir-share`, `make scan`, `make xprop`,
+`make reset-bypass`, `make band-hold`, `make leakage`, `make clock-trunk`
+and the pictures. Every step reruns when the content of its inputs changes.
 
 ## Tools
 
