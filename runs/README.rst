@@ -11,7 +11,8 @@ records beside this file give the cause and fix of each deciding run.
 1. Table of runs
 ================
 
-The table lists the runs in order.
+The table lists the runs in order, but for run 35, which was made before
+run 32 and entered later.
 
 ====  =========  ===============================  =========  ========  ========  =====  ========  ===  =============  ============================
 Run   Level      Stage reached                    Commit     WNS (ps)  TNS (ps)  Hold   Overflow  DRC  Area (um2)     Record
@@ -70,6 +71,14 @@ Run   Level      Stage reached                    Commit     WNS (ps)  TNS (ps) 
                  on a new machine: PASS                                                                   (37%, 48.6%)
 34    compact    make signoff, clean checkout     b89233f    +13.5     0         +13.0  0         0    103,902        ``signoff.rst``
                  on a new machine: PASS                                                                   (49%, 64.4%)
+35    compact    whole sign-off of run 30, made   a74f041    +13.5     0         +13.0  0         0    \-             ``signoff.rst``
+                 before run 32: levels FAIL
+36    wlx_tile   release 1.1 run, whole sign-off  959dbea    +21.5     0         +5.5   0         0    8,726 (57%)    ``signoff.rst``
+                 with the release bars: PASS
+37    wlx_top    release 1.1 run, whole sign-off  959dbea    +9.2      0         +9.7   0         0    104,379        ``signoff.rst``
+                 with the release bars: PASS                                                              (37%, 48.6%)
+38    compact    release 1.1 run, whole sign-off  959dbea    +13.5     0         +13.0  0         0    103,902        ``signoff.rst``
+                 with the release bars: PASS                                                              (49%, 64.4%)
 ====  =========  ===============================  =========  ========  ========  =====  ========  ===  =============  ============================
 
 The level ``compact`` is the compact six-lane top, ``wlx_top_compact``.

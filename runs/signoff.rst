@@ -370,6 +370,14 @@ shift of all three levels, the four-state test, the reset bypass proof, the
 band hold check, the leakage and clock trunk reports and the pictures. It
 took 61 minutes and exited 0: every step passed (runs 32 to 34).
 
+Before it, on an earlier machine, the compact top's first whole run (commit
+a74f041, ``--record``, 6 cores) passed 30 checks and failed only
+``levels``, since it started before the tile's own whole run had written its
+report; ``--only levels`` passed once that report stood (run 35). Its rows
+were not kept. A second whole run of the compact top and one of the release
+1.0 top, started on commit db88374, were ended by that machine's shutdown
+with no verdict.
+
 Two attempts on this machine ended before it, within a minute, each on a
 fault of the Makefile that a parallel make from an empty folder meets:
 the tile's view constraints were written before their folder existed
@@ -451,3 +459,44 @@ and for the tile and the release 1.0 top the lines of section 5, equal to
 them. The clock tree targets read the compact top's flops at 439.7 to 462.2
 ps at SS (mean 452.4, skew 22.5) and 283.9 to 303.0 ps at FF (mean 293.3,
 skew 19.1); the band hold check passed all 12 runs of the testbench.
+
+8. Release 1.1: release runs
+============================
+
+The release runs followed in the same checkout, on commit 959dbea, which
+holds the record of section 7 and the README's statement of release 1.1.
+That commit is release 1.1. Each ran the whole sign-off with the release
+bars into a folder of its own (``signoff run signoff/NAME.toml --release
+--out build/signoff/NAME-release``): the tile first on 14 cores, then both
+tops side by side on 6 cores each. While they ran, this record and the
+table of runs held the uncommitted paragraph and row of run 35, which no
+check reads; every other file was that of commit 959dbea.
+
+The tile's run took 10 minutes and ends::
+
+    PASS  faults       3 of 3 items passed
+    PASS  record       16 of 16 items passed
+    SIGNOFF PASS wlx_tile: 30 passed; not applicable: frozen, macros, antenna, levels
+
+The release 1.0 top's run took 50 minutes, 2,974 s to the end of the DRC
+deck, and ends::
+
+    PASS  drc          3 of 3 items passed
+    PASS  levels       1 of 1 items passed
+    PASS  goals        3 of 3 items passed
+    PASS  faults       5 of 5 items passed
+    PASS  record       17 of 17 items passed
+    SIGNOFF PASS wlx_top: 32 passed; not applicable: frozen, antenna
+
+The compact top's run took 40 minutes, 2,392 s to the end of the DRC deck,
+and ends::
+
+    PASS  drc          3 of 3 items passed
+    PASS  levels       1 of 1 items passed
+    PASS  goals        3 of 3 items passed
+    PASS  faults       7 of 7 items passed
+    PASS  record       17 of 17 items passed
+    SIGNOFF PASS wlx_top_compact: 32 passed; not applicable: frozen, antenna
+
+Each ``record`` check found every figure of its run within the bounds of
+``runs/signoff.csv`` (runs 36 to 38).

@@ -11,8 +11,7 @@ item in API order. It is hardened on ASAP7 at 1.125 GHz as a top partition,
 
 ![Routed compact top: four tiles in the south arm, two in the west arm, the hub at the inside corner](runs/wlx_top_compact_route.png)
 
-This is release 1.1 of the block: the commit that first holds this
-statement, with the record of its clean-checkout run. It adds a compact
+This is release 1.1 of the block, commit 959dbea. It adds a compact
 six-lane top, `wlx_top_compact`, to release 1.0: the same RTL with
 `LANES = 6`, the tile exactly as released (its GDS, LEF and Liberty under
 `views/`) and every target of the specification, in an L whose bounding box
@@ -29,8 +28,10 @@ script of the project passed after it (runs 32 to 34 of
 `runs/README.rst`; `runs/signoff.rst`, section 7). `signoff/pending` is
 empty. The sign-off command refuses to record in a run with the release
 bars, so the release runs (`signoff run signoff/NAME.toml --release`) are
-made on the release commit, which holds the record, and are recorded after
-it (`runs/signoff.rst`, section 8).
+made on the release commit, which holds the record: on commit 959dbea, all
+three end `SIGNOFF PASS` (30 checks passed on the tile and 32 on each top,
+the record check among them; runs 36 to 38, `runs/signoff.rst`, section
+8).
 
 Release 1.0 is commit 749d540. No release has a tag that a fresh clone of
 the repository shows, so each is named by its commit.
@@ -100,7 +101,7 @@ box (as the flow reports it) and of the L die.
 ## Closed and open
 
 Closed: every target in the table at all three levels, the whole sign-off
-of the tile and both tops from one clean checkout, the project's target
+of the tile and both tops from one clean checkout and their release runs, the project's target
 scripts, the scan shift, the four-state test, the reset bypass proof and
 the band hold check, the hand-off views of all three levels and the
 released abstracts (`views/`), which each whole run finds equal to the
