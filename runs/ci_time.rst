@@ -200,6 +200,9 @@ minutes and the 26 min 25 s of release 1.0. Its summary::
     0 open
     17 passed, 0 failed
 
+A second run in the same way, in a fresh clone of commit a3db8b4, which
+records the release runs, passed all 17 checks in 8 min 21 s.
+
 The top's mutant check, 467 s, is the longest, and starts at once in its
 own lane, so the run ends shortly after it. The floorplan checks of both
 outlines pass since commit 4f68320 mended the outline name in
