@@ -62,7 +62,8 @@ set_reset_inputs $resets
 
 read_rtl -top $top {*}$blackboxes $rtl_files
 link_design $top
-read_sdc -read_dir /opt/signoff $sdc
+# The constraints read sign-off's helper and the speed grade's settings.
+read_sdc -read_dir /opt/signoff -read_dir [file normalize grades] $sdc
 
 # ----------------------------------------------------------------------------
 # Synthesis
