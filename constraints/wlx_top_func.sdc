@@ -11,7 +11,12 @@ set_case_analysis 0 [get_ports test_mode]
 # Core clock
 # ----------------------------------------------------------------------------
 
-set core_period 889
+# The period is the speed grade's, from its settings under grades/. A
+# grade's own constraints name it in wlx_grade and read this file, which
+# otherwise takes the grade of release 1.0 and 1.1.
+set grade [expr {[info exists ::wlx_grade] ? $::wlx_grade : 1125}]
+source [file join [file dirname [info script]] .. grades $grade.tcl]
+set core_period $grade_period
 create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]

@@ -115,9 +115,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 
 # The commit request reaches clk through a synchroniser, and the held
 # configuration is captured behind it while it stands still, so each path
-# from hclk is bounded by one functional core period (889 ps) from its
-# launching flop. The clocks stay asynchronous in this mode.
-set_max_delay 889 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+# from hclk is bounded by one functional core period, the speed grade's,
+# from its launching flop. The clocks stay asynchronous in this mode.
+set grade [expr {[info exists ::wlx_grade] ? $::wlx_grade : 1125}]
+source [file join [file dirname [info script]] .. grades $grade.tcl]
+set_max_delay $grade_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 
 # The same paths have no hold check, since their capture waits on the
 # synchronised request.
@@ -126,7 +128,7 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 # The acknowledge and the core-in-reset status reach hclk through
 # synchronisers, so each path from clk is bounded by one functional core
 # period.
-set_max_delay 889 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay $grade_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 
 # The same paths have no hold check, since they end on synchroniser inputs.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]

@@ -1,0 +1,9 @@
+# ============================================================================
+# wlx_top_1200_shift.sdc
+# Top partition timing in scan shift mode, speed grade 1200 (1.2 GHz)
+# ============================================================================
+
+# The top's constraints at the grade's settings
+set ::wlx_grade 1200
+source [file join [file dirname [info script]] wlx_top_shift.sdc]
+unset ::wlx_grade

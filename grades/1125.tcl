@@ -1,0 +1,53 @@
+# ============================================================================
+# 1125.tcl
+# Speed grade of release 1.0 and 1.1: core clock at 1.125 GHz
+# ============================================================================
+
+# Read by the constraints, the layout scripts and the target checks. Each
+# setting is one 'set NAME VALUE' line, so that the Python checks read it
+# too. Every grade's file sets the same names.
+
+# Core clock period in ps
+set grade_period 889
+
+# Suffix of the grade's level names and build folders: wlx_tile and
+# wlx_top_compact at this grade
+set grade_suffix ""
+
+# ----------------------------------------------------------------------------
+# Lane tile outline
+# ----------------------------------------------------------------------------
+
+# Width in 8.64 um grid units, and the abstract whose pins the tile takes.
+# Left empty, the width is the least that holds the cells at 60% and the
+# pins are placed anew.
+set tile_width_units ""
+set tile_pins_lef ""
+
+# ----------------------------------------------------------------------------
+# Lane tile repair targets, ps
+# ----------------------------------------------------------------------------
+
+# Setup margin of the repairs after placement, after the tree and at
+# global route
+set tile_setup_margin 0
+# Hold margin above the uncertainty, since flat timing reads hold inside a
+# tile a few ps worse than the tile alone
+set tile_hold_margin 10
+# Setup that a cell keeps on every path through it when the Vt recovery
+# swaps it toward RVT. After a swap to 5 ps, flat timing across the
+# hierarchy read a multiply-add path inside every tile at -6.4 ps, 11.4 ps
+# under the tile's own figure.
+set tile_vt_setup_margin 20
+set tile_vt_hold_margin 10
+
+# ----------------------------------------------------------------------------
+# Top partition repair targets, ps
+# ----------------------------------------------------------------------------
+
+set top_hold_margin 10
+# Extraction took 12.4 ps from the worst setup slack of global route on the
+# first routed top, so repair at global route keeps that much in hand.
+set top_route_setup_margin 15
+set top_eco_setup_margin 5
+set top_vt_setup_margin 5
