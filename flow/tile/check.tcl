@@ -3,7 +3,8 @@
 # Lane tile placement checks for one mode
 # ============================================================================
 
-read_db build/wlx_tile/place.odb
+source flow/tile/settings.tcl
+read_db $tile_dir/place.odb
 source flow/common/libraries.tcl
 source flow/common/checks.tcl
 

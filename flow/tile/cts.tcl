@@ -3,9 +3,10 @@
 # Lane tile clock tree, and timing repair behind it
 # ============================================================================
 
-read_db build/wlx_tile/place.odb
+source flow/tile/settings.tcl
+read_db $tile_dir/place.odb
 source flow/common/libraries.tcl
-read_sdc constraints/wlx_tile_func.sdc
+read_sdc $tile_sdc
 unset_case_analysis [get_ports scan_en]
 
 set_routing_layers -signal M2-M6 -clock M4-M6
@@ -28,7 +29,7 @@ set_propagated_clock [all_clocks]
 # The port budgets count from the tree's mean arrival, so the constraints
 # are read again now that a tree exists.
 set ::clock_tree_built 1
-read_sdc constraints/wlx_tile_func.sdc
+read_sdc $tile_sdc
 unset_case_analysis [get_ports scan_en]
 
 estimate_parasitics -placement
@@ -39,12 +40,13 @@ detailed_placement
 # Setup and hold repair
 # ----------------------------------------------------------------------------
 
-# Hold gets 10 ps above the uncertainty, because flat timing reads hold
-# inside a tile a few ps worse than the tile alone.
+# Setup and hold are repaired to the grade's margins, hold above the
+# uncertainty, because flat timing reads hold inside a tile a few ps worse
+# than the tile alone.
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 10
+repair_timing -setup -setup_margin $tile_setup_margin
+repair_timing -hold -hold_margin $tile_hold_margin
 detailed_placement
 optimize_mirroring
 check_placement -verbose
@@ -54,7 +56,7 @@ check_placement -verbose
 # ----------------------------------------------------------------------------
 
 estimate_parasitics -placement
-set report build/wlx_tile/cts.rpt
+set report $tile_dir/cts.rpt
 tee -file $report         {report_worst_slack -max -digits 1}
 tee -file $report -append {report_tns -max -digits 1}
 tee -file $report -append {report_worst_slack -min -digits 1}
@@ -63,4 +65,4 @@ tee -file $report -append {report_clock_skew -digits 1}
 tee -file $report -append {report_checks -path_delay max -group_path_count 5 -digits 1}
 tee -file $report -append {report_checks -path_delay min -group_path_count 5 -digits 1}
 
-write_db build/wlx_tile/cts.odb
+write_db $tile_dir/cts.odb

@@ -3,10 +3,11 @@
 # Lane tile outline, grid, pins and scan flops
 # ============================================================================
 
+source flow/tile/settings.tcl
 source flow/common/libraries.tcl
-read_verilog build/wlx_tile/synth/wlx_tile.v
+read_verilog $tile_dir/synth/wlx_tile.v
 link_design wlx_tile
-read_sdc constraints/wlx_tile_func.sdc
+read_sdc $tile_sdc
 
 # ----------------------------------------------------------------------------
 # Outline
@@ -38,6 +39,10 @@ set growth 1.067
 set needed [expr {($cell_area + $scan_area) * $growth / 0.60}]
 set rows_units 11
 set site_units [expr {int(ceil($needed / ($rows_units * $unit) / $unit))}]
+# A grade that drops into a released floorplan keeps that tile's width.
+if {$tile_width_units ne ""} {
+  set site_units $tile_width_units
+}
 set width  [expr {$site_units * $unit}]
 set height [expr {$rows_units * $unit}]
 puts [format "outline: %.2f x %.2f um, cells %.1f um2, scan %.1f um2, %.1f%% at synthesis" \
@@ -97,7 +102,59 @@ set_io_pin_constraint -pin_names {vin_valid vin_data[*] vin_credit} \
   -region [format "right:%.2f-%.2f" [expr {$height - 30}] $height]
 set_io_pin_constraint -pin_names {res_* clk rst_n scan_*} \
   -region [format "top:%.2f-%.2f" [expr {$width - 30}] $width]
-place_pins -hor_layers {M4 M6} -ver_layers M5 -corner_avoidance 1
+# A grade that drops into a released floorplan takes each pin's layer and
+# shape from that tile's abstract instead.
+if {$tile_pins_lef eq ""} {
+  place_pins -hor_layers {M4 M6} -ver_layers M5 -corner_avoidance 1
+} else {
+  # The abstract is read whole first, since a pin's USE follows its name.
+  # Only signal pins are copied: the supply pins are the strap grid's,
+  # which the grid below draws at the released tile's positions.
+  set tech [$db getTech]
+  set channel [open $tile_pins_lef]
+  set pin ""
+  set uses [dict create]
+  set shapes [dict create]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
+      dict set uses $pin SIGNAL
+      dict set shapes $pin {}
+    } elseif {$pin ne "" && [regexp {^\s*USE\s+(\S+)\s*;} $line -> use]} {
+      dict set uses $pin $use
+    } elseif {$pin ne "" && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer_name]} {
+      set layer_now $layer_name
+    } elseif {$pin ne "" && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x1 y1 x2 y2]} {
+      dict lappend shapes $pin [list $layer_now $x1 $y1 $x2 $y2]
+    } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $pin} {
+      set pin ""
+    }
+  }
+  close $channel
+  set placed 0
+  dict for {pin use} $uses {
+    if {$use in {POWER GROUND}} {
+      continue
+    }
+    set bterm [$block findBTerm $pin]
+    if {$bterm eq "NULL"} {
+      error "the pin $pin of $tile_pins_lef is not a port of the tile"
+    }
+    foreach shape [dict get $shapes $pin] {
+      lassign $shape layer_name x1 y1 x2 y2
+      set bpin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $bpin [$tech findLayer $layer_name] [expr {round($x1 * $dbu)}] \
+        [expr {round($y1 * $dbu)}] [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+      $bpin setPlacementStatus PLACED
+      incr placed
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] eq "SIGNAL" && [llength [$bterm getBPins]] == 0} {
+      error "the tile's port [$bterm getName] has no pin in $tile_pins_lef"
+    }
+  }
+  puts "pins: $placed pins from $tile_pins_lef"
+}
 
 # ----------------------------------------------------------------------------
 # Scan flops
@@ -107,5 +164,5 @@ source flow/common/scan.tcl
 swap_scan_flops scan_en
 global_connect
 
-write_db  build/wlx_tile/floorplan.odb
-write_def build/wlx_tile/floorplan.def
+write_db  $tile_dir/floorplan.odb
+write_def $tile_dir/floorplan.def

@@ -3,9 +3,10 @@
 # Lane tile scan stitching and timing-driven placement
 # ============================================================================
 
-read_db build/wlx_tile/floorplan.odb
+source flow/tile/settings.tcl
+read_db $tile_dir/floorplan.odb
 source flow/common/libraries.tcl
-read_sdc constraints/wlx_tile_func.sdc
+read_sdc $tile_sdc
 
 # The layout is timed with scan_en free, so that shift paths get hold repair
 # and scan_en gets a buffer tree. Sign-off holds it in each mode.
@@ -50,7 +51,7 @@ global_placement -density 0.65 -timing_driven -routability_driven -skip_io
 estimate_parasitics -placement
 buffer_ports
 repair_design
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin $tile_setup_margin
 detailed_placement
 optimize_mirroring
 check_placement -verbose
@@ -60,12 +61,12 @@ check_placement -verbose
 # ----------------------------------------------------------------------------
 
 estimate_parasitics -placement
-set report build/wlx_tile/place.rpt
+set report $tile_dir/place.rpt
 tee -file $report         {report_worst_slack -max -digits 1}
 tee -file $report -append {report_tns -max -digits 1}
 tee -file $report -append {report_design_area}
 tee -file $report -append {report_checks -path_delay max -group_path_count 10 -digits 1}
 
-write_db  build/wlx_tile/place.odb
-write_def build/wlx_tile/place.def
-write_verilog -remove_cells {TAPCELL_ASAP7_75t_R} build/wlx_tile/place.v
+write_db  $tile_dir/place.odb
+write_def $tile_dir/place.def
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_R} $tile_dir/place.v

@@ -3,10 +3,11 @@
 # Lane tile global and detailed routing, fill and extraction
 # ============================================================================
 
-read_db build/wlx_tile/cts.odb
+source flow/tile/settings.tcl
+read_db $tile_dir/cts.odb
 source flow/common/libraries.tcl
 set ::clock_tree_built 1
-read_sdc constraints/wlx_tile_func.sdc
+read_sdc $tile_sdc
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 
@@ -22,31 +23,31 @@ set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-M6 0.2
 global_route -congestion_iterations 50 \
-  -congestion_report_file build/wlx_tile/congestion.rpt
+  -congestion_report_file $tile_dir/congestion.rpt
 
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 10
+repair_timing -setup -setup_margin $tile_setup_margin
+repair_timing -hold -hold_margin $tile_hold_margin
 detailed_placement
 global_route -start_incremental
-global_route -end_incremental -congestion_report_file build/wlx_tile/congestion_repair.rpt
+global_route -end_incremental -congestion_report_file $tile_dir/congestion_repair.rpt
 
 repair_antennas -ratio_margin 20
-set report build/wlx_tile/groute.rpt
+set report $tile_dir/groute.rpt
 estimate_parasitics -global_routing
 tee -file $report         {report_worst_slack -max -digits 1}
 tee -file $report -append {report_tns -max -digits 1}
 tee -file $report -append {report_worst_slack -min -digits 1}
 tee -file $report -append {report_design_area}
-write_db build/wlx_tile/groute.odb
+write_db $tile_dir/groute.odb
 
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
 
-detailed_route -output_drc build/wlx_tile/route_drc.rpt -droute_end_iter 64 -verbose 0
-check_antennas -report_file build/wlx_tile/antenna.rpt
+detailed_route -output_drc $tile_dir/route_drc.rpt -droute_end_iter 64 -verbose 0
+check_antennas -report_file $tile_dir/antenna.rpt
 
 # ----------------------------------------------------------------------------
 # Fill
@@ -69,14 +70,14 @@ check_placement -verbose
 
 # The database is written before extraction, which drops the router's
 # patches. The Vt swap writes the final DEF and netlist from it.
-write_db      build/wlx_tile/route.odb
+write_db      $tile_dir/route.odb
 
 # ----------------------------------------------------------------------------
 # Extraction and results
 # ----------------------------------------------------------------------------
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-set report build/wlx_tile/route.rpt
+set report $tile_dir/route.rpt
 tee -file $report         {report_worst_slack -max -digits 1}
 tee -file $report -append {report_tns -max -digits 1}
 tee -file $report -append {report_worst_slack -min -digits 1}
@@ -86,4 +87,4 @@ tee -file $report -append {report_clock_skew -digits 1}
 tee -file $report -append {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 tee -file $report -append {report_checks -path_delay max -group_path_count 5 -digits 1}
 tee -file $report -append {report_checks -path_delay min -group_path_count 5 -digits 1}
-write_spef    build/wlx_tile/route.spef
+write_spef    $tile_dir/route.spef

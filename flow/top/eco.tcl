@@ -94,7 +94,7 @@ set trunk_estimate ""
 puts "eco: [balance_trunk] delay buffers on the clock trunk"
 keep_trunk
 
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin $top_eco_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

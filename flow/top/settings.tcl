@@ -16,20 +16,28 @@ proc setting {name default} {
   return $default
 }
 
-# Each outline has a settings file of its own, and builds in a folder of
+# WLX_GRADE names the speed grade, whose settings under grades/ give the
+# period, the repair targets and the suffix of the level's name. Without it
+# the top builds at the grade of release 1.0 and 1.1.
+set grade       [setting WLX_GRADE 1125]
+source $flow_root/grades/$grade.tcl
+
+# Each outline has a settings file of its own, which names the tile's views
+# of the grade, and each level, an outline at a grade, builds in a folder of
 # its own name.
 set outline     [setting TOP_OUTLINE  wlx_top]
 source $flow_root/flow/top/outlines/$outline.tcl
+set level       $outline$grade_suffix
 
 set platform    $::env(FLOW_HOME)/platforms/asap7
-set results_dir [setting TOP_RESULTS  $flow_root/build/$outline]
+set results_dir [setting TOP_RESULTS  $flow_root/build/$level]
 set netlist     [setting TOP_NETLIST  $results_dir/synth/wlx_top.v]
-set sdc_file    [setting TOP_SDC      $flow_root/constraints/wlx_top_func.sdc]
-set tile_lef    [setting TILE_LEF     $tile_view_dir/wlx_tile.lef]
-set tile_netlist [setting TILE_NETLIST $flow_root/build/wlx_tile/final.v]
+set sdc_file    [setting TOP_SDC      $flow_root/constraints/wlx_top${grade_suffix}_func.sdc]
+set tile_lef    [setting TILE_LEF     $tile_view_prefix.lef]
+set tile_netlist [setting TILE_NETLIST $flow_root/build/wlx_tile$grade_suffix/final.v]
 set tile_libs   [dict create \
-  slow [setting TILE_LIB_SLOW $tile_view_dir/wlx_tile_slow.lib] \
-  fast [setting TILE_LIB_FAST $tile_view_dir/wlx_tile_fast.lib]]
+  slow [setting TILE_LIB_SLOW ${tile_view_prefix}_slow.lib] \
+  fast [setting TILE_LIB_FAST ${tile_view_prefix}_fast.lib]]
 
 set tile_master       wlx_tile
 set cache_master      fakeram_256x128
@@ -134,11 +142,10 @@ set sram_strap_pitch 2.16
 set signal_layers   M2-M7
 set place_density   0.6
 
-# Hold is repaired to 10 ps above the uncertainty
-set hold_margin     10
-# Extraction took 12.4 ps from the worst setup slack of global route on the
-# first routed top, so repair at global route keeps that much in hand.
-set route_setup_margin 15
+# Repair targets in ps, the grade's: hold above the uncertainty, and setup
+# at global route, which keeps in hand what extraction takes
+set hold_margin        $top_hold_margin
+set route_setup_margin $top_route_setup_margin
 
 # The vertex ready flop and the reset synchronisers stand in the vertex
 # slot's northwest corner, of this width and height in um.

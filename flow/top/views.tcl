@@ -13,7 +13,7 @@ set corners [list $corner]
 # The layout stages load SS and FF alone. The typical view takes the tile's
 # typical view and the same SRAM views, which the kit gives at one corner.
 if {$corner eq "typical"} {
-  set tile_lib [setting TILE_LIB_TYPICAL $tile_view_dir/wlx_tile_typical.lib]
+  set tile_lib [setting TILE_LIB_TYPICAL ${tile_view_prefix}_typical.lib]
   if {![file exists $tile_lib]} {
     error "the tile's TT view $tile_lib is missing: write the tile's views first"
   }
@@ -29,7 +29,7 @@ unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 read_spef $results_dir/final.spef
 
-write_timing_model -corner $corner -library_name wlx_top_$corner \
+write_timing_model -corner $corner -library_name wlx_top${grade_suffix}_$corner \
   $results_dir/wlx_top_$corner.lib
 
 if {$corner eq "slow"} {

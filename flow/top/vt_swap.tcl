@@ -58,7 +58,7 @@ set_dont_touch $kept_cells
 puts "vt: [llength $kept_cells] cells on the paths of ports and macros kept"
 
 # The margins of the ECO before it
-set vt_setup_margin 5
+set vt_setup_margin $top_vt_setup_margin
 set vt_hold_margin  $hold_margin
 source $flow_root/flow/common/vt_swap.tcl
 unset_dont_touch $kept_cells

@@ -7,8 +7,9 @@
 # Tile views
 # ----------------------------------------------------------------------------
 
-# The tile's views from its own build
-set tile_view_dir  $flow_root/build/wlx_tile
+# The tile's views from its own build at the grade, whose files start with
+# this prefix
+set tile_view_prefix $flow_root/build/wlx_tile$grade_suffix/wlx_tile
 
 # ----------------------------------------------------------------------------
 # Slots

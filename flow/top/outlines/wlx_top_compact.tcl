@@ -7,8 +7,9 @@
 # Tile views
 # ----------------------------------------------------------------------------
 
-# The tile as released, by its committed abstract and timing views
-set tile_view_dir  $flow_root/views
+# The tile of the grade, by its committed abstract and timing views, whose
+# files start with this prefix
+set tile_view_prefix $flow_root/views/wlx_tile$grade_suffix
 
 # ----------------------------------------------------------------------------
 # Slots
