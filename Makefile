@@ -15,9 +15,15 @@ SHELL       := /bin/bash
         synth-compact floorplan-compact place-compact cts-compact route-compact eco-compact \
         vt-compact gds-compact views-compact \
         leakage targets clock-trunk ir-share signoff handoff pictures xprop scan reset-bypass \
-        check-floorplan-compact early-compact
+        check-floorplan-compact early-compact plan \
+        synth-tile-1200 floorplan-tile-1200 place-tile-1200 check-tile-1200 cts-tile-1200 route-tile-1200 \
+        vt-tile-1200 views-tile-1200 gds-tile-1200 \
+        synth-compact-1200 floorplan-compact-1200 place-compact-1200 cts-compact-1200 route-compact-1200 \
+        eco-compact-1200 vt-compact-1200 gds-compact-1200 views-compact-1200 \
+        check-floorplan-compact-1200 early-compact-1200
 
-TILE := build/wlx_tile
+TILE      := build/wlx_tile
+TILE_1200 := build/wlx_tile_1200
 TOP  := build/wlx_top
 KIT  := $(FLOW_HOME)/platforms/asap7
 
@@ -56,102 +62,127 @@ FORCE:
 # Lane tile
 # ----------------------------------------------------------------------------
 
-TILE_SYNTH := $(SYNTH) -top wlx_tile -out $(TILE)/synth -sdc constraints/wlx_tile_func.sdc \
-              -reset rst_n
+# Each speed grade builds the tile in a folder of its own from the same
+# scripts, which read the grade's settings under grades/: build/wlx_tile at
+# the grade of release 1.0 and 1.1 (1125), and build/wlx_tile_1200 at 1.2
+# GHz. The grade's constraints read the tile's and the grade's settings.
 
-$(TILE)/.synth.sum: $(TILE_RTL) tools/synth.tcl constraints/wlx_tile_func.sdc FORCE
-	$(call stamp,$(TILE_SYNTH))
+# $(1): grade, $(2): suffix of its level names, $(3): suffix of its make
+# targets
+define tile_rules
+T$(2)            := build/wlx_tile$(2)
+T$(2)_SDC        := constraints/wlx_tile$(2)_func.sdc
+T$(2)_SDCS       := $$(sort $$(T$(2)_SDC) constraints/wlx_tile_func.sdc grades/$(1).tcl)
+T$(2)_ROUTER     := $(if $(2),WLX_GRADE=$(1) )$(ROUTER)
+T$(2)_PINS       := $$(shell sed -n 's/^set tile_pins_lef //p' grades/$(1).tcl | tr -d '"')
+T$(2)_SYNTH      := $(SYNTH) -top wlx_tile -out build/wlx_tile$(2)/synth -sdc $$(T$(2)_SDC) -reset rst_n
 
-$(TILE)/synth/wlx_tile.v: $(TILE)/.synth.sum
-	@mkdir -p $(@D)
-	$(TILE_SYNTH) $(TILE_RTL) > $(TILE)/synth/synth.log 2>&1 || { tail -20 $(TILE)/synth/synth.log; exit 1; }
-	@cat $(TILE)/synth/cells.txt
+build/wlx_tile$(2)/.synth.sum: $(TILE_RTL) tools/synth.tcl $$(T$(2)_SDCS) FORCE
+	$$(call stamp,$$(T$(2)_SYNTH))
 
-$(TILE)/.floorplan.sum: $(TILE)/synth/wlx_tile.v flow/tile/floorplan.tcl $(COMMON) \
-                        constraints/wlx_tile_func.sdc FORCE
-	$(call stamp,$(ROUTER))
+build/wlx_tile$(2)/synth/wlx_tile.v: build/wlx_tile$(2)/.synth.sum
+	@mkdir -p $$(@D)
+	$$(T$(2)_SYNTH) $(TILE_RTL) > $$(@D)/synth.log 2>&1 || { tail -20 $$(@D)/synth.log; exit 1; }
+	$(SYNTH_SDC_CHECK) $$(@D)/synth.log
+	@cat $$(@D)/cells.txt
 
-$(TILE)/floorplan.odb: $(TILE)/.floorplan.sum
-	$(ROUTER) -log $(TILE)/floorplan.log flow/tile/floorplan.tcl > /dev/null
+build/wlx_tile$(2)/.floorplan.sum: build/wlx_tile$(2)/synth/wlx_tile.v flow/tile/floorplan.tcl \
+                                   flow/tile/settings.tcl $(COMMON) $$(T$(2)_SDCS) $$(T$(2)_PINS) FORCE
+	$$(call stamp,$$(T$(2)_ROUTER))
 
-$(TILE)/.place.sum: $(TILE)/floorplan.odb flow/tile/place.tcl $(COMMON) \
-                    constraints/wlx_tile_func.sdc FORCE
-	$(call stamp,$(ROUTER))
+build/wlx_tile$(2)/floorplan.odb: build/wlx_tile$(2)/.floorplan.sum
+	$$(T$(2)_ROUTER) -log $$(@D)/floorplan.log flow/tile/floorplan.tcl > /dev/null
 
-$(TILE)/place.odb: $(TILE)/.place.sum
-	$(ROUTER) -log $(TILE)/place.log flow/tile/place.tcl > /dev/null
-	@head -3 $(TILE)/place.rpt
+build/wlx_tile$(2)/.place.sum: build/wlx_tile$(2)/floorplan.odb flow/tile/place.tcl flow/tile/settings.tcl \
+                               $(COMMON) $$(T$(2)_SDCS) FORCE
+	$$(call stamp,$$(T$(2)_ROUTER))
 
-$(TILE)/place.png: $(TILE)/place.odb flow/common/picture.tcl
-	DEF_FILE=$(TILE)/place.def IMAGE_FILE=$@ $(VIEWER) -log $(TILE)/picture.log \
+build/wlx_tile$(2)/place.odb: build/wlx_tile$(2)/.place.sum
+	$$(T$(2)_ROUTER) -log $$(@D)/place.log flow/tile/place.tcl > /dev/null
+	@head -3 $$(@D)/place.rpt
+
+build/wlx_tile$(2)/place.png: build/wlx_tile$(2)/place.odb flow/common/picture.tcl
+	DEF_FILE=$$(@D)/place.def IMAGE_FILE=$$@ $(VIEWER) -log $$(@D)/picture.log \
 	  flow/common/picture.tcl > /dev/null
 
 # Each mode's constraints are read again, strictly, on the placed tile.
-$(TILE)/check_%.log: $(TILE)/place.odb flow/tile/check.tcl flow/common/checks.tcl \
-                     flow/common/libraries.tcl constraints/wlx_tile_%.sdc
-	SDC_FILE=constraints/wlx_tile_$*.sdc $(ROUTER) -log $@.new flow/tile/check.tcl > /dev/null
-	@mv $@.new $@
+build/wlx_tile$(2)/check_%.log: build/wlx_tile$(2)/place.odb flow/tile/check.tcl flow/tile/settings.tcl \
+                                flow/common/checks.tcl flow/common/libraries.tcl constraints/wlx_tile_%.sdc \
+                                $$(T$(2)_SDCS)
+	SDC_FILE=$$(if $$(filter func,$$*),$$(T$(2)_SDC),constraints/wlx_tile_$$*.sdc) \
+	  $$(T$(2)_ROUTER) -log $$@.new flow/tile/check.tcl > /dev/null
+	@mv $$@.new $$@
 
-$(TILE)/.cts.sum: $(TILE)/place.odb flow/tile/cts.tcl $(COMMON) constraints/wlx_tile_func.sdc FORCE
-	$(call stamp,$(ROUTER))
+build/wlx_tile$(2)/.cts.sum: build/wlx_tile$(2)/place.odb flow/tile/cts.tcl flow/tile/settings.tcl \
+                             $(COMMON) $$(T$(2)_SDCS) FORCE
+	$$(call stamp,$$(T$(2)_ROUTER))
 
-$(TILE)/cts.odb: $(TILE)/.cts.sum
-	$(ROUTER) -log $(TILE)/cts.log flow/tile/cts.tcl > /dev/null
-	@head -3 $(TILE)/cts.rpt
+build/wlx_tile$(2)/cts.odb: build/wlx_tile$(2)/.cts.sum
+	$$(T$(2)_ROUTER) -log $$(@D)/cts.log flow/tile/cts.tcl > /dev/null
+	@head -3 $$(@D)/cts.rpt
 
-$(TILE)/.route.sum: $(TILE)/cts.odb flow/tile/route.tcl $(COMMON) constraints/wlx_tile_func.sdc FORCE
-	$(call stamp,$(ROUTER))
+build/wlx_tile$(2)/.route.sum: build/wlx_tile$(2)/cts.odb flow/tile/route.tcl flow/tile/settings.tcl \
+                               $(COMMON) $$(T$(2)_SDCS) FORCE
+	$$(call stamp,$$(T$(2)_ROUTER))
 
-$(TILE)/route.odb: $(TILE)/.route.sum
-	$(ROUTER) -log $(TILE)/route.log flow/tile/route.tcl > /dev/null
-	@head -4 $(TILE)/route.rpt
+build/wlx_tile$(2)/route.odb: build/wlx_tile$(2)/.route.sum
+	$$(T$(2)_ROUTER) -log $$(@D)/route.log flow/tile/route.tcl > /dev/null
+	@head -4 $$(@D)/route.rpt
 
 # The routing stage writes the parasitics too. The check makes make read
 # their dates again once the stage has run.
-$(TILE)/route.spef: $(TILE)/route.odb
-	@test -f $@
+build/wlx_tile$(2)/route.spef: build/wlx_tile$(2)/route.odb
+	@test -f $$@
 
 # Cells move toward RVT where their slack allows, on the routed wires.
+build/wlx_tile$(2)/.final.sum: build/wlx_tile$(2)/route.odb build/wlx_tile$(2)/route.spef flow/tile/vt_swap.tcl \
+                               flow/tile/settings.tcl $(VT_SWAP) $(COMMON) $$(T$(2)_SDCS) FORCE
+	$$(call stamp,$$(T$(2)_ROUTER))
+
+build/wlx_tile$(2)/final.odb: build/wlx_tile$(2)/.final.sum
+	$$(T$(2)_ROUTER) -log $$(@D)/final.log flow/tile/vt_swap.tcl > /dev/null
+	@grep '^vt: ' $$(@D)/final.log
+	@head -4 $$(@D)/final.rpt
+
+build/wlx_tile$(2)/final.def build/wlx_tile$(2)/final.v build/wlx_tile$(2)/final.spef: build/wlx_tile$(2)/final.odb
+	@test -f $$@
+
+build/wlx_tile$(2)/final.gds: build/wlx_tile$(2)/final.def flow/common/stream.py
+	$(STREAM) $$@ $$< $(LYT) --lef $(KIT_LEFS) --gds $(KIT_GDS) > $$(@D)/stream.log
+
+# The views are written one corner a session, from the grade's constraints
+# in one file without the driving cell. The LEF comes with the slow view.
+build/wlx_tile$(2)/views.sdc: $$(T$(2)_SDCS) scripts/flat_sdc.py
+	@mkdir -p $$(@D)
+	python3 scripts/flat_sdc.py $$(T$(2)_SDC) --views > $$@
+
+build/wlx_tile$(2)/wlx_tile_%.lib: build/wlx_tile$(2)/final.odb build/wlx_tile$(2)/final.spef \
+                                   build/wlx_tile$(2)/views.sdc flow/tile/views.tcl flow/tile/settings.tcl $(COMMON)
+	VIEW_CORNER=$$* $$(T$(2)_ROUTER) -log $$(@D)/views_$$*.log flow/tile/views.tcl > /dev/null
+
+build/wlx_tile$(2)/wlx_tile.lef: build/wlx_tile$(2)/wlx_tile_slow.lib
+	@test -f $$@
+
+T$(2)_VIEWS := build/wlx_tile$(2)/wlx_tile.lef $(foreach corner,slow typical fast,build/wlx_tile$(2)/wlx_tile_$(corner).lib)
+
+synth-tile$(3):     build/wlx_tile$(2)/synth/wlx_tile.v
+floorplan-tile$(3): build/wlx_tile$(2)/floorplan.odb
+place-tile$(3):     build/wlx_tile$(2)/place.odb build/wlx_tile$(2)/place.png
+check-tile$(3):     build/wlx_tile$(2)/check_func.log build/wlx_tile$(2)/check_shift.log
+cts-tile$(3):       build/wlx_tile$(2)/cts.odb
+route-tile$(3):     build/wlx_tile$(2)/route.odb
+vt-tile$(3):        build/wlx_tile$(2)/final.odb
+views-tile$(3):     $$(T$(2)_VIEWS)
+gds-tile$(3):       build/wlx_tile$(2)/final.gds
+endef
+
 VT_SWAP := flow/common/vt_swap.tcl
 
-$(TILE)/.final.sum: $(TILE)/route.odb $(TILE)/route.spef flow/tile/vt_swap.tcl $(VT_SWAP) $(COMMON) \
-                    constraints/wlx_tile_func.sdc FORCE
-	$(call stamp,$(ROUTER))
+$(eval $(call tile_rules,1125,,))
+$(eval $(call tile_rules,1200,_1200,-1200))
 
-$(TILE)/final.odb: $(TILE)/.final.sum
-	$(ROUTER) -log $(TILE)/final.log flow/tile/vt_swap.tcl > /dev/null
-	@grep '^vt: ' $(TILE)/final.log
-	@head -4 $(TILE)/final.rpt
-
-$(TILE)/final.def $(TILE)/final.v $(TILE)/final.spef: $(TILE)/final.odb
-	@test -f $@
-
-$(TILE)/final.gds: $(TILE)/final.def flow/common/stream.py
-	$(STREAM) $@ $< $(LYT) --lef $(KIT_LEFS) --gds $(KIT_GDS) > $(TILE)/stream.log
-
-# The views are written one corner a session, from constraints without the
-# driving cell. The LEF comes with the slow view.
-$(TILE)/views.sdc: constraints/wlx_tile_func.sdc
-	@mkdir -p $(@D)
-	grep -v set_driving_cell $< > $@
-
-$(TILE)/wlx_tile_%.lib: $(TILE)/final.odb $(TILE)/final.spef $(TILE)/views.sdc flow/tile/views.tcl $(COMMON)
-	VIEW_CORNER=$* $(ROUTER) -log $(TILE)/views_$*.log flow/tile/views.tcl > /dev/null
-
-$(TILE)/wlx_tile.lef: $(TILE)/wlx_tile_slow.lib
-	@test -f $@
-
-TILE_VIEWS := $(TILE)/wlx_tile.lef $(foreach corner,slow typical fast,$(TILE)/wlx_tile_$(corner).lib)
-
-synth-tile:     $(TILE)/synth/wlx_tile.v
-floorplan-tile: $(TILE)/floorplan.odb
-place-tile:     $(TILE)/place.odb $(TILE)/place.png
-check-tile:     $(TILE)/check_func.log $(TILE)/check_shift.log
-cts-tile:       $(TILE)/cts.odb
-route-tile:     $(TILE)/route.odb
-vt-tile:        $(TILE)/final.odb
-views-tile:     $(TILE_VIEWS)
-gds-tile:       $(TILE)/final.gds
+TILE_VIEWS      := $(T_VIEWS)
+TILE_1200_VIEWS := $(T_1200_VIEWS)
 
 # ----------------------------------------------------------------------------
 # Top partition
@@ -164,126 +195,133 @@ gds-tile:       $(TILE)/final.gds
 # timed by its own slow view, and the SRAM views come last. The view is a
 # prerequisite, so that a clean build synthesizes the top exactly as a
 # build in which the tile already stands.
-TOP     := build/wlx_top
-COMPACT := build/wlx_top_compact
+TOP          := build/wlx_top
+COMPACT      := build/wlx_top_compact
+COMPACT_1200 := build/wlx_top_compact_1200
 
-TOP_FLOW := flow/top/settings.tcl flow/top/trunk.tcl $(COMMON) constraints/wlx_top_func.sdc
+TOP_FLOW := flow/top/settings.tcl flow/top/trunk.tcl $(COMMON)
 
-# $(1): outline, $(2): short name of its make targets, $(3): folder of the
-# tile's views
+# $(1): outline, $(2): short name of its make targets, $(3): path of the
+# tile's views without the ending (.lef, _slow.lib), $(4): speed grade,
+# $(5): suffix of the grade's level names, $(6): the tile's build folder.
+# A level, an outline at a grade, builds in build/ under its own name.
 define top_rules
-$(1)_DIR        := build/$(1)
-$(1)_TILE_VIEWS := $(3)/wlx_tile.lef $(foreach corner,slow typical fast,$(3)/wlx_tile_$(corner).lib)
-$(1)_FLOW       := $(TOP_FLOW) flow/top/outlines/$(1).tcl
-$(1)_ROUTER     := $(if $(filter wlx_top,$(1)),,TOP_OUTLINE=$(1) )$(ROUTER)
-$(1)_SYNTH      := $(SYNTH) -top wlx_top -out build/$(1)/synth -sdc constraints/wlx_top_func.sdc \
+$(1)$(5)_DIR        := build/$(1)$(5)
+$(1)$(5)_TILE_VIEWS := $(3).lef $(foreach corner,slow typical fast,$(3)_$(corner).lib)
+$(1)$(5)_SDCS       := $$(sort constraints/wlx_top$(5)_func.sdc constraints/wlx_top_func.sdc grades/$(4).tcl)
+$(1)$(5)_FLOW       := $(TOP_FLOW) flow/top/outlines/$(1).tcl $$($(1)$(5)_SDCS)
+$(1)$(5)_ROUTER     := $(if $(filter wlx_top,$(1)),,TOP_OUTLINE=$(1) )$(if $(5),WLX_GRADE=$(4) )$(ROUTER)
+$(1)$(5)_SYNTH      := $(SYNTH) -top wlx_top -out build/$(1)$(5)/synth -sdc constraints/wlx_top$(5)_func.sdc \
                    -reset rst_n -reset hresetn -blackbox wlx_tile \
-                   -macro_lib $(3)/wlx_tile_slow.lib \
+                   -macro_lib $(3)_slow.lib \
                    $(foreach sram,$(SRAMS),-macro_lib $(KIT)/lib/NLDM/$(sram).lib)
 
-build/$(1)/.synth.sum: $(TOP_RTL) tools/synth.tcl constraints/wlx_top_func.sdc \
-                       $(3)/wlx_tile_slow.lib FORCE
-	$$(call stamp,$$($(1)_SYNTH))
+build/$(1)$(5)/.synth.sum: $(TOP_RTL) tools/synth.tcl $$($(1)$(5)_SDCS) \
+                       $(3)_slow.lib FORCE
+	$$(call stamp,$$($(1)$(5)_SYNTH))
 
-build/$(1)/synth/wlx_top.v: build/$(1)/.synth.sum
+build/$(1)$(5)/synth/wlx_top.v: build/$(1)$(5)/.synth.sum
 	@mkdir -p $$(@D)
-	$$($(1)_SYNTH) $(TOP_RTL) > build/$(1)/synth/synth.log 2>&1 || { tail -20 build/$(1)/synth/synth.log; exit 1; }
-	@cat build/$(1)/synth/cells.txt
+	$$($(1)$(5)_SYNTH) $(TOP_RTL) > build/$(1)$(5)/synth/synth.log 2>&1 || { tail -20 build/$(1)$(5)/synth/synth.log; exit 1; }
+	$(SYNTH_SDC_CHECK) build/$(1)$(5)/synth/synth.log
+	@cat build/$(1)$(5)/synth/cells.txt
 
 # The top's stages load the tile's LEF and its timing views at both corners.
-build/$(1)/.floorplan.sum: build/$(1)/synth/wlx_top.v $$($(1)_TILE_VIEWS) flow/top/floorplan.tcl \
-                           flow/top/pins.tcl flow/top/pdn.tcl $$($(1)_FLOW) FORCE
-	$$(call stamp,$$($(1)_ROUTER))
+build/$(1)$(5)/.floorplan.sum: build/$(1)$(5)/synth/wlx_top.v $$($(1)$(5)_TILE_VIEWS) flow/top/floorplan.tcl \
+                           flow/top/pins.tcl flow/top/pdn.tcl $$($(1)$(5)_FLOW) FORCE
+	$$(call stamp,$$($(1)$(5)_ROUTER))
 
-build/$(1)/pdn.odb: build/$(1)/.floorplan.sum
-	$$($(1)_ROUTER) -log build/$(1)/floorplan.log flow/top/floorplan.tcl > /dev/null
-	$$($(1)_ROUTER) -log build/$(1)/pins.log flow/top/pins.tcl > /dev/null
-	$$($(1)_ROUTER) -log build/$(1)/pdn.log flow/top/pdn.tcl > /dev/null
+build/$(1)$(5)/pdn.odb: build/$(1)$(5)/.floorplan.sum
+	$$($(1)$(5)_ROUTER) -log build/$(1)$(5)/floorplan.log flow/top/floorplan.tcl > /dev/null
+	$$($(1)$(5)_ROUTER) -log build/$(1)$(5)/pins.log flow/top/pins.tcl > /dev/null
+	$$($(1)$(5)_ROUTER) -log build/$(1)$(5)/pdn.log flow/top/pdn.tcl > /dev/null
 
 # The top's chains run through the tiles', whose length it reads from the
 # tile's final netlist.
-build/$(1)/.place.sum: build/$(1)/pdn.odb $(TILE)/final.v flow/top/place.tcl $$($(1)_FLOW) FORCE
-	$$(call stamp,$$($(1)_ROUTER))
+build/$(1)$(5)/.place.sum: build/$(1)$(5)/pdn.odb $(6)/final.v flow/top/place.tcl $$($(1)$(5)_FLOW) FORCE
+	$$(call stamp,$$($(1)$(5)_ROUTER))
 
-build/$(1)/place.odb: build/$(1)/.place.sum
-	$$($(1)_ROUTER) -log build/$(1)/place.log flow/top/place.tcl > /dev/null
+build/$(1)$(5)/place.odb: build/$(1)$(5)/.place.sum
+	$$($(1)$(5)_ROUTER) -log build/$(1)$(5)/place.log flow/top/place.tcl > /dev/null
 
-build/$(1)/.cts.sum: build/$(1)/place.odb $$($(1)_TILE_VIEWS) flow/top/cts.tcl $$($(1)_FLOW) FORCE
-	$$(call stamp,$$($(1)_ROUTER))
+build/$(1)$(5)/.cts.sum: build/$(1)$(5)/place.odb $$($(1)$(5)_TILE_VIEWS) flow/top/cts.tcl $$($(1)$(5)_FLOW) FORCE
+	$$(call stamp,$$($(1)$(5)_ROUTER))
 
-build/$(1)/cts.odb: build/$(1)/.cts.sum
-	$$($(1)_ROUTER) -log build/$(1)/cts.log flow/top/cts.tcl > /dev/null
-	@head -3 build/$(1)/reports/cts.rpt
+build/$(1)$(5)/cts.odb: build/$(1)$(5)/.cts.sum
+	$$($(1)$(5)_ROUTER) -log build/$(1)$(5)/cts.log flow/top/cts.tcl > /dev/null
+	@head -3 build/$(1)$(5)/reports/cts.rpt
 
-build/$(1)/.route.sum: build/$(1)/cts.odb flow/top/route.tcl $$($(1)_FLOW) FORCE
-	$$(call stamp,$$($(1)_ROUTER))
+build/$(1)$(5)/.route.sum: build/$(1)$(5)/cts.odb flow/top/route.tcl $$($(1)$(5)_FLOW) FORCE
+	$$(call stamp,$$($(1)$(5)_ROUTER))
 
-build/$(1)/route.odb: build/$(1)/.route.sum
-	$$($(1)_ROUTER) -log build/$(1)/route.log flow/top/route.tcl > /dev/null
-	@head -4 build/$(1)/reports/route.rpt
+build/$(1)$(5)/route.odb: build/$(1)$(5)/.route.sum
+	$$($(1)$(5)_ROUTER) -log build/$(1)$(5)/route.log flow/top/route.tcl > /dev/null
+	@head -4 build/$(1)$(5)/reports/route.rpt
 
 # Violations left after routing are repaired on the extracted database,
 # and only the nets of touched cells are routed again.
-build/$(1)/route.spef: build/$(1)/route.odb
+build/$(1)$(5)/route.spef: build/$(1)$(5)/route.odb
 	@test -f $$@
 
-build/$(1)/.eco.sum: build/$(1)/route.odb flow/top/eco.tcl $$($(1)_FLOW) FORCE
-	$$(call stamp,$$($(1)_ROUTER))
+build/$(1)$(5)/.eco.sum: build/$(1)$(5)/route.odb flow/top/eco.tcl $$($(1)$(5)_FLOW) FORCE
+	$$(call stamp,$$($(1)$(5)_ROUTER))
 
-build/$(1)/eco.odb: build/$(1)/.eco.sum
-	$$($(1)_ROUTER) -log build/$(1)/eco.log flow/top/eco.tcl > /dev/null
-	@head -4 build/$(1)/reports/eco.rpt
+build/$(1)$(5)/eco.odb: build/$(1)$(5)/.eco.sum
+	$$($(1)$(5)_ROUTER) -log build/$(1)$(5)/eco.log flow/top/eco.tcl > /dev/null
+	@head -4 build/$(1)$(5)/reports/eco.rpt
 
-build/$(1)/eco.spef: build/$(1)/eco.odb
+build/$(1)$(5)/eco.spef: build/$(1)$(5)/eco.odb
 	@test -f $$@
 
-build/$(1)/.final.sum: build/$(1)/eco.odb build/$(1)/eco.spef flow/top/vt_swap.tcl $(VT_SWAP) $$($(1)_FLOW) FORCE
-	$$(call stamp,$$($(1)_ROUTER))
+build/$(1)$(5)/.final.sum: build/$(1)$(5)/eco.odb build/$(1)$(5)/eco.spef flow/top/vt_swap.tcl $(VT_SWAP) $$($(1)$(5)_FLOW) FORCE
+	$$(call stamp,$$($(1)$(5)_ROUTER))
 
-build/$(1)/final.odb: build/$(1)/.final.sum
-	$$($(1)_ROUTER) -log build/$(1)/final.log flow/top/vt_swap.tcl > /dev/null
-	@grep '^vt: ' build/$(1)/final.log
-	@head -4 build/$(1)/reports/final.rpt
+build/$(1)$(5)/final.odb: build/$(1)$(5)/.final.sum
+	$$($(1)$(5)_ROUTER) -log build/$(1)$(5)/final.log flow/top/vt_swap.tcl > /dev/null
+	@grep '^vt: ' build/$(1)$(5)/final.log
+	@head -4 build/$(1)$(5)/reports/final.rpt
 
-build/$(1)/final.def build/$(1)/final.v build/$(1)/final.spef: build/$(1)/final.odb
+build/$(1)$(5)/final.def build/$(1)$(5)/final.v build/$(1)$(5)/final.spef: build/$(1)$(5)/final.odb
 	@test -f $$@
 
 # The SRAMs come as abstracts only, and keep no layout in the GDS.
-build/$(1)/final.gds: build/$(1)/final.def $(TILE)/final.gds $(3)/wlx_tile.lef flow/common/stream.py
-	$(STREAM) $$@ $$< $(LYT) --lef $(KIT_LEFS) $(3)/wlx_tile.lef \
+build/$(1)$(5)/final.gds: build/$(1)$(5)/final.def $(6)/final.gds $(3).lef flow/common/stream.py
+	$(STREAM) $$@ $$< $(LYT) --lef $(KIT_LEFS) $(3).lef \
 	  $(foreach sram,$(SRAMS),$(KIT)/lef/$(sram).lef) \
-	  --gds $(KIT_GDS) $(TILE)/final.gds --empty 'fake.*' > build/$(1)/stream.log
+	  --gds $(KIT_GDS) $(6)/final.gds --empty 'fake.*' > build/$(1)$(5)/stream.log
 
 # The top's views, as the tile's
-build/$(1)/views.sdc: constraints/wlx_top_func.sdc
+build/$(1)$(5)/views.sdc: $$($(1)$(5)_SDCS) scripts/flat_sdc.py
 	@mkdir -p $$(@D)
-	grep -v set_driving_cell $$< > $$@
+	python3 scripts/flat_sdc.py constraints/wlx_top$(5)_func.sdc --views > $$@
 
-build/$(1)/wlx_top_%.lib: build/$(1)/final.odb build/$(1)/final.spef build/$(1)/views.sdc $(3)/wlx_tile_%.lib \
-                          flow/top/views.tcl $$($(1)_FLOW)
-	VIEW_CORNER=$$* $$($(1)_ROUTER) -log build/$(1)/views_$$*.log flow/top/views.tcl > /dev/null
+build/$(1)$(5)/wlx_top_%.lib: build/$(1)$(5)/final.odb build/$(1)$(5)/final.spef build/$(1)$(5)/views.sdc $(3)_%.lib \
+                          flow/top/views.tcl $$($(1)$(5)_FLOW)
+	VIEW_CORNER=$$* $$($(1)$(5)_ROUTER) -log build/$(1)$(5)/views_$$*.log flow/top/views.tcl > /dev/null
 
-build/$(1)/wlx_top.lef: build/$(1)/wlx_top_slow.lib
+build/$(1)$(5)/wlx_top.lef: build/$(1)$(5)/wlx_top_slow.lib
 	@test -f $$@
 
-$(1)_VIEWS := build/$(1)/wlx_top.lef $(foreach corner,slow typical fast,build/$(1)/wlx_top_$(corner).lib)
+$(1)$(5)_VIEWS := build/$(1)$(5)/wlx_top.lef $(foreach corner,slow typical fast,build/$(1)$(5)/wlx_top_$(corner).lib)
 
-synth-$(2):     build/$(1)/synth/wlx_top.v
-floorplan-$(2): build/$(1)/pdn.odb
-place-$(2):     build/$(1)/place.odb
-cts-$(2):       build/$(1)/cts.odb
-route-$(2):     build/$(1)/route.odb
-eco-$(2):       build/$(1)/eco.odb
-vt-$(2):        build/$(1)/final.odb
-gds-$(2):       build/$(1)/final.gds
-views-$(2):     $$($(1)_VIEWS)
+synth-$(2):     build/$(1)$(5)/synth/wlx_top.v
+floorplan-$(2): build/$(1)$(5)/pdn.odb
+place-$(2):     build/$(1)$(5)/place.odb
+cts-$(2):       build/$(1)$(5)/cts.odb
+route-$(2):     build/$(1)$(5)/route.odb
+eco-$(2):       build/$(1)$(5)/eco.odb
+vt-$(2):        build/$(1)$(5)/final.odb
+gds-$(2):       build/$(1)$(5)/final.gds
+views-$(2):     $$($(1)$(5)_VIEWS)
 endef
 
-$(eval $(call top_rules,wlx_top,top,$(TILE)))
-$(eval $(call top_rules,wlx_top_compact,compact,views))
+$(eval $(call top_rules,wlx_top,top,$(TILE)/wlx_tile,1125,,$(TILE)))
+$(eval $(call top_rules,wlx_top_compact,compact,views/wlx_tile,1125,,$(TILE)))
+$(eval $(call top_rules,wlx_top_compact,compact-1200,views/wlx_tile_1200,1200,_1200,$(TILE_1200)))
 
-TOP_VIEWS     := $(wlx_top_VIEWS)
-COMPACT_VIEWS := $(wlx_top_compact_VIEWS)
+TOP_VIEWS          := $(wlx_top_VIEWS)
+COMPACT_VIEWS      := $(wlx_top_compact_VIEWS)
+COMPACT_1200_VIEWS := $(wlx_top_compact_1200_VIEWS)
 
 # ----------------------------------------------------------------------------
 # Targets that sign-off does not measure
@@ -292,76 +330,101 @@ COMPACT_VIEWS := $(wlx_top_compact_VIEWS)
 TARGETS := build/targets
 SRAM_LEFS := $(foreach sram,$(SRAMS),$(KIT)/lef/$(sram).lef)
 
-$(TARGETS)/vt_mix_tile.log: $(TILE)/final.def scripts/targets/vt_mix.py scripts/targets/layout.py
-	@mkdir -p $(@D)
-	python3 scripts/targets/vt_mix.py $< > $@.new
-	@mv $@.new $@
+# The targets of each tile level. $(1): level, $(2): folder of its logs,
+# $(3): its functional constraints. Each script prints the level's name.
+define tile_targets
+$(2)/vt_mix_tile.log: build/$(1)/final.def scripts/targets/vt_mix.py scripts/targets/layout.py
+	@mkdir -p $$(@D)
+	python3 scripts/targets/vt_mix.py $$< --level $(1) > $$@.new
+	@mv $$@.new $$@
 
-$(TARGETS)/utilization.log: $(TILE)/final.def scripts/targets/utilization.py scripts/targets/layout.py
-	@mkdir -p $(@D)
-	python3 scripts/targets/utilization.py $< > $@.new
-	@mv $@.new $@
+$(2)/utilization.log: build/$(1)/final.def scripts/targets/utilization.py scripts/targets/layout.py
+	@mkdir -p $$(@D)
+	python3 scripts/targets/utilization.py $$< --level $(1) > $$@.new
+	@mv $$@.new $$@
 
 # Insertion delay and skew of the tile at each corner, one corner a session
-$(TARGETS)/clock_tile_%.log: $(TILE)/final.odb scripts/targets/clock_tree.tcl scripts/targets/corner.tcl
-	@mkdir -p $(@D)
-	DB_FILE=$(TILE)/final.odb SDC_FILE=constraints/wlx_tile_func.sdc SPEF_FILE=$(TILE)/final.spef \
-	  CORNER=$* $(ROUTER) -log $@.new scripts/targets/clock_tree.tcl > /dev/null
-	@mv $@.new $@
+$(2)/clock_tile_%.log: build/$(1)/final.odb $(3) scripts/targets/clock_tree.tcl scripts/targets/corner.tcl
+	@mkdir -p $$(@D)
+	DB_FILE=build/$(1)/final.odb SDC_FILE=$(3) SPEF_FILE=build/$(1)/final.spef \
+	  CORNER=$$* $(ROUTER) -log $$@.new scripts/targets/clock_tree.tcl > /dev/null
+	@mv $$@.new $$@
 
 # Leakage at TT of the tile before and after its Vt swap
-$(TARGETS)/leakage_tile.log: $(TILE)/route.odb $(TILE)/final.odb scripts/targets/leakage.tcl flow/common/libraries.tcl
-	@mkdir -p $(@D)
-	DB_FILE=$(TILE)/route.odb $(ROUTER) -log $@.before scripts/targets/leakage.tcl > /dev/null
-	DB_FILE=$(TILE)/final.odb $(ROUTER) -log $@.after scripts/targets/leakage.tcl > /dev/null
-	grep -h '^leakage: ' $@.before $@.after > $@
-	@rm $@.before $@.after
+$(2)/leakage_tile.log: build/$(1)/route.odb build/$(1)/final.odb scripts/targets/leakage.tcl flow/common/libraries.tcl
+	@mkdir -p $$(@D)
+	LEVEL=$(1) DB_FILE=build/$(1)/route.odb $(ROUTER) -log $$@.before scripts/targets/leakage.tcl > /dev/null
+	LEVEL=$(1) DB_FILE=build/$(1)/final.odb $(ROUTER) -log $$@.after scripts/targets/leakage.tcl > /dev/null
+	grep -h '^leakage: ' $$@.before $$@.after > $$@
+	@rm $$@.before $$@.after
 
-# The targets of each outline of the top. $(1): outline, $(2): folder of
-# its logs, $(3): folder of the tile's views
+$(1)_TARGET_LOGS := $(foreach name,vt_mix_tile utilization clock_tile_slow clock_tile_fast,$(2)/$(name).log)
+endef
+
+$(eval $(call tile_targets,wlx_tile,$(TARGETS),constraints/wlx_tile_func.sdc))
+$(eval $(call tile_targets,wlx_tile_1200,$(TARGETS)/tile_1200,constraints/wlx_tile_1200_func.sdc))
+
+# The grade's tile drops into the released floorplan, so its abstract keeps
+# the released tile's size and pins.
+$(TARGETS)/tile_1200/tile_pins.log: views/wlx_tile.lef views/wlx_tile_1200.lef scripts/targets/tile_pins.py
+	@mkdir -p $(@D)
+	python3 scripts/targets/tile_pins.py $^ > $@.new
+	@mv $@.new $@
+
+# The targets of each top level. $(1): level, $(2): folder of its logs,
+# $(3): the tile's views without the ending, $(4): the tile's build folder,
+# $(5): the level's functional constraints
 define top_targets
 $(2)/vt_mix.log: build/$(1)/final.def scripts/targets/vt_mix.py scripts/targets/layout.py
 	@mkdir -p $$(@D)
-	python3 scripts/targets/vt_mix.py $$< > $$@.new
+	python3 scripts/targets/vt_mix.py $$< --level $(1) > $$@.new
 	@mv $$@.new $$@
 
-$(2)/channels.log: build/$(1)/final.def $(3)/wlx_tile.lef scripts/targets/channels.py scripts/targets/layout.py
+$(2)/channels.log: build/$(1)/final.def $(3).lef scripts/targets/channels.py scripts/targets/layout.py
 	@mkdir -p $$(@D)
-	python3 scripts/targets/channels.py $$< --lef $(3)/wlx_tile.lef $(foreach lef,$(SRAM_LEFS),--lef $(lef)) > $$@.new
+	python3 scripts/targets/channels.py $$< --lef $(3).lef $(foreach lef,$(SRAM_LEFS),--lef $(lef)) > $$@.new
 	@mv $$@.new $$@
 
 # Insertion delay and skew at each corner, one corner a session
-$(2)/clock_top_%.log: build/$(1)/final.odb $$($(1)_TILE_VIEWS) scripts/targets/clock_tree.tcl scripts/targets/corner.tcl
+$(2)/clock_top_%.log: build/$(1)/final.odb $(3)_slow.lib $(3)_fast.lib $(5) scripts/targets/clock_tree.tcl \
+                      scripts/targets/corner.tcl
 	@mkdir -p $$(@D)
-	DB_FILE=build/$(1)/final.odb SDC_FILE=constraints/wlx_top_func.sdc SPEF_FILE=build/$(1)/final.spef \
-	  TILE_LIB=$(3)/wlx_tile_$$*.lib CORNER=$$* $(ROUTER) -log $$@.new scripts/targets/clock_tree.tcl > /dev/null
+	DB_FILE=build/$(1)/final.odb SDC_FILE=$(5) SPEF_FILE=build/$(1)/final.spef \
+	  TILE_LIB=$(3)_$$*.lib CORNER=$$* $(ROUTER) -log $$@.new scripts/targets/clock_tree.tcl > /dev/null
 	@mv $$@.new $$@
 
 # Arrival at each stage of the clock trunk, a report without a verdict
-$(2)/clock_trunk.log: build/$(1)/final.odb $$($(1)_TILE_VIEWS) scripts/targets/clock_trunk.tcl scripts/targets/corner.tcl
+$(2)/clock_trunk.log: build/$(1)/final.odb $(3)_slow.lib $(5) scripts/targets/clock_trunk.tcl scripts/targets/corner.tcl
 	@mkdir -p $$(@D)
-	DB_FILE=build/$(1)/final.odb SDC_FILE=constraints/wlx_top_func.sdc SPEF_FILE=build/$(1)/final.spef \
-	  TILE_LIB=$(3)/wlx_tile_slow.lib CORNER=slow $(ROUTER) -log $$@.new scripts/targets/clock_trunk.tcl > /dev/null
+	DB_FILE=build/$(1)/final.odb SDC_FILE=$(5) SPEF_FILE=build/$(1)/final.spef \
+	  TILE_LIB=$(3)_slow.lib CORNER=slow $(ROUTER) -log $$@.new scripts/targets/clock_trunk.tcl > /dev/null
+	@mv $$@.new $$@
+
+# The fast corner's trunk, for the grade's record of insertion and skew
+$(2)/clock_trunk_fast.log: build/$(1)/final.odb $(3)_fast.lib $(5) scripts/targets/clock_trunk.tcl scripts/targets/corner.tcl
+	@mkdir -p $$(@D)
+	DB_FILE=build/$(1)/final.odb SDC_FILE=$(5) SPEF_FILE=build/$(1)/final.spef \
+	  TILE_LIB=$(3)_fast.lib CORNER=fast $(ROUTER) -log $$@.new scripts/targets/clock_trunk.tcl > /dev/null
 	@mv $$@.new $$@
 
 # The top with every tile by instance, against the top's own figures
-$(2)/flat_%.log: build/$(1)/final.odb $(TILE)/final.odb scripts/targets/flat_timing.tcl scripts/targets/corner.tcl
+$(2)/flat_%.log: build/$(1)/final.odb $(4)/final.odb $(5) scripts/targets/flat_timing.tcl scripts/targets/corner.tcl
 	@mkdir -p $$(@D)
-	TOP_NETLIST=build/$(1)/final.v TOP_SPEF=build/$(1)/final.spef TILE_NETLIST=$(TILE)/final.v \
-	  TILE_SPEF=$(TILE)/final.spef TOP_REPORT=build/$(1)/reports/final.rpt CORNER=$$* \
+	TOP_NETLIST=build/$(1)/final.v TOP_SPEF=build/$(1)/final.spef TILE_NETLIST=$(4)/final.v \
+	  TILE_SPEF=$(4)/final.spef TOP_REPORT=build/$(1)/reports/final.rpt SDC_FILE=$(5) CORNER=$$* \
 	  $(ROUTER) -log $$@.new scripts/targets/flat_timing.tcl > /dev/null
 	@mv $$@.new $$@
 
 # Leakage at TT before and after the Vt swap
 $(2)/leakage_top.log: build/$(1)/eco.odb build/$(1)/final.odb scripts/targets/leakage.tcl flow/common/libraries.tcl
 	@mkdir -p $$(@D)
-	DB_FILE=build/$(1)/eco.odb $(ROUTER) -log $$@.before scripts/targets/leakage.tcl > /dev/null
-	DB_FILE=build/$(1)/final.odb $(ROUTER) -log $$@.after scripts/targets/leakage.tcl > /dev/null
+	LEVEL=$(1) DB_FILE=build/$(1)/eco.odb $(ROUTER) -log $$@.before scripts/targets/leakage.tcl > /dev/null
+	LEVEL=$(1) DB_FILE=build/$(1)/final.odb $(ROUTER) -log $$@.after scripts/targets/leakage.tcl > /dev/null
 	grep -h '^leakage: ' $$@.before $$@.after > $$@
 	@rm $$@.before $$@.after
 
 # The drops of the tile and this top from their sign-off reports
-$(2)/ir_share.log: build/signoff/wlx_tile/report.json build/signoff/$(1)/report.json scripts/targets/ir_share.py
+$(2)/ir_share.log: build/signoff/$(notdir $(4))/report.json build/signoff/$(1)/report.json scripts/targets/ir_share.py
 	@mkdir -p $$(@D)
 	python3 scripts/targets/ir_share.py $$(wordlist 1,2,$$^) > $$@.new
 	@mv $$@.new $$@
@@ -369,23 +432,52 @@ $(2)/ir_share.log: build/signoff/wlx_tile/report.json build/signoff/$(1)/report.
 $(1)_TARGET_LOGS := $(foreach name,vt_mix channels clock_top_slow clock_top_fast flat_slow flat_fast,$(2)/$(name).log)
 endef
 
-$(eval $(call top_targets,wlx_top,$(TARGETS),$(TILE)))
-$(eval $(call top_targets,wlx_top_compact,$(TARGETS)/compact,views))
+$(eval $(call top_targets,wlx_top,$(TARGETS),$(TILE)/wlx_tile,$(TILE),constraints/wlx_top_func.sdc))
+$(eval $(call top_targets,wlx_top_compact,$(TARGETS)/compact,views/wlx_tile,$(TILE),constraints/wlx_top_func.sdc))
+$(eval $(call top_targets,wlx_top_compact_1200,$(TARGETS)/compact_1200,views/wlx_tile_1200,$(TILE_1200), \
+  constraints/wlx_top_1200_func.sdc))
 
-TARGET_LOGS := $(foreach name,vt_mix_tile utilization clock_tile_slow clock_tile_fast,$(TARGETS)/$(name).log) \
-               $(wlx_top_TARGET_LOGS) $(wlx_top_compact_TARGET_LOGS)
+TARGET_LOGS := $(wlx_tile_TARGET_LOGS) $(wlx_tile_1200_TARGET_LOGS) $(TARGETS)/tile_1200/tile_pins.log \
+               $(wlx_top_TARGET_LOGS) $(wlx_top_compact_TARGET_LOGS) $(wlx_top_compact_1200_TARGET_LOGS)
 
 targets: $(TARGET_LOGS)
 	@grep -H -e '^PASS' -e '^FAIL' $^ | sed 's|^build/targets/||'
 
-leakage: $(TARGETS)/leakage_tile.log $(TARGETS)/leakage_top.log $(TARGETS)/compact/leakage_top.log
+leakage: $(TARGETS)/leakage_tile.log $(TARGETS)/tile_1200/leakage_tile.log $(TARGETS)/leakage_top.log \
+         $(TARGETS)/compact/leakage_top.log $(TARGETS)/compact_1200/leakage_top.log
 	@grep -H '' $^ | sed 's|^build/targets/||'
 
-ir-share: $(TARGETS)/ir_share.log $(TARGETS)/compact/ir_share.log
+ir-share: $(TARGETS)/ir_share.log $(TARGETS)/compact/ir_share.log $(TARGETS)/compact_1200/ir_share.log
 	@grep -H -e '^PASS' -e '^FAIL' $^ | sed 's|^build/targets/||'
 
-clock-trunk: $(TARGETS)/clock_trunk.log $(TARGETS)/compact/clock_trunk.log
+CLOCK_TRUNK_LOGS := $(TARGETS)/clock_trunk.log $(TARGETS)/compact/clock_trunk.log \
+                    $(TARGETS)/compact_1200/clock_trunk.log $(TARGETS)/compact/clock_trunk_fast.log \
+                    $(TARGETS)/compact_1200/clock_trunk_fast.log
+
+clock-trunk: $(CLOCK_TRUNK_LOGS)
 	@for log in $^; do echo "$$log:"; sed -n '/corner, late/,$$p' $$log | grep -v '^\['; done
+
+# The routed tile and compact top at the 1.2 GHz grade's period, with their
+# failing endpoints sorted by class: the plan of the grade
+PLAN := build/plan
+
+$(PLAN)/tile_%.log: $(TILE)/final.odb constraints/wlx_tile_1200_func.sdc scripts/plan/retime.tcl
+	@mkdir -p $(@D)
+	DB_FILE=$(TILE)/final.odb SPEF_FILE=$(TILE)/final.spef SDC_FILE=constraints/wlx_tile_1200_func.sdc \
+	  CORNER=$(word 2,$(subst _, ,$*)) CHECK=$(word 1,$(subst _, ,$*)) \
+	  $(ROUTER) -log $@.new scripts/plan/retime.tcl > /dev/null
+	@mv $@.new $@
+
+$(PLAN)/compact_%.log: $(COMPACT)/final.odb constraints/wlx_top_1200_func.sdc scripts/plan/retime.tcl
+	@mkdir -p $(@D)
+	DB_FILE=$(COMPACT)/final.odb SPEF_FILE=$(COMPACT)/final.spef SDC_FILE=constraints/wlx_top_1200_func.sdc \
+	  TILE_LIB=views/wlx_tile_$(word 2,$(subst _, ,$*)).lib \
+	  CORNER=$(word 2,$(subst _, ,$*)) CHECK=$(word 1,$(subst _, ,$*)) \
+	  $(ROUTER) -log $@.new scripts/plan/retime.tcl > /dev/null
+	@mv $@.new $@
+
+plan: $(foreach level,tile compact,$(foreach check,setup_slow hold_slow hold_fast,$(PLAN)/$(level)_$(check).log))
+	@for log in $^; do sed -n '/^retime: /,$$p' $$log | grep -v '^\['; done
 
 # ----------------------------------------------------------------------------
 # Sign-off and hand-off
@@ -402,59 +494,49 @@ signoff/%.sources.toml: build/%/final.def scripts/power_sources.py
 # record in a run with the release bars, so a release run follows once the
 # record is committed.
 # Every step runs even where an earlier one fails, and the target fails if
-# any did. The tops' levels check reads the tile's report, so the tile runs
-# first; the two tops then run side by side, each on half the cores.
-SIGNOFF_JOBS := 7
+# any did. A top's levels check reads its tile's report, so both tiles run
+# first, side by side. The tops follow two at a time on half the cores
+# each, since a third run at once would not fit the memory.
+SIGNOFF_JOBS   := 7
+SIGNOFF_GROUPS := "wlx_tile wlx_tile_1200" "wlx_top_compact_1200 wlx_top" "wlx_top_compact"
 
-signoff: gds-tile views-tile gds-top gds-compact handoff signoff/wlx_top.sources.toml \
-         signoff/wlx_top_compact.sources.toml
+signoff: gds-tile views-tile gds-top gds-compact gds-tile-1200 views-tile-1200 gds-compact-1200 handoff \
+         signoff/wlx_top.sources.toml signoff/wlx_top_compact.sources.toml signoff/wlx_top_compact_1200.sources.toml
 	@mkdir -p build/logs
 	status=0; \
-	signoff run signoff/wlx_tile.toml --record -j 14 > build/logs/signoff_wlx_tile.log 2>&1 || status=1; \
-	tail -n 1 build/logs/signoff_wlx_tile.log; \
-	for level in wlx_top wlx_top_compact; do \
-	  signoff run signoff/$$level.toml --record -j $(SIGNOFF_JOBS) > build/logs/signoff_$$level.log 2>&1 & \
+	for group in $(SIGNOFF_GROUPS); do \
+	  for level in $$group; do \
+	    signoff run signoff/$$level.toml --record -j $(SIGNOFF_JOBS) > build/logs/signoff_$$level.log 2>&1 & \
+	  done; \
+	  for level in $$group; do wait -n || status=1; done; \
+	  for level in $$group; do tail -n 1 build/logs/signoff_$$level.log; done; \
 	done; \
-	for level in wlx_top wlx_top_compact; do wait -n || status=1; done; \
-	for level in wlx_top wlx_top_compact; do tail -n 1 build/logs/signoff_$$level.log; done; \
-	$(MAKE) -k targets ir-share scan xprop reset-bypass band-hold leakage clock-trunk pictures || status=1; \
+	$(MAKE) -k plan targets ir-share scan xprop reset-bypass band-hold leakage clock-trunk pictures || status=1; \
 	exit $$status
 
 # The views that chip integration takes: GDS, LEF, Liberty at SS, TT and FF,
 # netlist, SPEF and constraints of every level, and each level's pin order.
-# Each is named by its level: wlx_tile, wlx_top or wlx_top_compact, whose
-# design is wlx_top.
+# Each is named by its level: wlx_tile and wlx_tile_1200, whose design is
+# wlx_tile, and wlx_top, wlx_top_compact and wlx_top_compact_1200, whose
+# design is wlx_top. An entry is level:design:stage:grade.
 HANDOFF := build/handoff
-LEVELS  := wlx_tile:wlx_tile:tile wlx_top:wlx_top:top wlx_top_compact:wlx_top:top
+LEVELS  := wlx_tile:wlx_tile:tile:1125 wlx_top:wlx_top:top:1125 wlx_top_compact:wlx_top:top:1125 \
+           wlx_tile_1200:wlx_tile:tile:1200 wlx_top_compact_1200:wlx_top:top:1200
 
-HANDOFF_INPUTS := $(foreach level,$(TILE) $(TOP) $(COMPACT),$(level)/final.gds $(level)/final.v $(level)/final.spef) \
-                  $(TILE_VIEWS) $(TOP_VIEWS) $(COMPACT_VIEWS) scripts/pin_order.py \
-                  $(foreach level,wlx_tile wlx_top,$(foreach mode,func shift,constraints/$(level)_$(mode).sdc))
+HANDOFF_INPUTS := $(foreach level,$(TILE) $(TOP) $(COMPACT) $(TILE_1200) $(COMPACT_1200), \
+                    $(level)/final.gds $(level)/final.v $(level)/final.spef) \
+                  $(TILE_VIEWS) $(TOP_VIEWS) $(COMPACT_VIEWS) $(TILE_1200_VIEWS) $(COMPACT_1200_VIEWS) \
+                  scripts/pin_order.py scripts/flat_sdc.py scripts/handoff_level.sh grades/1125.tcl grades/1200.tcl \
+                  $(wildcard constraints/*.sdc)
 
-# The abstracts and timing views are committed under views/. Their first
-# line, where the router names itself and its build, is replaced by one that
-# names this target and the view script, so that a rebuild of the same layout
-# gives the same files.
+# The abstracts and timing views are committed under views/, as this
+# target writes them.
 handoff: $(HANDOFF_INPUTS)
 	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)
 	for entry in $(LEVELS); do \
-	  IFS=: read -r level design stage <<< "$$entry"; \
-	  dir=build/$$level; \
-	  script=flow/$$stage/views.tcl; \
-	  cp $$dir/final.gds $(HANDOFF)/$$level.gds; \
-	  sed -e '1{/^# generated-by:/d}' $$dir/$$design.lef | \
-	    { echo "# generated-by: make handoff, $$script"; cat; } > $(HANDOFF)/$$level.lef; \
-	  for corner in slow typical fast; do \
-	    sed -e '1{/^\/\* generated-by:.*\*\/$$/d}' $$dir/$${design}_$$corner.lib | \
-	      { echo "/* generated-by: make handoff, $$script */"; cat; } > $(HANDOFF)/$${level}_$$corner.lib; \
-	  done; \
-	  cp $$dir/final.v $(HANDOFF)/$$level.v; \
-	  cp $$dir/final.spef $(HANDOFF)/$$level.spef; \
-	  for mode in func shift; do \
-	    cp constraints/$${design}_$$mode.sdc $(HANDOFF)/$${level}_$$mode.sdc; \
-	  done; \
-	  python3 scripts/pin_order.py $$dir/$$design.lef $$design > $(HANDOFF)/$${level}_pins.csv; \
+	  IFS=: read -r level design stage grade <<< "$$entry"; \
+	  suffix=$$(sed -n 's/^set grade_suffix "\(.*\)"$$/\1/p' grades/$$grade.tcl); \
+	  scripts/handoff_level.sh $$level $$design $$stage "$$suffix" $(HANDOFF); \
 	done
 	@if grep -l -i -w $(foreach name,$(TOOL_NAMES),-e $(name)) $(HANDOFF)/*.lef $(HANDOFF)/*.lib; then \
 	  echo "handoff: the views above name a tool"; exit 1; fi
@@ -469,9 +551,11 @@ handoff: $(HANDOFF_INPUTS)
 xprop:
 	tests/xprop/run.sh
 
-scan: $(TILE)/final.v $(TOP)/final.v $(COMPACT)/final.v
+scan: $(TILE)/final.v $(TOP)/final.v $(COMPACT)/final.v $(TILE_1200)/final.v $(COMPACT_1200)/final.v
 	tests/scan/run.sh
 	SCAN_DIR=build/scan/compact tests/scan/run.sh top $(COMPACT)/final.v $(TILE)/final.v
+	SCAN_DIR=build/scan/tile_1200 tests/scan/run.sh tile $(TILE_1200)/final.v
+	SCAN_DIR=build/scan/compact_1200 tests/scan/run.sh top $(COMPACT_1200)/final.v $(TILE_1200)/final.v
 
 # The proof behind the shift mode's false path to the reset synchronisers
 reset-bypass:
@@ -521,6 +605,11 @@ early: $(TILE)/place.odb $(TOP)/synth/wlx_top.v $(TILE_VIEWS)
 early-compact: $(COMPACT)/synth/wlx_top.v $(wlx_top_compact_TILE_VIEWS)
 	signoff run signoff/wlx_top_compact.toml --early $(COMPACT)/synth/wlx_top.v -j $(THREADS)
 
+# The grade's compact top, on its netlist synthesized with the grade's tile
+# views
+early-compact-1200: $(COMPACT_1200)/synth/wlx_top.v $(wlx_top_compact_1200_TILE_VIEWS)
+	signoff run signoff/wlx_top_compact_1200.toml --early $(COMPACT_1200)/synth/wlx_top.v -j $(THREADS)
+
 # The floorplan and scan targets of the placed tile and each placed top
 check-floorplan: $(TILE)/place.odb $(TOP)/place.odb
 	$(VIEWER) scripts/check_floorplan.tcl
@@ -528,6 +617,10 @@ check-floorplan: $(TILE)/place.odb $(TOP)/place.odb
 # The compact top's, beside the placed tile
 check-floorplan-compact: $(TILE)/place.odb $(COMPACT)/place.odb
 	TOP_OUTLINE=wlx_top_compact $(VIEWER) scripts/check_floorplan.tcl
+
+# The grade's compact top, beside the grade's placed tile
+check-floorplan-compact-1200: $(TILE_1200)/place.odb $(COMPACT_1200)/place.odb
+	TOP_OUTLINE=wlx_top_compact WLX_GRADE=1200 TILE_DEF=$(TILE_1200)/place.def $(VIEWER) scripts/check_floorplan.tcl
 
 # The top's layout picture
 $(TOP)/reports/place.png: $(TOP)/place.odb flow/top/picture.tcl
@@ -547,7 +640,14 @@ $(COMPACT)/final.png: $(COMPACT)/final.def views/wlx_tile.lef flow/common/pictur
 	MACRO_LEFS="views/wlx_tile.lef $(SRAM_LEFS)" DEF_FILE=$< IMAGE_FILE=$@ \
 	  $(VIEWER) -log $(COMPACT)/final_picture.log flow/common/picture.tcl > /dev/null
 
-pictures: $(TILE)/final.png $(TOP)/final.png $(COMPACT)/final.png
+$(TILE_1200)/final.png: $(TILE_1200)/final.def flow/common/picture.tcl
+	DEF_FILE=$< IMAGE_FILE=$@ $(VIEWER) -log $(TILE_1200)/final_picture.log flow/common/picture.tcl > /dev/null
+
+$(COMPACT_1200)/final.png: $(COMPACT_1200)/final.def views/wlx_tile_1200.lef flow/common/picture.tcl
+	MACRO_LEFS="views/wlx_tile_1200.lef $(SRAM_LEFS)" DEF_FILE=$< IMAGE_FILE=$@ \
+	  $(VIEWER) -log $(COMPACT_1200)/final_picture.log flow/common/picture.tcl > /dev/null
+
+pictures: $(TILE)/final.png $(TOP)/final.png $(COMPACT)/final.png $(TILE_1200)/final.png $(COMPACT_1200)/final.png
 
 # Every check of continuous integration, in three lanes side by side
 ci:

@@ -8,7 +8,7 @@ set -eu
 cd "$(dirname "$0")/.."
 
 make handoff
-for level in wlx_tile wlx_top wlx_top_compact; do
+for level in wlx_tile wlx_top wlx_top_compact wlx_tile_1200 wlx_top_compact_1200; do
   cp build/handoff/$level.lef views/
   for corner in slow typical fast; do
     cp build/handoff/${level}_$corner.lib views/

@@ -3,9 +3,10 @@
 # Leakage at TT and Vt counts of one level
 # ============================================================================
 
-# Input by environment: DB_FILE, a routed database of either level. Only the
-# level's own standard cells are counted. Tiles and SRAMs get no view here,
-# so they add nothing, and the SRAM views hold no leakage anyway.
+# Input by environment: DB_FILE, a routed database of any level, and LEVEL,
+# the name printed for it. Only the level's own standard cells are counted.
+# Tiles and SRAMs get no view here, so they add nothing, and the SRAM views
+# hold no leakage anyway.
 set flow_root [file dirname [file dirname [file dirname [file normalize [info script]]]]]
 if {![info exists ::env(DB_FILE)] || ![file exists $::env(DB_FILE)]} {
   puts "FAIL  DB_FILE names no file"
@@ -44,9 +45,10 @@ if {$total == 0} {
 report_power -corner typical -digits 4
 set power   [sta::design_power [sta::find_corner typical]]
 set leakage [expr {1e6 * [lindex $power 2]}]
-set name    [$block getName]
+# Several levels share a design name, wlx_top among them
+set name    [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : [$block getName]}]
 set file    [file tail $::env(DB_FILE)]
-puts [format "leakage: %-8s %-10s %8.2f uW   RVT %6d (%4.1f%%)  LVT %6d (%4.1f%%)  SLVT %6d (%4.1f%%)" \
+puts [format "leakage: %-20s %-10s %8.2f uW   RVT %6d (%4.1f%%)  LVT %6d (%4.1f%%)  SLVT %6d (%4.1f%%)" \
   $name $file $leakage \
   [dict get $counts R]  [expr {100.0 * [dict get $counts R]  / $total}] \
   [dict get $counts L]  [expr {100.0 * [dict get $counts L]  / $total}] \

@@ -17,6 +17,7 @@ GRID_UNIT = 8.64
 parser = argparse.ArgumentParser(description="Standard-cell area of the tile against its core")
 parser.add_argument("layout", help="the tile's placed or routed DEF")
 parser.add_argument("--lef", action="append", default=[], help="further LEF files for the cells' sizes")
+parser.add_argument("--level", help="name printed for the level; default: the design's")
 arguments = parser.parse_args()
 
 design = layout.read_def(arguments.layout)
@@ -49,6 +50,7 @@ for component in design.components:
         continue
     cell_area += macro.width * macro.height
 percent = 100.0 * cell_area / core_area
+name = arguments.level or design.design
 
 # The tile's height is fixed by the SRAM slot and its width is a whole number
 # of grid units, so 60% is met when the core width that would hold these
@@ -59,9 +61,9 @@ low = TARGET * (core_width - GRID_UNIT) / core_width
 high = TARGET * (core_width + GRID_UNIT) / core_width
 passed = abs(off_grid) < 1.0
 
-print(f"{design.design}: {len(design.components) - fill} cells of {cell_area:.1f} um2 "
+print(f"{name}: {len(design.components) - fill} cells of {cell_area:.1f} um2 "
       f"in a core of {core_width:.2f} x {core_height:.2f} um ({core_area:.1f} um2), {fill} filler and decap cells left out")
 print(f"      60% needs a core {exact_width:.2f} um wide, {off_grid:+.2f} grid units from this one")
-print(f"{'PASS' if passed else 'FAIL'}  {design.design} utilization {percent:.1f}%, "
+print(f"{'PASS' if passed else 'FAIL'}  {name} utilization {percent:.1f}%, "
       f"target {TARGET:.0f}% within one grid unit of width ({low:.1f}% to {high:.1f}%)")
 sys.exit(0 if passed else 1)

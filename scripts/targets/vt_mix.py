@@ -17,6 +17,7 @@ RVT_FLOOR = 30.0
 parser = argparse.ArgumentParser(description="Share of each Vt among a partition's standard cells")
 parser.add_argument("layout", help="placed or routed DEF, or a Verilog netlist")
 parser.add_argument("--top", help="module to count in a netlist; default: the one that no other instantiates")
+parser.add_argument("--level", help="name printed for the level; default: the design's")
 arguments = parser.parse_args()
 
 # Cells by master
@@ -34,6 +35,10 @@ else:
     if name not in modules:
         layout.fail(f"name the module to count with --top, one of {', '.join(sorted(modules))}")
     masters = layout.flatten(modules, name)
+
+# Several levels share a design name, wlx_top among them
+if arguments.level:
+    name = arguments.level
 
 # Count by Vt
 counts = {"R": 0, "L": 0, "SL": 0}
