@@ -1096,3 +1096,169 @@ than a tile's. The top's flops see 439.7 to 462.2 ps at SS (skew 22.5 ps)
 and 283.9 to 303.0 ps at FF (skew 19.1 ps), against 498.1 to 532.0 ps and
 330.4 to 359.4 ps in release 1.0. The tiles' flops arrive 4.1 ps after the
 hub's mean at SS and 10.5 ps after it at FF, within one delay buffer.
+
+15. 1.2 GHz speed grade
+=======================
+
+Release 1.2 adds a faster speed grade of the compact six-lane block. It runs
+``clk`` at 833 ps (1.2 GHz) and keeps every other target of this
+specification: SS setup with 5% on-chip variation and 27 ps of uncertainty,
+hold at SS and FF with 8 ps, the port budgets in picoseconds, ``hclk`` at
+2.5 ns, scan shift at 10 ns, full scan and clock gating, the Vt mix, static
+IR drop within 3% per rail, channels of at most 12 um, and the throughput
+and latency of section 10 in cycles. The RTL is that of release 1.1, so no
+output moves by a cycle.
+
+The grade has two levels of its own, built by the same scripts as the
+released levels from a settings file of the grade. That file gives the
+period, the repair and Vt recovery margins, the tile's width and the
+abstract whose pins the tile keeps. The constraints of every level take the
+period from it.
+
+==========================  ===================================================
+Level                       Contents
+==========================  ===================================================
+``wlx_tile_1200``           the lane tile at 833 ps, with the released tile's
+                            outline (164.16 x 95.04 um), pins and strap grid
+``wlx_top_compact_1200``    the compact outline of section 14 with six
+                            ``wlx_tile_1200`` tiles, taken by their views
+==========================  ===================================================
+
+15.1 Failing endpoints at 833 ps
+--------------------------------
+
+The routed release 1.1 tile and compact top were timed at 833 ps on their
+own extracted wires, with the grade's constraints and no other change. The
+table gives the setup misses at SS by class. Hold at SS and FF does not
+change with the period, and no endpoint of either level misses it.
+
+===============================  =========  ===========  ==========================
+Class                            Failing    Worst (ps)   Fix
+===============================  =========  ===========  ==========================
+Tile, multiply-add units         1,918      -40.8        Vt and sizing
+(``units[0]`` to ``units[6]``)
+Tile, ``u_datapath`` operand     402        -35.7        Vt and sizing
+selection
+Tile, screen, clip and result    408        -36.0        Vt and sizing
+units
+Tile, sequencer, config, queue,  76         -38.8        Vt and sizing
+unorm, band and stipple units
+Tile ports, SRAMs, crossings     0          \-           none
+Hub feeder (``u_feeder``)        162        -50.4        Vt, sizing and buffering
+Hub reorder buffer               91         -50.2        Vt, sizing and buffering
+(``u_reorder``)
+Hub broadcast and collection     40         -50.9        Vt, sizing and buffering
+(``u_broadcast``, ``u_collect``)
+Top ports, tile to hub, hub to   0          \-           none
+tile, SRAM reads and writes,
+crossings, reset and scan
+===============================  =========  ===========  ==========================
+
+Every miss lies inside one unit, between registers of the same clock, and
+none is longer than 51 ps, which is 6% of the period. Each was repaired at
+889 ps to within 20 ps of the clock with cells that are mostly RVT (88.5% of
+the tile and 78.8% of the compact top), so LVT and SLVT cells and the usual
+sizing and buffering reach them. No class needs placement bounds, useful
+skew or a change of logic, so the grade plans none. The closest hold paths
+at FF are the tile's ``vin_data[22]`` input at +5.4 ps and the top's AHB
+registers at +12.9 ps, as at 889 ps.
+
+The figures come from ``make plan`` on the release 1.1 layouts, which the
+grade's scripts rebuild with unchanged routed DEFs.
+
+15.2 Budgets at 833 ps
+----------------------
+
+Each class of path gets the time below at SS. A register-to-register path
+has the period less the setup uncertainty, and its cells and wires are
+derated by 5%. The SRAMs have a typical view only, and their own times carry
+10% each way (section 13).
+
+==============================  =======================================  ==========  ==========
+Class                           Rule                                     889 ps      833 ps
+==============================  =======================================  ==========  ==========
+Register to register            period less 27 ps                        862         806
+SRAM read, clock to output      218 ps, derated to 240 ps, leaves        622         566
+                                for the logic after it
+SRAM write, address and data    setup 50 ps, derated to 55 ps, leaves    807         751
+                                for the logic before it
+Vertex input, inside            period less 400 ps and 27 ps             462         406
+``vtx_ready`` output, inside    period less 400 ps and 27 ps             462         406
+Quad output, inside             period less 355 ps and 27 ps             507         451
+``quad_ready`` input, inside    period less 355 ps and 27 ps             507         451
+AHB-Lite, inside                2.5 ns less 1.25 ns and 27 ps            1,223       1,223
+Crossings, each way             one core period, latency ignored         889         833
+``rst_n`` to ``vtx_ready``      one core period less 400 ps              489         433
+(asynchronous drop)
+Test inputs                     period less 30% of it and 27 ps          595         556
+==============================  =======================================  ==========  ==========
+
+The port budgets of the neighbours stay in picoseconds, so the inside
+share of each vertex and quad path shrinks by the whole 56 ps. On the
+released compact top timed at 833 ps, the closest input path is
+``quad_ready`` to the enable of the reorder buffer's skid clock gate, at
++4.6 ps, and every output keeps more than 99 ps. The SRAM read, at 566 ps,
+is the tightest register budget, but the reads feed a register or a short
+selection in the hub and keep more than 100 ps. The SRAM writes keep
++20.6 ps (``u_collect`` into reorder bank 4). The grade's repair therefore
+treats the input paths as the critical port class, and the Vt recovery of
+the top keeps its margin on them (section 15.4).
+
+15.3 Clock trunk and skew
+-------------------------
+
+The trunk is built by the script of section 13.1 from the compact
+floorplan, and balanced to the mean arrival that the ``wlx_tile_1200`` view
+gives for its own tree. Its delay buffers therefore change with the tile's
+tree, and its stages and wires do not. The grade uses no useful skew. The
+top's flops, the tiles' flops included, must keep their arrivals within
+30 ps at SS and at FF, against 22.5 ps and 19.1 ps in release 1.1, because
+skew between tile and hub is taken from the 806 ps of a tile-to-hub path.
+
+15.4 Threshold voltages
+-----------------------
+
+The rules of section 12.5 hold, with the grade's margins. Synthesis and
+repair may use SLVT in any logic cell, flops and clock gates stay RVT, and
+the clock trees' buffers SLVT. The tile's Vt recovery keeps 20 ps of setup
+and 10 ps of hold on every path through a moved cell, because flat timing
+across the hierarchy reads a tile's paths up to 11.4 ps worse than the tile
+alone. The top's recovery keeps 5 ps of setup and 10 ps of hold. SLVT must
+stay at 35% of each level's cells or less, and RVT at 30% or more.
+
+The misses of section 15.1 cover 2,804 tile endpoints and 293 hub
+endpoints. The repair swaps only the cells on the failing paths, and the
+recovery returns those with slack to spare. The grade expects about 5% of
+the tile's cells and about 15% of the top's to end in SLVT, far below the
+ceiling.
+
+15.5 Static IR drop
+-------------------
+
+Each rail may drop 3% of VDD, as in section 12.3. The grade gives 0.5% to the
+tile and 2.5% to the top, against 1% and 2% at 1.125 GHz, because the tile
+measures 0.254% on VDD and 0.323% on VSS there. Drop follows the switching
+current, which scales with the clock by 1.2 / 1.125 = 1.067, so the grade
+expects about 0.27% and 0.35% at the tile and 1.58% and 1.88% at the top
+(from 1.485% and 1.760%), within both shares.
+
+15.6 Expected cost
+------------------
+
+The grade costs leakage, power and cell area, and no outline area. The
+table gives the estimate against release 1.1.
+
+===========================  ==============================  ==============================
+Item                         Release 1.1, compact top         Grade, expected
+===========================  ==============================  ==============================
+Outline                      214,991 um2 box, tile            unchanged
+                             164.16 x 95.04 um
+Tile cell area at synthesis  7,677.4 um2                      about 0.2% more
+Tile SLVT share              2.9%                             about 5%
+Top SLVT share               11.3%                            about 15%
+Top leakage at TT            65.37 uW, own cells              about 1.5 times
+Power at TT, workload        237.9 mW                         about 254 mW (x 1.067), plus
+                                                              the leakage above
+===========================  ==============================  ==============================
+
+The measured figures are in the README's targets table.
