@@ -15,6 +15,16 @@ set grade_period 889
 set grade_suffix ""
 
 # ----------------------------------------------------------------------------
+# Top partition constraints
+# ----------------------------------------------------------------------------
+
+# The port synchroniser's asynchronous clear drops vtx_ready and quad_valid
+# as soon as rst_n falls. Releases 1.0 and 1.1 were closed and signed off
+# without the timer's clear arcs, and the drop to quad_valid keeps +53.1 ps
+# at this period when they are timed (design review, row G3).
+set top_reset_clear_arcs 0
+
+# ----------------------------------------------------------------------------
 # Lane tile outline
 # ----------------------------------------------------------------------------
 
@@ -51,3 +61,15 @@ set top_hold_margin 10
 set top_route_setup_margin 15
 set top_eco_setup_margin 5
 set top_vt_setup_margin 5
+
+# ----------------------------------------------------------------------------
+# Top partition Vt recovery
+# ----------------------------------------------------------------------------
+
+# Parasitics that the swap times: router, the ECO's own extraction, or
+# signoff, the ECO's layout extracted again as sign-off extracts it. This
+# grade keeps the layouts of release 1.1, so it keeps the router's.
+set top_vt_parasitics router
+# Cells on the paths of ports, tiles and SRAMs: kept at their Vt, as in
+# release 1.1, or free like the rest
+set top_vt_port_paths kept

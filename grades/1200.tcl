@@ -15,6 +15,16 @@ set grade_period 833
 set grade_suffix "_1200"
 
 # ----------------------------------------------------------------------------
+# Top partition constraints
+# ----------------------------------------------------------------------------
+
+# The port synchroniser's asynchronous clear drops vtx_ready and quad_valid
+# as soon as rst_n falls. The timer leaves clear arcs out unless told, and at
+# this period the drop to quad_valid missed its 478 ps by 2.9 ps on the
+# released compact top, so the grade's repair and sign-off time them.
+set top_reset_clear_arcs 1
+
+# ----------------------------------------------------------------------------
 # Lane tile outline
 # ----------------------------------------------------------------------------
 
@@ -53,3 +63,18 @@ set top_hold_margin 10
 set top_route_setup_margin 15
 set top_eco_setup_margin 5
 set top_vt_setup_margin 5
+
+# ----------------------------------------------------------------------------
+# Top partition Vt recovery
+# ----------------------------------------------------------------------------
+
+# Parasitics that the swap times: router, the ECO's own extraction, or
+# signoff, the ECO's layout extracted again as sign-off extracts it. The
+# router's extraction read single paths up to 14 ps faster than sign-off.
+set top_vt_parasitics signoff
+# Cells on the paths of ports, tiles and SRAMs: kept at their Vt, ports
+# (those of the ports alone kept) or free to move like the rest. Freeing
+# any needs sign-off's parasitics. Flat timing reads the port budgets from
+# another reference register than the top alone, and read a freed scan_out
+# path 27.5 ps under the top's own figure.
+set top_vt_port_paths ports

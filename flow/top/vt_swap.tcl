@@ -11,8 +11,45 @@ source $flow_root/flow/common/libraries.tcl
 # Read the other way round, a scan_in path gained 21 ps.
 read_db $results_dir/eco.odb
 set ::clock_tree_built 1
+
+if {$top_vt_port_paths ne "kept" && $top_vt_parasitics ne "signoff"} {
+  error "top_vt_port_paths $top_vt_port_paths needs top_vt_parasitics signoff"
+}
+
+# A grade whose swap times sign-off's parasitics has OpenROAD extract the
+# ECO's layout again from its DEF, with the same rules and the database's
+# via resistances, which the LEF lacks. The router's own extraction read
+# single paths up to 14 ps faster than sign-off on the released tops.
+set vt_spef $results_dir/eco.spef
+if {$top_vt_parasitics eq "signoff"} {
+  set extract_dir $results_dir/vt_extract
+  file mkdir $extract_dir
+  write_def $extract_dir/eco.def
+  set script [open $extract_dir/extract.tcl w]
+  foreach lef [concat [list $platform/lef/asap7_tech_1x_201209.lef] \
+                      [lmap vt {R L SL} {string cat $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef}] \
+                      $macro_lefs] {
+    puts $script [list read_lef $lef]
+  }
+  puts $script [list read_def $extract_dir/eco.def]
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "CUT" && [$layer getResistance] > 0} {
+      puts $script "\[\[ord::get_db_tech\] findLayer [$layer getName]\] setResistance [$layer getResistance]"
+    }
+  }
+  puts $script [list extract_parasitics -ext_model_file $platform/rcx_patterns.rules]
+  puts $script [list write_spef $extract_dir/eco.spef]
+  close $script
+  file delete $extract_dir/eco.spef
+  exec openroad -exit -no_init -no_splash -threads 4 $extract_dir/extract.tcl >& $extract_dir/extract.log
+  if {![file exists $extract_dir/eco.spef]} {
+    error "OpenROAD wrote no parasitics: see $extract_dir/extract.log"
+  }
+  set vt_spef $extract_dir/eco.spef
+}
+puts "vt: parasitics from $vt_spef"
 foreach corner $corners {
-  read_spef -corner $corner $results_dir/eco.spef
+  read_spef -corner $corner $vt_spef
 }
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
@@ -21,9 +58,13 @@ set_propagated_clock [all_clocks]
 # Swap
 # ----------------------------------------------------------------------------
 
-# Cells on the paths of the ports, tiles and SRAMs keep their Vt, held by
-# dont_touch for the swap. Sign-off read a swapped scan_in path 27 ps and a
-# path into a tile 12 ps worse than the flow.
+# Cells on the paths of the ports, tiles and SRAMs keep their Vt at grades
+# that set top_vt_port_paths to kept, and those of the ports alone at
+# ports, held by dont_touch for the swap. On the router's own parasitics,
+# sign-off read a swapped scan_in path 27 ps and a path into a tile 12 ps
+# worse than the flow. Flat timing across the tiles takes the port budgets
+# from another reference register, and read a swapped scan_out path 27.5 ps
+# under the top's own figure.
 set macro_inputs  {}
 set macro_outputs {}
 foreach inst [[ord::get_db_block] getInsts] {
@@ -44,24 +85,35 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
+set port_cells  [concat [get_fanout -from [all_inputs -no_clocks] -only_cells -flat] \
+                        [get_fanin -to [all_outputs] -only_cells -flat]]
+set macro_cells [concat [get_fanin -to $macro_inputs -only_cells -flat] \
+                        [get_fanout -from $macro_outputs -only_cells -flat]]
+switch $top_vt_port_paths {
+  kept    { set held_cells [concat $port_cells $macro_cells] }
+  ports   { set held_cells $port_cells }
+  free    { set held_cells {} }
+  default { error "top_vt_port_paths is $top_vt_port_paths, not kept, ports or free" }
+}
 set kept_cells {}
-foreach cell [concat [get_fanout -from [all_inputs -no_clocks] -only_cells -flat] \
-                     [get_fanin -to [all_outputs] -only_cells -flat] \
-                     [get_fanin -to $macro_inputs -only_cells -flat] \
-                     [get_fanout -from $macro_outputs -only_cells -flat]] {
+foreach cell $held_cells {
   set inst [sta::sta_to_db_inst $cell]
   if {$inst ne "NULL" && ![$inst isDoNotTouch]} {
     lappend kept_cells $cell
   }
 }
-set_dont_touch $kept_cells
+if {[llength $kept_cells] > 0} {
+  set_dont_touch $kept_cells
+}
 puts "vt: [llength $kept_cells] cells on the paths of ports and macros kept"
 
 # The margins of the ECO before it
 set vt_setup_margin $top_vt_setup_margin
 set vt_hold_margin  $hold_margin
 source $flow_root/flow/common/vt_swap.tcl
-unset_dont_touch $kept_cells
+if {[llength $kept_cells] > 0} {
+  unset_dont_touch $kept_cells
+}
 
 # ----------------------------------------------------------------------------
 # Final database
