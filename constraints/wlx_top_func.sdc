@@ -139,3 +139,9 @@ set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 
 # rst_n has no hold check, since the synchroniser takes its release.
 set_false_path -hold -from [get_ports rst_n]
+
+# The clear arcs of the reset synchronisers carry the drop of vtx_ready and
+# quad_valid by rst_n, and only the grade's settings turn their timing on.
+if {$top_reset_clear_arcs} {
+  set ::sta_preset_clear_arcs_enabled 1
+}

@@ -23,6 +23,16 @@ SET_GRADE = re.compile(r'^set ::wlx_grade (\d+)$')
 PICK_GRADE = re.compile(r'^set grade \[expr \{\[info exists ::wlx_grade\] \? \$::wlx_grade : (\d+)\}\]$')
 
 
+def text_of(path):
+    """The text of a constraints file with every file that it sources"""
+    text = path.read_text()
+    for line in text.splitlines():
+        match = SOURCE_SDC.match(line.strip())
+        if match:
+            text += text_of(path.parent / match.group(1))
+    return text
+
+
 def flatten(path, grade, out, views):
     """Appends the lines of one constraints file to out, and returns the
     grade that it names, if any."""
@@ -49,7 +59,9 @@ def flatten(path, grade, out, views):
                 sys.exit(f'flat_sdc: {path} reads a grade before naming it')
             settings = ROOT / 'grades' / f'{chosen.group(1)}.tcl'
             out.append(f'# The settings of {settings.relative_to(ROOT)}, read in place')
-            out.extend(l for l in settings.read_text().splitlines() if l.startswith('set grade_period '))
+            used = set(re.findall(r'\$\{?(\w+)', text_of(path)))
+            out.extend(l for l in settings.read_text().splitlines()
+                       if re.match(r'^set (\w+) ', l) and re.match(r'^set (\w+) ', l).group(1) in used)
             continue
         if 'info script' in stripped or re.match(r'^source (?!/opt/signoff/)', stripped):
             sys.exit(f'flat_sdc: {path}: a line that reads another file is not known: {stripped}')
