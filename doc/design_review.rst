@@ -8,7 +8,11 @@ the plan added three cases (C1 to C3). Those cases were fixed in the plan or
 the specification before the RTL was written. Rows L1 to L13 were found later,
 by sign-off and by the layout runs, and were fixed in the RTL or the flow.
 Rows L14 to L18 came from a review of both levels' first signed-off results,
-and were fixed in the flow, the testbench, CI and the plan. Each row has a
+and were fixed in the flow, the testbench, CI and the plan. Rows G1 to G6
+came from a review of the 1.2 GHz grade's plan (specification, section 15)
+by a reviewer with no part in it, who worked each case on the routed
+release 1.1 layouts and on the grade's own. Rows V1 and V2 are findings of
+the review of release 1.1's results. Each row has a
 testbench run, a test or a sign-off item that covers it. Testbench runs are
 named by their ``+test=`` plusarg.
 
@@ -179,6 +183,102 @@ S6    Compact top: the least-box derivation said    low       Section 14.1 deriv
 S7    Compact top: the farthest tile pin lies 237   low       Corrected in section 14.2                     Placed compact top, tile 5's
       um from the inside corner (tile 5's vertex                                                            pins
       bus), not 226 um.
+G1    Grade, SRAM reads at 833 ps. The kit's 218    low       None for the reads. Section 15.2 gives the    scripts/review/grade_top.tcl:
+      ps clock-to-output times at 239.8 ps with               write setup as timed, 50 ps, so 756 ps at     build/review/compact_slow.log
+      the 10% derate. The slowest read,                       833 ps, and states that the SRAMs' clock      and compact_1200_slow.log;
+      vertex-cache bank 1 rd_out[28] to                       pins lie up to 44.8 ps after the mean of the  sign-off ``slack`` on
+      u_broadcast.bus_inverted[28], keeps +224.0              hub's flops at SS (release 1.1 layout).       wlx_top_compact_1200
+      ps at SS on the routed release 1.1 compact
+      top retimed at 833 ps (reorder banks +339.7
+      ps), and +245.0 ps on wlx_top_compact_1200.
+      Its SRAM's clock arrives 34.7 ps after the
+      capturing flop's, common path credited,
+      which the 566 ps of section 15.2 leaves out.
+      Writes keep +20.6 ps; their setup is timed
+      at 50 ps, without the derate.
+G2    Grade, vertex and quad ports at 833 ps,       low       None in the plan. Section 15.2 names the      scripts/review/grade_top.tcl:
+      release 1.1 compact top at SS. Worst vertex             paths as timed: the vertex beat's wire to     build/review/compact_slow.log,
+      path: vtx_data[41] through nine buffers to              the hub's beat registers, and quad_ready      compact_889_slow.log and
+      the hub's beat register                                 into the skid gate's enable, which came       compact_1200_slow.log;
+      u_feeder.u_input.main_beat[41], +31.4 ps,               within 4.6 ps of failing on the released      sign-off ``slack`` on
+      not a short cone at the vertex slot;                    layout, and counts the clock's derate in the  wlx_top_compact_1200
+      vtx_ready +129.4 ps. Worst quad path:                   port budgets.
+      quad_ready to the enable of the skid
+      buffer's clock gate u_reorder.u_skid_gate,
+      +4.6 ps, not a register beside the notch;
+      quad_valid and quad_data +99.0 ps. Each lies
+      56.0 ps under its figure at 889 ps. The
+      input delay counts from the reference flop's
+      late arrival, 486.6 ps, and the capture from
+      an early one, 419.3 ps, 67.3 ps that the 406
+      and 451 ps of section 15.2 do not show. On
+      wlx_top_compact_1200: +46.8 ps (vtx_valid to
+      the input skid gate), +176.3, +40.2 and
+      +111.7 ps.
+G3    Grade, rst_n and crossings at 833 ps. rst_n   medium    Section 15.2 adds rst_n to quad_valid, one    scripts/review/grade_top.tcl:
+      drops vtx_ready and quad_valid through the              core period less 355 ps (534 and 478 ps),     build/review/compact_slow.log
+      asynchronous clear of the port synchroniser             and section 15.1 counts its miss. The top's   and compact_1200_slow.log,
+      u_reset.u_port_sync, an arc that the timer              constraints turn on the timer's preset and    lines 'clear arcs timed';
+      leaves out unless told, so the flow and the             clear arcs (sta_preset_clear_arcs_enabled),   sign-off ``slack`` on
+      retime of section 15.1 find no path from                so that repair, the retime and sign-off time  wlx_top_compact_1200 once the
+      rst_n to either port; sign-off was not run              both drops; only the reset synchronisers'     constraints time the arcs
+      on it. With the clear arcs timed on the                 flops have such arcs. The crossings' bounds
+      release 1.1 compact top at SS, rst_n to                 stand.
+      vtx_ready takes 398.8 of 433 ps (+34.2 ps)
+      and rst_n to quad_valid 480.9 of 478 ps, 833
+      less 355: -2.9 ps, against +53.1 ps at 889
+      ps. Section 15.2 gives no budget for the
+      quad_valid drop. wlx_top_compact_1200 reads
+      +122.4 and +51.4 ps. The crossings, bounded
+      by 833 ps, keep +623.4 ps (hclk to clk) and
+      +612.4 ps (clk to hclk), and +593.4 and
+      +577.3 ps on the grade.
+G4    Grade, hold at FF with more SLVT. Hold does   none      None. The worst hold paths are port inputs    scripts/review/grade_tile.tcl,
+      not move with the period: the release 1.1               and scan paths into SI, and the swap leaves   grade_top.tcl and
+      tile reads +5.4 ps at FF at 889 and at 833              them as they were. The grade's tile ends at   grade_flat.tcl:
+      ps. With every RVT and LVT logic cell of the            +5.9 ps, under its 10 ps repair target, as    build/review/tile_fast.log,
+      failing setup paths made SLVT in the timer              the released tile ends at +5.4 ps; both       tile_889_fast.log,
+      (24,106 in the tile, 2,234 in the top),                 pass.                                         tile_1200_fast.log,
+      1,096 tile and 395 top endpoints lose hold                                                            compact_fast.log,
+      slack, at most 13.8 ps, and none of them                                                              compact_1200_fast.log,
+      ends under +17.5 ps; the worst stays +5.4 ps                                                          flat_fast.log and
+      in the tile, +12.9 ps in the top and +7.6 ps                                                          flat_1200_fast.log; the flat
+      flat inside a tile. The grade's layouts read                                                          timing target at FF; sign-off
+      +5.9 ps (wlx_tile_1200), +11.5 ps                                                                     ``slack``
+      (wlx_top_compact_1200) and +5.9 ps flat
+      inside a tile at FF.
+G5    Grade, clock skew. Section 15.3 keeps the     medium    Section 15.3 drops the 30 ps limit and keeps  scripts/review/grade_flat.tcl:
+      top's flops, the tiles' flops included,                 the balance rule of section 13.1: the tiles'  build/review/flat_slow.log,
+      within 30 ps at SS and FF, against 22.5 and             flop mean within half a delay buffer of the   flat_fast.log,
+      19.1 ps in release 1.1, but those are the               hub's (-5.0 ps at SS, +2.2 ps at FF on the    flat_1200_slow.log and
+      hub's 6,329 flops alone. Timed flat with all            grade), with paths between tile and hub       flat_1200_fast.log;
+      54,954 tile flops, release 1.1 spans 434.9              judged by flat timing at SS and FF. A limit   ``make clock-trunk`` and the
+      to 477.9 ps at SS (43.0 ps) and 283.9 to                that stays needs a check, and 50 ps at SS     clock tree targets of
+      321.1 ps at FF (37.1 ps).                               and 40 ps at FF over every flop, timed flat,  wlx_top_compact_1200, which
+      wlx_top_compact_1200 spans 44.9 and 36.7 ps,            would hold on both layouts.                   see the hub's flops and the
+      and its hub's flops alone 31.2 ps at SS.                                                              tiles' mean only
+      Each tile's own tree spans 29.0 ps at SS, so
+      the limit cannot be met. Paths between tile
+      and hub keep at least +110.6 ps of setup at
+      SS and +44.7 ps of hold at FF on the grade.
+G6    Grade, SLVT with every cell of every path     low       Section 15.4 states that the repair picks     scripts/review/grade_tile.tcl
+      failing at 833 ps in SLVT. On the release               cells by need, with sizing, because Vt alone  and grade_top.tcl:
+      1.1 tile the failing paths hold 25,372 logic            neither fits the ceiling nor closes the       build/review/tile_slow.log,
+      cells, 43.0% of its 58,976 cells, and 3,792             tile. The grade's layouts hold 4.1% SLVT in   tile_1200_slow.log,
+      registers. All that logic in SLVT gives                 wlx_tile_1200 (2,420 of 59,128) and 15.8% in  compact_slow.log and
+      25,821 SLVT cells, 43.8%, over the 35%                  wlx_top_compact_1200 (5,636 of 35,739), as    compact_1200_slow.log; the Vt
+      ceiling (50.2% with the registers), and                 the plan expects.                             mix target on both grade
+      still leaves -11.1 ps at 4 endpoints. The                                                             levels (``make targets``)
+      compact top's 2,952 logic cells give 17.3%
+      (18.5% with registers) and close at +4.1 ps.
+      Section 15.4's repair that 'swaps only the
+      cells on the failing paths' breaks the
+      tile's ceiling taken as written.
+V2    The target scripts printed the compact top    low       The Vt mix, utilization and leakage scripts   ``make targets`` and
+      as ``wlx_top``, its design, so in a log that            take the level's name from the Makefile and   ``make leakage`` on all five
+      holds both tops its Vt mix and leakage lines            print it (``wlx_top_compact``,                levels; the grade's Vt mix
+      could not be told from the release 1.0                  ``wlx_top_compact_1200``); the faults of the  fault, which expects
+      top's.                                                  Vt mix script expect that name                ``FAIL  wlx_top_compact_1200``
 ====  ============================================  ========  ============================================  ==============================
 
 The reviewers also checked, and found consistent, the result bandwidth into

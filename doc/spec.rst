@@ -1129,8 +1129,11 @@ Level                       Contents
 
 The routed release 1.1 tile and compact top were timed at 833 ps on their
 own extracted wires, with the grade's constraints and no other change. The
-table gives the setup misses at SS by class. Hold at SS and FF does not
-change with the period, and no endpoint of either level misses it.
+grade's constraints also time the reset synchronisers' asynchronous clear
+arcs, which carry the drop of ``vtx_ready`` and ``quad_valid`` by ``rst_n``
+and which the timer otherwise leaves out. The table gives the setup misses
+at SS by class. Hold at SS and FF does not change with the period, and no
+endpoint of either level misses it.
 
 ===============================  =========  ===========  ==========================
 Class                            Failing    Worst (ps)   Fix
@@ -1149,13 +1152,17 @@ Hub reorder buffer               91         -50.2        Vt, sizing and bufferin
 (``u_reorder``)
 Hub broadcast and collection     40         -50.9        Vt, sizing and buffering
 (``u_broadcast``, ``u_collect``)
+``rst_n`` to ``quad_valid``,    1          -2.9         repair with the clear
+asynchronous drop                                        arcs timed
 Top ports, tile to hub, hub to   0          \-           none
 tile, SRAM reads and writes,
-crossings, reset and scan
+crossings and scan
 ===============================  =========  ===========  ==========================
 
-Every miss lies inside one unit, between registers of the same clock, and
-none is longer than 51 ps, which is 6% of the period. Each was repaired at
+Every register miss lies inside one unit, between registers of the same
+clock, and none is longer than 51 ps, which is 6% of the period. The reset
+drop to ``quad_valid`` misses by 2.9 ps only because no flow had timed it:
+at 889 ps it keeps +53.1 ps (design review, row G3). Each was repaired at
 889 ps to within 20 ps of the clock with cells that are mostly RVT (88.5% of
 the tile and 78.8% of the compact top), so LVT and SLVT cells and the usual
 sizing and buffering reach them. No class needs placement bounds, useful
@@ -1171,8 +1178,9 @@ grade's scripts rebuild with unchanged routed DEFs.
 
 Each class of path gets the time below at SS. A register-to-register path
 has the period less the setup uncertainty, and its cells and wires are
-derated by 5%. The SRAMs have a typical view only, and their own times carry
-10% each way (section 13).
+derated by 5%. The SRAMs have a typical view only, and the top's
+constraints derate their cell delays by 10% each way. Setup and hold
+times are not derated.
 
 ==============================  =======================================  ==========  ==========
 Class                           Rule                                     889 ps      833 ps
@@ -1180,8 +1188,8 @@ Class                           Rule                                     889 ps 
 Register to register            period less 27 ps                        862         806
 SRAM read, clock to output      218 ps, derated to 240 ps, leaves        622         566
                                 for the logic after it
-SRAM write, address and data    setup 50 ps, derated to 55 ps, leaves    807         751
-                                for the logic before it
+SRAM write, address and data    setup 50 ps leaves for the logic         812         756
+                                before it
 Vertex input, inside            period less 400 ps and 27 ps             462         406
 ``vtx_ready`` output, inside    period less 400 ps and 27 ps             462         406
 Quad output, inside             period less 355 ps and 27 ps             507         451
@@ -1190,30 +1198,39 @@ AHB-Lite, inside                2.5 ns less 1.25 ns and 27 ps            1,223  
 Crossings, each way             one core period, latency ignored         889         833
 ``rst_n`` to ``vtx_ready``      one core period less 400 ps              489         433
 (asynchronous drop)
+``rst_n`` to ``quad_valid``     one core period less 355 ps              534         478
+(asynchronous drop)
 Test inputs                     period less 30% of it and 27 ps          595         556
 ==============================  =======================================  ==========  ==========
 
 The port budgets of the neighbours stay in picoseconds, so the inside
-share of each vertex and quad path shrinks by the whole 56 ps. On the
-released compact top timed at 833 ps, the closest input path is
-``quad_ready`` to the enable of the reorder buffer's skid clock gate, at
-+4.6 ps, and every output keeps more than 99 ps. The SRAM read, at 566 ps,
-is the tightest register budget, but the reads feed a register or a short
-selection in the hub and keep more than 100 ps. The SRAM writes keep
-+20.6 ps (``u_collect`` into reorder bank 4). The grade's repair therefore
-treats the input paths as the critical port class, and the Vt recovery of
-the top keeps its margin on them (section 15.4).
+share of each vertex and quad path shrinks by the whole 56 ps. A port's
+budget counts from the reference flop's late arrival and the capture from
+an early one, so about 67 ps of the clock's derate also falls inside the
+406 and 451 ps. On the released compact top timed at 833 ps, the closest
+input paths are ``quad_ready`` to the enable of the reorder buffer's skid
+clock gate, at +4.6 ps, and the vertex beat's wire through nine buffers to
+the hub's beat register (``vtx_data[41]``), at +31.4 ps. ``vtx_ready``
+keeps +129.4 ps and the quad outputs +99.0 ps. The SRAM read, at 566 ps,
+is the tightest register budget, but the slowest read (vertex-cache bank 1
+to ``u_broadcast``) keeps +224.0 ps, with the SRAM's clock 34.7 ps after
+the capturing flop's. The SRAM writes keep +20.6 ps (``u_collect`` into
+reorder bank 4). The grade's repair therefore treats the input paths as
+the critical port class.
 
 15.3 Clock trunk and skew
 -------------------------
 
 The trunk is built by the script of section 13.1 from the compact
 floorplan, and balanced to the mean arrival that the ``wlx_tile_1200`` view
-gives for its own tree. Its delay buffers therefore change with the tile's
-tree, and its stages and wires do not. The grade uses no useful skew. The
-top's flops, the tiles' flops included, must keep their arrivals within
-30 ps at SS and at FF, against 22.5 ps and 19.1 ps in release 1.1, because
-skew between tile and hub is taken from the 806 ps of a tile-to-hub path.
+gives for its own tree. Its delay buffers therefore follow the tile's tree,
+and its stages and wires do not change. The grade uses no useful skew. The
+hub's tree is built with a bound of 30 ps of skew, as in release 1.1, and
+the extracted skew can stand a few picoseconds above that bound. Skew
+between a launching and a capturing flop is taken from the 806 ps of a
+register path, and sign-off times every path with the extracted arrivals,
+so the skew needs no budget of its own. Release 1.1 measured 22.5 ps at SS
+and 19.1 ps at FF at the compact top's flops.
 
 15.4 Threshold voltages
 -----------------------
@@ -1227,10 +1244,12 @@ alone. The top's recovery keeps 5 ps of setup and 10 ps of hold. SLVT must
 stay at 35% of each level's cells or less, and RVT at 30% or more.
 
 The misses of section 15.1 cover 2,804 tile endpoints and 293 hub
-endpoints. The repair swaps only the cells on the failing paths, and the
-recovery returns those with slack to spare. The grade expects about 5% of
-the tile's cells and about 15% of the top's to end in SLVT, far below the
-ceiling.
+endpoints. Their paths hold 25,372 of the tile's 58,976 logic cells, so the
+repair picks cells by need and sizes them, and does not swap whole paths:
+every logic cell of those paths in SLVT would make 43.8% of the tile SLVT,
+over the ceiling, and still miss by 11.1 ps (design review, row G6). The
+grade expects about 5% of the tile's cells and about 15% of the top's to
+end in SLVT, far below the ceiling.
 
 15.5 Static IR drop
 -------------------
