@@ -20,7 +20,7 @@ SHELL       := /bin/bash
         vt-tile-1200 views-tile-1200 gds-tile-1200 \
         synth-compact-1200 floorplan-compact-1200 place-compact-1200 cts-compact-1200 route-compact-1200 \
         eco-compact-1200 vt-compact-1200 gds-compact-1200 views-compact-1200 \
-        check-floorplan-compact-1200 early-compact-1200
+        check-floorplan-compact-1200 early-1200 review
 
 TILE      := build/wlx_tile
 TILE_1200 := build/wlx_tile_1200
@@ -368,7 +368,7 @@ $(eval $(call tile_targets,wlx_tile_1200,$(TARGETS)/tile_1200,constraints/wlx_ti
 # the released tile's size and pins.
 $(TARGETS)/tile_1200/tile_pins.log: views/wlx_tile.lef views/wlx_tile_1200.lef scripts/targets/tile_pins.py
 	@mkdir -p $(@D)
-	python3 scripts/targets/tile_pins.py $^ > $@.new
+	python3 scripts/targets/tile_pins.py $(wordlist 1,2,$^) > $@.new
 	@mv $@.new $@
 
 # The targets of each top level. $(1): level, $(2): folder of its logs,
@@ -434,8 +434,7 @@ endef
 
 $(eval $(call top_targets,wlx_top,$(TARGETS),$(TILE)/wlx_tile,$(TILE),constraints/wlx_top_func.sdc))
 $(eval $(call top_targets,wlx_top_compact,$(TARGETS)/compact,views/wlx_tile,$(TILE),constraints/wlx_top_func.sdc))
-$(eval $(call top_targets,wlx_top_compact_1200,$(TARGETS)/compact_1200,views/wlx_tile_1200,$(TILE_1200), \
-  constraints/wlx_top_1200_func.sdc))
+$(eval $(call top_targets,wlx_top_compact_1200,$(TARGETS)/compact_1200,views/wlx_tile_1200,$(TILE_1200),constraints/wlx_top_1200_func.sdc))
 
 TARGET_LOGS := $(wlx_tile_TARGET_LOGS) $(wlx_tile_1200_TARGET_LOGS) $(TARGETS)/tile_1200/tile_pins.log \
                $(wlx_top_TARGET_LOGS) $(wlx_top_compact_TARGET_LOGS) $(wlx_top_compact_1200_TARGET_LOGS)
@@ -478,6 +477,42 @@ $(PLAN)/compact_%.log: $(COMPACT)/final.odb constraints/wlx_top_1200_func.sdc sc
 
 plan: $(foreach level,tile compact,$(foreach check,setup_slow hold_slow hold_fast,$(PLAN)/$(level)_$(check).log))
 	@for log in $^; do sed -n '/^retime: /,$$p' $$log | grep -v '^\['; done
+
+# The grade's review cases on the release 1.1 layouts and the grade's: SRAM
+# and port paths, the reset drop, hold with the failing paths' cells in
+# SLVT, and the clock at every flop timed flat. Each level is timed at SS,
+# which writes its list of cells on failing paths, and then at FF.
+REVIEW := build/review
+
+review: $(TILE)/final.odb $(TILE_1200)/final.odb $(COMPACT)/final.odb $(COMPACT_1200)/final.odb \
+        constraints/wlx_tile_1200_func.sdc constraints/wlx_top_1200_func.sdc
+	@mkdir -p $(REVIEW)
+	for entry in tile:$(TILE) tile_1200:$(TILE_1200); do \
+	  IFS=: read -r name dir <<< "$$entry"; \
+	  for corner in slow fast; do \
+	    DB_FILE=$$dir/final.odb SPEF_FILE=$$dir/final.spef SDC_FILE=constraints/wlx_tile_1200_func.sdc \
+	      CORNER=$$corner SWAP_LIST=$(REVIEW)/$${name}_swap.txt \
+	      $(ROUTER) -log $(REVIEW)/$${name}_$$corner.log scripts/review/grade_tile.tcl > /dev/null; \
+	  done; \
+	done
+	for entry in compact:$(COMPACT):views/wlx_tile compact_1200:$(COMPACT_1200):views/wlx_tile_1200; do \
+	  IFS=: read -r name dir view <<< "$$entry"; \
+	  for corner in slow fast; do \
+	    DB_FILE=$$dir/final.odb SPEF_FILE=$$dir/final.spef SDC_FILE=constraints/wlx_top_1200_func.sdc \
+	      CORNER=$$corner TILE_LIB=$${view}_$$corner.lib SWAP_LIST=$(REVIEW)/$${name}_swap.txt \
+	      $(ROUTER) -log $(REVIEW)/$${name}_$$corner.log scripts/review/grade_top.tcl > /dev/null; \
+	  done; \
+	done
+	for entry in flat:$(COMPACT):$(TILE):tile:compact flat_1200:$(COMPACT_1200):$(TILE_1200):tile_1200:compact_1200; do \
+	  IFS=: read -r name top tile tile_name top_name <<< "$$entry"; \
+	  for corner in slow fast; do \
+	    TOP_NETLIST=$$top/final.v TOP_SPEF=$$top/final.spef TILE_NETLIST=$$tile/final.v \
+	      TILE_SPEF=$$tile/final.spef SDC_FILE=constraints/wlx_top_1200_func.sdc CORNER=$$corner \
+	      TILE_SWAP_LIST=$(REVIEW)/$${tile_name}_swap.txt TOP_SWAP_LIST=$(REVIEW)/$${top_name}_swap.txt \
+	      $(ROUTER) -log $(REVIEW)/$${name}_$$corner.log scripts/review/grade_flat.tcl > /dev/null; \
+	  done; \
+	done
+	@grep -h '^review' $(REVIEW)/*.log
 
 # ----------------------------------------------------------------------------
 # Sign-off and hand-off
@@ -605,9 +640,10 @@ early: $(TILE)/place.odb $(TOP)/synth/wlx_top.v $(TILE_VIEWS)
 early-compact: $(COMPACT)/synth/wlx_top.v $(wlx_top_compact_TILE_VIEWS)
 	signoff run signoff/wlx_top_compact.toml --early $(COMPACT)/synth/wlx_top.v -j $(THREADS)
 
-# The grade's compact top, on its netlist synthesized with the grade's tile
-# views
-early-compact-1200: $(COMPACT_1200)/synth/wlx_top.v $(wlx_top_compact_1200_TILE_VIEWS)
+# The grade's tile on its placement, and its compact top on its netlist
+# synthesized with the grade's committed tile views
+early-1200: $(TILE_1200)/place.odb $(COMPACT_1200)/synth/wlx_top.v $(wlx_top_compact_1200_TILE_VIEWS)
+	signoff run signoff/wlx_tile_1200.toml --early $(TILE_1200)/place.def -j $(THREADS)
 	signoff run signoff/wlx_top_compact_1200.toml --early $(COMPACT_1200)/synth/wlx_top.v -j $(THREADS)
 
 # The floorplan and scan targets of the placed tile and each placed top

@@ -76,6 +76,8 @@ layout_lane() {
   check flow-top          make place-top
   check floorplan         make check-floorplan
   check floorplan-compact make check-floorplan-compact
+  check early-1200        make early-1200
+  check floorplan-1200    make check-floorplan-compact-1200
 }
 
 # The top's mutants, the longest check, start at once. The four-state reset
@@ -131,7 +133,8 @@ pending_reason() {
 # Lines come in this order whichever lane finishes first. A check with no
 # result once every lane has ended did not run, and fails.
 for name in unit-fp unit-model signoff-top signoff-tile flow-tile equivalence early \
-            flow-top floorplan early-compact floorplan-compact xprop reset-bypass band-hold \
+            flow-top floorplan early-compact floorplan-compact early-1200 floorplan-1200 \
+            xprop reset-bypass band-hold \
             coverage-top coverage-tile mutants-top; do
   result=build/ci/$name.result
   while [ ! -e "$result" ] && [ -n "$(jobs -rp)" ]; do
