@@ -19,6 +19,18 @@ def   = "build/wlx_top/final.def"
 gds   = "build/wlx_top/final.gds"
 
 # ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/wlx_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/wlx_top_shift.sdc"]
+
+# ----------------------------------------------------------------------------
 # Lane tiles
 # ----------------------------------------------------------------------------
 

@@ -3,17 +3,7 @@
 # Top partition sign-off settings of every outline
 # ============================================================================
 
-# ----------------------------------------------------------------------------
-# Modes
-# ----------------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/wlx_top_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/wlx_top_shift.sdc"]
+# Each level names its modes' constraints, which give its grade's period.
 
 # ----------------------------------------------------------------------------
 # Port budgets beyond the specification's

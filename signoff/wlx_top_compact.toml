@@ -19,6 +19,18 @@ def   = "build/wlx_top_compact/final.def"
 gds   = "build/wlx_top_compact/final.gds"
 
 # ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/wlx_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/wlx_top_shift.sdc"]
+
+# ----------------------------------------------------------------------------
 # Lane tiles
 # ----------------------------------------------------------------------------
 
@@ -99,8 +111,8 @@ needs   = ["build/wlx_top_compact/final.odb", "build/wlx_top_compact/final.spef"
 [[fault]]
 name    = "vt_mix_slvt_swap"
 build   = "python3 tests/faults/slvt_swap.py build/wlx_top_compact/final.def"
-command = "python3 scripts/targets/vt_mix.py build/wlx_top_compact/final.def"
-says    = "FAIL  wlx_top SLVT"
+command = "python3 scripts/targets/vt_mix.py build/wlx_top_compact/final.def --level wlx_top_compact"
+says    = "FAIL  wlx_top_compact SLVT"
 
 # A top chain cut at the feeder's choice register by a stitch tied low
 [[fault]]
