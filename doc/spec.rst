@@ -1240,8 +1240,20 @@ repair may use SLVT in any logic cell, flops and clock gates stay RVT, and
 the clock trees' buffers SLVT. The tile's Vt recovery keeps 20 ps of setup
 and 10 ps of hold on every path through a moved cell, because flat timing
 across the hierarchy reads a tile's paths up to 11.4 ps worse than the tile
-alone. The top's recovery keeps 5 ps of setup and 10 ps of hold. SLVT must
-stay at 35% of each level's cells or less, and RVT at 30% or more.
+alone (release 1.1). The top's recovery keeps 5 ps of setup and 10 ps of
+hold. SLVT must stay at 35% of each level's cells or less, and RVT at 30%
+or more.
+
+Unlike section 12.5, the grade's top recovery times the ECO's layout on
+parasitics extracted again as sign-off extracts them, and the top's final
+parasitics come from the same extraction. On them the flow and sign-off
+read every path into or out of a tile or SRAM, and every path inside the
+hub, within 0.6 ps, where the router's own extraction read single paths up
+to 14.2 ps better than sign-off. The cells on the paths to and from the
+tiles and SRAMs are therefore free to move toward RVT. The cells on the
+paths of the ports keep their Vt, because flat timing across the tiles
+counts the port budgets from another reference register than the top
+alone and read a freed ``scan_out`` path 27.5 ps under the top's figure.
 
 The misses of section 15.1 cover 2,804 tile endpoints and 293 hub
 endpoints. Their paths hold 25,372 of the tile's 58,976 logic cells, so the
@@ -1249,7 +1261,7 @@ repair picks cells by need and sizes them, and does not swap whole paths:
 every logic cell of those paths in SLVT would make 43.8% of the tile SLVT,
 over the ceiling, and still miss by 11.1 ps (design review, row G6). The
 grade expects about 5% of the tile's cells and about 15% of the top's to
-end in SLVT, far below the ceiling.
+end in SLVT after repair, far below the ceiling, and less after recovery.
 
 15.5 Static IR drop
 -------------------

@@ -17,35 +17,41 @@ if {$top_vt_port_paths ne "kept" && $top_vt_parasitics ne "signoff"} {
 }
 
 # A grade whose swap times sign-off's parasitics has OpenROAD extract the
-# ECO's layout again from its DEF, with the same rules and the database's
-# via resistances, which the LEF lacks. The router's own extraction read
-# single paths up to 14 ps faster than sign-off on the released tops.
-set vt_spef $results_dir/eco.spef
-if {$top_vt_parasitics eq "signoff"} {
-  set extract_dir $results_dir/vt_extract
-  file mkdir $extract_dir
-  write_def $extract_dir/eco.def
-  set script [open $extract_dir/extract.tcl w]
+# layout again from its DEF, with the same rules and the database's via
+# resistances, which the LEF lacks. The router's own extraction read single
+# paths up to 14 ps faster than sign-off on the released tops.
+proc extract_as_signoff {def_file spef_file} {
+  global platform macro_lefs
+  set script [open [file rootname $spef_file]_extract.tcl w]
   foreach lef [concat [list $platform/lef/asap7_tech_1x_201209.lef] \
                       [lmap vt {R L SL} {string cat $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef}] \
                       $macro_lefs] {
     puts $script [list read_lef $lef]
   }
-  puts $script [list read_def $extract_dir/eco.def]
+  puts $script [list read_def $def_file]
   foreach layer [[ord::get_db_tech] getLayers] {
     if {[$layer getType] eq "CUT" && [$layer getResistance] > 0} {
       puts $script "\[\[ord::get_db_tech\] findLayer [$layer getName]\] setResistance [$layer getResistance]"
     }
   }
   puts $script [list extract_parasitics -ext_model_file $platform/rcx_patterns.rules]
-  puts $script [list write_spef $extract_dir/eco.spef]
+  puts $script [list write_spef $spef_file]
   close $script
-  file delete $extract_dir/eco.spef
-  exec openroad -exit -no_init -no_splash -threads 4 $extract_dir/extract.tcl >& $extract_dir/extract.log
-  if {![file exists $extract_dir/eco.spef]} {
-    error "OpenROAD wrote no parasitics: see $extract_dir/extract.log"
+  file delete $spef_file
+  set log [file rootname $spef_file]_extract.log
+  exec openroad -exit -no_init -no_splash -threads 4 [file rootname $spef_file]_extract.tcl >& $log
+  if {![file exists $spef_file]} {
+    error "OpenROAD wrote no parasitics: see $log"
   }
+}
+
+set vt_spef $results_dir/eco.spef
+if {$top_vt_parasitics eq "signoff"} {
+  set extract_dir $results_dir/vt_extract
+  file mkdir $extract_dir
+  write_def $extract_dir/eco.def
   set vt_spef $extract_dir/eco.spef
+  extract_as_signoff $extract_dir/eco.def $vt_spef
 }
 puts "vt: parasitics from $vt_spef"
 foreach corner $corners {
@@ -123,7 +129,16 @@ write_db      $results_dir/final.odb
 write_def     $results_dir/final.def
 write_verilog -remove_cells {TAPCELL_ASAP7_75t_R DECAP* FILLER*} $results_dir/final.v
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# The final parasitics, which the report, the timing views, the targets and
+# the hand-off read, come from the same extraction as the swap's.
+if {$top_vt_parasitics eq "signoff"} {
+  extract_as_signoff $results_dir/final.def $results_dir/final.spef
+  foreach corner $corners {
+    read_spef -corner $corner $results_dir/final.spef
+  }
+} else {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+}
 set report $results_dir/reports/final.rpt
 tee -file $report         {report_worst_slack -max -digits 1}
 tee -file $report -append {report_tns -max -digits 1}
@@ -136,4 +151,6 @@ tee -file $report -append {report_check_types -max_slew -max_capacitance -max_fa
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 tee -file $report -append {report_checks -path_delay max -group_path_count 5 -digits 1}
 tee -file $report -append {report_checks -path_delay min -group_path_count 5 -digits 1}
-write_spef    $results_dir/final.spef
+if {$top_vt_parasitics ne "signoff"} {
+  write_spef $results_dir/final.spef
+}
