@@ -238,7 +238,7 @@ build/$(1)$(5)/pdn.odb: build/$(1)$(5)/.floorplan.sum
 
 # The top's chains run through the tiles', whose length it reads from the
 # tile's final netlist.
-build/$(1)$(5)/.place.sum: build/$(1)$(5)/pdn.odb $(6)/final.v flow/top/place.tcl $$($(1)$(5)_FLOW) FORCE
+build/$(1)$(5)/.place.sum: build/$(1)$(5)/pdn.odb $(6)/place.odb flow/top/place.tcl $$($(1)$(5)_FLOW) FORCE
 	$$(call stamp,$$($(1)$(5)_ROUTER))
 
 build/$(1)$(5)/place.odb: build/$(1)$(5)/.place.sum
@@ -530,9 +530,9 @@ signoff/%.sources.toml: build/%/final.def scripts/power_sources.py
 # record is committed.
 # Every step runs even where an earlier one fails, and the target fails if
 # any did. A top's levels check reads its tile's report, so both tiles run
-# first, side by side. The tops follow two at a time on half the cores
-# each, since a third run at once would not fit the memory.
-SIGNOFF_JOBS   := 7
+# first, side by side. The tops follow two at a time, since a third run at
+# once would not fit the memory. The runs of a group share the cores.
+SIGNOFF_CORES  := 14
 SIGNOFF_GROUPS := "wlx_tile wlx_tile_1200" "wlx_top_compact_1200 wlx_top" "wlx_top_compact"
 
 signoff: gds-tile views-tile gds-top gds-compact gds-tile-1200 views-tile-1200 gds-compact-1200 handoff \
@@ -540,8 +540,9 @@ signoff: gds-tile views-tile gds-top gds-compact gds-tile-1200 views-tile-1200 g
 	@mkdir -p build/logs
 	status=0; \
 	for group in $(SIGNOFF_GROUPS); do \
+	  jobs=$$(( $(SIGNOFF_CORES) / $$(wc -w <<< "$$group") )); \
 	  for level in $$group; do \
-	    signoff run signoff/$$level.toml --record -j $(SIGNOFF_JOBS) > build/logs/signoff_$$level.log 2>&1 & \
+	    signoff run signoff/$$level.toml --record -j $$jobs > build/logs/signoff_$$level.log 2>&1 & \
 	  done; \
 	  for level in $$group; do wait -n || status=1; done; \
 	  for level in $$group; do tail -n 1 build/logs/signoff_$$level.log; done; \

@@ -34,7 +34,9 @@ set results_dir [setting TOP_RESULTS  $flow_root/build/$level]
 set netlist     [setting TOP_NETLIST  $results_dir/synth/wlx_top.v]
 set sdc_file    [setting TOP_SDC      $flow_root/constraints/wlx_top${grade_suffix}_func.sdc]
 set tile_lef    [setting TILE_LEF     $tile_view_prefix.lef]
-set tile_netlist [setting TILE_NETLIST $flow_root/build/wlx_tile$grade_suffix/final.v]
+# The placed tile's netlist gives the count of its scan flops, which no
+# later stage changes, so a top can be placed before its tile is routed.
+set tile_netlist [setting TILE_NETLIST $flow_root/build/wlx_tile$grade_suffix/place.v]
 set tile_libs   [dict create \
   slow [setting TILE_LIB_SLOW ${tile_view_prefix}_slow.lib] \
   fast [setting TILE_LIB_FAST ${tile_view_prefix}_fast.lib]]
