@@ -15,10 +15,11 @@ assumptions, the test modes, and the limits of the figures.
 ========
 
 The table lists the files that ``make handoff`` writes for each level, where
-``LEVEL`` is ``wlx_tile``, ``wlx_top`` (release 1.0) or ``wlx_top_compact``
-(the compact six-lane top of release 1.1, section 8). Both tops are the
-design ``wlx_top``, so the compact top's abstract, timing views and netlist
-name their cell ``wlx_top``.
+``LEVEL`` is ``wlx_tile``, ``wlx_top`` (release 1.0), ``wlx_top_compact``
+(the compact six-lane top of release 1.1, section 8), or ``wlx_tile_1200``
+and ``wlx_top_compact_1200`` (the 1.2 GHz grade of release 1.2, section 9).
+Every top is the design ``wlx_top`` and every tile ``wlx_tile``, so the
+abstracts, timing views and netlists name their cells by the design.
 
 =========================  =====================================================
 File                       Contents
@@ -295,3 +296,50 @@ Clock       Corner  Sinks         First (ps)    Last (ps)     Skew (ps)
 The tiles' flops arrive 4.1 ps after the mean of the top's flops at SS and
 10.5 ps after it at FF. These figures come from the layout of commit
 92bdc76, which the runs record of the compact top describes.
+
+9. 1.2 GHz speed grade
+======================
+
+Release 1.2 adds a faster grade of the compact top, ``wlx_top_compact_1200``,
+built of six ``wlx_tile_1200`` tiles. It has the RTL, ports, registers,
+outline, pins, bump field and test modes of the compact top of section 8,
+and runs ``clk`` at 833 ps (1.2 GHz). The specification, section 15, gives
+its plan. ``make handoff`` writes its views under the level's name, as
+section 1 lists them. The designs stay ``wlx_top`` and ``wlx_tile``, and the
+Liberty libraries are named ``wlx_top_1200_CORNER`` and
+``wlx_tile_1200_CORNER``, so that both grades' views can be read together.
+The abstract has the compact top's size and all 798 of its pins, so the
+grade takes the same place in the cluster.
+
+To use the grade, an integrator must change the following, and nothing
+else:
+
+1. The clock ``clk`` is delivered at 833 ps, balanced against the grade's
+   own mean arrival at the top's flops (table below), not release 1.1's.
+2. The views, netlist, parasitics and constraints are the grade's
+   (``wlx_top_compact_1200``). Its constraints name the grade, and the
+   flattened SDC of the hand-off carries the period.
+3. The port budgets stay in picoseconds: 400 ps for the vertex port, 355
+   ps for the quad port and 1.25 ns for AHB-Lite, so the neighbours' paths
+   need no change. The test inputs take 30% of the period (249.9 ps), and
+   ``rst_n``'s paths are bounded by one period, 833 ps. The drop of
+   ``vtx_ready`` and ``quad_valid`` by ``rst_n`` through the port
+   synchroniser's clear is timed in this grade.
+4. The power grid must hold the grade's share of the drop: 0.5% at the tile
+   and 2.5% at the top, 3% per rail in all. Each SRAM counts 2.14 mW, 2 mW
+   at full rate scaled from 1.125 to 1.2 GHz.
+
+The table gives the grade's clock at the flops from the clock tree targets
+on the routed layout of run 45 of the table of runs (commit 142ca91).
+
+==========  ======  ============  ============  ============  =================
+Clock       Corner  Sinks         First (ps)    Last (ps)     Skew (ps)
+==========  ======  ============  ============  ============  =================
+``clk``     SS      6,329 flops   429.5         450.5         21.0
+``clk``     FF      6,329 flops   278.4         294.1         15.7
+==========  ======  ============  ============  ============  =================
+
+The tiles' flops arrive 10.1 ps after the mean of the top's flops at SS
+(453.5 against 443.4 ps) and 13.7 ps after it at FF. Inside a grade's
+tile, ``clk`` reaches the flops at 214.2 to 243.2 ps at SS and 131.7 to
+152.9 ps at FF.

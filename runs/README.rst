@@ -60,28 +60,50 @@ Run   Level      Stage reached                    Commit     WNS (ps)  TNS (ps) 
 28    wlx_top    release run, whole sign-off      749d540    +9.2      0         +9.7   0         0    \-             ``signoff.rst``
                  with the release bars: PASS
 29    wlx_top    rebuilt from its outline         92bdc76    +5.0      0         +10.0  0         0    104,379        ``compact_top.rst``
-                 settings, DEF unchanged                                                                  (37%, 48.6%)
+                 settings, DEF unchanged                                                               (37%, 48.6%)
 30    compact    runs A to D, routed, ECO and     92bdc76    +5.1      0         +12.9  0         0    103,902        ``compact_top.rst``
-                 Vt swap                                                                                  (49%, 64.4%)
+                 Vt swap                                                                               (49%, 64.4%)
 31    compact    sign-off power and IR checks     92bdc76    \-        \-        \-     \-        \-   \-             ``compact_top.rst``
                  of run 30
 32    wlx_tile   make signoff, clean checkout     b89233f    +21.5     0         +5.5   0         0    8,726 (57%)    ``signoff.rst``
                  on a new machine: PASS
 33    wlx_top    make signoff, clean checkout     b89233f    +9.2      0         +9.7   0         0    104,379        ``signoff.rst``
-                 on a new machine: PASS                                                                   (37%, 48.6%)
+                 on a new machine: PASS                                                                (37%, 48.6%)
 34    compact    make signoff, clean checkout     b89233f    +13.5     0         +13.0  0         0    103,902        ``signoff.rst``
-                 on a new machine: PASS                                                                   (49%, 64.4%)
+                 on a new machine: PASS                                                                (49%, 64.4%)
 35    compact    whole sign-off of run 30, made   a74f041    +13.5     0         +13.0  0         0    \-             ``signoff.rst``
                  before run 32: levels FAIL
 36    wlx_tile   release 1.1 run, whole sign-off  959dbea    +21.5     0         +5.5   0         0    8,726 (57%)    ``signoff.rst``
                  with the release bars: PASS
 37    wlx_top    release 1.1 run, whole sign-off  959dbea    +9.2      0         +9.7   0         0    104,379        ``signoff.rst``
-                 with the release bars: PASS                                                              (37%, 48.6%)
+                 with the release bars: PASS                                                           (37%, 48.6%)
 38    compact    release 1.1 run, whole sign-off  959dbea    +13.5     0         +13.0  0         0    103,902        ``signoff.rst``
-                 with the release bars: PASS                                                              (49%, 64.4%)
+                 with the release bars: PASS                                                           (49%, 64.4%)
+39    wlx_tile   release 1.1 layout retimed at    d5cebdc    -40.8     -64,534   +5.4   \-        \-   \-             ``grade_1200.rst``
+                 833 ps (``make plan``)
+40    compact    release 1.1 layout retimed at    c47685f    -50.9     -7,770    +12.9  \-        \-   \-             ``grade_1200.rst``
+                 833 ps, reset clear arcs timed
+41    tile_1200  routed, Vt swap, sign-off        d0bacf6    +19.7     0         +6.1   0         0    8,774 (57%)    ``grade_1200.rst``
+                 slack, power and IR
+42    cpct_1200  routed, ECO, release Vt rule,    d0bacf6    +7.9      0         +11.5  0         0    103,838        ``grade_1200.rst``
+                 sign-off slack                                                                        (48%)
+43    cpct_1200  clear arcs, swap on sign-off's   c47685f    +5.0      0         +10.8  0         0    103,819        ``grade_1200.rst``
+                 extraction, all path cells                                                            (48%)
+                 free: flat setup -22.5 ps
+44    cpct_1200  port path cells kept, router's   1d04a3e    +5.0      0         +10.9  0         0    103,819        ``grade_1200.rst``
+                 final extraction: flat setup                                                          (48%)
+                 -11.4 ps
+45    cpct_1200  final parasitics as sign-off     142ca91    +4.8      0         +10.8  0         0    103,819        ``grade_1200.rst``
+                 extracts them, sign-off slack,                                                        (48%)
+                 power and IR
 ====  =========  ===============================  =========  ========  ========  =====  ========  ===  =============  ============================
 
-The level ``compact`` is the compact six-lane top, ``wlx_top_compact``.
+The level ``compact`` is the compact six-lane top, ``wlx_top_compact``, and
+``tile_1200`` and ``cpct_1200`` are the 1.2 GHz grade's levels,
+``wlx_tile_1200`` and ``wlx_top_compact_1200``, timed at 833 ps. Runs 40 to
+45 ran on the working tree ahead of the commit named, whose changes landed
+in the commits that follow it. Run 44 was judged by flat timing alone, and
+its sign-off figures are the flow's.
 
 The area of the tile is the placed cell area and its utilisation of the core.
 The area of the top is its placed cell and macro area, tiles included. Its

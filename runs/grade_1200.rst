@@ -43,26 +43,170 @@ units:
       unit u_datapath.units[5]               274       -40.8  u_datapath.units[5].u_fma.product_sum_s2[1] -> u_datapath.units[5].u_fma.magnitude_s3[61]
       worst slack -40.8 ps, total over the failing endpoints -64534.1 ps
 
-The compact top misses setup at SS on 293 endpoints, all inside the hub's
-units:
+The compact top misses setup at SS on 294 endpoints, 293 of them inside the
+hub's units:
 
 ::
 
-    retime: wlx_top_compact setup at slow, 293 failing endpoints
+    retime: wlx_top_compact setup at slow, 294 failing endpoints
       SRAM write                               0        20.6  u_collect.g_lane[3].u_buffer.read_pointer[1] -> u_reorder.g_bank[4].u_ram.u_ram/wdata_in[21]
+      async and scan                           1        -2.9  rst_n -> quad_valid
       ports in                                 0         4.6  quad_ready -> u_reorder.u_skid_gate.u_icg/ENA
       unit u_broadcast                        27       -50.9  u_feeder.send_valid -> u_broadcast.bus_inverted[47]
       unit u_collect                          13       -49.1  u_collect.g_lane[1].u_buffer.read_pointer[0] -> u_collect.g_lane[0].u_buffer.stored[1]
       unit u_feeder                          162       -50.4  u_feeder.head_valid -> u_feeder.u_choice.chosen_q[0]
       unit u_reorder                          91       -50.2  u_collect.g_lane[0].u_buffer.read_pointer[0] -> u_reorder.quad_inverted[344]
-      worst slack -50.9 ps, total over the failing endpoints -7766.9 ps
+      worst slack -50.9 ps, total over the failing endpoints -7769.8 ps
 
-No path to or from a port, a tile or an SRAM fails, and no asynchronous,
-crossing or scan path does. The SRAM reads, the tiles' pins and the outputs
-keep more than 99 ps. Hold does not change with the period: the tile keeps
-+5.4 ps at FF (``vin_data[22]``) and +27.9 ps at SS, and the compact top
-+12.9 ps at FF (``u_ahb``) and +43.3 ps at SS. Every miss lies within 51 ps,
-on registers of one clock inside one unit, so the grade's plan
-(specification, section 15) closes them with Vt, sizing and buffering in the
-grade's own synthesis and repair, and plans no placement bound, useful skew
-or logic change.
+The one miss outside the units is the asynchronous drop of ``quad_valid``
+by ``rst_n`` through the port synchroniser's clear, which the timer leaves
+out unless its clear arcs are turned on (design review, row G3). The first
+retime, with them off, found 293 misses and no such path. The grade's
+constraints now turn them on, and ``make plan`` above was run with them on
+commit d0bacf6 and the grade's settings of the working tree. No path to or
+from a tile or an SRAM fails, and no crossing or scan path does. The SRAM
+reads, the tiles' pins and the outputs keep more than 99 ps. Hold does not
+change with the period: the tile keeps +5.4 ps at FF (``vin_data[22]``) and
++27.9 ps at SS, and the compact top +12.9 ps at FF (``u_ahb``) and +43.3 ps
+at SS. Every register miss lies within 51 ps, on registers of one clock
+inside one unit, so the grade's plan (specification, section 15) closes them
+with Vt, sizing and buffering in the grade's own synthesis and repair, and
+plans no placement bound, useful skew or logic change.
+
+2. The grade's tile
+===================
+
+The grade's tile, ``wlx_tile_1200``, is built by the tile's scripts with
+the grade's settings: synthesis and every repair at 833 ps, the released
+width of 19 grid units, and each signal pin copied from the released
+tile's abstract. Its first build copied the supply pins too, over the
+strap grid's own, so its abstract carried every supply shape twice and
+``tile_pins.py`` failed it on VDD and VSS. The floorplan now copies signal
+pins only. The table gives the stages of the build on commit d0bacf6 with
+the pin change (``make gds-tile-1200 views-tile-1200``), beside the
+released tile's, at SS with OCV and uncertainty.
+
+==============================  ========================  ========================
+Figure                          Release 1.1 tile, 889 ps  Grade's tile, 833 ps
+==============================  ========================  ========================
+Synthesis                       56,070 cells,             56,305 cells,
+                                7,677.4 um2               7,692.6 um2
+Placement, setup                \-                        +12.9 ps
+Clock tree, setup and hold      \-                        +22.9 ps, +7.8 ps
+Routing, setup and hold         \-                        +9.6 ps, +10.4 ps
+After Vt recovery, flow         +20.0 ps, +7.6 ps         +10.7 ps, +5.9 ps
+Sign-off, setup at SS           +21.5 ps                  +19.7 ps
+Sign-off, hold at FF            +5.5 ps                   +6.1 ps
+Utilization, routed             56.9%                     56.9%
+Vt mix, routed                  RVT 88.5%, SLVT 2.9%      RVT 84.3%, SLVT 4.1%
+Leakage at TT, before recovery  62.35 uW                  71.67 uW
+Leakage at TT, after recovery   35.39 uW                  42.58 uW
+Clock at the flops, SS          220.3 to 249.9 ps         214.2 to 243.2 ps
+                                (skew 29.6)               (skew 29.0)
+Clock at the flops, FF          136.9 to 158.5 ps         131.7 to 152.9 ps
+                                (skew 21.6)               (skew 21.1)
+==============================  ========================  ========================
+
+The sign-off figures are from ``signoff run signoff/wlx_tile_1200.toml
+--only slack,electrical`` (both checks pass): setup at SS from
+``u_datapath.guard_y_bank`` to ``u_datapath.units[5].u_fma.any_nan_s1``,
+hold at FF on a scan input (``u_datapath.reciprocal_b[1]``). The grade's
+tile closes at 833 ps in its first build, with 235 more cells, 0.2% more
+cell area, 1.2 points more SLVT and 20% more leakage than the released
+tile. ``tile_pins.py`` finds its abstract's size and 246 pins, supply pins
+and strap shapes included (1,769 shapes), equal to the released tile's.
+
+3. The grade's compact top
+==========================
+
+The grade's compact top, ``wlx_top_compact_1200``, is built by the top's
+scripts with the compact outline's settings and the grade's, on six
+``wlx_tile_1200`` tiles taken by their committed views. Its floorplan,
+pins, SRAMs, power grid and trunk are those of release 1.1, and its
+abstract has the released compact top's size and all 798 pins. Four
+builds decided it (runs 42 to 45 of the table of runs), each judged on the
+flow's reports, flat timing across the tiles and sign-off's slack check.
+
+==============================  ==========  ==========  ==========  ==========
+Figure                          Run 42      Run 43      Run 44      Run 45
+==============================  ==========  ==========  ==========  ==========
+Reset clear arcs timed          no          yes         yes         yes
+Vt swap's parasitics            router      sign-off    sign-off    sign-off
+Port and macro path cells       kept        free        ports kept  ports kept
+Final parasitics                router      router      router      sign-off
+Flow setup after the swap       +5.0 ps     +5.0 ps     +5.0 ps     +5.0 ps
+Sign-off setup at SS            +7.9 ps     +5.0 ps     \-          +4.8 ps
+Sign-off hold at FF             +11.5 ps    +10.8 ps    \-          +10.8 ps
+Flat setup at SS                +5.0 ps     -22.5 ps    -11.4 ps    +5.0 ps
+Flat hold at FF                 +5.9 ps     +5.9 ps     +5.9 ps     +5.9 ps
+SLVT, RVT                       15.8%,      2.5%,       5.0%,       5.0%,
+                                73.9%       90.1%       86.7%       86.7%
+Leakage at TT, after the swap   81.89 uW    30.99 uW    40.92 uW    40.92 uW
+==============================  ==========  ==========  ==========  ==========
+
+Run 42 closed the grade at its first build, on the release 1.1 rules:
+synthesis at 833 ps gave 19,826 cells (FLOW-040 estimated the clock missed
+by 21 ps), placement read -21.2 ps, the tree +2.5 ps, routing +29.6 ps and
+the ECO +38.4 ps. Its Vt swap, which keeps every cell on a path of a port,
+tile or SRAM, left 15.8% of the cells in SLVT. The review then found the
+reset drop to ``quad_valid`` untimed (design review, row G3), and the
+review finding on the swap's parasitics (row V1) showed that the router's
+extraction, not the paths, had made sign-off read those paths worse than
+the flow (``flow_timing_gap.rst``).
+
+Run 43 timed the clear arcs and swapped on sign-off's extraction with every
+path cell free. Sign-off agreed with the flow to 0.03 ps, but flat timing
+across the tiles failed on ``scan_out[37]`` in functional mode::
+
+     474.1  474.1   clock network delay (propagated)
+    1010.9          data arrival time
+     414.4 1247.4   clock network delay (propagated)  g_tile[0].u_tile/...magnitude_s3[50]
+    -249.9  988.4   output external delay
+             -22.5   slack (VIOLATED)
+
+The flat run counts the port budget from a register inside a tile, where
+the top alone counts it from one of its own, 27.5 ps apart. Run 44 kept the
+cells of the port paths and failed flat timing again, now inside the hub
+on a path into reorder bank 0 (-11.4 ps), because the final parasitics
+were still the router's while the swap had used sign-off's. Run 45 writes
+the final parasitics from the same extraction as the swap, and every
+figure then agrees: flow +5.0 ps, flat +5.0 ps, sign-off +4.8 ps.
+
+The layout of run 45 is the grade's compact top. Its stages read at SS
+-70.9 ps at legal placement (the recovery check of ``rst_n`` at the reset
+synchroniser, before the tree), +3.5 ps after the tree, +31.5 ps at global
+route, +32.1 ps routed and +35.8 ps after the ECO, with hold at +10.1 ps or
+more from the tree on. Its sign-off power and IR checks read 1.571% of
+drop on VDD and 1.875% on VSS, within the top's 2.5%. Their power, 78.3
+mW, counts each tile only by its view, since no whole run of the grade's
+tile stood yet. The whole runs of section 5 give the figures with the
+tiles' own power.
+
+4. Clock trunk
+==============
+
+The trunk script balanced the grade's top to the ``wlx_tile_1200`` view's
+mean tree, 6.2 ps shorter at SS than the released tile's (226.2 against
+232.4 ps). The difference is under half a delay buffer, so the trunk keeps
+the same 34 cells, stages and delay buffers, and only the arrivals move.
+The table gives the clock targets of run 45 and of the release 1.1 compact
+top, at the flops of the hub and at the tiles' flops through their views.
+
+==========================  ===========================  ===========================
+Figure                      Release 1.1 compact top      Grade's compact top
+==========================  ===========================  ===========================
+Hub flops, SS               439.7 to 462.2 ps            429.5 to 450.5 ps
+                            (skew 22.5)                  (skew 21.0)
+Hub flops, FF               283.9 to 303.0 ps            278.4 to 294.1 ps
+                            (skew 19.1)                  (skew 15.7)
+Tiles' flops, mean, SS      456.5 ps (+4.1 on the hub)   453.5 ps (+10.1 on the hub)
+Tiles' flops, mean, FF      303.8 ps (+10.5 on the hub)  300.5 ps (+13.7 on the hub)
+Tile's own tree, SS         220.3 to 249.9 ps            214.2 to 243.2 ps
+Tile's own tree, FF         136.9 to 158.5 ps            131.7 to 152.9 ps
+==========================  ===========================  ===========================
+
+The tiles' flops arrive 10.1 ps after the hub's at SS, about half a delay
+buffer, against 4.1 ps in release 1.1. Paths between tile and hub kept at
+least +110.6 ps of setup and +44.7 ps of hold on the grade's first layout
+(design review, row G5), and flat timing of run 45 passes at +5.0 ps of
+setup and +5.9 ps of hold, so the balance costs no path its slack.
