@@ -274,6 +274,18 @@ G6    Grade, SLVT with every cell of every path     low       Section 15.4 state
       Section 15.4's repair that 'swaps only the
       cells on the failing paths' breaks the
       tile's ceiling taken as written.
+V1    The tops' Vt swap kept every cell on a path   medium    The cause is the parasitics: the flow timed   ``scripts/plan/timing_gap.tcl``
+      to or from a port, tile or SRAM (27,820 of              the router's own extraction, which read       and ``timing_gap.py`` against
+      44,354 on the 1.0 top), because sign-off                single paths up to 14.2 ps better than        sign-off's endpoint tables
+      read such paths up to 27 ps worse than the              sign-off's. On the same parasitics the        (``flow_timing_gap.rst``);
+      flow. At 833 ps that gap decides closure.               timers agree within 0.6 ps into and out of    sign-off ``slack`` on
+                                                              tiles and SRAMs. The grade's swap and final   wlx_top_compact_1200 at +4.8
+                                                              parasitics use sign-off's extraction, and     ps against the flow's +5.0 ps;
+                                                              its swap frees the tile and SRAM path cells   the flat timing target at SS
+                                                              (5.0% SLVT, 40.92 uW, against 15.8% and
+                                                              81.89 uW). Port path cells stay, because
+                                                              flat timing counts port budgets from another
+                                                              register. The release grade keeps its rule.
 V2    The target scripts printed the compact top    low       The Vt mix, utilization and leakage scripts   ``make targets`` and
       as ``wlx_top``, its design, so in a log that            take the level's name from the Makefile and   ``make leakage`` on all five
       holds both tops its Vt mix and leakage lines            print it (``wlx_top_compact``,                levels; the grade's Vt mix

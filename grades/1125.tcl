@@ -24,6 +24,11 @@ set grade_suffix ""
 # at this period when they are timed (design review, row G3).
 set top_reset_clear_arcs 0
 
+# Scan stitching follows a synchroniser's data input back through inverters
+# and buffers to find its first stage. Releases 1.0 and 1.1 were stitched
+# without it, and no chain of theirs ends on a first stage.
+set top_scan_trace_inverters 0
+
 # ----------------------------------------------------------------------------
 # Lane tile outline
 # ----------------------------------------------------------------------------

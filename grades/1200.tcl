@@ -24,6 +24,12 @@ set grade_suffix "_1200"
 # released compact top, so the grade's repair and sign-off time them.
 set top_reset_clear_arcs 1
 
+# Scan stitching follows a synchroniser's data input back through inverters
+# and buffers to find its first stage. Without it a chain of the grade's
+# compact top ended on the commit request's first stage, behind an
+# inverter, which sign-off's crossings check fails.
+set top_scan_trace_inverters 1
+
 # ----------------------------------------------------------------------------
 # Lane tile outline
 # ----------------------------------------------------------------------------

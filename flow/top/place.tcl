@@ -181,12 +181,36 @@ dict for {clock flops} $domains {
     dict set clock_of [$inst getName] $clock
   }
 }
+# A grade that sets top_scan_trace_inverters follows the data input back
+# through inverters and buffers, since synthesis put an inverter between the
+# commit request and its synchroniser, and a chain then ended on the first
+# stage. Releases 1.0 and 1.1 keep the chains they were signed off with.
 proc first_stage {inst clock} {
-  foreach iterm [[[$inst findITerm D] getNet] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [[$iterm getInst] getName]
-      return [expr {[dict exists $::clock_of $driver] && [dict get $::clock_of $driver] ne $clock}]
+  set net [[$inst findITerm D] getNet]
+  for {set depth 0} {$depth < 4} {incr depth} {
+    set driver_inst ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver_inst [$iterm getInst]
+      }
     }
+    if {$driver_inst eq ""} {
+      return 0
+    }
+    set driver [$driver_inst getName]
+    if {[dict exists $::clock_of $driver]} {
+      return [expr {[dict get $::clock_of $driver] ne $clock}]
+    }
+    if {!$::top_scan_trace_inverters || ![regexp {^(INV|BUF|HB)} [[$driver_inst getMaster] getName]]} {
+      return 0
+    }
+    set inputs [lmap iterm [$driver_inst getITerms] {
+      expr {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" ? [$iterm getNet] : [continue]}
+    }]
+    if {[llength $inputs] != 1} {
+      return 0
+    }
+    set net [lindex $inputs 0]
   }
   return 0
 }
