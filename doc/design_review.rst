@@ -334,3 +334,13 @@ The table of runs states the share's measure for both tops (L20). CI passed
 all 17 checks of that commit in a fresh clone in 8 minutes 27 seconds on an
 otherwise idle machine (L22), with the compact top's early and floorplan
 checks and the floorplan check of S5 among them.
+
+On commit b971344, one ``make signoff`` from a new checkout with an empty
+build folder passed the whole sign-off of all five levels, rows 50 to 54 of
+the table of runs, and every target script after them. The items named for
+G1 to G6 and V1 pass there: the grade's compact top's ``slack`` at +5.0 ps
+of setup with the reset drop to ``quad_valid`` timed at +93.4 ps (G1 to G3,
+V1), flat timing at SS and FF (+5.0 and +5.9 ps; G4, G5), ``make
+clock-trunk`` and the clock tree targets (G5), and the Vt mix target at
+4.1% and 5.1% SLVT (G6). ``make targets`` prints each level's name (V2).
+

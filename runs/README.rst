@@ -96,6 +96,24 @@ Run   Level      Stage reached                    Commit     WNS (ps)  TNS (ps) 
 45    cpct_1200  final parasitics as sign-off     142ca91    +4.8      0         +10.8  0         0    103,819        ``grade_1200.rst``
                  extracts them, sign-off slack,                                                        (48%)
                  power and IR
+46    wlx_tile   make signoff, clean checkout:    dc461e6    +21.5     0         +5.5   0         0    8,726 (57%)    ``grade_1200.rst``
+                 PASS
+47    tile_1200  make signoff, clean checkout:    dc461e6    +19.7     0         +6.1   0         0    8,723 (57%)    ``grade_1200.rst``
+                 PASS
+48    cpct_1200  make signoff, clean checkout:    dc461e6    +4.8      0         +10.8  0         0    \-             ``grade_1200.rst``
+                 crossings FAIL, chain 72
+49    wlx_top    make signoff, clean checkout:    dc461e6    \-        \-        \-     \-        \-   \-             ``grade_1200.rst``
+                 stopped with no verdict
+50    wlx_tile   make signoff, second clean       b971344    +21.5     0         +5.5   0         0    8,726 (57%)    ``grade_1200.rst``
+                 checkout: PASS
+51    tile_1200  make signoff, second clean       b971344    +19.7     0         +6.1   0         0    8,723 (57%)    ``grade_1200.rst``
+                 checkout: PASS
+52    cpct_1200  make signoff, second clean       b971344    +5.0      0         +10.9  0         0    103,926        ``grade_1200.rst``
+                 checkout: PASS                                                                        (49%, 64.5%)
+53    wlx_top    make signoff, second clean       b971344    +9.2      0         +9.7   0         0    104,379        ``grade_1200.rst``
+                 checkout: PASS                                                                        (37%, 48.6%)
+54    compact    make signoff, second clean       b971344    +13.5     0         +13.0  0         0    103,902        ``grade_1200.rst``
+                 checkout: PASS                                                                        (49%, 64.4%)
 ====  =========  ===============================  =========  ========  ========  =====  ========  ===  =============  ============================
 
 The level ``compact`` is the compact six-lane top, ``wlx_top_compact``, and

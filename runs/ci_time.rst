@@ -219,3 +219,28 @@ outlines pass since commit 4f68320 mended the outline name in
   layout lane's 8 threads, and the tile's needs only the placed tile. The
   next saving is to run the tile's early run during the wait, which needs
   ``early`` to be split in two.
+
+8. Release 1.2
+==============
+
+Release 1.2 adds two checks to the layout lane: the sign-off early checks
+of the grade's tile and compact top (``early-1200``) and the floorplan
+check of the grade's compact top (``floorplan-1200``). A fresh clone of
+commit 142ca91, run as CI runs it (``.ci/run`` with an empty ``HOME``, on
+an otherwise idle machine), passed all 19 checks in 21 min 40 s::
+
+    PASS  early                    467 s
+    PASS  early-1200               216 s
+    PASS  floorplan-1200           327 s
+    PASS  mutants-top              590 s
+    0 open
+    19 passed, 0 failed
+
+The machine is slower than release 1.1's: the same checks took about 1.3
+to 1.6 times as long (``early`` 467 s against 286 s, ``mutants-top`` 590 s
+against 467 s). The layout lane ended last, 543 s after its last released
+check, because the grade's floorplan check built and routed the grade's
+tile for the count of its scan flops. Commit 4edde68 takes that count from
+the placed tile, which saves the routing and the Vt swap of the grade's
+tile there. CI has not been timed again since that change, so the aim of
+20 minutes is not shown to be met.

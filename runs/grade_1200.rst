@@ -210,3 +210,119 @@ buffer, against 4.1 ps in release 1.1. Paths between tile and hub kept at
 least +110.6 ps of setup and +44.7 ps of hold on the grade's first layout
 (design review, row G5), and flat timing of run 45 passes at +5.0 ps of
 setup and +5.9 ps of hold, so the balance costs no path its slack.
+
+5. Sign-off of the five levels
+==============================
+
+The first ``make -j2 signoff`` from a clean checkout ran on commit dc461e6
+(runs 46 to 49). Both tiles passed the whole sign-off. The grade's compact
+top passed 30 checks and failed ``crossings`` alone::
+
+    FAIL  crossings    7 of 8 items passed, 152 s
+          fail synchroniser/u_ahb.commit_request*: u_ahb.commit_request to
+          u_commit.u_request_sync.first_stage: stage 1 of 2
+          (u_commit.u_request_sync.first_stage) must feed one flip-flop of its
+          own clock and nothing else, and feeds scan_out[72],
+          u_commit.u_request_sync.second_stage
+
+Synthesis drives the first stage's data input through an inverter, so the
+stitching rule that keeps synchronisers' first stages off a chain's end did
+not see it, and the grade's placement put it last in chain 72. The released
+tops have the same inverter, and their chains end elsewhere. At the grade
+the rule now follows the input back through inverters and buffers (commit
+b971344). The release 1.0 top's run was stopped with that make run, before
+its verdict, and the compact top's had not started.
+
+The second ``make -j3 signoff`` ran in a new clean checkout of commit
+b971344, with ``build/`` linked to an empty folder (runs 50 to 54). It
+rebuilt the five levels from the RTL, and the routed DEFs are these:
+
+==========================================  ====================================================================
+File                                        SHA-256
+==========================================  ====================================================================
+``build/wlx_tile/final.def``                cfd74b85e3cf80e44233b92baea6951fe743b5a8035ead28cde6f1161df771f7
+``build/wlx_top/final.def``                 6b7e054bb3cf8de0292a41e5dcb56aa17fcc1b8ab7186864a0e4f7c61da7583a
+``build/wlx_top_compact/final.def``         0e3b7e8a14cffe1d8b010e6074134203afc8d41610f50be15b9db1a3940c2c66
+``build/wlx_tile_1200/final.def``           8c42b5c676a78359245034511fac914c38c5f5ce76eb73ea8f23166c313f3309
+``build/wlx_top_compact_1200/final.def``    a36d5b875a06ad605493a033a0c6d3947cfd564ec13ea67262c4747810a103f0
+==========================================  ====================================================================
+
+The three released levels' DEFs and netlists have the SHA-256 of release
+1.1's builds (section 1, and the compact top's record for the release 1.0
+top), so the grade's script changes leave them as they were, and every
+committed view under ``views/`` equals its hand-off file. The grade's DEFs
+equal those of the builds in the working checkout. The runs end::
+
+    SIGNOFF PASS wlx_tile: 29 passed; not applicable: frozen, macros, antenna, levels, record
+    SIGNOFF PASS wlx_tile_1200: 29 passed; not applicable: frozen, macros, antenna, levels, record
+    SIGNOFF PASS wlx_top_compact_1200: 31 passed; not applicable: frozen, antenna, record
+    SIGNOFF PASS wlx_top: 31 passed; not applicable: frozen, antenna, record
+    SIGNOFF PASS wlx_top_compact: 31 passed; not applicable: frozen, antenna, record
+
+The grade's compact top's worst setup path at SS runs from
+``u_collect.g_lane[1].u_buffer.stored[0]`` into reorder bank 0's write data
+(+5.0 ps), and its worst hold path at FF (+10.9 ps) lies in ``u_ahb`` on
+the fabric clock. The reset drop to ``quad_valid`` is timed and keeps
++93.4 ps. Its DRC deck ran on 437 of the die's 2,184 windows and found no
+marker that it judges. Its faults, seven, each fail on their bad input,
+and its levels check reads the grade tile's run.
+
+The released levels' figures equal release 1.1's: the tile +21.5 ps and
++5.5 ps, the release 1.0 top +9.2 ps and +9.7 ps, the compact top +13.5 ps
+and +13.0 ps, at 27.42, 239.7 and 237.9 mW. Every target script passed
+after the runs, as ``make -k plan targets ir-share scan xprop reset-bypass
+band-hold leakage clock-trunk pictures`` printed them, among them::
+
+    tile_1200/tile_pins.log:PASS  tile pins: size 164.16 x 95.04 um and 246 pins (1769 shapes) equal to views/wlx_tile.lef
+    compact_1200/vt_mix.log:PASS  wlx_top_compact_1200 SLVT 5.1% of cells, at most 35%
+    compact_1200/flat_slow.log:PASS  setup at slow flat: WNS 5.0 ps, TNS 0.0 ps
+    compact_1200/flat_fast.log:PASS  hold at fast flat: WNS 5.9 ps, TNS 0.0 ps
+    compact_1200/ir_share.log:PASS  VDD: tile 0.244% + top 1.587% = 1.831%, at most 3%
+    compact_1200/ir_share.log:PASS  VSS: tile 0.293% + top 1.891% = 2.184%, at most 3%
+      SCAN PASS: 80 chains, longest 781, 1626 bits a chain
+
+The scan shift passed on all five routed netlists, the band hold check on
+12 of 12 runs, the four-state test and the reset bypass proof. The grade's
+compact top of this build, with its stitching rule, has its hub's flops at
+431.1 to 464.9 ps at SS (skew 33.8 ps) and 282.3 to 307.7 ps at FF (skew
+25.4 ps), with the tiles' flops 8.3 ps after the hub's mean at SS and 11.4
+ps after it at FF. The stitching change moved the placement, so these
+differ from run 45's (section 4).
+
+6. Price of the grade
+=====================
+
+The table sets the grade's figures from runs 50 to 54 beside release 1.1's,
+which the same make run repeated. Leakage is at TT for the level's own
+cells (``make leakage``), before and after its Vt recovery. Power is
+sign-off's at TT on the workload, each top with its tiles and SRAMs.
+
+================================  =======================  =======================
+Figure                            Release 1.1, 889 ps      Grade, 833 ps
+================================  =======================  =======================
+Tile cells, synthesis             56,070, 7,677.4 um2      56,305, 7,692.6 um2
+Tile cell area, routed            8,725.8 um2              8,723.1 um2
+Tile Vt before recovery           R 42,650, L 12,092,      R 39,844, L 14,038,
+                                  SL 4,234                 SL 5,246
+Tile Vt after recovery            R 52,201, L 5,060,       R 49,869, L 6,839,
+                                  SL 1,715 (2.9%)          SL 2,420 (4.1%)
+Tile leakage, before and after    62.35 and 35.39 uW       71.67 and 42.58 uW
+Tile power, workload              27.42 mW                 29.69 mW
+Top cells, synthesis              20,192                   19,798
+Top Vt before recovery            R 27,790, L 4,254,       R 26,036, L 4,316,
+                                  SL 4,862                 SL 6,422
+Top Vt after recovery             R 29,088, L 3,664,       R 32,092, L 2,815,
+                                  SL 4,154 (11.3%)         SL 1,867 (5.1%)
+Top leakage, before and after     74.10 and 65.37 uW       91.47 and 41.31 uW
+Compact top power, workload       237.9 mW                 256.7 mW
+Static IR drop, tile and top      0.254% + 1.485% VDD,     0.244% + 1.587% VDD,
+                                  0.323% + 1.760% VSS      0.293% + 1.891% VSS
+================================  =======================  =======================
+
+The grade costs 7.9% more power at the workload (18.8 mW, against the 6.7%
+that the clock's ratio alone gives), 20% more leakage in each tile (7.19
+uW, 43 uW for six) and 235 more cells a tile, with no outline area. Its top
+leaks 37% less than release 1.1's, because its recovery times sign-off's
+extraction and moves the cells on the tile and SRAM paths, which release
+1.1 kept; with release 1.1's rule it ended at 81.89 uW (run 42). The block's
+own leakage at TT, six tiles and the top, is 296.8 uW against 277.7 uW.

@@ -13,6 +13,20 @@ wlx_tile,setup_slack_ns,0.021468
 wlx_tile,synth_cells,56070
 wlx_tile,timed_endpoints,36772
 wlx_tile,wire_length_um,358752
+wlx_tile_1200,bench_lane_segment_cycles,14.26
+wlx_tile_1200,bench_segment_latency_cycles,96
+wlx_tile_1200,cell_area_um2,8723.05
+wlx_tile_1200,core_area_um2,15424.5
+wlx_tile_1200,die_area_um2,15601.8
+wlx_tile_1200,excepted_endpoints,0
+wlx_tile_1200,exceptions,2
+wlx_tile_1200,hold_slack_ns,0.006111
+wlx_tile_1200,period_ns,0.833
+wlx_tile_1200,power_mw,29.6858
+wlx_tile_1200,setup_slack_ns,0.01968
+wlx_tile_1200,synth_cells,56305
+wlx_tile_1200,timed_endpoints,36772
+wlx_tile_1200,wire_length_um,356956
 wlx_top,bench_lane_segment_cycles,14.26
 wlx_top,bench_segment_latency_cycles,96
 wlx_top,cell_area_um2,5811.43
@@ -43,3 +57,18 @@ wlx_top_compact,setup_slack_ns,0.013472
 wlx_top_compact,synth_cells,20192
 wlx_top_compact,timed_endpoints,33070
 wlx_top_compact,wire_length_um,494794
+wlx_top_compact_1200,bench_lane_segment_cycles,14.26
+wlx_top_compact_1200,bench_segment_latency_cycles,96
+wlx_top_compact_1200,cell_area_um2,5514.94
+wlx_top_compact_1200,core_area_um2,214208
+wlx_top_compact_1200,die_area_um2,214991
+wlx_top_compact_1200,excepted_endpoints,1468
+wlx_top_compact_1200,exceptions,15
+wlx_top_compact_1200,hold_slack_ns,0.010945
+wlx_top_compact_1200,max_delays_ns,0.833
+wlx_top_compact_1200,period_ns,0.833
+wlx_top_compact_1200,power_mw,256.682
+wlx_top_compact_1200,setup_slack_ns,0.00498
+wlx_top_compact_1200,synth_cells,19798
+wlx_top_compact_1200,timed_endpoints,33070
+wlx_top_compact_1200,wire_length_um,500153

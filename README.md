@@ -7,34 +7,38 @@ an aliased parallelogram or an antialiased rectangle with caps and coverage
 ramps, carries the stipple count across strips, expands points into clipped
 sprites with texture coordinates, and returns one 384-bit quad per visible
 item in API order. It is hardened on ASAP7 at 1.125 GHz as a top partition,
-`wlx_top`, holding six copies of one lane tile, `wlx_tile`.
+`wlx_top`, holding six copies of one lane tile, `wlx_tile`, and in the
+compact outline also as a 1.2 GHz speed grade.
 
 ![Routed compact top: four tiles in the south arm, two in the west arm, the hub at the inside corner](runs/wlx_top_compact_route.png)
 
-This is release 1.1 of the block, commit 959dbea. It adds a compact
-six-lane top, `wlx_top_compact`, to release 1.0: the same RTL with
-`LANES = 6`, the tile exactly as released (its GDS, LEF and Liberty under
-`views/`) and every target of the specification, in an L whose bounding box
-is 518.40 x 414.72 um, three quarters of the 1.0 top's (specification,
-section 14). Release 1.0's top, `wlx_top`, is built and signed off exactly
-as before, from the same scripts with its own outline settings.
+This is release 1.2 of the block. It adds a 1.2 GHz speed grade of the
+compact six-lane top: `wlx_tile_1200` and `wlx_top_compact_1200`, which
+run the core clock at 833 ps with the RTL of release 1.1 and every other
+target of the specification unchanged (specification, section 15). The
+grade's tile keeps the released tile's outline, pins and strap grid, and
+its compact top the released compact top's outline and pins. The released
+levels, the tile, the release 1.0 top and the compact top of release 1.1,
+are built and signed off exactly as before: one clean build of this
+release gave their routed DEFs and netlists the SHA-256 of release 1.1's
+builds (`runs/grade_1200.rst`, sections 1 and 5).
 
-All three levels are signed off: one `make -j2 signoff` in a new checkout
-of commit b89233f, with `build/` linked to an empty folder on a new
-machine, rebuilt the tile and both tops from the RTL to GDS, ran each
-level's whole sign-off with `--record` and ended `SIGNOFF PASS` at all
-three (29 checks passed on the tile, 31 on each top), and every target
-script of the project passed after it (runs 32 to 34 of
-`runs/README.rst`; `runs/signoff.rst`, section 7). `signoff/pending` is
-empty. The sign-off command refuses to record in a run with the release
-bars, so the release runs (`signoff run signoff/NAME.toml --release`) are
-made on the release commit, which holds the record: on commit 959dbea, all
-three end `SIGNOFF PASS` (30 checks passed on the tile and 32 on each top,
-the record check among them; runs 36 to 38, `runs/signoff.rst`, section
-8).
+![Routed compact top of the 1.2 GHz grade](runs/wlx_top_compact_1200_route.png)
 
-Release 1.0 is commit 749d540. No release has a tag that a fresh clone of
-the repository shows, so each is named by its commit.
+All five levels are signed off: one `make -j3 signoff` in a new checkout
+of commit b971344, with `build/` linked to an empty folder, rebuilt the
+two tiles and the three tops from the RTL to GDS, ran each level's whole
+sign-off with `--record` and ended `SIGNOFF PASS` at all five (29 checks
+passed on each tile, 31 on each top), and every target script of the
+project passed after it (runs 50 to 54 of `runs/README.rst`;
+`runs/grade_1200.rst`, section 5). The grade closes at 833 ps: the tile at
++19.7 ps and the compact top at +5.0 ps of setup at SS. `signoff/pending`
+is empty. The release runs with `--release` follow on the commit that
+holds this record (`runs/grade_1200.rst`, section 7).
+
+Release 1.1 is commit 959dbea and release 1.0 is commit 749d540. No release
+has a tag that a fresh clone of the repository shows, so each is named by
+its commit.
 
 ## RTL freeze
 
@@ -61,38 +65,39 @@ measured 97 cycles against 96.
 
 The table compares each target of the specification with the measured
 figures of the tile, the release 1.0 top and the compact top of release
-1.1. Unless the row says otherwise, the figures come from the one
-`make signoff` of commit b89233f (runs 32 to 34 of `runs/README.rst`),
-whose sign-off figures stand in `runs/signoff.csv` and whose record is
-`runs/signoff.rst`, section 7. The tile and the release 1.0 top repeat the
-figures of release 1.0's clean checkout (commit df0f1a6, runs 25 and 26)
-exactly, and section 4 of that record holds their worst paths.
+1.1, and of the 1.2 GHz grade's tile and compact top. Unless the row says
+otherwise, the released levels' figures come from the one `make signoff`
+of commit b89233f (runs 32 to 34 of `runs/README.rst`), which the
+`make signoff` of commit b971344 (runs 50, 53 and 54) repeated exactly, and
+the grade's from that make run (runs 51 and 52). The sign-off figures stand
+in `runs/signoff.csv`, and the records are `runs/signoff.rst`, section 7,
+and `runs/grade_1200.rst`, section 5.
 
-| Target | Specification | Tile | Release 1.0 top | Compact top (1.1) | Run, commit |
-| --- | --- | --- | --- | --- | --- |
-| Core clock, SS, setup | 889 ps | +21.5 ps | +9.2 ps | +13.5 ps | sign-off, runs 32 to 34, b89233f |
-| Hold, SS and FF | met | +5.5 ps (FF) | +9.7 ps (FF) | +13.0 ps (FF) | sign-off, runs 32 to 34, b89233f |
-| Flat timing, tile inside the top | met | \- | setup +5.0 ps at SS, hold +7.6 ps at FF | setup +5.1 ps at SS, hold +7.6 ps at FF | `make targets`, b89233f |
-| Fabric clock | 2.5 ns | \- | met | met | sign-off slack, both modes, b89233f |
-| Scan shift | 100 MHz | met; 12 chains flushed | met; 80 chains flushed | met; 80 chains flushed | sign-off shift mode and `make scan`, b89233f |
-| Throughput | 16 cycles per segment per lane or less | 14.26 | 14.26 | 14.26 | sign-off bench, b89233f |
-| Latency, uncontended | 96 cycles or less | 96 | 96 | 96 | sign-off bench, b89233f |
-| Size, planned | about 357,000 cells at 6 lanes (specification, section 11; first estimate 222,000) | 56,070 cells | 6 x 56,070 + 20,192 = 356,612 | 6 x 56,070 + 20,192 = 356,612 | synthesis, b89233f |
-| Outline | tile 15,602 um2; 1.0 top box 286,655 um2; compact box at most 214,991 um2 | 164.16 x 95.04 um, 15,601.8 um2 | 691.20 x 414.72 um box, 286,654.5 um2; L die 214,990.8 um2 | 518.40 x 414.72 um box, 214,990.8 um2; L die 161,243.1 um2 | sign-off goals, b89233f |
-| Used share | reported | 56.9% of the core | 104,379 um2: 37% of the box, 48.6% of the L die | 103,902 um2: 49% of the box, 64.4% of the L die | flow's final report, b89233f |
-| Tile utilization | 60% | 56.9% routed (19 x 11 grid units) | \- | \- | `make targets`, b89233f |
-| Channels | 12 um or less | \- | 8.64 um | 8.64 um | `make targets`, b89233f |
-| Vt mix per partition | SLVT 35% or less, RVT 30% or more | SLVT 2.9%, RVT 88.5% | SLVT 13.5%, RVT 76.0% | SLVT 11.3%, RVT 78.8% | `make targets`, b89233f |
-| Leakage at TT, after the Vt swap | reported | 35.39 uW (62.35 before) | own cells 83.80 uW (91.40 before) | own cells 65.37 uW (74.10 before) | `make leakage`, b89233f |
-| Static IR drop | 3% per rail (tile 1%, top 2%) | 0.25% VDD, 0.32% VSS | 1.32% VDD, 1.58% VSS; with the tile 1.570% and 1.905% | 1.49% VDD, 1.76% VSS; with the tile 1.740% and 2.083% | sign-off and `make ir-share`, b89233f |
-| Clock insertion at the level's flops | reported | 220.3 to 249.9 ps at SS (skew 29.6) | 498.1 to 532.0 ps at SS (skew 33.9); 330.4 to 359.4 ps at FF (skew 29.1) | 439.7 to 462.2 ps at SS (skew 22.5); 283.9 to 303.0 ps at FF (skew 19.1) | `make targets`, b89233f |
-| Router markers | none | 0 | 0 | 0 | sign-off, b89233f |
-| DRC deck | no marker that sign-off judges | passes (36 of 170 windows) | passes (588 of 2,940 windows) | passes (437 of 2,184 windows) | sign-off, b89233f |
-| Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | 100% and 100% | sign-off, b89233f |
-| Mutants | 85% caught, 70% in control | 28 of 30, 18 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | sign-off, b89233f |
-| Equivalence with the RTL | proved | final netlist against synthesis, and RTL against the final netlist (sign-off `equiv`, `rtl`); placed tile whole in CI | as the tile | as the tile | sign-off, b89233f; CI |
-| Released views | equal to the build | LEF and Liberty (SS, TT, FF) | LEF and Liberty | LEF and Liberty | sign-off `rebuilt`, b89233f |
-| Power, TT workload | reported | 27.4 mW | 239.7 mW, tiles included | 237.9 mW, tiles included | sign-off, b89233f |
+| Target | Specification | Tile | Release 1.0 top | Compact top (1.1) | 1.2 GHz grade (1.2): tile; compact top | Run, commit |
+| --- | --- | --- | --- | --- | --- | --- |
+| Core clock, SS, setup | 889 ps; grade 833 ps | +21.5 ps | +9.2 ps | +13.5 ps | +19.7 ps; +5.0 ps | sign-off, runs 32 to 34, b89233f; grade runs 51 and 52, b971344 |
+| Hold, SS and FF | met | +5.5 ps (FF) | +9.7 ps (FF) | +13.0 ps (FF) | +6.1 ps (FF); +10.9 ps (FF) | sign-off, runs 32 to 34, b89233f; grade b971344 |
+| Flat timing, tile inside the top | met | \- | setup +5.0 ps at SS, hold +7.6 ps at FF | setup +5.1 ps at SS, hold +7.6 ps at FF | \-; setup +5.0 ps at SS, hold +5.9 ps at FF | `make targets`, b89233f; grade b971344 |
+| Fabric clock | 2.5 ns | \- | met | met | \-; met | sign-off slack, both modes, b89233f; grade b971344 |
+| Scan shift | 100 MHz | met; 12 chains flushed | met; 80 chains flushed | met; 80 chains flushed | met; 12 chains flushed; met; 80 chains flushed | sign-off shift mode and `make scan`, b89233f; grade b971344 |
+| Throughput | 16 cycles per segment per lane or less | 14.26 | 14.26 | 14.26 | 14.26; 14.26 | sign-off bench, b89233f; grade b971344 |
+| Latency, uncontended | 96 cycles or less | 96 | 96 | 96 | 96; 96 | sign-off bench, b89233f; grade b971344 |
+| Size, planned | about 357,000 cells at 6 lanes (specification, section 11; first estimate 222,000) | 56,070 cells | 6 x 56,070 + 20,192 = 356,612 | 6 x 56,070 + 20,192 = 356,612 | 56,305 cells; 6 x 56,305 + 19,798 = 357,628 | synthesis, b89233f; grade b971344 |
+| Outline | tile 15,602 um2; 1.0 top box 286,655 um2; compact box at most 214,991 um2 | 164.16 x 95.04 um, 15,601.8 um2 | 691.20 x 414.72 um box, 286,654.5 um2; L die 214,990.8 um2 | 518.40 x 414.72 um box, 214,990.8 um2; L die 161,243.1 um2 | 164.16 x 95.04 um as released; 518.40 x 414.72 um box as released, pins equal | sign-off goals, b89233f; grade b971344 |
+| Used share | reported | 56.9% of the core | 104,379 um2: 37% of the box, 48.6% of the L die | 103,902 um2: 49% of the box, 64.4% of the L die | 56.9% of the core; 103,926 um2: 48% of the box, 64.5% of the L die | flow's final report, b89233f; grade b971344 |
+| Tile utilization | 60% | 56.9% routed (19 x 11 grid units) | \- | \- | 56.9% routed; \- | `make targets`, b89233f; grade b971344 |
+| Channels | 12 um or less | \- | 8.64 um | 8.64 um | \-; 8.64 um | `make targets`, b89233f; grade b971344 |
+| Vt mix per partition | SLVT 35% or less, RVT 30% or more | SLVT 2.9%, RVT 88.5% | SLVT 13.5%, RVT 76.0% | SLVT 11.3%, RVT 78.8% | SLVT 4.1%, RVT 84.3%; SLVT 5.1%, RVT 87.3% | `make targets`, b89233f; grade b971344 |
+| Leakage at TT, after the Vt swap | reported | 35.39 uW (62.35 before) | own cells 83.80 uW (91.40 before) | own cells 65.37 uW (74.10 before) | 42.58 uW (71.67 before); own cells 41.31 uW (91.47 before) | `make leakage`, b89233f; grade b971344 |
+| Static IR drop | 3% per rail (tile 1%, top 2%; grade 0.5% and 2.5%) | 0.25% VDD, 0.32% VSS | 1.32% VDD, 1.58% VSS; with the tile 1.570% and 1.905% | 1.49% VDD, 1.76% VSS; with the tile 1.740% and 2.083% | 0.24% VDD, 0.29% VSS; 1.59% VDD, 1.89% VSS; with the tile 1.831% and 2.184% | sign-off and `make ir-share`, b89233f; grade b971344 |
+| Clock insertion at the level's flops | reported | 220.3 to 249.9 ps at SS (skew 29.6) | 498.1 to 532.0 ps at SS (skew 33.9); 330.4 to 359.4 ps at FF (skew 29.1) | 439.7 to 462.2 ps at SS (skew 22.5); 283.9 to 303.0 ps at FF (skew 19.1) | 214.2 to 243.2 ps at SS (skew 29.0); 431.1 to 464.9 ps at SS (skew 33.8), 282.3 to 307.7 ps at FF (skew 25.4) | `make targets`, b89233f; grade b971344 |
+| Router markers | none | 0 | 0 | 0 | 0; 0 | sign-off, b89233f; grade b971344 |
+| DRC deck | no marker that sign-off judges | passes (36 of 170 windows) | passes (588 of 2,940 windows) | passes (437 of 2,184 windows) | passes (36 of 170 windows); passes (437 of 2,184 windows) | sign-off, b89233f; grade b971344 |
+| Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100%; 100% and 100% | sign-off, b89233f; grade b971344 |
+| Mutants | 85% caught, 70% in control | 28 of 30, 18 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | 28 of 30, 18 of 20; 27 of 30, 17 of 20 | sign-off, b89233f; grade b971344 |
+| Equivalence with the RTL | proved | final netlist against synthesis, and RTL against the final netlist (sign-off `equiv`, `rtl`); placed tile whole in CI | as the tile | as the tile | as the tile; as the tile | sign-off, b89233f; CI; grade b971344 |
+| Released views | equal to the build | LEF and Liberty (SS, TT, FF) | LEF and Liberty | LEF and Liberty | LEF and Liberty; LEF and Liberty | sign-off `rebuilt`, b89233f; grade b971344 |
+| Power, TT workload | reported | 27.4 mW | 239.7 mW, tiles included | 237.9 mW, tiles included | 29.7 mW; 256.7 mW, tiles included | sign-off, b89233f; grade b971344 |
 
 The measures of the "Used share" row are the same for both tops: the
 placed area of cells, SRAMs and tiles, as a share of the core's bounding
@@ -100,14 +105,33 @@ box (as the flow reports it) and of the L die.
 
 ## Closed and open
 
-Closed: every target in the table at all three levels, the whole sign-off
-of the tile and both tops from one clean checkout and their release runs, the project's target
-scripts, the scan shift, the four-state test, the reset bypass proof and
-the band hold check, the hand-off views of all three levels and the
-released abstracts (`views/`), which each whole run finds equal to the
-build, and CI within its aim of 20 minutes: all 17 checks in 8 minutes 27
-seconds in a fresh clone of commit b89233f on an otherwise idle machine
-(`runs/ci_time.rst`, section 6). The compact outline is specified in section 14 of the
+Closed in release 1.2: the 1.2 GHz grade at both levels at every target
+of the table, by the whole sign-off of all five levels from one clean
+checkout and every target script after it; the released levels rebuilt
+unchanged from the grade's scripts, shown by the SHA-256 of their routed
+DEFs and netlists (`runs/grade_1200.rst`, sections 1 and 5); the grade's
+plan in the specification, section 15, and its review, rows G1 to G6 of
+`doc/design_review.rst`; the grade's views under `views/`, rebuilt-checked
+by sign-off; and the two findings of release 1.1's review (rows V1 and
+V2): the flow now times the grade's top Vt recovery on sign-off's
+extraction, where the router's read top paths up to 14.2 ps better than
+sign-off (`runs/flow_timing_gap.rst`), and the target scripts print each
+level's name.
+
+The grade's price, against release 1.1 (`runs/grade_1200.rst`, section
+6): 7.9% more power at the workload (256.7 against 237.9 mW), 20% more
+leakage in each tile (42.58 against 35.39 uW) and 235 more cells a tile,
+with no outline area. Its top leaks 37% less (41.31 against 65.37 uW),
+because its recovery also moves the cells on the tile and SRAM paths.
+Integration changes only the clock, the views and the grid's share
+(`doc/integration.rst`, section 9).
+
+Closed in release 1.1 and kept: every target in the table at the three
+released levels, their whole sign-off from one clean checkout and their
+release runs, the project's target scripts, the scan shift, the four-state
+test, the reset bypass proof and the band hold check, the hand-off views
+and the released abstracts (`views/`), which each whole run finds equal to
+the build. The compact outline is specified in section 14 of the
 specification, and its review's faults, with release 1.0's review
 findings, stand in `doc/design_review.rst`, each with the run that covers
 it.
@@ -131,10 +155,23 @@ These stay open:
   the hub to within about half a buffer: in the 1.0 top the tiles' flops
   arrive 6.3 ps before the hub's at SS and 2.4 ps after them at FF, in the
   compact top 4.1 ps and 10.5 ps after them.
-- The tops' Vt swap leaves the paths to and from their ports, tiles and
-  SRAMs alone, which sign-off read up to 27 ps worse than the flow once
-  swapped, so a top's own leakage falls by 8 to 12% where the tile's falls
-  by 43%.
+- The released tops' Vt swap still leaves the paths to and from their
+  ports, tiles and SRAMs alone, so their own leakage falls by 8 to 12%
+  where the tile's falls by 43%. The grade's swap frees the tile and SRAM
+  paths, but its port paths keep their Vt, because flat timing counts the
+  port budgets from another reference register and read a freed
+  `scan_out` path 27.5 ps under the top's figure. Output paths still read
+  up to 30 ps worse in the flow than at sign-off (safe), which constraints
+  common to both grades leave as it is.
+- The grade's compact top closes with +5.0 ps of setup at SS, on the 5 ps
+  margin of its Vt recovery, and the tiles' flops arrive 8.3 ps after the
+  hub's at SS, under half a delay buffer. Its reset drop to `quad_valid`
+  is timed at the grade only: release 1.0 and 1.1 keep their signed-off
+  constraints, under which that path is untimed (it keeps +53.1 ps at 889
+  ps, design review row G3).
+- The grade's scan stitching finds a synchroniser's first stage behind an
+  inverter; the released tops keep the older rule, which sees no such
+  stage, and none of their chains ends on one.
 - The SRAM views are typical only, so the tops' IR drops and the timing of
   paths through the SRAMs are estimates, as sign-off notes.
 
@@ -179,24 +216,32 @@ The project's own checks have these known limits:
 ## Building and hand-off
 
 `make gds-tile views-tile gds-top views-top gds-compact views-compact`
-builds the three levels from the RTL to GDS and timing views: the tile, the
-release 1.0 top (`build/wlx_top`) and the compact six-lane top
+builds the three released levels from the RTL to GDS and timing views: the
+tile, the release 1.0 top (`build/wlx_top`) and the compact six-lane top
 (`build/wlx_top_compact`), each through synthesis, floorplan, placement with
-scan stitching, clock tree, routing, the top's ECO and the Vt swap. Both
-tops run the same scripts under `flow/top/`, each with its outline's
-settings file under `flow/top/outlines/`; the compact top takes the tile's
-released views under `views/`. `make handoff` writes the views for chip
-integration to `build/handoff/`: GDS, LEF, Liberty at SS, TT and FF, the
-routed netlist, SPEF, the SDC of both modes and the pin order of each level.
+scan stitching, clock tree, routing, the top's ECO and the Vt swap.
+`make gds-tile-1200 views-tile-1200 gds-compact-1200 views-compact-1200`
+builds the 1.2 GHz grade's levels (`build/wlx_tile_1200`,
+`build/wlx_top_compact_1200`) from the same scripts. Both tops run the
+scripts under `flow/top/`, each with its outline's settings file under
+`flow/top/outlines/`, and every level reads its speed grade's settings
+under `grades/` (period, repair and Vt recovery margins, the tile's width
+and pins); the compact tops take the tile's released views under `views/`.
+`make plan` times the released tile and compact top at the grade's period.
+`make handoff` writes the views for chip integration to `build/handoff/`:
+GDS, LEF, Liberty at SS, TT and FF, the routed netlist, SPEF, the SDC of
+both modes and the pin order of each of the five levels.
 `scripts/renew_views.sh` copies the LEF and Liberty files to `views/`, the
 released abstracts that every whole sign-off run compares with the build.
 `make signoff` builds the levels and the hand-off, runs the sign-off command
-with `--record` on the tile and then on both tops side by side, writing
-their figures to `runs/signoff.csv`, and then the project's own scripts:
-`make targets` (Vt mix, utilization, channels, clock trees and flat timing
-at SS and FF), `make ir-share`, `make scan`, `make xprop`,
+with `--record` on both tiles side by side, then on the grade's compact top
+beside the release 1.0 top, then on the compact top, writing their figures
+to `runs/signoff.csv`, and then the project's own scripts: `make plan`,
+`make targets` (Vt mix, utilization, channels, tile pins, clock trees and
+flat timing at SS and FF), `make ir-share`, `make scan`, `make xprop`,
 `make reset-bypass`, `make band-hold`, `make leakage`, `make clock-trunk`
-and the pictures. Every step reruns when the content of its inputs changes.
+and the pictures. `make review` reruns the timing cases of the grade's
+review. Every step reruns when the content of its inputs changes.
 
 ## Tools
 
@@ -211,6 +256,11 @@ proof), Verilator, Python 3 and `jq` are also used.
     make ci
 
 CI runs `.ci/run`, which installs what the checks use and then runs this
-command. It runs its 17 checks in three lanes side by side: the layout
-checks on 8 threads, the top's mutants on 4 jobs and the other sign-off
-runs and the band hold check on 3 (`runs/ci_time.rst`).
+command. It runs its 19 checks in three lanes side by side: the layout
+checks on 8 threads, the grade's early and floorplan checks among them,
+the top's mutants on 4 jobs and the other sign-off runs and the band hold
+check on 3 (`runs/ci_time.rst`). On commit 142ca91 a fresh clone passed
+all 19 in 21 min 40 s, over the aim of 20 minutes, on a machine that is
+slower than release 1.1's (its early check took 467 s against 286 s).
+Commit 4edde68 lets the grade's floorplan check start without a routed
+tile; CI has not been timed again since.
