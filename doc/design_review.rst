@@ -344,3 +344,7 @@ V1), flat timing at SS and FF (+5.0 and +5.9 ps; G4, G5), ``make
 clock-trunk`` and the clock tree targets (G5), and the Vt mix target at
 4.1% and 5.1% SLVT (G6). ``make targets`` prints each level's name (V2).
 
+
+On commit 5d70a36, release 1.2, the whole sign-off with the release bars
+passed at all five levels, rows 55 to 59 of the table of runs, with the same
+slacks as rows 50 to 54.

@@ -114,6 +114,16 @@ Run   Level      Stage reached                    Commit     WNS (ps)  TNS (ps) 
                  checkout: PASS                                                                        (37%, 48.6%)
 54    compact    make signoff, second clean       b971344    +13.5     0         +13.0  0         0    103,902        ``grade_1200.rst``
                  checkout: PASS                                                                        (49%, 64.4%)
+55    wlx_tile   release run on the release       5d70a36    +21.5     0         +5.5   0         0    8,726 (57%)    ``grade_1200.rst``
+                 commit: PASS
+56    tile_1200  release run on the release       5d70a36    +19.7     0         +6.1   0         0    8,723 (57%)    ``grade_1200.rst``
+                 commit: PASS
+57    cpct_1200  release run on the release       5d70a36    +5.0      0         +10.9  0         0    103,926        ``grade_1200.rst``
+                 commit: PASS                                                                          (49%, 64.5%)
+58    wlx_top    release run on the release       5d70a36    +9.2      0         +9.7   0         0    104,379        ``grade_1200.rst``
+                 commit: PASS                                                                          (37%, 48.6%)
+59    compact    release run on the release       5d70a36    +13.5     0         +13.0  0         0    103,902        ``grade_1200.rst``
+                 commit: PASS                                                                          (49%, 64.4%)
 ====  =========  ===============================  =========  ========  ========  =====  ========  ===  =============  ============================
 
 The level ``compact`` is the compact six-lane top, ``wlx_top_compact``, and

@@ -326,3 +326,51 @@ leaks 37% less than release 1.1's, because its recovery times sign-off's
 extraction and moves the cells on the tile and SRAM paths, which release
 1.1 kept; with release 1.1's rule it ended at 81.89 uW (run 42). The block's
 own leakage at TT, six tiles and the top, is 296.8 uW against 277.7 uW.
+
+7. Release 1.2: release runs
+============================
+
+The release runs ran on commit 5d70a36, which holds the record of
+sections 5 and 6 and the README's statement of release 1.2. That commit is
+release 1.2. Its checkout started with ``build/`` linked to an empty
+folder, so ``make -j3`` rebuilt the five levels and the hand-off from the
+RTL first (the prerequisites of ``make signoff``, 17 minutes on this
+machine). Their routed DEFs have the SHA-256 of section 5, all five. Each
+level then ran the whole sign-off with the release bars (``signoff run
+signoff/NAME.toml --release``) into its own default folder,
+``build/signoff/NAME``, where the tops' ``levels`` check reads the tile's
+report: both tiles side by side on 7 cores each, then the grade's compact
+top and the release 1.0 top on 7 cores each as each tile ended, then the
+compact top. The compact top's run first started on 7 cores beside the
+release 1.0 top; it was stopped after 24 minutes, before any verdict, and
+started again on 14 cores once the release 1.0 top had ended. While the
+runs went on, this section and rows 55 to 59 of the table of runs were
+uncommitted; no check reads them, and every other file was that of commit
+5d70a36.
+
+==========================  =======  ==========  ===========  ==========  ============  ==========================
+Level                       Cores    Time        Setup, SS    Hold, FF    Record        Verdict
+==========================  =======  ==========  ===========  ==========  ============  ==========================
+``wlx_tile``                7        2,499 s     +21.5 ps     +5.5 ps     16 of 16      SIGNOFF PASS, 30 passed
+``wlx_tile_1200``           7        2,303 s     +19.7 ps     +6.1 ps     16 of 16      SIGNOFF PASS, 30 passed
+``wlx_top_compact_1200``    7        5,592 s     +5.0 ps      +10.9 ps    17 of 17      SIGNOFF PASS, 32 passed
+``wlx_top``                 7        7,138 s     +9.2 ps      +9.7 ps     17 of 17      SIGNOFF PASS, 32 passed
+``wlx_top_compact``         14       3,090 s     +13.5 ps     +13.0 ps    17 of 17      SIGNOFF PASS, 32 passed
+==========================  =======  ==========  ===========  ==========  ============  ==========================
+
+Each ``record`` check found every figure of its run within the bounds of
+``runs/signoff.csv`` (runs 50 to 54). The figures that each run prints
+equal those of the record to the digits printed, which are five for areas,
+power and wire length; slacks, cell counts, endpoints and the benches'
+throughput of 14.26 cycles and latency of 96 are the same. ``rebuilt``
+found the views under ``views/`` equal to the hand-off, and the faults
+passed (3 and 4 on the tiles, 5 on the release 1.0 top, 7 on each compact
+top). The DRC deck takes most of a top's run:
+5,529 s of the grade's compact top's, 7,079 s of the release 1.0 top's and
+3,033 s of the compact top's on 14 cores. The runs end::
+
+    SIGNOFF PASS wlx_tile: 30 passed; not applicable: frozen, macros, antenna, levels
+    SIGNOFF PASS wlx_tile_1200: 30 passed; not applicable: frozen, macros, antenna, levels
+    SIGNOFF PASS wlx_top_compact_1200: 32 passed; not applicable: frozen, antenna
+    SIGNOFF PASS wlx_top: 32 passed; not applicable: frozen, antenna
+    SIGNOFF PASS wlx_top_compact: 32 passed; not applicable: frozen, antenna

@@ -33,12 +33,17 @@ passed on each tile, 31 on each top), and every target script of the
 project passed after it (runs 50 to 54 of `runs/README.rst`;
 `runs/grade_1200.rst`, section 5). The grade closes at 833 ps: the tile at
 +19.7 ps and the compact top at +5.0 ps of setup at SS. `signoff/pending`
-is empty. The release runs with `--release` follow on the commit that
-holds this record (`runs/grade_1200.rst`, section 7).
+is empty.
 
-Release 1.1 is commit 959dbea and release 1.0 is commit 749d540. No release
-has a tag that a fresh clone of the repository shows, so each is named by
-its commit.
+Release 1.2 is commit 5d70a36, which holds that record. On it, in a
+checkout whose `build/` began empty, the five levels were rebuilt with the
+same routed DEFs, and the whole sign-off with the release bars
+(`signoff run signoff/NAME.toml --release`) ended `SIGNOFF PASS` at all
+five: 30 checks passed on each tile and 32 on each top, every figure within
+the record (runs 55 to 59 of `runs/README.rst`; `runs/grade_1200.rst`,
+section 7). Release 1.1 is commit 959dbea and release 1.0 is commit
+749d540. No release has a tag that a fresh clone of the repository shows,
+so each is named by its commit.
 
 ## RTL freeze
 
@@ -107,7 +112,8 @@ box (as the flow reports it) and of the L die.
 
 Closed in release 1.2: the 1.2 GHz grade at both levels at every target
 of the table, by the whole sign-off of all five levels from one clean
-checkout and every target script after it; the released levels rebuilt
+checkout and every target script after it, and by the release runs of
+all five levels on the release commit; the released levels rebuilt
 unchanged from the grade's scripts, shown by the SHA-256 of their routed
 DEFs and netlists (`runs/grade_1200.rst`, sections 1 and 5); the grade's
 plan in the specification, section 15, and its review, rows G1 to G6 of
