@@ -20,7 +20,9 @@ rm -f build/ci/*.result build/ci/*.step build/ci/*.pid
 # and the sources lane 3, so that no more than the 15 cores are busy at once.
 # The simulations in the two narrow lanes keep to their widths: the
 # four-state test takes 4 threads, the unit tests 2 and the testbench build
-# of the band hold check 2.
+# of the band hold check 2. Once the top's mutants end, the mutants lane
+# runs the grade's layout checks on the tools' 8 threads, so that the three
+# lanes may then ask for up to 19 threads on the 15 cores.
 mutant_jobs=4
 signoff_jobs=3
 
@@ -59,8 +61,11 @@ after() {
   done
 }
 
-# Every make call that builds a layout target stays in this lane, so that no
-# two of them build the same target at once. The sign-off command reads the
+# Every make call that builds a layout target of the released levels stays
+# in this lane, so that no two of them build the same target at once; the
+# grade's early and floorplan checks build only the grade's own folders
+# (build/wlx_tile_1200, build/wlx_top_compact_1200) and run in the mutants
+# lane. The sign-off command reads the
 # tile's routed DEF wherever one exists, so the tile's Vt swap, which writes
 # it, waits for the tile's runs of the sources lane. The tile's clock tree
 # and routing come before that wait, and so does the compact top's early
@@ -76,23 +81,24 @@ layout_lane() {
   check flow-top          make place-top
   check floorplan         make check-floorplan
   check floorplan-compact make check-floorplan-compact
-  check early-1200        make early-1200
-  check floorplan-1200    make check-floorplan-compact-1200
 }
 
-# The top's mutants, the longest check, start at once. The four-state reset
-# test, the reset bypass proof and the unit tests follow.
+# The top's mutants, the longest check, start at once. The grade's early
+# and floorplan checks follow, on the tools' 8 threads, since the layout
+# lane ends last when it holds them; then the four-state reset test and the
+# reset bypass proof.
 mutants_lane() {
-  check mutants-top   signoff run signoff/wlx_top.toml  --only mutants -j "$mutant_jobs" \
-                      --out build/signoff/ci-mutants-top
-  check xprop         make xprop
-  check reset-bypass  make reset-bypass
-  check unit-fp       bash tests/fp/run.sh
+  check mutants-top    signoff run signoff/wlx_top.toml  --only mutants -j "$mutant_jobs" \
+                       --out build/signoff/ci-mutants-top
+  check early-1200     make early-1200
+  check floorplan-1200 make check-floorplan-compact-1200
+  check xprop          make xprop
+  check reset-bypass   make reset-bypass
 }
 
 # Sources, testbench and coverage of the tile first, which the layout lane
-# waits for, then those of the top, the model's self-test and the band hold
-# check
+# waits for, then those of the top, the model's self-test, the band hold
+# check and the floating-point unit tests
 sources_lane() {
   check signoff-tile  signoff run signoff/wlx_tile.toml --only lock,design,bench -j "$signoff_jobs" \
                       --out build/signoff/ci-tile
@@ -104,6 +110,7 @@ sources_lane() {
                       --out build/signoff/ci-coverage-top
   check unit-model    bash tests/model/run.sh
   check band-hold     make band-hold
+  check unit-fp       bash tests/fp/run.sh
 }
 
 # Each lane runs in its own process group, so that an interrupt can stop
