@@ -244,3 +244,51 @@ tile for the count of its scan flops. Commit 4edde68 takes that count from
 the placed tile, which saves the routing and the Vt swap of the grade's
 tile there. CI has not been timed again since that change, so the aim of
 20 minutes is not shown to be met.
+
+
+9. Release 1.2, after the release runs
+======================================
+
+A fresh clone of commit 5d70a36, run as CI runs it (``.ci/run`` with an
+empty ``HOME``, on an otherwise idle machine), passed all 19 checks in 28
+min 45 s (1,725 s), the first time that CI ran with commit 4edde68's
+change. The lanes' checks took, in seconds, in the order that each lane
+runs them::
+
+    layout    flow-tile 101, equivalence 29, route-tile 116 (a step),
+              early-compact 110, early 758, flow-top 53, floorplan 16,
+              floorplan-compact 48, early-1200 419, floorplan-1200 63
+    mutants   mutants-top 734, xprop 1, reset-bypass 0, unit-fp 102
+    sources   signoff-tile 156, coverage-tile 211, signoff-top 137,
+              coverage-top 229, unit-model 40, band-hold 301
+
+The layout lane ended last, at 1,725 s; the sources lane ended at 1,074 s
+and the mutants lane at 837 s. ``early``, which runs the tile's Vt swap, writes
+its three timing views and synthesises the release 1.0 top before its two
+sign-off runs, took 758 s against 467 s on commit 142ca91, and
+``early-1200`` 419 s against 216 s, for the same work; what made them
+slower on this run was not measured. The grade's two checks build only
+``build/wlx_tile_1200`` and ``build/wlx_top_compact_1200``, which no other
+check of the layout lane builds, so commit 415276a runs them in the mutants
+lane once the top's mutants end, and the unit tests of the floating-point
+units at the end of the sources lane. The mutants lane then holds 734 +
+482 + 1 s and the layout lane 1,243 s, as this run measured them.
+
+A fresh clone of commit 415276a, run the same way on the same otherwise
+idle machine, passed all 19 checks in 22 min 56 s (1,376 s)::
+
+    layout    flow-tile 114, equivalence 30, route-tile (a step),
+              early-compact 117, early 864, flow-top 57, floorplan 21,
+              floorplan-compact 56
+    mutants   mutants-top 734, early-1200 443, floorplan-1200 73, xprop 2,
+              reset-bypass 0
+    sources   signoff-tile 166, coverage-tile 209, signoff-top 159,
+              coverage-top 251, unit-model 49, band-hold 317, unit-fp 118
+
+The change saved 5 min 49 s. The layout lane still ends last, and
+``early`` took 864 s, 106 s more than before, because the grade's early
+check ran beside it on another 8 threads, so that the lanes asked for up
+to 19 threads on the 15 cores. CI therefore stays 2 min 56 s over the aim
+of 20 minutes on this machine; the lanes now hold about 1,300 s each
+(layout 1,376 s, mutants 1,252 s, sources 1,269 s), so a further cut needs
+less work in a check, not another order.

@@ -180,6 +180,9 @@ These stay open:
   stage, and none of their chains ends on one.
 - The SRAM views are typical only, so the tops' IR drops and the timing of
   paths through the SRAMs are estimates, as sign-off notes.
+- CI takes 22 min 56 s on this machine, against the aim of 20 minutes
+  (`runs/ci_time.rst`, section 9): its three lanes hold about 1,300 s of
+  work each, so meeting the aim needs less work in a check.
 
 The project's own checks have these known limits:
 
@@ -263,10 +266,10 @@ proof), Verilator, Python 3 and `jq` are also used.
 
 CI runs `.ci/run`, which installs what the checks use and then runs this
 command. It runs its 19 checks in three lanes side by side: the layout
-checks on 8 threads, the grade's early and floorplan checks among them,
-the top's mutants on 4 jobs and the other sign-off runs and the band hold
-check on 3 (`runs/ci_time.rst`). On commit 142ca91 a fresh clone passed
-all 19 in 21 min 40 s, over the aim of 20 minutes, on a machine that is
-slower than release 1.1's (its early check took 467 s against 286 s).
-Commit 4edde68 lets the grade's floorplan check start without a routed
-tile; CI has not been timed again since.
+checks of the released levels on 8 threads, the top's mutants on 4 jobs
+followed by the grade's early and floorplan checks on 8 threads, and the
+other sign-off runs, the band hold check and the unit tests on 3
+(`runs/ci_time.rst`). A fresh clone of commit 415276a passed all 19 in
+22 min 56 s on an otherwise idle machine, 2 min 56 s over the aim of 20
+minutes; the same machine took 28 min 45 s with the earlier lanes of
+commit 5d70a36 (`runs/ci_time.rst`, section 9).
