@@ -91,7 +91,8 @@
       "+test=points",
       "+test=backpressure",
       "+test=long_strips",
-      "+test=degenerate"
+      "+test=degenerate",
+      "+test=commit_open_strip"
     ]
   },
   "spec": "doc/spec.rst",
