@@ -162,7 +162,20 @@ module wlx_feeder #(
   logic [1:0]                       bank_enable;
   logic [7:0]                       bank_address [2];
   logic                             forward_clk;
-  logic [1:0]                       held_next;
+  logic [1:0]                       held;
+  logic                             port_take;
+  logic                             port_to_main;
+  logic                             skid_opens;
+  logic                             port_ref;
+  logic [1:0]                       bank_busy;
+  logic                             port_read;
+  logic                             port_read_q;
+  logic                             next_ref;
+  logic                             next_carries;
+  logic                             head_forward;
+  logic                             next_forward;
+  logic [127:0]                     next_position;
+  logic                             opens_waiting;
   logic [1:0]                       before_capture;
   logic [1:0]                       before_capture_next;
   logic                             head_before_capture;
@@ -183,7 +196,10 @@ module wlx_feeder #(
     .head_valid   (next_valid),
     .head_beat    (next_beat),
     .head_take    (next_take),
-    .held_next    (held_next)
+    .port_take    (port_take),
+    .port_to_main (port_to_main),
+    .skid_opens   (skid_opens),
+    .held         (held)
   );
 
   // ==========================================================================
@@ -309,7 +325,14 @@ module wlx_feeder #(
                          && (lane_head_bank[l] == head_index[0]);
   end
 
-  assign capture_allowed = (lane_packet_pending == '0);
+  // A packet that the open strip holds takes the next commit's
+  // configuration, so a commit can be captured while only held packets
+  // wait, once no point or line start beat that could close the strip is
+  // in the feeder.
+  assign opens_waiting   = (next_valid && !next_beat[129]) || skid_opens
+                           || (head_valid && (is_point || is_start));
+  assign capture_allowed = ((lane_packet_pending & ~lane_packet_held) == '0)
+                           && ((lane_packet_pending == '0) || !opens_waiting);
 
   // ==========================================================================
   // Lane choice
@@ -406,21 +429,31 @@ module wlx_feeder #(
 
   // Early words from the input register
   //
-  // A beat that carries its position leaves from the input register, a
-  // cycle ahead of the head, when the issue register is empty or holds a
-  // beat whose own word left early and which is taken in this cycle. Its
-  // lane must have nothing queued, a credit and no packet pending, the send
-  // stage must be empty and a slot must be free. A point or a start beat
-  // goes to the chosen lane, and a continue beat of the open strip, or of
-  // the strip that the start beat at the head opens, to the strip's lane.
-  // The beat then takes its slot at the head without a word.
-  assign next_end       = (next_beat[129:128] == 2'd2) && !next_beat[130];
-  assign next_point     = (next_beat[129:128] == 2'd0) && !next_beat[130];
-  assign next_start     = (next_beat[129:128] == 2'd1) && !next_beat[130];
+  // A beat leaves from the input register, a cycle ahead of the head, when
+  // the issue register is empty or holds a beat with no word left to send
+  // which is taken in this cycle. Its lane must have nothing queued, a
+  // credit and no packet pending, the send stage must be empty and a slot
+  // must be free. A point or a start beat goes to the chosen lane, and a
+  // continue beat of the open strip, or of the strip that the start beat at
+  // the head opens, to the strip's lane. The beat then takes its slot at
+  // the head without a word. A reference has its position at hand when the
+  // beat ahead writes that entry, when the forward register holds it, or
+  // when its bank was read as the port took it.
+  assign next_ref       = next_beat[130];
+  assign head_forward   = head_valid && writes_cache && (head_index == next_index);
+  assign next_forward   = forward_valid && (forward_index == next_index);
+  assign next_carries   = !next_ref || head_forward || next_forward || port_read_q;
+  assign next_position  = !next_ref    ? next_beat[127:0] :
+                          head_forward ? head_position :
+                          next_forward ? forward_data : bank_data[next_index[0]];
+
+  assign next_end       = (next_beat[129:128] == 2'd2) && next_carries;
+  assign next_point     = (next_beat[129:128] == 2'd0) && next_carries;
+  assign next_start     = (next_beat[129:128] == 2'd1) && next_carries;
   assign next_word_kind = next_point ? WORD_POINT : next_start ? WORD_START : WORD_END;
 
   // The head register alone chooses the source
-  assign word_from_input = !head_valid || head_sent;
+  assign word_from_input = !head_valid || !makes_word;
 
   // Strip and slot as the sent beat at the head leaves them
   assign next_in_strip = head_valid ? (is_start || (strip_open && !is_point)) : strip_open;
@@ -431,7 +464,7 @@ module wlx_feeder #(
   assign early_ready = next_valid && !send_valid && lane_empty[early_lane]
                        && lane_credit_available[early_lane]
                        && !lane_packet_pending[early_lane] && slot_free;
-  assign head_free   = !head_valid || (head_sent && head_take);
+  assign head_free   = !head_valid || (!makes_word && head_take);
   assign early       = early_ready && head_free
                        && (next_point || next_start || (next_end && next_in_strip));
 
@@ -440,7 +473,7 @@ module wlx_feeder #(
   assign direct_lane  = word_from_input ? early_lane : head_lane;
   assign direct_kind  = word_from_input ? next_word_kind : head_word_kind;
   assign direct_slot  = word_from_input ? (next_start ? '0 : early_slot) : needs_slot ? next_slot : '0;
-  assign direct_data  = word_from_input ? next_beat[127:0] : head_ref ? forward_data : head_position;
+  assign direct_data  = word_from_input ? next_position : head_ref ? forward_data : head_position;
 
   assign forward_hit = forward_valid && (forward_index == head_index);
 
@@ -454,13 +487,32 @@ module wlx_feeder #(
   // A bypassed reference reads ahead of acceptance, which is harmless
   assign bypass_read = head_valid && bypass_ready && head_ref && !forward_hit;
 
+  // A reference that the port takes reads its bank at once, when no queued
+  // word, bypassed reference or head beat may use that bank in this cycle.
+  // The data serves the early word of the next cycle alone.
+  assign port_ref  = vtx_data[130] && !(vtx_data[129] && vtx_data[128]);
+  assign port_read = port_take && port_ref && !bank_busy[vtx_data[131]];
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      port_read_q <= 1'b0;
+    end else begin
+      port_read_q <= port_read && port_to_main;
+    end
+  end
+
   for (genvar b = 0; b < 2; b++) begin : g_bank
-    assign bank_read[b]    = (queued_read && (int'(granted_bank) == b))
+    logic head_read;
+
+    assign head_read       = (queued_read && (int'(granted_bank) == b))
                              || (bypass_read && (int'(head_index[0]) == b));
+    assign bank_busy[b]    = head_read || (head_valid && writes_cache && (int'(head_index[0]) == b));
+    assign bank_read[b]    = head_read || (port_read && (int'(vtx_data[131]) == b));
     assign bank_write[b]   = head_writes && (int'(head_index[0]) == b);
     assign bank_enable[b]  = bank_read[b] || bank_write[b];
-    assign bank_address[b] = (queued_read && (int'(granted_bank) == b)) ? granted_index[8:1]
-                                                                         : head_index[8:1];
+    assign bank_address[b] = (queued_read && (int'(granted_bank) == b)) ? granted_index[8:1] :
+                             bank_busy[b]                                ? head_index[8:1]
+                                                                         : vtx_data[139:132];
 
     wlx_vcache_ram u_ram (
       .clk        (clk),
@@ -536,13 +588,14 @@ module wlx_feeder #(
   // ==========================================================================
 
   // A beat belongs to the configuration that was committed when the port
-  // took it, so the beats still held at a capture go ahead of its packets.
+  // took it, so the beats held at a capture go ahead of its packets. A beat
+  // taken in the capture's own cycle belongs to the new configuration.
   assign head_before_capture = (before_capture != 2'd0);
 
   always_comb begin
     before_capture_next = before_capture;
     if (capture) begin
-      before_capture_next = held_next + 2'(next_take || (head_valid && !head_take));
+      before_capture_next = held + 2'(head_valid && !head_take);
     end else if (head_take && head_before_capture) begin
       before_capture_next = before_capture - 2'd1;
     end

@@ -17,7 +17,10 @@ module wlx_input_buffer (
   output logic         head_valid,
   output logic [139:0] head_beat,
   input  logic         head_take,
-  output logic [1:0]   held_next
+  output logic         port_take,
+  output logic         port_to_main,
+  output logic         skid_opens,
+  output logic [1:0]   held
 );
 
   logic         ready_q;
@@ -86,8 +89,15 @@ module wlx_input_buffer (
 
   // Ready falls with the asynchronous reset, ahead of the synchronous one
   assign vtx_ready  = ready_q && port_enable;
-  assign held_next  = 2'(main_valid_next) + 2'(skid_valid_next);
+  assign held       = 2'(main_valid) + 2'(skid_valid);
   assign head_valid = main_valid;
   assign head_beat  = main_beat;
+
+  // Taken beat and where it goes, for the cache read at acceptance
+  assign port_take    = incoming;
+  assign port_to_main = incoming && main_free && !skid_valid;
+
+  // A point or line start beat in the skid entry
+  assign skid_opens = skid_valid && !skid_beat[129];
 
 endmodule
