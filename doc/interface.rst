@@ -173,7 +173,8 @@ read-only register, and a write of ``COMMIT`` with bit 0 set while a commit is
 pending get an ERROR response and change nothing. IDLE and BUSY transfers get
 an OKAY response with no wait state. A write of ``COMMIT`` with bit 0 clear
 does nothing and gets OKAY. A write of ``COMMIT`` takes one wait state,
-because its response depends on its write data. The table lists every register.
+because its response depends on its write data, and a refused one then gets
+the two-cycle ERROR response. The table lists every register.
 
 =======  ================  ======  ==============  ============================================
 Offset   Name              Access  Reset           Fields
@@ -261,8 +262,9 @@ Commit raised just before            The commit may complete or be lost. ``STATU
 Back-to-back AHB transfers           Each takes effect in order with no wait state, except a write of
                                      ``COMMIT``, which takes one. A read right after a write to the same
                                      register returns the written value.
-``quad_ready`` low with all slots    The oldest quad is held on ``quad_data``, and ``vtx_ready`` falls
-in use                               once the next beat needs a slot.
+``quad_ready`` low with all slots    The oldest quad is held on ``quad_data``. ``vtx_ready`` falls once the
+in use                               beat at the issue stage waits for a slot and the input register and
+                                     its skid entry are full.
 ===================================  =================================================================
 
 7. Ports in reset
@@ -277,7 +279,8 @@ Port                 In reset and after
 ``vtx_ready``        Low from the moment ``rst_n`` falls until the core reset has ended. A beat
                      offered in the first cycle in which it is high again is accepted.
 ``quad_valid``       Low from the moment ``rst_n`` falls. Quads in flight are lost.
-``ahb_hreadyout``    High while ``hresetn`` is low, with no transfer accepted. A transfer whose
-                     address phase is in the first cycle after ``hresetn`` rises is accepted.
+``ahb_hreadyout``    High from the first ``hclk`` edge at which ``hresetn`` is low, with no transfer
+                     accepted. A transfer whose address phase is in the first cycle after
+                     ``hresetn`` rises is accepted.
 ``STATUS[1]``        High while the core is in reset, seen on ``hclk`` after synchronisation.
 ===================  ===========================================================================

@@ -40,7 +40,8 @@ The table lists every clock and reset.
 Port         Period    Use
 ===========  ========  ===========================================================
 ``clk``      889 ps    core clock, feeder, lanes, reorder buffer
-``hclk``     2.5 ns    AHB-Lite fabric clock, asynchronous to ``clk``
+``hclk``     2.5 ns    AHB-Lite fabric clock, asynchronous to ``clk``, may stop
+                       between transfers; the core runs on without it
 ``rst_n``    \-        core reset, active low, asserted asynchronously, released
                        through a synchroniser and stretched (section 9)
 ``hresetn``  \-        fabric reset, active low, released on an ``hclk`` edge as
@@ -410,8 +411,8 @@ above zero, or when ``point_size`` is not above zero or is a NaN. Otherwise:
    c3 = (cl, ct), each through to_fix, all with depth Z.
 
 The texture coordinates are to_unorm(s0, 16) and likewise for s1, t0 and t1.
-The point is clipped when any of cl, cr, cb or ct differs from left, right,
-bottom or top.
+The point is clipped when any of cl, cr, cb or ct differs in value (-0
+equals +0) from left, right, bottom or top.
 
 6.10 Quad layout
 ----------------
@@ -464,9 +465,10 @@ write and a read in one cycle cost cycles but never change results.
 -------------------
 
 Each segment end vertex and each point is one item, and takes the next
-reorder slot when its beat is accepted. Slots are numbered 0 to 127 in turn
-and wrap. A beat that needs a slot is not accepted while that slot is still
-in use.
+reorder slot at the feeder's issue stage (section 7.4). Slots are numbered
+0 to 127 in turn and wrap. A beat that needs a slot waits there while that
+slot is still in use, and the input register and its skid entry take two
+more beats before ``vtx_ready`` falls.
 
 7.3 Lane choice
 ---------------
@@ -573,8 +575,9 @@ is low. The first vertex beat can be accepted in the first cycle in which
 9.2 Fabric reset
 ----------------
 
-``hresetn`` low returns the AHB registers to their reset values and holds
-``ahb_hreadyout`` high with no transfer accepted. The core keeps its committed
+``hresetn`` is held low for at least one ``hclk`` edge. It returns the AHB
+registers to their reset values and holds ``ahb_hreadyout`` high with no
+transfer accepted. The core keeps its committed
 configuration and its traffic. A commit request that was raised and not yet
 captured by the core may complete or be lost. The slave takes a transfer
 whose address phase is in the first cycle after ``hresetn`` rises.
@@ -598,14 +601,15 @@ runs at one lane's rate and holds the oldest slot until its last segment is
 done, and a strip longer than its lane's free space (16 descriptor entries
 and 4 input credits) holds the input at the lane's pace. A stream of
 identical strips of s segments therefore reaches a figure of at most
-1.05 x N(s), where
+1.05 x N(s) over a stream of at least 1,500 items and 60 x s items, where
 
-    N(s) = max(14, LANES x (14 (s - 1) + 96) / (s + 127), 14 x LANES x (s - 20) / s).
+    N(s) = max(14, LANES x (s + 1) / s, LANES x (14 (s - 1) + 96) / (s + 127), 14 x LANES x (s - 20) / s).
 
-The second term is the slot limit: the oldest strip holds its first slot for
-14 (s - 1) cycles plus the latency limit while at most 127 other items move.
-The third is the descriptor limit. For six lanes N is 14.0 at 13 segments,
-16.6 at 24 and 42.0 at 40.
+The second term is the vertex port, which takes one beat a cycle and s + 1
+beats a strip. The third is the slot limit: the oldest strip holds its first
+slot for 14 (s - 1) cycles plus the latency limit while at most 127 other
+items move. The fourth is the descriptor limit. For six lanes N is 14.0 at
+13 segments, 16.6 at 24 and 42.0 at 40.
 
 10.2 Latency
 ------------
@@ -1151,9 +1155,10 @@ Hub feeder (``u_feeder``)        162        -50.4        Vt, sizing and bufferin
 Hub reorder buffer               91         -50.2        Vt, sizing and buffering
 (``u_reorder``)
 Hub broadcast and collection     40         -50.9        Vt, sizing and buffering
-(``u_broadcast``, ``u_collect``)
-``rst_n`` to ``quad_valid``,    1          -2.9         repair with the clear
-asynchronous drop                                        arcs timed
+(``u_broadcast`` and
+``u_collect``)
+``rst_n`` to ``quad_valid``,     1          -2.9         repair with the clear
+asynchronous drop                                         arcs timed
 Top ports, tile to hub, hub to   0          \-           none
 tile, SRAM reads and writes,
 crossings and scan
