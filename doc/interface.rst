@@ -210,7 +210,8 @@ held configuration and raises the commit request. The held configuration does
 not change again until the request has been acknowledged and has fallen, and
 it has no reset. The core captures the held configuration as its committed
 configuration once it is out of reset and every lane has been sent the state
-packet of the previous commit (specification, section 7.5). ``STATUS[0]`` is high from the
+packet of the previous commit, or only the open strip's lane still holds it
+(specification, section 7.5). ``STATUS[0]`` is high from the
 commit write until the handshake has completed on the ``hclk`` side. A
 register written while a commit is pending changes the register and takes
 effect at the next commit.
@@ -255,8 +256,11 @@ Commit write during a pending        ERROR response, nothing changes.
 commit
 Commit during a core reset           The commit stays pending (``STATUS[0]`` high) and completes once
                                      the core has left reset.
-Commit before every lane has its     The core captures the new commit only after every lane has been
-previous state packet                sent the previous packet. ``STATUS[0]`` stays high meanwhile.
+Commit before every lane has its     The core captures the new commit once every lane has been sent the
+previous state packet                previous packet, or once only the open strip holds its lane's packet
+                                     and no point or line start beat waits in the feeder. The held
+                                     packet then carries the new configuration. ``STATUS[0]`` stays high
+                                     meanwhile, and a commit with no vertex traffic completes by itself.
 Commit raised just before            The commit may complete or be lost. ``STATUS[0]`` reads 0 after
 ``hresetn``                          the fabric reset either way.
 Back-to-back AHB transfers           Each takes effect in order with no wait state, except a write of

@@ -491,27 +491,42 @@ on ``vin_credit`` once its own reset has ended.
 
 A beat passes the feeder's input register, issue register and send stage,
 and its word reaches the bus at the earliest two cycles after the beat is
-accepted. A beat that carries its position (``ref`` = 0) can instead send its
-word from the input register and reach the bus one cycle after acceptance.
-This happens when the issue register is empty, or holds a beat whose word
-has already left and which is taken in that cycle, and when the send stage
-is empty, a reorder slot is free and the word's lane has no word queued, a
-credit and no packet pending. A point or line start beat goes to the lane
-chosen in that cycle, and a continue beat to the lane of the open strip or
-of the strip that the start beat in the issue register opens. The beat then
-takes its slot and its lane at the issue stage without a word.
+accepted, or three for a reference, which reads its cache bank at the issue
+stage. Every beat can instead take the early path: its word leaves from the
+input register and reaches the bus one cycle after acceptance. This happens
+when the issue register is empty, or holds a beat with no word left to send
+which is taken in that cycle, and when the send stage is empty, a reorder
+slot is free and the word's lane has no word queued, a credit and no packet
+pending. A point or line start beat goes to the lane chosen in that cycle,
+and a continue beat to the lane of the open strip or of the strip that the
+start beat in the issue register opens. The beat then takes its slot and its
+lane at the issue stage without a word.
+
+A reference takes the early path when its position is at hand in the input
+register. The feeder reads the reference's cache bank in the cycle in which
+the port accepts the beat, unless a queued word, a reference at the issue
+stage or a beat there that writes the cache may use that bank in that cycle.
+The position is also at hand when the beat in the issue register writes that
+entry, or when the forward register holds it.
 
 7.5 State packets
 -----------------
 
 When the core captures a commit, it marks a state packet pending for every
 lane. A lane's packet is sent before the first word of any primitive that
-was accepted after the capture and is sent to that lane, and otherwise as soon
-as the bus is free, unless the lane is running the open strip. The open strip
-is the strip of the latest line start beat, and it closes with the next
-start or point beat. A strip that stays open holds its lane's packet until it
-closes. A new commit is captured only when no packet is pending, so a packet
-always carries the configuration of its own commit.
+was accepted in the cycle of the capture or later and is sent to that lane,
+and otherwise as soon as the bus is free, unless the lane is running the
+open strip. The open strip is the strip of the latest line start beat, and
+it closes with the next start or point beat. A strip that stays open holds
+its lane's packet until it closes.
+
+A new commit is captured when no packet is pending, or when the only pending
+packets are held by the open strip and no point or line start beat waits in
+the feeder's input register, skid entry or issue register. No primitive of
+the open strip's lane needs the held packet's configuration in that case, so
+the packet carries the new commit's configuration instead. Every packet
+therefore carries the configuration of the latest commit before the
+primitives that follow it.
 
 Each lane keeps two configuration banks, and a lane's reset loads both with
 the register reset values, so no packet is sent after a reset. A state packet is written into the
@@ -620,14 +635,18 @@ waits for it and its lane can start it, which is the case once the lane
 interval of 14 cycles has passed since the lane started its previous item.
 A segment that waits behind an earlier segment of its own strip is
 contended. The latency run spaces a strip's vertices by at least the lane
-interval, and prints ``FIGURE segment_latency_cycles N``, the largest such
-latency.
+interval, sends each of them carried and as a reference, and prints
+``FIGURE segment_latency_cycles N``, the largest such latency.
 
-A strip segment, a first segment or a point whose word reaches an idle lane,
-or a busy lane at a start point, leaves 83 cycles after its last vertex is
-accepted. One that reaches a busy lane a cycle after a start point waits 13
-cycles for the next one, which gives the largest uncontended latency of 96
-cycles.
+A strip segment, a first segment or a point whose word takes the early path
+of section 7.4 to an idle lane, or to a busy lane at a start point, leaves
+83 cycles after its last vertex is accepted, whether that vertex is carried
+or a reference. One that reaches a busy lane a cycle after a start point
+waits 13 cycles for the next one, which gives the largest uncontended
+latency of 96 cycles. A word misses the early path only when another word,
+a state packet, a full queue or reorder buffer, or a cache write holds the
+bus, its lane, a slot or the reference's bank, and the item is then
+contended.
 
 11. Lane count
 ==============
