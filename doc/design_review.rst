@@ -25,8 +25,8 @@ The table lists every finding with its failing case, severity and fix.
 ID    Failing case                                  Severity  Fix                                           Covered by
 ====  ============================================  ========  ============================================  ==============================
 R1    A 4-vertex strip has three segments and       high      One reorder slot per segment and per point,   ``lines``: strips of 1 to 20
-      three quads, but the strip had one slot, so             taken when the completing vertex is           segments with a middle segment
-      later quads overwrote it or were lost.                  accepted (specification, section 7.2).        fully clipped, every quad
+      three quads, but the strip had one slot, so             taken at the feeder's issue stage             segments with a middle segment
+      later quads overwrote it or were lost.                  (specification, section 7.2).                 fully clipped, every quad
                                                                                                             checked
 R2    Counting from the first vertex to the last    high      Steady-state figure between the first and     ``workload``: prints
       quad, N items need at least 16 + 480/N                  last slot release, lanes on a 14-cycle        ``lane_segment_cycles``,
@@ -79,8 +79,10 @@ C2    A = (0, 0, 0, 0) lies inside all six planes,  high      A segment is culle
       from P to -P clips to the same point.                   (sections 6.4, 6.7)
 C3    A second commit arrives while lane 0 is       medium    The core captures a commit only when every    ``commits``: two close commits
       backlogged and still holds the first                    lane has been sent the previous state         with every lane backlogged and
-      commit's packet; the packet is then built               packet, and each lane keeps two               a primitive between them
-      from the second commit's values.                        configuration banks (section 7.5)
+      commit's packet; the packet is then built               packet, or when only the open strip holds     a primitive between them;
+      from the second commit's values.                        its lane's packet and no point or line start  ``commit_open_strip``
+                                                              beat waits, and each lane keeps two
+                                                              configuration banks (section 7.5)
 L1    The tile's input queue was one memory         medium    One register per entry, each on its own       Sign-off ``rtl`` on the tile
       written on four gated clocks, which the                 gated clock
       netlist reader of the RTL check can't map
