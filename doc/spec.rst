@@ -491,7 +491,7 @@ on ``vin_credit`` once its own reset has ended.
 
 A beat passes the feeder's input register, issue register and send stage,
 and its word reaches the bus at the earliest two cycles after the beat is
-accepted, or three for a reference, which reads its cache bank at the issue
+accepted, or three for a reference that reads its cache bank at the issue
 stage. Every beat can instead take the early path: its word leaves from the
 input register and reaches the bus one cycle after acceptance. This happens
 when the issue register is empty, or holds a beat with no word left to send
