@@ -91,8 +91,7 @@
       "+test=points",
       "+test=backpressure",
       "+test=long_strips",
-      "+test=degenerate",
-      "+test=commit_open_strip"
+      "+test=degenerate"
     ]
   },
   "spec": "doc/spec.rst",

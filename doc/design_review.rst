@@ -79,8 +79,8 @@ C2    A = (0, 0, 0, 0) lies inside all six planes,  high      A segment is culle
       from P to -P clips to the same point.                   (sections 6.4, 6.7)
 C3    A second commit arrives while lane 0 is       medium    The core captures a commit only when every    ``commits``: two close commits
       backlogged and still holds the first                    lane has been sent the previous state         with every lane backlogged and
-      commit's packet; the packet is then built               packet, or when only the open strip holds     a primitive between them;
-      from the second commit's values.                        its lane's packet and no point or line start  ``commit_open_strip``
+      commit's packet; the packet is then built               packet, or when only the open strip holds     a primitive between them, and
+      from the second commit's values.                        its lane's packet and no point or line start  commits beside an open strip
                                                               beat waits, and each lane keeps two
                                                               configuration banks (section 7.5)
 L1    The tile's input queue was one memory         medium    One register per entry, each on its own       Sign-off ``rtl`` on the tile
