@@ -25,8 +25,9 @@ set grade_suffix ""
 set top_reset_clear_arcs 0
 
 # Scan stitching follows a synchroniser's data input back through inverters
-# and buffers to find its first stage. Releases 1.0 and 1.1 were stitched
-# without it, and no chain of theirs ends on a first stage.
+# and buffers to find its first stage. The release 1.0 top is stitched
+# without it, and no chain of its ends on a first stage. The compact
+# outline's settings turn it on.
 set top_scan_trace_inverters 0
 
 # ----------------------------------------------------------------------------

@@ -58,3 +58,8 @@ set south_pin_rows {
   {{hclk hresetn ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready} channel 1}
   {{ahb_hrdata* ahb_hreadyout ahb_hresp} channel 2}
 }
+
+# Scan stitching follows a synchroniser's data input back through inverters
+# and buffers at every grade of this outline. With the feeder of commit
+# 3ceb496 the old rule ended chain 72 on the commit request's first stage.
+set top_scan_trace_inverters 1
