@@ -6,6 +6,10 @@
 source [file join [file dirname [info script]] settings.tcl]
 source $flow_root/flow/common/libraries.tcl
 
+# The constraints source the grade's settings again, which would undo an
+# outline's choice of stitching rule, so it is taken before they are read.
+set trace_inverters $top_scan_trace_inverters
+
 read_def $results_dir/pdn.def
 
 # Placement is timed in functional mode, with scan_en held at 0 as the SDC
@@ -201,7 +205,7 @@ proc first_stage {inst clock} {
     if {[dict exists $::clock_of $driver]} {
       return [expr {[dict get $::clock_of $driver] ne $clock}]
     }
-    if {!$::top_scan_trace_inverters || ![regexp {^(INV|BUF|HB)} [[$driver_inst getMaster] getName]]} {
+    if {!$::trace_inverters || ![regexp {^(INV|BUF|HB)} [[$driver_inst getMaster] getName]]} {
       return 0
     }
     set inputs [lmap iterm [$driver_inst getITerms] {
