@@ -124,6 +124,21 @@ Run   Level      Stage reached                    Commit     WNS (ps)  TNS (ps) 
                  commit: PASS                                                                          (37%, 48.6%)
 59    compact    release run on the release       5d70a36    +13.5     0         +13.0  0         0    103,902        ``grade_1200.rst``
                  commit: PASS                                                                          (49%, 64.4%)
+60    wlx_top    testbench of 09313ce on the RTL  09313ce    \-        \-        \-     \-        \-   \-             ``rtl_repair.rst``
+                 of release 1.2: latency 98,
+                 commits FAIL
+61    wlx_top    testbench, repaired feeder: 12   09313ce    \-        \-        \-     \-        \-   \-             ``rtl_repair.rst``
+                 runs PASS, latency 96
+62    wlx_tile   make signoff, repaired RTL:      09313ce    +21.5     0         +5.5   0         0    8,726 (57%)    ``rtl_repair.rst``
+                 PASS
+63    tile_1200  make signoff, repaired RTL:      09313ce    +19.7     0         +6.1   0         0    8,723 (57%)    ``rtl_repair.rst``
+                 PASS
+64    cpct_1200  make signoff, repaired RTL:      09313ce    +5.0      0         +10.9  0         0    103,949 (49%,  ``rtl_repair.rst``
+                 PASS                                                                                  64.5%)
+65    wlx_top    make signoff, repaired RTL:      09313ce    +4.3      0         +11.4  0         0    104,314 (37%,  ``rtl_repair.rst``
+                 PASS                                                                                  48.5%)
+66    compact    whole sign-off, chains by the    52d1537    +12.5     0         +10.2  0         0    103,993 (49%,  ``rtl_repair.rst``
+                 newer rule: PASS                                                                      64.5%)
 ====  =========  ===============================  =========  ========  ========  =====  ========  ===  =============  ============================
 
 The level ``compact`` is the compact six-lane top, ``wlx_top_compact``, and

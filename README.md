@@ -12,30 +12,39 @@ compact outline also as a 1.2 GHz speed grade.
 
 ![Routed compact top: four tiles in the south arm, two in the west arm, the hub at the inside corner](runs/wlx_top_compact_route.png)
 
-This is release 1.2 of the block. It adds a 1.2 GHz speed grade of the
-compact six-lane top: `wlx_tile_1200` and `wlx_top_compact_1200`, which
-run the core clock at 833 ps with the RTL of release 1.1 and every other
-target of the specification unchanged (specification, section 15). The
-grade's tile keeps the released tile's outline, pins and strap grid, and
-its compact top the released compact top's outline and pins. The released
-levels, the tile, the release 1.0 top and the compact top of release 1.1,
-are built and signed off exactly as before: one clean build of this
-release gave their routed DEFs and netlists the SHA-256 of release 1.1's
-builds (`runs/grade_1200.rst`, sections 1 and 5).
+The block is at release 1.2 with a repair of its feeder. Release 1.2
+added a 1.2 GHz speed grade of the compact six-lane top: `wlx_tile_1200`
+and `wlx_top_compact_1200`, which run the core clock at 833 ps with every
+other target of the specification unchanged (specification, section 15).
+The grade's tile keeps the released tile's outline, pins and strap grid,
+and its compact top the released compact top's outline and pins. In
+release 1.2 the released levels, the tile, the release 1.0 top and the
+compact top of release 1.1, were built and signed off exactly as before,
+with the routed DEFs and netlists of release 1.1 (`runs/grade_1200.rst`,
+sections 1 and 5).
 
 ![Routed compact top of the 1.2 GHz grade](runs/wlx_top_compact_1200_route.png)
 
-All five levels are signed off: one `make -j3 signoff` in a new checkout
-of commit b971344, with `build/` linked to an empty folder, rebuilt the
-two tiles and the three tops from the RTL to GDS, ran each level's whole
-sign-off with `--record` and ended `SIGNOFF PASS` at all five (29 checks
-passed on each tile, 31 on each top), and every target script of the
-project passed after it (runs 50 to 54 of `runs/README.rst`;
-`runs/grade_1200.rst`, section 5). The grade closes at 833 ps: the tile at
-+19.7 ps and the compact top at +5.0 ps of setup at SS. `signoff/pending`
-is empty.
+After release 1.2 two defects of the feeder were repaired (commit
+3ceb496), each found by a run that the testbench gained for it: segments
+whose last vertex is a reference left up to 98 cycles after it, against
+the limit of 96, and a commit made while a strip stayed open waited for
+more geometry. Every level was laid out again from the repaired RTL and
+signed off whole (`runs/rtl_repair.rst`). One `make -j3 signoff` of commit
+09313ce, in a new clone with `build/` linked to an empty folder, ended
+`SIGNOFF PASS` on both tiles (29 checks passed each), the release 1.0 top
+and the grade's compact top (31 each), and its compact top failed
+crossings alone: chain 72 ended on a synchroniser's first stage. With the
+compact outline's chains stitched by the rule that finds such a stage
+(commits 3600ab5 and 3149cdf), the compact top's whole sign-off on commit
+52d1537 ended `SIGNOFF PASS` with 31 checks passed, and every target
+script passed (runs 62 to 66 of `runs/README.rst`). The tiles' routed DEFs
+keep the SHA-256 of release 1.2, and the stitching change left the release
+1.0 top's and the grade's compact top's routed DEFs as that make run built
+them. `signoff/pending` is empty.
 
-Release 1.2 is commit 5d70a36, which holds that record. On it, in a
+Release 1.2 is commit 5d70a36, which holds the record of the `make -j3
+signoff` of commit b971344 (runs 50 to 54). On it, in a
 checkout whose `build/` began empty, the five levels were rebuilt with the
 same routed DEFs, and the whole sign-off with the release bars
 (`signoff run signoff/NAME.toml --release`) ended `SIGNOFF PASS` at all
@@ -58,57 +67,74 @@ utilization target gives (specification, section 12.4):
 | Top die (L) | | 214,990.8 um2 |
 
 From here on an RTL change needs a reason from a report, a review finding or
-a failing test, named in its commit. Two have been made since. The tile's
+a failing test, named in its commit. Three have been made since. The tile's
 one-hot phase multiplexers became plain case statements (commit c2018e3),
 because their unique cases stopped every gate-level run of the top before
 reset. The feeder sends the bus word of a point or a segment's start beat
 straight from its input register, as it did for a strip's continue beat
 (commit 069b03b), because the latency run's sweep over the lane interval
-measured 97 cycles against 96.
+measured 97 cycles against 96. After release 1.2 the feeder reads a
+reference's cache bank as the port accepts the beat, so that its word takes
+the same early path, and captures a commit while only the open strip holds
+its lane's state packet (commit 3ceb496), because the latency run measured
+98 cycles for segments whose last vertex is a reference and the commits
+run found a commit that waited for more geometry (`runs/rtl_repair.rst`).
 
 ## Targets and results
 
 The table compares each target of the specification with the measured
-figures of the tile, the release 1.0 top and the compact top of release
-1.1, and of the 1.2 GHz grade's tile and compact top. Unless the row says
-otherwise, the released levels' figures come from the one `make signoff`
-of commit b89233f (runs 32 to 34 of `runs/README.rst`), which the
-`make signoff` of commit b971344 (runs 50, 53 and 54) repeated exactly, and
-the grade's from that make run (runs 51 and 52). The sign-off figures stand
-in `runs/signoff.csv`, and the records are `runs/signoff.rst`, section 7,
-and `runs/grade_1200.rst`, section 5.
+figures of the tile, the release 1.0 top and the compact top, and of the
+1.2 GHz grade's tile and compact top, all built from the repaired RTL.
+The tiles, the release 1.0 top and the grade's compact top come from the
+`make signoff` of commit 09313ce (runs 62 to 65 of `runs/README.rst`) and
+the target scripts after it, and the compact top from its sign-off on
+commit 52d1537 (run 66), whose scan chains follow the newer stitching rule.
+The tiles' routed DEFs are those of release 1.2. Clock insertion of the
+tops is the range over the hub's flops. The sign-off figures stand in
+`runs/signoff.csv`, and the record is `runs/rtl_repair.rst`, section 3.
 
-| Target | Specification | Tile | Release 1.0 top | Compact top (1.1) | 1.2 GHz grade (1.2): tile; compact top | Run, commit |
+| Target | Specification | Tile | Release 1.0 top | Compact top | 1.2 GHz grade: tile; compact top | Run |
 | --- | --- | --- | --- | --- | --- | --- |
-| Core clock, SS, setup | 889 ps; grade 833 ps | +21.5 ps | +9.2 ps | +13.5 ps | +19.7 ps; +5.0 ps | sign-off, runs 32 to 34, b89233f; grade runs 51 and 52, b971344 |
-| Hold, SS and FF | met | +5.5 ps (FF) | +9.7 ps (FF) | +13.0 ps (FF) | +6.1 ps (FF); +10.9 ps (FF) | sign-off, runs 32 to 34, b89233f; grade b971344 |
-| Flat timing, tile inside the top | met | \- | setup +5.0 ps at SS, hold +7.6 ps at FF | setup +5.1 ps at SS, hold +7.6 ps at FF | \-; setup +5.0 ps at SS, hold +5.9 ps at FF | `make targets`, b89233f; grade b971344 |
-| Fabric clock | 2.5 ns | \- | met | met | \-; met | sign-off slack, both modes, b89233f; grade b971344 |
-| Scan shift | 100 MHz | met; 12 chains flushed | met; 80 chains flushed | met; 80 chains flushed | met; 12 chains flushed; met; 80 chains flushed | sign-off shift mode and `make scan`, b89233f; grade b971344 |
-| Throughput | 16 cycles per segment per lane or less | 14.26 | 14.26 | 14.26 | 14.26; 14.26 | sign-off bench, b89233f; grade b971344 |
-| Latency, uncontended | 96 cycles or less | 96 | 96 | 96 | 96; 96 | sign-off bench, b89233f; grade b971344 |
-| Size, planned | about 357,000 cells at 6 lanes (specification, section 11; first estimate 222,000) | 56,070 cells | 6 x 56,070 + 20,192 = 356,612 | 6 x 56,070 + 20,192 = 356,612 | 56,305 cells; 6 x 56,305 + 19,798 = 357,628 | synthesis, b89233f; grade b971344 |
-| Outline | tile 15,602 um2; 1.0 top box 286,655 um2; compact box at most 214,991 um2 | 164.16 x 95.04 um, 15,601.8 um2 | 691.20 x 414.72 um box, 286,654.5 um2; L die 214,990.8 um2 | 518.40 x 414.72 um box, 214,990.8 um2; L die 161,243.1 um2 | 164.16 x 95.04 um as released; 518.40 x 414.72 um box as released, pins equal | sign-off goals, b89233f; grade b971344 |
-| Used share | reported | 56.9% of the core | 104,379 um2: 37% of the box, 48.6% of the L die | 103,902 um2: 49% of the box, 64.4% of the L die | 56.9% of the core; 103,926 um2: 48% of the box, 64.5% of the L die | flow's final report, b89233f; grade b971344 |
-| Tile utilization | 60% | 56.9% routed (19 x 11 grid units) | \- | \- | 56.9% routed; \- | `make targets`, b89233f; grade b971344 |
-| Channels | 12 um or less | \- | 8.64 um | 8.64 um | \-; 8.64 um | `make targets`, b89233f; grade b971344 |
-| Vt mix per partition | SLVT 35% or less, RVT 30% or more | SLVT 2.9%, RVT 88.5% | SLVT 13.5%, RVT 76.0% | SLVT 11.3%, RVT 78.8% | SLVT 4.1%, RVT 84.3%; SLVT 5.1%, RVT 87.3% | `make targets`, b89233f; grade b971344 |
-| Leakage at TT, after the Vt swap | reported | 35.39 uW (62.35 before) | own cells 83.80 uW (91.40 before) | own cells 65.37 uW (74.10 before) | 42.58 uW (71.67 before); own cells 41.31 uW (91.47 before) | `make leakage`, b89233f; grade b971344 |
-| Static IR drop | 3% per rail (tile 1%, top 2%; grade 0.5% and 2.5%) | 0.25% VDD, 0.32% VSS | 1.32% VDD, 1.58% VSS; with the tile 1.570% and 1.905% | 1.49% VDD, 1.76% VSS; with the tile 1.740% and 2.083% | 0.24% VDD, 0.29% VSS; 1.59% VDD, 1.89% VSS; with the tile 1.831% and 2.184% | sign-off and `make ir-share`, b89233f; grade b971344 |
-| Clock insertion at the level's flops | reported | 220.3 to 249.9 ps at SS (skew 29.6) | 498.1 to 532.0 ps at SS (skew 33.9); 330.4 to 359.4 ps at FF (skew 29.1) | 439.7 to 462.2 ps at SS (skew 22.5); 283.9 to 303.0 ps at FF (skew 19.1) | 214.2 to 243.2 ps at SS (skew 29.0); 431.1 to 464.9 ps at SS (skew 33.8), 282.3 to 307.7 ps at FF (skew 25.4) | `make targets`, b89233f; grade b971344 |
-| Router markers | none | 0 | 0 | 0 | 0; 0 | sign-off, b89233f; grade b971344 |
-| DRC deck | no marker that sign-off judges | passes (36 of 170 windows) | passes (588 of 2,940 windows) | passes (437 of 2,184 windows) | passes (36 of 170 windows); passes (437 of 2,184 windows) | sign-off, b89233f; grade b971344 |
-| Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100%; 100% and 100% | sign-off, b89233f; grade b971344 |
-| Mutants | 85% caught, 70% in control | 28 of 30, 18 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | 28 of 30, 18 of 20; 27 of 30, 17 of 20 | sign-off, b89233f; grade b971344 |
-| Equivalence with the RTL | proved | final netlist against synthesis, and RTL against the final netlist (sign-off `equiv`, `rtl`); placed tile whole in CI | as the tile | as the tile | as the tile; as the tile | sign-off, b89233f; CI; grade b971344 |
-| Released views | equal to the build | LEF and Liberty (SS, TT, FF) | LEF and Liberty | LEF and Liberty | LEF and Liberty; LEF and Liberty | sign-off `rebuilt`, b89233f; grade b971344 |
-| Power, TT workload | reported | 27.4 mW | 239.7 mW, tiles included | 237.9 mW, tiles included | 29.7 mW; 256.7 mW, tiles included | sign-off, b89233f; grade b971344 |
+| Core clock, SS, setup | 889 ps; grade 833 ps | +21.5 ps | +4.3 ps | +12.5 ps | +19.7 ps; +5.0 ps | sign-off |
+| Hold, SS and FF | met | +5.5 ps (FF) | +11.4 ps (FF) | +10.2 ps (FF) | +6.1 ps (FF); +10.9 ps (FF) | sign-off |
+| Flat timing, tile inside the top | met | \- | setup +5.2 ps at SS, hold +7.6 ps at FF | setup +5.1 ps at SS, hold +7.6 ps at FF | \-; setup +0.8 ps at SS, hold +5.9 ps at FF | `make targets` |
+| Fabric clock | 2.5 ns | \- | met | met | \-; met | sign-off slack, both modes |
+| Scan shift | 100 MHz | met; 12 chains flushed | met; 80 chains flushed | met; 80 chains flushed | met; 12 chains flushed; met; 80 chains flushed | sign-off shift mode and `make scan` |
+| Throughput | 16 cycles per segment per lane or less | 14.21 | 14.21 | 14.21 | 14.21; 14.21 | sign-off bench |
+| Latency, uncontended | 96 cycles or less | 96 | 96 | 96 | 96; 96 | sign-off bench, over carried and referenced vertices |
+| Size, planned | about 357,000 cells at 6 lanes (specification, section 11; first estimate 222,000) | 56,070 cells | 6 x 56,070 + 20,097 = 356,517 | 6 x 56,070 + 20,097 = 356,517 | 56,305 cells; 6 x 56,305 + 19,994 = 357,824 | synthesis |
+| Outline | tile 15,602 um2; 1.0 top box 286,655 um2; compact box at most 214,991 um2 | 164.16 x 95.04 um, 15,601.8 um2 | 691.20 x 414.72 um box, 286,654.5 um2; L die 214,990.8 um2 | 518.40 x 414.72 um box, 214,990.8 um2; L die 161,243.1 um2 | 164.16 x 95.04 um as released; 518.40 x 414.72 um box as released, pins equal | sign-off goals |
+| Used share | reported | 56.9% of the core | 104,314 um2: 37% of the box, 48.5% of the L die | 103,993 um2: 49% of the box, 64.5% of the L die | 56.9% of the core; 103,949 um2: 49% of the box, 64.5% of the L die | flow's final report |
+| Tile utilization | 60% | 56.9% routed (19 x 11 grid units) | \- | \- | 56.9% routed; \- | `make targets` |
+| Channels | 12 um or less | \- | 8.64 um | 8.64 um | \-; 8.64 um | `make targets` |
+| Vt mix per partition | SLVT 35% or less, RVT 30% or more | SLVT 2.9%, RVT 88.5% | SLVT 14.5%, RVT 76.0% | SLVT 13.5%, RVT 76.9% | SLVT 4.1%, RVT 84.3%; SLVT 5.3%, RVT 86.9% | `make targets` |
+| Leakage at TT, after the Vt swap | reported | 35.39 uW (62.35 before) | own cells 84.58 uW (101.07 before) | own cells 74.75 uW (85.01 before) | 42.58 uW (71.67 before); own cells 43.01 uW (102.31 before) | `make leakage` |
+| Static IR drop | 3% per rail (tile 1%, top 2%; grade 0.5% and 2.5%) | 0.26% VDD, 0.33% VSS | 1.31% VDD, 1.58% VSS; with the tile 1.563% and 1.904% | 1.49% VDD, 1.76% VSS; with the tile 1.742% and 2.084% | 0.24% VDD, 0.28% VSS; 1.58% VDD, 1.88% VSS; with the tile 1.826% and 2.154% | sign-off and `make ir-share` |
+| Clock insertion at the hub's flops | reported | 220.3 to 249.9 ps at SS (skew 29.6) | 472.0 to 501.7 ps at SS; 311.8 to 336.5 ps at FF | 447.0 to 479.8 ps at SS; 287.0 to 316.8 ps at FF | 214.2 to 243.2 ps at SS (skew 29.0); 419.1 to 443.2 ps at SS, 275.6 to 291.1 ps at FF | `make targets` |
+| Router markers | none | 0 | 0 | 0 | 0; 0 | sign-off |
+| DRC deck | no marker that sign-off judges | passes (36 of 170 windows) | passes (588 of 2,940 windows) | passes (437 of 2,184 windows) | passes (36 of 170 windows); passes (437 of 2,184 windows) | sign-off |
+| Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100%; 100% and 100% | sign-off |
+| Mutants | 85% caught, 70% in control | 28 of 30, 18 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | 28 of 30, 18 of 20; 27 of 30, 17 of 20 | sign-off |
+| Equivalence with the RTL | proved | final netlist against synthesis, and RTL against the final netlist (sign-off `equiv`, `rtl`); placed tile whole in CI | as the tile | as the tile | as the tile; as the tile | sign-off; CI |
+| Released views | equal to the build | LEF and Liberty (SS, TT, FF) | LEF and Liberty | LEF and Liberty | LEF and Liberty; LEF and Liberty | sign-off `rebuilt` |
+| Power, TT workload | reported | 27.7 mW | 240.7 mW, tiles included | 239.7 mW, tiles included | 29.7 mW; 256.3 mW, tiles included | sign-off |
 
 The measures of the "Used share" row are the same for both tops: the
 placed area of cells, SRAMs and tiles, as a share of the core's bounding
 box (as the flow reports it) and of the L die.
 
 ## Closed and open
+
+Closed after release 1.2: the latency of 96 cycles over every arrival
+phase with carried and referenced vertices, and commits that complete
+beside an open strip with no more geometry, both by runs that fail on the
+RTL of release 1.2 (`runs/rtl_repair.rst`, sections 1 and 2); the
+specification and the interface description corrected where tests at the
+ports found them false or silent (section 10.1's bound N(s) and its
+stream length, the slot taken at the issue stage, a refused `COMMIT`'s
+response, a stopped `hclk`, `ahb_hreadyout` in a fabric reset and the
+clipped point's comparison); and every level laid out again from the
+repaired RTL and signed off whole (runs 62 to 66).
 
 Closed in release 1.2: the 1.2 GHz grade at both levels at every target
 of the table, by the whole sign-off of all five levels from one clean
@@ -154,30 +180,34 @@ These stay open:
   26,000 cells, while the corrected plan is about 56,000 (specification,
   section 11). Sign-off's size check passes at 56,070 cells, so no pending
   row stands for it.
-- Flat setup across the hierarchy is +5.0 ps at SS in the 1.0 top and +5.1
-  ps in the compact top, and the tile's utilization is 56.9% against the
-  floor of 56.8% that the grid allows.
+- Flat setup across the hierarchy is +5.2 ps at SS in the 1.0 top, +5.1 ps
+  in the compact top and +0.8 ps in the grade's compact top, which had
+  +5.0 ps on the RTL of release 1.2 (`make targets` after runs 62 to 66).
+  The tile's utilization is 56.9% against the floor of 56.8% that the grid
+  allows.
 - The trunk's delay buffers (about 20 ps at SS) balance the tiles against
-  the hub to within about half a buffer: in the 1.0 top the tiles' flops
-  arrive 6.3 ps before the hub's at SS and 2.4 ps after them at FF, in the
-  compact top 4.1 ps and 10.5 ps after them.
-- The released tops' Vt swap still leaves the paths to and from their
-  ports, tiles and SRAMs alone, so their own leakage falls by 8 to 12%
-  where the tile's falls by 43%. The grade's swap frees the tile and SRAM
+  the hub to within about half a buffer. That balance was last measured on
+  the layouts of release 1.2 and earlier: in the 1.0 top the tiles' flops
+  arrived 6.3 ps before the hub's at SS and 2.4 ps after them at FF, and
+  in the compact top 4.1 ps and 10.5 ps after them.
+- The release 1.0 top's and compact top's Vt swap still leaves the paths to
+  and from their ports, tiles and SRAMs alone, so their own leakage falls
+  by 16% and 12% where the tile's falls by 43%. The grade's swap frees the tile and SRAM
   paths, but its port paths keep their Vt, because flat timing counts the
   port budgets from another reference register and read a freed
   `scan_out` path 27.5 ps under the top's figure. Output paths still read
   up to 30 ps worse in the flow than at sign-off (safe), which constraints
   common to both grades leave as it is.
 - The grade's compact top closes with +5.0 ps of setup at SS, on the 5 ps
-  margin of its Vt recovery, and the tiles' flops arrive 8.3 ps after the
-  hub's at SS, under half a delay buffer. Its reset drop to `quad_valid`
+  margin of its Vt recovery. On release 1.2's layout its tiles' flops
+  arrived 8.3 ps after the hub's at SS, under half a delay buffer. Its reset drop to `quad_valid`
   is timed at the grade only: release 1.0 and 1.1 keep their signed-off
   constraints, under which that path is untimed (it keeps +53.1 ps at 889
   ps, design review row G3).
-- The grade's scan stitching finds a synchroniser's first stage behind an
-  inverter; the released tops keep the older rule, which sees no such
-  stage, and none of their chains ends on one.
+- Both compact tops stitch their chains by the rule that finds a
+  synchroniser's first stage behind an inverter. The release 1.0 top keeps
+  the older rule, which sees no such stage, and none of its chains ends on
+  one (sign-off `crossings`, run 65).
 - The SRAM views are typical only, so the tops' IR drops and the timing of
   paths through the SRAMs are estimates, as sign-off notes.
 - CI takes 22 min 56 s on this machine, against the aim of 20 minutes
@@ -192,10 +222,16 @@ The project's own checks have these known limits:
   else branch, so it can miss an unknown that a netlist would show.
 - The unit split of the tile's equivalence proof rests on a trace of the
   RTL's unknown values by reading, not by a tool.
-- The early bus word of the latency change is reached only by the latency
-  run, and a speculative reorder read that meets a write to the same bank
-  address drops that bank's read data, which assumes the SRAM corrupts only
-  that read.
+- The latency run measures one strip or train at a time on an idle block.
+  A reference whose cache bank is taken in its acceptance cycle by another
+  lane's queued word or a cache write misses the early path, which the
+  specification counts as contention, and no run measures that latency.
+- The commits run captures commits beside strips of one lane on an idle
+  bus. A commit made while a point or line start beat waits in the feeder
+  waits for that beat to close the strip, which no run measures.
+- A speculative reorder read that meets a write to the same bank address
+  drops that bank's read data, which assumes the SRAM corrupts only that
+  read.
 - Six mutants of the top's draw survive the testbench (three in each draw).
   By reading of the RTL, five change no output: a band clock-gate enable
   held on and a band gate's clock inverted reload registers whose readers
