@@ -211,8 +211,9 @@ not change again until the request has been acknowledged and has fallen, and
 it has no reset. The core captures the held configuration as its committed
 configuration once it is out of reset and every lane has been sent the state
 packet of the previous commit, or only the open strip's lane still holds it
-(specification, section 7.5). ``STATUS[0]`` is high from the
-commit write until the handshake has completed on the ``hclk`` side. A
+and no point or line start beat waits in the feeder (specification, section
+7.5). ``STATUS[0]`` is high from the commit write until the handshake has
+completed on the ``hclk`` side. A
 register written while a commit is pending changes the register and takes
 effect at the next commit.
 

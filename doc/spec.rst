@@ -1129,8 +1129,8 @@ specification: SS setup with 5% on-chip variation and 27 ps of uncertainty,
 hold at SS and FF with 8 ps, the port budgets in picoseconds, ``hclk`` at
 2.5 ns, scan shift at 10 ns, full scan and clock gating, the Vt mix, static
 IR drop within 3% per rail, channels of at most 12 um, and the throughput
-and latency of section 10 in cycles. The RTL is that of release 1.1, so no
-output moves by a cycle.
+and latency of section 10 in cycles. The RTL is that of the other levels, so
+no output moves by a cycle.
 
 The grade has two levels of its own, built by the same scripts as the
 released levels from a settings file of the grade. That file gives the
