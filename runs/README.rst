@@ -139,6 +139,9 @@ Run   Level      Stage reached                    Commit     WNS (ps)  TNS (ps) 
                  PASS                                                                                  48.5%)
 66    compact    whole sign-off, chains by the    52d1537    +12.5     0         +10.2  0         0    103,993 (49%,  ``rtl_repair.rst``
                  newer rule: PASS                                                                      64.5%)
+67    wlx_top    lock, design and bench after     fa1b7d1    \-        \-        \-     \-        \-   \-             ``rtl_repair.rst``
+                 the text corrections: PASS,
+                 latency 96
 ====  =========  ===============================  =========  ========  ========  =====  ========  ===  =============  ============================
 
 The level ``compact`` is the compact six-lane top, ``wlx_top_compact``, and

@@ -196,3 +196,25 @@ workload's activity at 14.21 cycles per item. The new path from the
 vertex port to the cache SRAMs' address and enable pins is timed with the
 port's input delay of 400 ps in both modes, and no sign-off slack item
 failed on it. Which path sets each top's worst slack was not read.
+
+4. Statements corrected after the repair
+========================================
+
+Three statements still described the feeder before the repair, and were
+corrected in commit fa1b7d1, text only. Specification section 15 named
+release 1.1's RTL for the grade's levels, whose outputs now differ from
+it by cycles, and says instead that the RTL is that of the other levels.
+Interface description section 5.1 gained the condition of specification
+section 7.5 that no point or line start beat waits in the feeder for a
+commit to be captured beside the open strip's held packet. The comment
+above the latency run's sweeps with referenced vertices said that their
+words reach the bus two cycles after their beats at the earliest, and
+now says what the sweeps cover and that a reference takes the early path
+when its position is at hand.
+
+Run 67 checked the comment change: ``signoff run signoff/wlx_top.toml
+--only lock,design,bench -j 4`` on commit fa1b7d1, in a folder of its own,
+gave PASS on lock (2 of 2), design (14 of 14) and bench (16 of 16), with
+``bench_lane_segment_cycles`` 14.21 and ``bench_segment_latency_cycles``
+96, as in run 61. No layout input changed, so no level was laid out or
+signed off again.
