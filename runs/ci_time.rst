@@ -292,3 +292,26 @@ to 19 threads on the 15 cores. CI therefore stays 2 min 56 s over the aim
 of 20 minutes on this machine; the lanes now hold about 1,300 s each
 (layout 1,376 s, mutants 1,252 s, sources 1,269 s), so a further cut needs
 less work in a check, not another order.
+
+10. After the feeder repair
+===========================
+
+A fresh clone of commit 7362042, run as CI runs it (``.ci/run`` with an
+empty ``HOME``, on a machine of 15 cores and 47 GB that ran nothing else),
+passed all 19 checks in 13 min 33 s (813 s)::
+
+    layout    flow-tile 54, equivalence 18, route-tile 61 (a step),
+              early-compact 51, early 406, flow-top 26, floorplan 10,
+              floorplan-compact 32
+    mutants   mutants-top 559, early-1200 219, floorplan-1200 31, xprop 1,
+              reset-bypass 0
+    sources   signoff-tile 94, coverage-tile 115, signoff-top 97,
+              coverage-top 151, unit-model 24, band-hold 207, unit-fp 59
+
+The layout lane ended at 684 s, the sources lane at 747 s and the mutants
+lane, last, at 810 s. The lanes and the checks are those of commit
+415276a, which took 22 min 56 s in section 9 with every check slower (for
+example ``early`` 864 s and ``mutants-top`` 734 s); the two runs were on
+different machines of this kind, and what made them differ was not
+measured. The aim of 20 minutes was met on this run, with 6 min 27 s to
+spare, and was missed by 2 min 56 s on the machine of section 9.

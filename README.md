@@ -210,9 +210,12 @@ These stay open:
   one (sign-off `crossings`, run 65).
 - The SRAM views are typical only, so the tops' IR drops and the timing of
   paths through the SRAMs are estimates, as sign-off notes.
-- CI takes 22 min 56 s on this machine, against the aim of 20 minutes
-  (`runs/ci_time.rst`, section 9): its three lanes hold about 1,300 s of
-  work each, so meeting the aim needs less work in a check.
+- CI's time against the aim of 20 minutes depends on the machine. A fresh
+  clone of commit 7362042 passed all 19 checks in 13 min 33 s
+  (`runs/ci_time.rst`, section 10); one of commit 415276a, with the same
+  lanes and checks, took 22 min 56 s on another machine (section 9), where
+  the three lanes held about 1,300 s of work each. What made the two runs
+  differ was not measured.
 
 The project's own checks have these known limits:
 
@@ -305,7 +308,8 @@ command. It runs its 19 checks in three lanes side by side: the layout
 checks of the released levels on 8 threads, the top's mutants on 4 jobs
 followed by the grade's early and floorplan checks on 8 threads, and the
 other sign-off runs, the band hold check and the unit tests on 3
-(`runs/ci_time.rst`). A fresh clone of commit 415276a passed all 19 in
-22 min 56 s on an otherwise idle machine, 2 min 56 s over the aim of 20
-minutes; the same machine took 28 min 45 s with the earlier lanes of
-commit 5d70a36 (`runs/ci_time.rst`, section 9).
+(`runs/ci_time.rst`). A fresh clone of commit 7362042 passed all 19 in
+13 min 33 s on an otherwise idle machine, within the aim of 20 minutes
+(`runs/ci_time.rst`, section 10). On another machine, a fresh clone of
+commit 415276a took 22 min 56 s, 2 min 56 s over the aim, and one of
+commit 5d70a36 with the earlier lanes 28 min 45 s (section 9).
